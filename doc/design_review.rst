@@ -1,0 +1,142 @@
+==========================================================================
+Cervantite-CSIRX design review
+==========================================================================
+
+.. Findings of the plan review, fixes and covering tests
+
+1. Review
+=========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it (area
+and pin counts against the floorplan, timing budgets across boundaries and
+corners, clock and power plans, and the design's own hazards), and
+reported only faults that they could show with a failing case. The plan
+was fixed before the RTL was written. The table below gives each finding,
+its severity, the fix or the reason for none, and the test or run that
+covers it. The status column says whether that test or run has been
+carried out on the current design and with what result.
+
+2. Findings
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - DR-1
+     - Port 1 sends a 4,096-pixel RAW10 line to output 0, which holds its
+       grant from line start to line end. Port 0's FS reaches the crossbar
+       at edge 21 and waits at least 533 cycles against 24. A second VC's
+       FS also waits in a single descriptor FIFO behind the first VC's
+       line.
+     - High
+     - Beat-by-beat arbitration at each output with marker beats first. A
+       separate marker queue in the partition whose markers may pass lines
+       of other VCs, never of their own. The bound is stated for 6 Gsym/s,
+       8 words of skew and at most three simultaneous markers on one
+       output.
+     - Bench run ``test=latency`` (``FIGURE fs_latency_cycles``)
+     - Open
+   * - DR-2
+     - RAW10 at 6 Gsym/s writes 0.47 words a cycle in bursts. With writes
+       winning bank conflicts the reader delivered 0.78 words a cycle, and
+       two such ports on one output fill their buffers in about 13,000
+       cycles.
+     - Medium
+     - Reads win. The refused write waits one cycle in a one-word holding
+       register of its bank. The reader reads only committed words.
+     - Bench run ``test=stall`` (drain rate and data after release);
+       assertion in ``csirx_bank`` that a full holding register is never
+       loaded
+     - Open
+   * - DR-3
+     - After an odd number of accesses all handshake toggles are 1. A ring
+       reset alone clears the request toggle and the core performs an
+       access with the reset bundle. A core reset alone replays the last
+       write, and a pending read could return 0 without an error.
+     - High
+     - Toggles and edge detectors are reset by either domain's reset. On
+       leaving reset each side takes the other's synchronized toggle as
+       last seen. The acknowledge status resets to error, and an
+       unsolicited acknowledge is ignored.
+     - Bench runs ``test=ring_reset`` and ``test=core_reset``
+     - Open
+   * - DR-4
+     - A descriptor write pointer behind a clock gate enabled by push never
+       sees a clock edge during reset, so its power-up value survives and
+       the reader sends stale SRAM lines.
+     - High
+     - Every clock gate is held open while its domain's synchronized reset
+       is asserted.
+     - Four-state Icarus run; gate-level simulation from random starts;
+       bench run ``test=core_reset``
+     - Open
+   * - DR-5
+     - Trio 1 stops after word 400 of a 1,366-word RAW8 line. FIFOs 0 and
+       2 overflow, the line never ends, and when trio 1 resumes its words
+       are joined to the broken line.
+     - High
+     - The deskew aborts an open packet on a buffer overflow, on a sync
+       inside it, or when one trio is empty while another holds more than
+       9 words. It flushes to the next sync and the line is closed with
+       ``line_end`` and ``error``.
+     - Bench runs ``test=trio_stop`` and ``test=skew``
+     - Open
+   * - DR-6
+     - An output holds ready low until the descriptor FIFO is full. The
+       next FE has no entry, and a dropped line's error flag has nowhere to
+       go, so one frame runs into the next with no error.
+     - Medium
+     - A separate marker queue. A dropped marker is counted. A sticky lost
+       flag of each VC sets ``error`` on that VC's next beat with
+       ``line_end`` or ``frame_end``.
+     - Bench run ``test=stall``
+     - Open
+   * - DR-7
+     - 125 x 118 um is 14,750 um2. SRAMs take 38.1%, cells 21.5% and hold
+       buffers 1.4%: 61% at synthesis and 63 to 66% routed, against 54%.
+     - High
+     - The core is sized from the sign-off utilization figure, about
+       17,400 um2 (134 x 130 um), and corrected from the first synthesis.
+     - Floorplan check on the placed partition in CI; utilization of the
+       routed partition
+     - Open
+   * - DR-8
+     - The far partition's clock pin is about 873 um of wire from the
+       southwest corner. At 275 to 370 ps/mm that is 255 to 335 ps before
+       branch stages, against 250 ps planned.
+     - Medium
+     - 340 ps in the top and at most 230 ps in the partition. The
+       crossbar's registers are balanced to the sum.
+     - Insertion delay and skew measurement across the hierarchy on the
+       routed design
+     - Open
+   * - DR-9
+     - Port A (RAW8 at 2.34 pixels a cycle) and port B (4.67) share output
+       0. A's line held the grant for 3,500 cycles while B's buffer filled
+       in 1,752, so B's next line was truncated.
+     - High
+     - Beat-by-beat arbitration, so sharing follows the rates. The limit
+       is stated in pixels per cycle.
+     - Bench run ``test=latency`` (two ports at unequal rates on one output,
+       no loss)
+     - Open
+   * - DR-10
+     - Port 0 sends VC0 to output 0 and VC1 to output 2. Output 2 holds
+       ready low for 10 us. A VC1 beat at the head of the single stream
+       stops VC0 too, and the buffer fills in about 1,750 cycles.
+     - High
+     - None in the design. Per-VC streams would multiply the partition's
+       150 stream wires, and the requirements give the outputs no stall.
+       The specification states that an output which holds ready low stops
+       every port routed to it, and the overflow flags and counters report
+       the loss.
+     - Bench run ``test=stall``
+     - Open
