@@ -62,10 +62,13 @@ carried out on the current design and with what result.
        access with the reset bundle. A core reset alone replays the last
        write, and a pending read could return 0 without an error.
      - High
-     - Toggles and edge detectors are reset by either domain's reset. On
-       leaving reset each side takes the other's synchronized toggle as
-       last seen. The acknowledge status resets to error, and an
-       unsolicited acknowledge is ignored.
+     - The handshake's reset rules of the specification, section 6: the
+       request toggle is cleared only by a ring reset, after which the ring
+       side waits three cycles; in either reset the core-side acknowledge
+       toggle follows the synchronized request toggle; the acknowledge
+       status resets to error; an unsolicited acknowledge is ignored. The
+       plan's rule of resetting the toggles by either reset caused a double
+       access after a short core reset in unit simulation.
      - Bench runs ``test=ring_reset`` and ``test=core_reset``
      - Open
    * - DR-4

@@ -362,20 +362,26 @@ The ring is a byte-wide daisy chain on ``ring_clk``: master, top node,
 Byte   Content
 =====  ==============================================================
 0      Hop count: the number of nodes still to pass
-1      Bit 7 done, bit 6 error, bit 4 write, bits 3:0 address[11:8]
+1      Bit 7 done, bit 6 error, bit 5 tag, bit 4 write, bits 3:0
+       address[11:8]
 2      Address[7:0]
 3..6   Data, least significant byte first
 =====  ==============================================================
 
-The master sends a request with hop count = ``ring_req_node`` and done =
-0. A node that receives a frame with done = 0 and hop count 0 removes it
-from the ring, performs the access and sends the response frame with done
-= 1. A node forwards every other frame one cycle later, decreasing the hop
-count when done is 0. The node's response is sent after the access, and a
-frame that arrives while a node is sending its response is discarded
-(this only happens after a time-out). The access itself crosses into the
-core domain through a request/acknowledge toggle handshake, so a ring reset
-or a core reset alone never performs an access or replays one.
+The master sends a request with hop count = ``ring_req_node``, done = 0,
+and a tag bit that it inverts for every request. A node that receives a
+frame with done = 0 and hop count 0 removes it from the ring, performs the
+access and sends the response frame with done = 1 and hop count 0. The
+response carries the read data of a successful read, and the request's
+data bytes otherwise. A node forwards every other frame two cycles later
+(input and output register), decreasing the hop count when done is 0.
+The master discards a returning frame whose tag is not that of its
+outstanding request, and every frame that arrives while no request is
+outstanding. A frame that arrives at a node while that node waits for its
+access or sends its response is discarded, and the master then times out.
+This only happens after a time-out. The access itself crosses into the
+core domain through a request/acknowledge toggle handshake, so a ring
+reset or a core reset alone never performs an access or replays one.
 
 7. Registers
 ============

@@ -184,11 +184,29 @@ domain's synchronized reset is asserted, so that gated registers reset.
 
 The only signals that cross between ``clk`` and ``ring_clk`` are the reset
 states, the request toggle with its qualified request bundle and the
-acknowledge toggle with its qualified read data and status. The toggles
-and their edge detectors are reset by either domain's reset. On leaving
-reset each side takes the other side's synchronized toggle as its last-seen
-value, so that no edge appears. The acknowledge status resets to error,
-and an acknowledge with no request outstanding is ignored.
+acknowledge toggle with its qualified read data and status, through four
+two-flop synchronizers. Each domain's reset state is synchronized into the
+other. The reset rules of the handshake are chosen so that a reset of
+either domain alone never performs, replays or misreports an access:
+
+* The ring-side request toggle is cleared only by a ring reset, one cycle
+  after the ring's reset state has been exported, and the ring side waits
+  three cycles after its reset before it launches a request, so that
+  acknowledge changes caused by the reset have left the synchronizer.
+* In either reset the core-side acknowledge toggle takes the value of the
+  synchronized request toggle, so a request that arrives during a core
+  reset is answered with an error acknowledge and nothing is performed.
+* The acknowledge status resets to error and changes only together with
+  the toggle, so the data that the ring side captures never changes under
+  it.
+* An acknowledge with no request outstanding is ignored.
+
+A simpler scheme that resets both toggles to 0 was tried in unit
+simulation and failed: a short core reset could end before the ring side
+saw it and caused a double access, and a stale acknowledge completed later
+requests with a wrong status. The ordering margins of the scheme need
+``clk`` at least four times faster than ``ring_clk``. At 1.1 GHz and
+200 MHz the ratio is 5.5.
 
 Full scan uses one chain set per clock domain: four ``clk`` chains and one
 ``ring_clk`` chain in each partition, two ``clk`` chains and one

@@ -1,0 +1,347 @@
+# ============================================================================
+# test_csirx_model.py: unit tests of the reference model
+# ============================================================================
+
+import pytest
+
+from csirx_model import (
+    DT_FE, DT_FS, DT_RAW8, DT_RAW10, DT_RAW12, DT_RAW14, DT_YUV422, FORMATS,
+    PORT_ID, REG_CNT_ABORT, REG_CNT_CRC_ERR, REG_CNT_HEADER_ERR,
+    REG_CNT_LINE_OVERFLOW, REG_CNT_PACKETS, REG_CNT_SHORT_DROP,
+    REG_CNT_TYPE_DROP, REG_CNT_VC_DROP, REG_DT_ENABLE, REG_PORT_ID,
+    REG_STATUS, TOP_ID, AmbiguousStimulus, Packet, PortModel, TopModel,
+    crc16, header_copy, header_crc, item_beats, line_packet, pack_group,
+    packet_words, unpack, vote,
+)
+
+
+def timeline(packet, start=0, skew=(0, 0, 0), stop=None):
+    """Trio words of one packet at full rate, lagging trios delayed."""
+    words = packet.trio_words()
+    trios = []
+    for t in range(3):
+        sent = words[t][:stop[t]] if stop and t in stop else words[t]
+        trios.append([(start + skew[t] + i, int(i == 0), w)
+                      for i, w in enumerate(sent)])
+    return trios
+
+
+def join(*parts):
+    return [sum((p[t] for p in parts), []) for t in range(3)]
+
+
+# ----------------------------------------------------------------------------
+# CRC
+# ----------------------------------------------------------------------------
+
+def test_crc_first_vector():
+    data = bytes.fromhex("FF 00 00 02 B9 DC F3 72 BB D4 B8 5A C8 75 C2 7C "
+                         "81 F8 05 DF FF 00 00 01")
+    # checksum bytes F0h then 00h on the wire
+    assert crc16(data) == 0x00F0
+
+
+def test_crc_second_vector():
+    data = bytes.fromhex("FF 00 00 00 1E F0 1E C7 4F 82 78 C5 82 E0 8C 70 "
+                         "D2 3C 78 E9 FF 00 00 01")
+    assert crc16(data) == 0xE569
+
+
+def test_crc_empty_is_seed():
+    assert crc16(b"") == 0xFFFF
+
+
+def test_header_crc_order():
+    word0, word1 = 0x012A, 0x0A0B
+    assert header_crc(word0, word1) == crc16(bytes([0x2A, 0x01, 0x0B, 0x0A]))
+    assert header_copy(0x2A, 0x0A0B, vcx=1)[2] == header_crc(word0, word1)
+
+
+# ----------------------------------------------------------------------------
+# Packing
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("dt, data, pixels", [
+    (DT_RAW8, [0x12], [0x12]),
+    (DT_RAW10, [0x12, 0x34, 0x56, 0x78, 0xE4], [0x048, 0x0D1, 0x15A, 0x1E3]),
+    (DT_RAW12, [0xAB, 0xCD, 0xEF], [0xABF, 0xCDE]),
+    (DT_RAW14, [0x11, 0x22, 0x33, 0x44, 0x85, 0x6C, 0xF7],
+     [0x0445, 0x08B2, 0x0CF6, 0x113D]),
+    (DT_YUV422, [0x80, 0x10], [0x8010]),
+])
+def test_packing_examples(dt, data, pixels):
+    assert unpack(dt, bytes(data)) == (pixels, False)
+    assert pack_group(dt, pixels) == data
+
+
+@pytest.mark.parametrize("dt", sorted(FORMATS))
+def test_packing_round_trip(dt):
+    size, group, _ = FORMATS[dt]
+    width = {DT_RAW8: 8, DT_RAW10: 10, DT_RAW12: 12, DT_RAW14: 14,
+             DT_YUV422: 16}[dt]
+    pixels = [(0x9E37 * (i + 1)) & ((1 << width) - 1) for i in range(4 * group)]
+    data = []
+    for g in range(0, len(pixels), group):
+        data += pack_group(dt, pixels[g:g + group])
+    assert len(data) == 4 * size
+    assert unpack(dt, bytes(data)) == (pixels, False)
+
+
+def test_incomplete_group_is_dropped_and_flagged():
+    pixels, partial = unpack(DT_RAW10, bytes(range(7)))
+    assert len(pixels) == 4 and partial
+    pixels, partial = unpack(DT_RAW14, bytes(6))
+    assert pixels == [] and partial
+    assert unpack(DT_YUV422, bytes(3))[1]
+
+
+# ----------------------------------------------------------------------------
+# Packet builder
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("wc", range(0, 13))
+def test_long_packet_layout(wc):
+    payload = bytes(range(1, wc + 1))
+    packet = Packet(dt=DT_RAW8, wc=wc, vc=2, payload=payload, filler=0xA5)
+    trios = packet.trio_words()
+    count = 6 + -(-(wc + 2) // 6)
+    assert [len(t) for t in trios] == [count] * 3
+    assert count == packet_words(DT_RAW8, wc)
+    for t in range(3):
+        assert trios[t][0:3] == header_copy(0x80 | DT_RAW8, wc)
+        assert trios[t][3:6] == header_copy(0x80 | DT_RAW8, wc)
+    stream = []
+    for j in range(6, count):
+        for t in range(3):
+            stream += [trios[t][j] & 0xFF, trios[t][j] >> 8]
+    crc = crc16(payload)
+    assert bytes(stream[:wc]) == payload
+    assert stream[wc] == crc & 0xFF and stream[wc + 1] == crc >> 8
+    assert all(b == 0xA5 for b in stream[wc + 2:])
+
+
+def test_short_packet_has_header_only():
+    trios = Packet(dt=DT_FS, wc=7).trio_words()
+    assert [len(t) for t in trios] == [6, 6, 6]
+
+
+def test_faults_in_builder():
+    packet = Packet(dt=DT_RAW8, wc=6, payload=bytes(6), bad_crc=(1, 4),
+                    crc_xor=0x0100)
+    trios = packet.trio_words()
+    good = header_copy(DT_RAW8, 6)
+    assert trios[0][3:6] != good and trios[0][0:3] == good
+    assert trios[2][0:3] != good and trios[2][3:6] == good
+    assert packet.payload_crc() == crc16(bytes(6)) ^ 0x0100
+    assert trios[0][7] == packet.payload_crc()
+
+
+# ----------------------------------------------------------------------------
+# Header vote
+# ----------------------------------------------------------------------------
+
+def copies(bad=(), override=None):
+    result = [header_copy(DT_RAW8, 40) for _ in range(6)]
+    for index, words in (override or {}).items():
+        result[index] = words
+    for index in bad:
+        result[index] = result[index][:2] + [result[index][2] ^ 0x8001]
+    return result
+
+
+@pytest.mark.parametrize("bad", [(), (0,), (2, 5), (0, 1, 2), (1, 2, 3, 4),
+                                 (0, 1, 2, 3, 4)])
+def test_vote_accepts_any_good_copy(bad):
+    assert vote(copies(bad)) == (DT_RAW8, 0, 40)
+
+
+def test_vote_rejects_six_bad_copies():
+    assert vote(copies(range(6))) is None
+
+
+@pytest.mark.parametrize("other", [
+    header_copy(DT_RAW8, 41), header_copy(DT_RAW10, 40),
+    header_copy(DT_RAW8 | 0x40, 40), header_copy(DT_RAW8, 40, vcx=2),
+])
+def test_vote_rejects_good_copies_that_disagree(other):
+    assert vote(copies(override={3: other})) is None
+
+
+def test_vote_ignores_bad_copy_that_disagrees():
+    other = header_copy(DT_RAW8, 99)
+    assert vote(copies(bad=(3,), override={3: other})) == (DT_RAW8, 0, 40)
+
+
+def test_vote_does_not_compare_reserved_bits():
+    other = header_copy(DT_RAW8, 40, reserved=0x2A)
+    assert vote(copies(override={5: other})) == (DT_RAW8, 0, 40)
+
+
+def test_vote_takes_single_good_copy_fields():
+    other = header_copy(DT_RAW12, 30)
+    result = copies(bad=(0, 1, 2, 3, 4), override={5: other})
+    assert vote(result) == (DT_RAW12, 0, 30)
+
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+def test_line_and_markers():
+    port = PortModel(0)
+    pixels = list(range(1, 14))
+    trios = join(timeline(Packet(dt=DT_FS, wc=5, vc=1)),
+                 timeline(line_packet(DT_RAW8, pixels, vc=1), 20),
+                 timeline(Packet(dt=DT_FE, wc=5, vc=1), 200))
+    items = port.run(trios)
+    assert [i.kind for i in items] == ["fs", "line", "fe"]
+    assert items[1].pixels == pixels and not items[1].error
+    beats = item_beats(items[1], 3)
+    assert [b.keep for b in beats] == [0xFF, 0x1F]
+    assert beats[0].line_start and beats[1].line_end and beats[1].source == 3
+    assert beats[1].data == sum(p << (16 * i) for i, p in enumerate(pixels[8:]))
+    assert item_beats(items[0])[0].data == 5
+    assert port.count["packets"] == 3 and port.count["lines"] == 1
+    assert port.count["frames"] == 1
+
+
+def test_empty_line_is_one_beat():
+    port = PortModel(0)
+    items = port.run(timeline(Packet(dt=DT_RAW10, wc=0)))
+    beats = item_beats(items[0])
+    assert len(beats) == 1 and beats[0].keep == 0
+    assert beats[0].line_start and beats[0].line_end and not beats[0].error
+
+
+def test_crc_error_flags_line():
+    port = PortModel(0)
+    packet = line_packet(DT_RAW12, list(range(10)), crc_xor=1)
+    items = port.run(timeline(packet))
+    assert items[0].error and items[0].pixels == list(range(10))
+    assert port.read(REG_CNT_CRC_ERR) == (1, False)
+    assert port.read(REG_STATUS)[0] == 0x200
+
+
+def test_header_error_sets_every_lost_flag():
+    port = PortModel(0)
+    bad = line_packet(DT_RAW8, [1] * 8, bad_crc=tuple(range(6)))
+    good = line_packet(DT_RAW8, [2] * 8, vc=2)
+    items = port.run(join(timeline(bad), timeline(good, 200)))
+    assert len(items) == 1 and items[0].error
+    assert port.read(REG_CNT_HEADER_ERR) == (1, False)
+    assert port.read(REG_STATUS)[0] == 0x100 | 0b1011
+
+
+def test_lost_flag_needs_queued_lines_read():
+    port = PortModel(0)
+    line = line_packet(DT_RAW8, [3] * 400)
+    bad = Packet(dt=DT_FS, wc=1, bad_crc=tuple(range(6)))
+    with pytest.raises(AmbiguousStimulus):
+        port.run(join(timeline(line), timeline(bad, 80)))
+
+
+@pytest.mark.parametrize("lag, aborted", [(8, False), (9, False),
+                                          (10, True), (14, True)])
+def test_skew_limit(lag, aborted):
+    port = PortModel(0)
+    packet = line_packet(DT_RAW8, list(range(48)))
+    items = port.run(timeline(packet, skew=(0, lag, 0)))
+    assert port.read(REG_CNT_ABORT)[0] == int(aborted)
+    if aborted:
+        assert items == [] and port.lost == [True] * 4
+    else:
+        assert items[0].pixels == list(range(48)) and not items[0].error
+
+
+def test_trio_stop_closes_line_with_prefix():
+    port = PortModel(0)
+    pixels = [i & 0xFF for i in range(600)]
+    broken = line_packet(DT_RAW8, pixels, vc=1)
+    clean = line_packet(DT_RAW8, pixels[:30], vc=1)
+    items = port.run(join(timeline(broken, stop={1: 40}),
+                          timeline(clean, 400)))
+    assert items[0].prefix and items[0].error
+    assert items[0].pixels == pixels[:len(items[0].pixels)]
+    assert len(items[0].pixels) <= 6 * (40 - 6)
+    assert items[1].pixels == pixels[:30] and not items[1].error
+    assert port.read(REG_CNT_ABORT)[0] == 1 and port.lost == [False] * 4
+
+
+def test_long_line_is_cut():
+    port = PortModel(0)
+    items = port.run(timeline(line_packet(DT_RAW8, [7] * 8200, vc=3)))
+    assert len(items[0].pixels) == 8192 and items[0].error
+    assert port.read(REG_CNT_LINE_OVERFLOW)[0] == 1
+    assert port.lost == [False] * 4
+
+
+def test_filters():
+    port = PortModel(0)
+    port.write(REG_DT_ENABLE, 0x1F1F1F1E)
+    trios = join(
+        timeline(Packet(dt=DT_RAW8, wc=6, vc=1, vcx=1, payload=bytes(6))),
+        timeline(line_packet(DT_RAW8, [1] * 6), 40),
+        timeline(line_packet(DT_RAW8, [1] * 6, vc=1), 80),
+        timeline(Packet(dt=0x24, wc=6, payload=bytes(6)), 120),
+        timeline(Packet(dt=0x02, wc=0), 160),
+        timeline(Packet(dt=0x0C, wc=0), 200),
+        timeline(Packet(dt=DT_FE, wc=3, vcx=2), 240),
+    )
+    items = port.run(trios)
+    assert [(i.kind, i.vc) for i in items] == [("line", 1)]
+    assert port.read(REG_CNT_VC_DROP)[0] == 2
+    assert port.read(REG_CNT_TYPE_DROP)[0] == 2
+    assert port.read(REG_CNT_SHORT_DROP)[0] == 2
+    assert port.read(REG_CNT_PACKETS)[0] == 7
+
+
+def test_disabled_port_ignores_trios():
+    port = PortModel(0)
+    port.write(0x004, 0)
+    assert port.run(timeline(line_packet(DT_RAW8, [1] * 8))) == []
+    assert port.read(REG_CNT_PACKETS)[0] == 0
+
+
+# ----------------------------------------------------------------------------
+# Registers and routes
+# ----------------------------------------------------------------------------
+
+def test_register_map():
+    top = TopModel()
+    assert top.access(0, 0x000, False) == (TOP_ID, False)
+    assert top.access(3, REG_PORT_ID, False) == (PORT_ID, False)
+    assert top.access(3, REG_PORT_ID, True, 5) == (None, True)
+    assert top.access(7, 0x000, False) == (None, True)
+    assert top.access(2, 0x03C, False) == (None, True)
+    assert top.access(0, 0x040, False) == (None, True)
+    assert top.access(0, 0x004 + 4 * 5, False) == (0x5555, False)
+    assert top.access(0, 0x004, True, 0xFFFFFFFF) == (0xFFFFFFFF, False)
+    assert top.access(0, 0x005, False) == (0x7777, False)
+    assert top.access(1, REG_DT_ENABLE, True, 0xFFFFFFFF)[1] is False
+    assert top.access(1, REG_DT_ENABLE, False) == (0x1F1F1F1F, False)
+
+
+def test_status_write_one_to_clear():
+    port = PortModel(0)
+    port.sticky = 0x1F00
+    port.lost[2] = True
+    port.write(REG_STATUS, 0x0000020F)
+    assert port.read(REG_STATUS)[0] == 0x1D04
+
+
+def test_counter_saturates_and_clears():
+    port = PortModel(0)
+    port.bump("abort", 0x1FFFF)
+    assert port.read(REG_CNT_ABORT)[0] == 0xFFFF
+    port.write(REG_CNT_ABORT, 0x1234)
+    assert port.read(REG_CNT_ABORT)[0] == 0
+
+
+def test_disabled_route_counts_beats():
+    top = TopModel()
+    top.write(0x004 + 4 * 2, 0x0444)
+    port = top.ports[2]
+    items = port.run(timeline(line_packet(DT_RAW8, [1] * 20, vc=3)))
+    routed = top.deliver(2, items)
+    assert routed[0][1] is None and top.route_drops == 3
+    assert top.out_lines == [0, 0, 0, 0] and port.count["lines"] == 1

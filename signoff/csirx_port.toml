@@ -1,0 +1,23 @@
+# ============================================================================
+# csirx_port.toml: sign-off configuration of the receive port partition
+# ============================================================================
+
+include = "signoff/csirx_port.limits.toml"
+design  = "designs/csirx_port.json"
+
+[files]
+synth = "build/csirx_port/synth.v"
+odb   = "build/csirx_port/final.odb"
+gds   = "build/csirx_port/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/csirx_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/csirx_port.sdc"]
