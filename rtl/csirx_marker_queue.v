@@ -1,0 +1,232 @@
+// ============================================================================
+// csirx_marker_queue.v: frame marker queue ordered behind lines
+// ============================================================================
+
+module csirx_marker_queue (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+
+    // Marker from the front end that missed the bypass
+    input  wire        push,
+    input  wire        push_frame_end,
+    input  wire [1:0]  push_vc,
+    input  wire [15:0] push_frame_number,
+
+    // Oldest marker whose own lines have all left
+    input  wire        pop,
+    output reg         head_valid,
+    output reg         head_frame_end,
+    output reg  [1:0]  head_vc,
+    output reg  [15:0] head_frame_number,
+
+    // Lines of each VC between start and last beat
+    input  wire        line_enter,
+    input  wire [1:0]  line_enter_vc,
+    input  wire        line_leave,
+    input  wire [1:0]  line_leave_vc,
+    output wire [3:0]  vc_idle,
+
+    // Loss
+    output wire [3:0]  lost_set,
+    output reg         event_marker_drop
+);
+
+    integer k;
+
+    // ------------------------------------------------------------------------
+    // Line numbers per VC
+    // ------------------------------------------------------------------------
+
+    // Lines that entered and left, counted modulo 16 per VC. A marker
+    // records the entered count of its VC, and the lines ahead of it are
+    // that number less the left count. At most 13 lines of a VC are
+    // pending, so four bits do not wrap.
+    reg  [15:0] entered;
+    reg  [15:0] left;
+    reg  [15:0] entered_next;
+    wire [3:0]  enter_onehot = {4{line_enter}} & (4'b0001 << line_enter_vc);
+    wire [3:0]  leave_onehot = {4{line_leave}} & (4'b0001 << line_leave_vc);
+
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1)
+            entered_next[4*k +: 4] = entered[4*k +: 4] + {3'd0, enter_onehot[k]};
+    end
+
+    reg [15:0] left_plus;
+
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1)
+            left_plus[4*k +: 4] = left[4*k +: 4] + 4'd1;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            entered <= 16'd0;
+            left    <= 16'd0;
+        end else begin
+            entered <= entered_next;
+            for (k = 0; k < 4; k = k + 1)
+                if (leave_onehot[k])
+                    left[4*k +: 4] <= left_plus[4*k +: 4];
+        end
+    end
+
+    // A line that starts in the marker's own cycle is taken as the earlier one.
+    genvar v;
+    generate
+        for (v = 0; v < 4; v = v + 1) begin : idle
+            assign vc_idle[v] = (entered[4*v +: 4] == left[4*v +: 4]) & ~enter_onehot[v];
+        end
+    endgenerate
+
+    wire [3:0] push_target = entered_next[4*push_vc +: 4];
+
+    // ------------------------------------------------------------------------
+    // Entries in arrival order, oldest at index 0
+    // ------------------------------------------------------------------------
+
+    wire [7:0]   valid;
+    wire [7:0]   frame_end;
+    wire [15:0]  vc;
+    wire [127:0] frame_number;
+    wire [31:0]  target_above;
+
+    // Drop on full
+    wire full = valid[7];
+    wire drop = push & full;
+
+    assign lost_set = {4{drop}} & (4'b0001 << push_vc);
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            event_marker_drop <= 1'b0;
+        else
+            event_marker_drop <= drop;
+    end
+
+    // Oldest entry whose VC has let all earlier lines go. Eligibility is
+    // registered from the next state, so the choice starts at flops.
+    wire [7:0] eligible;
+    reg  [7:0] select;
+    reg  [7:0] at_or_above;
+
+    always @(*) begin
+        select[0]      = eligible[0];
+        at_or_above[0] = eligible[0];
+        for (k = 1; k < 8; k = k + 1) begin
+            select[k]      = eligible[k] & ~at_or_above[k-1];
+            at_or_above[k] = eligible[k] | at_or_above[k-1];
+        end
+    end
+
+    always @(*) begin
+        head_valid        = |eligible;
+        head_frame_end    = 1'b0;
+        head_vc           = 2'd0;
+        head_frame_number = 16'd0;
+        for (k = 0; k < 8; k = k + 1) begin
+            head_frame_end    = head_frame_end    | (select[k] & frame_end[k]);
+            head_vc           = head_vc           | ({2{select[k]}} & vc[2*k +: 2]);
+            head_frame_number = head_frame_number | ({16{select[k]}} & frame_number[16*k +: 16]);
+        end
+    end
+
+    // Collapse above the popped entry, an empty entry entering at the top
+    wire [7:0]   shift        = {8{pop}} & at_or_above;
+    wire [7:0]   valid_above  = {1'b0, valid[7:1]};
+    wire [7:0]   end_above    = {1'b0, frame_end[7:1]};
+    wire [15:0]  vc_above     = {2'd0, vc[15:2]};
+    wire [127:0] number_above = {16'd0, frame_number[127:16]};
+
+    assign target_above[31:28] = 4'd0;
+
+    // Eligibility after this cycle of each entry and of a new marker. Both
+    // outcomes of this cycle's line leave are compared ahead of it.
+    wire [7:0] ready;
+    wire [7:0] ready_above = {1'b0, ready[7:1]};
+    wire       push_enter   = enter_onehot[push_vc];
+    wire       push_leave   = leave_onehot[push_vc];
+    wire       push_none    = (entered[4*push_vc +: 4] == left[4*push_vc +: 4]);
+    wire       push_one     = (entered[4*push_vc +: 4] == left_plus[4*push_vc +: 4]);
+    wire       push_ready   = (push_enter ^ push_leave) ? (push_leave & push_one) : push_none;
+
+    // New marker goes to the first free slot after the collapse
+    reg [7:0] kept_valid;
+    reg [7:0] push_here;
+
+    always @(*) begin
+        for (k = 0; k < 8; k = k + 1)
+            kept_valid[k] = shift[k] ? valid_above[k] : valid[k];
+        push_here[0] = push & ~full & ~kept_valid[0];
+        for (k = 1; k < 8; k = k + 1)
+            push_here[k] = push & ~full & ~kept_valid[k] & kept_valid[k-1];
+    end
+
+    // Entry registers
+    genvar i;
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : entry
+            reg        valid_q;
+            reg        frame_end_q;
+            reg [1:0]  vc_q;
+            reg [15:0] frame_number_q;
+            reg [3:0]  target_q;
+            reg        eligible_q;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    valid_q    <= 1'b0;
+                    eligible_q <= 1'b0;
+                end else begin
+                    valid_q    <= push_here[i] | kept_valid[i];
+                    eligible_q <= push_here[i] ? push_ready : (shift[i] ? ready_above[i] : ready[i]);
+                end
+            end
+
+            wire payload_clk;
+
+            csirx_clock_gate u_gate (
+                .clk          (clk),
+                .enable       (shift[i] | push_here[i]),
+                .reset_active (~rst_n),
+                .scan_en      (scan_en),
+                .gated_clk    (payload_clk)
+            );
+
+            // The gate opens only for a push or a shift.
+            always @(posedge payload_clk) begin
+                if (push_here[i]) begin
+                    frame_end_q    <= push_frame_end;
+                    vc_q           <= push_vc;
+                    frame_number_q <= push_frame_number;
+                    target_q       <= push_target;
+                end else begin
+                    frame_end_q    <= end_above[i];
+                    vc_q           <= vc_above[2*i +: 2];
+                    frame_number_q <= number_above[16*i +: 16];
+                    target_q       <= target_above[4*i +: 4];
+                end
+            end
+
+            // Eligibility of this entry after the cycle, wherever it moves
+            wire leave_here = leave_onehot[vc_q];
+            wire match_now  = (left[4*vc_q +: 4] == target_q);
+            wire match_next = (left_plus[4*vc_q +: 4] == target_q);
+
+            assign ready[i] = valid_q & (leave_here ? match_next : match_now);
+
+            assign valid[i]                 = valid_q;
+            assign eligible[i]              = eligible_q;
+            assign frame_end[i]             = frame_end_q;
+            assign vc[2*i +: 2]             = vc_q;
+            assign frame_number[16*i +: 16] = frame_number_q;
+
+            // Each entry's target also feeds the collapse of the entry below.
+            if (i > 0) begin : below
+                assign target_above[4*i-4 +: 4] = target_q;
+            end
+        end
+    endgenerate
+
+endmodule
