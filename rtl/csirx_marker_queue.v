@@ -54,10 +54,13 @@ module csirx_marker_queue (
     end
 
     reg [15:0] left_plus;
+    reg [15:0] left_next;
 
     always @(*) begin
-        for (k = 0; k < 4; k = k + 1)
+        for (k = 0; k < 4; k = k + 1) begin
             left_plus[4*k +: 4] = left[4*k +: 4] + 4'd1;
+            left_next[4*k +: 4] = leave_onehot[k] ? left_plus[4*k +: 4] : left[4*k +: 4];
+        end
     end
 
     always @(posedge clk) begin
@@ -66,9 +69,7 @@ module csirx_marker_queue (
             left    <= 16'd0;
         end else begin
             entered <= entered_next;
-            for (k = 0; k < 4; k = k + 1)
-                if (leave_onehot[k])
-                    left[4*k +: 4] <= left_plus[4*k +: 4];
+            left    <= left_next;
         end
     end
 

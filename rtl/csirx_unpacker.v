@@ -52,11 +52,10 @@ module csirx_unpacker #(
     // for 6 bytes a cycle in every format at 6 pixels a cycle and above.
     localparam BUFFER_BYTES = NEED_MAX + 7;
     localparam ROOM         = BUFFER_BYTES - 6;
-    localparam YUV          = 2 * PPC;
 
     localparam [4:0] ROOM_LIMIT = ROOM[4:0];
     localparam [4:0] PPC_BYTES  = PPC[4:0];
-    localparam [4:0] YUV_BYTES  = YUV[4:0];
+    localparam [4:0] YUV_BYTES  = NEED_YUV[4:0];
     localparam [3:0] PPC_COUNT  = PPC[3:0];
 
     // Format flags {yuv, raw14, raw12, raw10}, none set for RAW8

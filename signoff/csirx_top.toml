@@ -27,3 +27,10 @@ sdc  = ["constraints/csirx_top.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/csirx_top.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after placement; the RTL declares the scan ports with scan_out tied low"
