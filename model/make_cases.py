@@ -52,6 +52,7 @@ OP_RATE_CHECK = 0x0E
 OP_QUIET_CHECK = 0x0F
 OP_LOSS_CHECK = 0x10
 OP_WAIT_UNTIL = 0x11
+OP_MARKER_ROUNDS = 0x12
 
 # ring flags
 RF_WRITE = 1 << 0
@@ -79,6 +80,7 @@ EXP_EITHER = 9
 READY_LOW = 0
 READY_HIGH = 1
 READY_RANDOM = 2
+READY_SPARSE = 3
 
 # expected beat attributes
 ATTR_ERR_ANY = 1 << 154
@@ -521,65 +523,78 @@ def run_workload():
     return c
 
 
+# Outputs of VC0 to VC3 for each port. Each VC puts three ports on each of
+# two outputs, and every output takes two different groups of three.
+SHARED_ROUTES = [
+    (0, 2, 1, 3),
+    (0, 2, 0, 2),
+    (0, 2, 1, 3),
+    (1, 3, 0, 2),
+    (1, 3, 1, 3),
+    (1, 3, 0, 2),
+]
+
+
+def route_word(outputs):
+    return sum(((output & 3) | 4) << (4 * vc)
+               for vc, output in enumerate(outputs))
+
+
+def shared_routes(c):
+    for port, outputs in enumerate(SHARED_ROUTES):
+        c.ring(0, REG_ROUTE_BASE + 4 * port, True, route_word(outputs))
+
+
 def run_latency():
     c = Case("latency", 2)
     c.ready([READY_HIGH] * 4)
-    # ports 0, 2 and 4 share output 0, ports 1 and 5 share output 1
-    c.ring(0, REG_ROUTE_BASE + 4 * 2, True, 0x4444)
+    shared_routes(c)
 
+    # Every frame start is measured: each round meets the conditions of the
+    # bound, with three ports presenting a marker to each output at once.
     def attr(port, item):
-        if item.kind == "fs" and port in (0, 2, 4):
-            return ATTR_MEASURE
-        return 0
+        return ATTR_MEASURE if item.kind == "fs" else 0
 
     c.go(attr)
-    sharing = [0, 2, 4]
-    period = 1900
-    rounds = 3
-    skews = [(0, 8, 8), (8, 0, 4), (3, 8, 0), (8, 8, 0)]
-    for r in range(rounds):
-        base = 10 + r * period
-        marker_vc = r % 2
-        other_vc = 1 - marker_vc
-        # a long line of the other VC holds output 0 busy
-        t4 = c.line(4, DT_RAW10, 4096, base, vc=other_vc, rate=GSYM6)
-        t0 = c.line(0, DT_RAW8, 1500, base + 400, vc=other_vc, rate=GSYM6)
-        t2 = c.line(2, DT_RAW8, 1200, base + 500, vc=other_vc, rate=GSYM6)
-        fs = max(t4, t0, t2) + 40
-        ends = []
-        for k, port in enumerate(sharing):
-            skew = skews[(r + k) % 4]
-            phase = ((r + k) % 3, (r + 2 * k) % 5, (r + k + 1) % 7)
-            ends.append(c.marker(port, DT_FS, 100 + r, fs, vc=marker_vc,
-                                 rate=GSYM6, skew=skew, phase=phase))
-        t = max(ends) + 20
-        for port in sharing:
-            u = c.line(port, DT_RAW8, 480, t, vc=marker_vc, rate=GSYM6)
-            c.marker(port, DT_FE, 100 + r, u + 12, vc=marker_vc, rate=GSYM6)
-
-    # two ports at 4.67 and 2.34 pixels a cycle on output 1
-    span = rounds * period
-    t = 20
-    while True:
-        count = 4000
-        if t + count * 9 // 42 + 20 > span:
-            break
-        t = c.line(1, DT_RAW8, count, t, rate=GSYM6)
-    t = 30
-    n = 0
-    while True:
-        count = 8000 if n < 1 else 4800
-        if t + count * 18 // 42 + 20 > span:
-            break
-        t = c.line(5, DT_RAW8, count, t, vc=1, rate=GSYM3)
-        n += 1
+    # The last header word of the lagging trio comes 18 cycles after the
+    # first word. One port of each group starts a cycle ahead of the other
+    # two, which then meet it at the output.
+    period = 190
+    for r in range(8):
+        base = 120 + r * period
+        vc = r % 4
+        for port in range(6):
+            group = [p for p in range(6)
+                     if SHARED_ROUTES[p][vc] == SHARED_ROUTES[port][vc]]
+            early = group[-1] if r < 4 else group[0]
+            start = base + (0 if port == early else 1)
+            c.marker(port, DT_FS, 50 + r, start, vc=vc, rate=GSYM6,
+                     skew=(0, 8, 8), phase=(6, 6, 6))
+    for r in range(8, 48):
+        base = 120 + r * period
+        vc = r % 4
+        # lines of another VC leave two ports on different outputs while
+        # the markers arrive
+        other = (vc + 1 + (r // 4) % 3) % 4
+        for port in ((r // 2) % 6, (r // 2 + 3) % 6):
+            c.line(port, DT_RAW8, 360, base - 72, vc=other, rate=GSYM6)
+        for port in range(6):
+            lag = 8 if (r + port) % 3 else c.rng.randrange(9)
+            skew = [c.rng.randrange(lag + 1) for _ in range(3)]
+            skew[(r + port) % 3] = 0
+            skew[(r + port + 1) % 3] = lag
+            phase = tuple(c.rng.randrange(7) for _ in range(3))
+            start = base + 20 + c.rng.randrange(3)
+            t = c.marker(port, DT_FS, 100 + r, start, vc=vc, rate=GSYM6,
+                         skew=tuple(skew), phase=phase)
+            c.marker(port, DT_FE, 100 + r, t + 40, vc=vc, rate=GSYM6)
     c.finish()
 
-    for node in (1, 3, 5, 2, 6):
-        c.ring(node, REG_CNT_LINE_OVERFLOW)
-        c.ring(node, REG_CNT_MARKER_DROP)
+    for node in range(1, 7):
         c.ring(node, REG_CNT_FRAMES)
-    c.ring(0, REG_OUT_BASE + 4)
+        c.ring(node, REG_CNT_MARKER_DROP)
+    for n in range(4):
+        c.ring(0, REG_OUT_BASE + 8 * n + 4)
     return c
 
 
@@ -631,24 +646,29 @@ def run_formats():
     return c
 
 
-def header_variants():
-    """Packets with header faults, each with its expected acceptance."""
+def header_variants(port=0):
+    """Packets with header faults. Disagreeing copies move with the port."""
     cases = []
-    # bad PH CRC on 1 to 6 copies
-    for bad in [(0,), (5,), (0, 3), (1, 4, 5), (0, 1, 2, 3), (1, 2, 3, 4, 5),
-                (0, 2, 3, 4, 5), (0, 1, 2, 3, 4, 5)]:
+    # bad PH CRC on every single copy, every trio, every copy set
+    for bad in [(0,), (1,), (2,), (3,), (4,), (5,), (0, 1), (2, 3), (4, 5),
+                (0, 2, 4), (1, 3, 5), (0, 3), (1, 4, 5), (0, 1, 2, 3),
+                (1, 2, 3, 4, 5), (0, 2, 3, 4, 5), (0, 1, 2, 3, 4),
+                (0, 1, 2, 3, 4, 5)]:
         cases.append({"bad_crc": bad})
+
+    def at(index):
+        return (index + port) % 6
     # good copies that disagree
-    cases.append({"copy": {2: ("wc", 1)}})
-    cases.append({"copy": {5: ("dt", DT_RAW10)}})
-    cases.append({"copy": {3: ("vcx", 1)}})
-    cases.append({"copy": {0: ("vc", 1)}, "bad_crc": (1, 2)})
+    cases.append({"copy": {at(2): ("wc", 1)}})
+    cases.append({"copy": {at(5): ("dt", DT_RAW10)}})
+    cases.append({"copy": {at(3): ("vcx", 1)}})
+    cases.append({"copy": {at(0): ("vc", 1)}, "bad_crc": (at(1), at(2))})
     # disagreeing copies with a bad CRC are ignored
-    cases.append({"copy": {4: ("wc", 7)}, "bad_crc": (4,)})
-    cases.append({"copy": {1: ("dt", DT_RAW12), 3: ("wc", 9)},
-                  "bad_crc": (1, 3)})
+    cases.append({"copy": {at(4): ("wc", 7)}, "bad_crc": (at(4),)})
+    cases.append({"copy": {at(1): ("dt", DT_RAW12), at(3): ("wc", 9)},
+                  "bad_crc": (at(1), at(3))})
     # reserved bits are not compared
-    cases.append({"copy": {2: ("reserved", 0x15)}})
+    cases.append({"copy": {at(2): ("reserved", 0x15)}})
     return cases
 
 
@@ -675,26 +695,24 @@ def run_header():
     c = Case("header", 4)
     c.ready([READY_HIGH] * 4)
     c.go()
-    t = [0, 0]
-    for k, spec in enumerate(header_variants()):
-        for side, port in enumerate((3, 0)):
-            vc = (k + side) % 4
-            packet = line_packet(DT_RAW8, c.pixels(DT_RAW8, 60 + 6 * k),
-                                 vc=vc)
-            if side:
-                packet = Packet(dt=DT_FE if k % 2 else DT_FS, wc=k, vc=vc)
+    for port in range(6):
+        t = 7 * port
+        for k, spec in enumerate(header_variants(port)):
+            vc = (k + port) % 4
+            if (k + port) % 2:
+                packet = Packet(dt=DT_FE if k % 4 > 1 else DT_FS, wc=k, vc=vc)
+            else:
+                packet = line_packet(DT_RAW8, c.pixels(DT_RAW8, 60 + 6 * k),
+                                     vc=vc)
             apply_header(packet, spec)
-            t[side] = c.send(port, packet, t[side] + 10, rate=GSYM6)
-            t[side] += 150
+            t = c.send(port, packet, t + 100, rate=GSYM6)
             # one clean line on every VC takes the lost flags
             for v in range(4):
-                t[side] = c.line(port, DT_RAW10, 16 + 4 * v, t[side], vc=v,
-                                 rate=GSYM6)
-                t[side] += 120
+                t = c.line(port, DT_RAW10, 16 + 4 * v, t + 12, vc=v,
+                           rate=GSYM6)
     c.finish()
-    for node in (1, 4):
-        for addr in (REG_CNT_PACKETS, REG_CNT_HEADER_ERR, REG_STATUS,
-                     REG_CNT_LINES, REG_CNT_FRAMES):
+    for node in range(1, 7):
+        for addr in (REG_CNT_PACKETS, REG_CNT_HEADER_ERR):
             c.ring(node, addr)
 
     # a header error leaves every lost flag set until the next end beat
@@ -718,13 +736,13 @@ def run_crc():
     c = Case("crc", 5)
     c.ready([READY_HIGH, READY_RANDOM, READY_HIGH, READY_HIGH])
     c.go()
-    t = {1: 0, 2: 0}
+    t = [0] * 6
     k = 0
-    for dt in (DT_RAW8, DT_RAW10, DT_RAW12, DT_RAW14, DT_YUV422):
+    for dt in 2 * (DT_RAW8, DT_RAW10, DT_RAW12, DT_RAW14, DT_YUV422):
         for fault in ("data", "low", "high", "both", "none", "partial"):
-            port = 1 if k % 2 else 2
+            port = (k + k // 6) % 6
             size, group, _ = FORMATS[dt]
-            wc = size * (10 + 3 * k)
+            wc = size * (10 + 3 * (k % 30))
             if fault == "partial":
                 wc += 1 if size > 1 else 0
             payload = bytearray(c.payload(wc))
@@ -747,15 +765,15 @@ def run_crc():
                              rate=GSYM6 if k % 3 else FULL)
             k += 1
     # empty payload with a bad CRC, then a good one
-    for port in (1, 2):
+    for port in range(6):
         t[port] = c.send(port, Packet(dt=DT_RAW8, wc=0, crc_xor=0x1234),
                          t[port] + 20)
         t[port] = c.send(port, Packet(dt=DT_RAW8, wc=0), t[port] + 20)
     c.finish()
-    for node in (2, 3):
-        for addr in (REG_CNT_CRC_ERR, REG_STATUS, REG_CNT_PACKETS,
-                     REG_CNT_LINES):
+    for node in range(1, 7):
+        for addr in (REG_CNT_CRC_ERR, REG_STATUS):
             c.ring(node, addr)
+    for node in (2, 6):
         c.ring(node, REG_STATUS, True, 0x200)
         c.ring(node, REG_STATUS)
         c.ring(node, REG_CNT_CRC_ERR, True, 0)
@@ -767,38 +785,58 @@ def run_skew():
     c = Case("skew", 6)
     c.ready([READY_HIGH] * 4)
     c.go(check_timing=True)
-    t = [0] * 6
-    cases = [
-        ((8, 0, 0), FULL), ((0, 9, 0), FULL), ((0, 0, 9), GSYM6),
-        ((9, 9, 0), FULL), ((4, 0, 9), GSYM6), ((0, 8, 8), GSYM6),
-        ((10, 0, 0), FULL), ((0, 11, 0), GSYM6), ((0, 0, 15), FULL),
-        ((12, 12, 0), FULL), ((0, 10, 5), GSYM6),
-    ]
-    aborts = {p: 0 for p in range(6)}
-    for k, (skew, rate) in enumerate(cases):
-        port = k % 3
-        line = line_packet(DT_RAW8, c.pixels(DT_RAW8, 120 + 12 * k),
-                           vc=k % 4)
-        t[port] = c.send(port, line, t[port] + 10, rate=rate, skew=skew)
-        if max(skew) > 9:
+    aborts = [0] * 6
+    for port in range(6):
+        t = 5 * port
+        k = 0
+        for lead in range(3):
+            late = ((lead + 1) % 3, (lead + 2) % 3)
+            if port % 2:
+                late = late[::-1]
+            cases = [
+                ((9, 9), FULL, False),      # the leading buffer at depth
+                ((9, 4), GSYM6, False),
+                ((10, 10), FULL, True),
+                ((13, 2 + port), GSYM6, True),
+            ]
+            for (first, second), rate, abort in cases:
+                skew = [0, 0, 0]
+                skew[late[0]] = first
+                skew[late[1]] = second
+                line = line_packet(DT_RAW8, c.pixels(DT_RAW8, 180 + 12 * k),
+                                   vc=k % 4)
+                t = c.send(port, line, t + 10, rate=rate, skew=tuple(skew))
+                aborts[port] += abort
+                # clean packet after it
+                t = c.line(port, DT_RAW10, 64, t + 200, vc=k % 4, rate=rate)
+                t += 200
+                k += 1
+            # one trio lagging the other two by 9
+            skew = [0, 0, 0]
+            skew[lead] = 9
+            skew = tuple(skew)
+            line = line_packet(DT_RAW12, c.pixels(DT_RAW12, 160), vc=lead)
+            t = c.send(port, line, t + 10, rate=GSYM6, skew=skew)
+            t = c.line(port, DT_RAW12, 32, t + 200, vc=lead)
+            t += 200
+        # skew that grows inside a packet
+        line = line_packet(DT_RAW12, c.pixels(DT_RAW12, 400), vc=1)
+        stop = (port + 2) % 3
+        t = c.send(port, line, t + 10, stop={stop: 30}, resume={stop: t + 80})
+        aborts[port] += 1
+        t = c.line(port, DT_RAW12, 64, t + 200, vc=1)
+        if port == 1:
+            # lagging trios 10 and 11 words behind, then a clean packet
+            line = line_packet(DT_RAW8, c.pixels(DT_RAW8, 240), vc=2)
+            t = c.send(port, line, t + 200, skew=(0, 10, 11))
             aborts[port] += 1
-        t[port] += 200
-        # clean packet after it
-        t[port] = c.line(port, DT_RAW10, 64, t[port], vc=k % 4, rate=rate)
-        t[port] += 200
-    # skew that grows inside a packet
-    line = line_packet(DT_RAW12, c.pixels(DT_RAW12, 400), vc=1)
-    t[3] = c.send(3, line, 10, stop={2: 30}, resume={2: 60})
-    aborts[3] += 1
-    t[3] = c.line(3, DT_RAW12, 64, t[3] + 200, vc=1)
+            t = c.line(port, DT_RAW10, 64, t + 200, vc=2)
     c.finish()
-    for port in range(4):
+    for port in range(6):
         # a skew above 9 may cost a second abort for the late trio's words
         c.ring(port + 1, REG_CNT_ABORT, kind=EXP_RANGE,
-               expect=aborts[port], high=2 * aborts[port] if port < 3
-               else aborts[port])
+               expect=aborts[port], high=2 * aborts[port])
         c.ring(port + 1, REG_CNT_LINES)
-        c.ring(port + 1, REG_CNT_HEADER_ERR)
     return c
 
 
@@ -806,29 +844,34 @@ def run_trio_stop():
     c = Case("trio_stop", 7)
     c.ready([READY_HIGH] * 4)
     c.go()
-    # trio 1 stops after word 400 of a 1,366-word RAW8 line
-    line = line_packet(DT_RAW8, c.pixels(DT_RAW8, 8154), vc=0)
-    t = c.send(0, line, 10, stop={1: 400})
-    t = c.line(0, DT_RAW8, 2000, t + 50, vc=0)
-    t = c.line(0, DT_RAW8, 100, t + 1200, vc=1)
+    for first in (0, 3):
+        # one trio stops after word 400 of a 1,366-word RAW8 line
+        stopped = 1 if first == 0 else 2
+        line = line_packet(DT_RAW8, c.pixels(DT_RAW8, 8154), vc=0)
+        t = c.send(first, line, 10, stop={stopped: 400})
+        t = c.line(first, DT_RAW8, 2000, t + 50, vc=0)
+        t = c.line(first, DT_RAW8, 100, t + 1200, vc=1)
 
-    # every trio stops, and the next sync aborts the packet
-    line = line_packet(DT_RAW10, c.pixels(DT_RAW10, 800), vc=2)
-    t1 = c.send(1, line, 10, rate=GSYM6, stop={0: 50, 1: 50, 2: 50})
-    t1 = c.line(1, DT_RAW10, 80, t1 + 300, vc=2, rate=GSYM6)
+        # every trio stops, and the next sync aborts the packet
+        line = line_packet(DT_RAW10, c.pixels(DT_RAW10, 800), vc=2)
+        t1 = c.send(first + 1, line, 10, rate=GSYM6,
+                    stop={0: 50, 1: 50, 2: 50})
+        t1 = c.line(first + 1, DT_RAW10, 80, t1 + 300, vc=2, rate=GSYM6)
 
-    # trio 2 stops inside the header
-    line = line_packet(DT_RAW14, c.pixels(DT_RAW14, 200), vc=3)
-    t1 = c.send(1, line, t1 + 300, stop={2: 2})
-    for v in range(4):
-        t1 = c.line(1, DT_RAW14, 8, t1 + 300, vc=v)
+        # one trio stops inside the header
+        line = line_packet(DT_RAW14, c.pixels(DT_RAW14, 200), vc=3)
+        t1 = c.send(first + 1, line, t1 + 300, stop={2 - first // 3: 2})
+        for v in range(4):
+            t1 = c.line(first + 1, DT_RAW14, 8, t1 + 300, vc=v)
 
-    # trio 0 resumes the rest of its words without a sync
-    line = line_packet(DT_RAW8, c.pixels(DT_RAW8, 600), vc=1)
-    t2 = c.send(2, line, 10, stop={0: 20}, resume={0: 200})
-    c.line(2, DT_RAW8, 300, t2 + 100, vc=1)
+        # one trio resumes the rest of its words without a sync
+        line = line_packet(DT_RAW8, c.pixels(DT_RAW8, 600), vc=1)
+        resumed = first // 3
+        t2 = c.send(first + 2, line, 10, stop={resumed: 20},
+                    resume={resumed: 200})
+        c.line(first + 2, DT_RAW8, 300, t2 + 100, vc=1)
     c.finish()
-    for node in (1, 2, 3):
+    for node in range(1, 7):
         for addr in (REG_CNT_ABORT, REG_CNT_LINES, REG_STATUS,
                      REG_CNT_PACKETS):
             c.ring(node, addr)
@@ -865,7 +908,14 @@ def run_filter():
     put(Packet(dt=DT_FS, wc=5, vc=3))
     put(line_packet(DT_RAW8, c.pixels(DT_RAW8, 40), vc=3))
     put(Packet(dt=DT_FE, wc=5, vc=3))
+    # markers and short packets back to back at one word per cycle
+    u = 20
+    for k in range(32):
+        dt = (DT_FS, 0x02, DT_FE, 0x03)[k % 4]
+        u = c.send(0, Packet(dt=dt, wc=k // 4, vc=k % 3), u)
     c.finish()
+    c.ring(1, REG_CNT_SHORT_DROP)
+    c.ring(1, REG_CNT_FRAMES)
     for addr in (REG_CNT_PACKETS, REG_CNT_VC_DROP, REG_CNT_TYPE_DROP,
                  REG_CNT_SHORT_DROP, REG_CNT_LINES, REG_CNT_FRAMES,
                  REG_STATUS):
@@ -894,89 +944,193 @@ def run_filter():
 def run_stall():
     c = Case("stall", 9)
     c.ready([READY_HIGH] * 4)
-    # output 0 held low: port 0 sends RAW10 at 6 Gsym/s on VC0 and VC1
-    stall, release, span = 300, 5200, 8200
+
+    # Every output held low: each port sends RAW10 at 6 Gsym/s on two VCs
+    # until its line buffer, line queue and marker queue overflow.
+    stall, release, span = 300, 4300, 6300
     clean = release + 2500
-    c.go(lossy({0}, stall + 500, clean, stall - 600, clean),
+    c.go(lossy(set(range(6)), stall + 500, clean, stall - 600, clean),
          check_timing=False)
-    t = 0
-    n = 0
-    frame = 0
-    while t < span:
-        vc = n % 2
-        if stall + 2500 < t < stall + 4200:
-            # short frames fill the queues
-            t = c.marker(0, DT_FS, frame, t + 4, vc=vc, rate=GSYM6)
-            t = c.line(0, DT_RAW10, 32, t + 4, vc=vc, rate=GSYM6)
-            t = c.marker(0, DT_FE, frame, t + 4, vc=vc, rate=GSYM6)
-            frame += 1
-        else:
-            t = c.line(0, DT_RAW10, 1600, t + 4, vc=vc, rate=GSYM6)
-        n += 1
-    for vc in range(2):
-        t = c.line(0, DT_RAW10, 64, t + 20, vc=vc, rate=GSYM6)
+    for port in range(6):
+        t = 3 * port
+        n = 0
+        frame = 0
+        while t < span:
+            vc = (n + port) % 2
+            if stall + 2300 < t < stall + 3700:
+                # short frames fill the queues
+                t = c.marker(port, DT_FS, frame, t + 4, vc=vc, rate=GSYM6)
+                t = c.line(port, DT_RAW10, 32, t + 4, vc=vc, rate=GSYM6)
+                t = c.marker(port, DT_FE, frame, t + 4, vc=vc, rate=GSYM6)
+                frame += 1
+            else:
+                t = c.line(port, DT_RAW10, 1600, t + 4, vc=vc, rate=GSYM6)
+            n += 1
+        for vc in range(2):
+            t = c.line(port, DT_RAW10, 64, t + 20, vc=vc, rate=GSYM6)
     c.at(stall)
-    c.ready([READY_LOW, READY_HIGH, READY_HIGH, READY_HIGH])
+    c.ready([READY_LOW] * 4)
     c.at(release - 1)
-    c.command(OP_RATE_CHECK, kind=0, arg=256)
+    c.command(OP_RATE_CHECK, kind=2, arg=256)
     c.at(release)
     c.ready([READY_HIGH] * 4)
     c.finish()
-    c.command(OP_LOSS_CHECK, kind=0, arg=0x7)
-    stall_reads(c, 1, [0])
+    for port in range(6):
+        c.command(OP_LOSS_CHECK, kind=port, arg=0x7)
 
-    # DR-10: VC0 to output 0, VC1 to output 2; output 2 stalls both
-    c.ring(0, REG_ROUTE_BASE, True, 0x4464)
-    stall, release, span = 400, 4400, 6400
+    # An output that holds ready low stops every port routed to it. Port 5
+    # sends VC0 to output 1 and VC1 to output 2, and output 2 stalls both.
+    c.ring(0, REG_ROUTE_BASE + 4 * 5, True, 0x5565)
+    stall, release, span = 400, 4000, 5600
     clean = release + 2000
-    c.go(lossy({0}, stall + 500, clean, stall - 600, clean),
+    c.go(lossy({5}, stall + 500, clean, stall - 600, clean),
          check_timing=False)
     t = 0
     n = 0
     while t < span:
-        t = c.line(0, DT_RAW8, 1200, t + 4, vc=n % 2, rate=GSYM6)
+        t = c.line(5, DT_RAW8, 1200, t + 4, vc=n % 2, rate=GSYM6)
         n += 1
     for vc in range(2):
-        t = c.line(0, DT_RAW8, 64, t + 20, vc=vc, rate=GSYM6)
-    # port 4 keeps using output 0
+        t = c.line(5, DT_RAW8, 64, t + 20, vc=vc, rate=GSYM6)
+    # port 1 keeps using output 1
     u = 0
     while u < span:
-        u = c.line(4, DT_RAW8, 500, u + 10, vc=2, rate=GSYM3)
+        u = c.line(1, DT_RAW8, 500, u + 10, vc=2, rate=GSYM3)
     c.at(stall)
     c.ready([READY_HIGH, READY_HIGH, READY_LOW, READY_HIGH])
     c.at(stall + 1000)
-    c.command(OP_QUIET_CHECK, kind=0, arg=release - stall - 1100)
+    c.command(OP_QUIET_CHECK, kind=5, arg=release - stall - 1100)
     c.at(release)
     c.ready([READY_HIGH] * 4)
     c.finish()
-    c.command(OP_LOSS_CHECK, kind=0, arg=0x3)
-    stall_reads(c, 1, [0, 2])
-    c.ring(5, REG_CNT_LINE_OVERFLOW)
+    c.command(OP_LOSS_CHECK, kind=5, arg=0x3)
+
+    shared_routes(c)
+    marker_rounds(c)
+    marker_order(c)
+    marker_against_leave(c)
+    queue_overflow(c)
+
+    for node in range(1, 7):
+        port = node - 1
+        c.ring(node, REG_CNT_LINE_OVERFLOW, kind=EXP_LINE_LOSS, arg=port)
+        c.ring(node, REG_CNT_MARKER_DROP, kind=EXP_MARKER_DROP, arg=port)
+        c.ring(node, REG_CNT_LINES, kind=EXP_LINES, arg=port)
+        c.ring(node, REG_CNT_FRAMES, kind=EXP_FRAMES, arg=port)
+    for n in range(4):
+        c.ring(0, REG_OUT_BASE + 8 * n, kind=EXP_OUT_LINES, arg=n)
+        c.ring(0, REG_OUT_BASE + 8 * n + 4, kind=EXP_OUT_FRAMES, arg=n)
     return c
 
 
-def stall_reads(c, node, outputs):
-    """Registers after a lossy segment, then cleared to resynchronize."""
-    port = node - 1
-    model = c.top.ports[port]
-    c.ring(node, REG_CNT_LINE_OVERFLOW, kind=EXP_LINE_LOSS, arg=port)
-    c.ring(node, REG_CNT_MARKER_DROP, kind=EXP_MARKER_DROP, arg=port)
-    c.ring(node, REG_CNT_LINES, kind=EXP_LINES, arg=port)
-    c.ring(node, REG_CNT_FRAMES, kind=EXP_FRAMES, arg=port)
-    c.ring(node, REG_STATUS, kind=EXP_STATUS, arg=port,
-           expect=model.status() & ~(STATUS_LINE_OVERFLOW |
-                                     STATUS_MARKER_DROP))
-    c.ring(node, REG_CNT_PACKETS)
-    for n in outputs:
-        c.ring(0, REG_OUT_BASE + 8 * n, kind=EXP_OUT_LINES, arg=n)
-        c.ring(0, REG_OUT_BASE + 8 * n + 4, kind=EXP_OUT_FRAMES, arg=n)
-        c.ring(0, REG_OUT_BASE + 8 * n, True, 0)
-        c.ring(0, REG_OUT_BASE + 8 * n + 4, True, 0)
-    for addr in (REG_CNT_LINE_OVERFLOW, REG_CNT_MARKER_DROP, REG_CNT_LINES,
-                 REG_CNT_FRAMES):
-        c.ring(node, addr, True, 0)
-    c.ring(node, REG_STATUS, True, 0xFFFFFFFF)
-    c.ring(node, REG_STATUS)
+def marker_rounds(c):
+    """Markers queued on every port, then served round-robin per output."""
+    c.go(check_timing=False)
+    # VC1 puts ports 0-2 on output 2 and ports 3-5 on output 3, VC3 ports
+    # 0, 2, 4 on output 3 and ports 1, 3, 5 on output 2, and so on.
+    for k, vc in enumerate((1, 3, 0, 2)):
+        base = 20 + 320 * k
+        c.at(base)
+        c.ready([READY_LOW] * 4)
+        for port in range(6):
+            t = base + 5
+            for m in range(10):
+                t = c.marker(port, DT_FE if m % 2 else DT_FS, 16 * k + m // 2,
+                             t + 2, vc=vc)
+        c.at(base + 150)
+        for n in range(4):
+            ports = sum(1 << p for p in range(6) if SHARED_ROUTES[p][vc] == n)
+            if ports:
+                c.command(OP_MARKER_ROUNDS, kind=n, arg=ports | (7 << 8))
+        c.at(base + 160)
+        c.ready([READY_HIGH] * 4)
+    c.finish()
+
+
+def marker_order(c):
+    """A marker waits for its own VC's lines behind markers of another VC.
+
+    Each port queues a long VC2 line, two short VC1 lines and a VC0 line,
+    then a number of VC0 markers and last a VC1 marker, which sits in the
+    marker queue entry given by that number.
+    """
+    c.go(check_timing=False)
+    for r in range(8):
+        base = 20 + 300 * r
+        c.at(base)
+        c.ready([READY_LOW] * 4)
+        for port in range(6):
+            depth = (r + port) % 8
+            t = c.line(port, DT_RAW8, 128, base + 4 + port, vc=2)
+            t = c.line(port, DT_RAW8, 8, t + 2, vc=1)
+            t = c.line(port, DT_RAW8, 8, t + 2, vc=1)
+            t = c.line(port, DT_RAW8, 16, t + 2, vc=0)
+            for m in range(depth):
+                t = c.marker(port, DT_FE if m % 2 else DT_FS,
+                             200 + 8 * r + m // 2, t + 2, vc=0)
+            c.marker(port, DT_FS, 300 + r, t + 2, vc=1)
+        c.at(base + 175)
+        c.ready([READY_HIGH] * 4)
+    c.finish()
+
+
+def marker_against_leave(c):
+    """A marker that arrives while its VC's queued lines leave.
+
+    Fourteen one-beat lines wait behind a stalled output, each port on an
+    output of its own. The marker of each round arrives one cycle later
+    against the lines leaving after the release, so one round meets every
+    count of lines still queued.
+    """
+    c.go(check_timing=False)
+    passes = [((0, 0), (1, 1), (3, 0), (4, 1)), ((2, 0), (5, 1))]
+    base = 20
+    for group in passes:
+        for k in range(16):
+            c.at(base)
+            c.ready([READY_LOW] * 4)
+            for port, vc in group:
+                t = base + 2
+                for _ in range(14):
+                    t = c.line(port, DT_RAW8, 8, t + 1, vc=vc)
+                c.marker(port, DT_FS, 400 + k, base + 137 + k, vc=vc)
+            c.at(base + 150)
+            c.ready([READY_HIGH] * 4)
+            base += 200
+    c.finish()
+
+
+def queue_overflow(c):
+    """Queues kept full while a slow output still takes beats.
+
+    Markers arrive every seven cycles while each output takes one beat in
+    eight, so pushes meet pops at a full marker queue. Then one-beat lines
+    keep the line queue full while descriptors are still pushed and popped.
+    """
+    span = 2400
+    c.go(lossy(set(range(6)), 0, span, 0, span), check_timing=False)
+    for port in range(6):
+        vc = (2, 0, 3, 1, 2, 0)[port]
+        t = 3 + port
+        for m in range(80):
+            t = c.marker(port, DT_FE if m % 2 else DT_FS, 500 + m // 2,
+                         t + 1, vc=vc)
+        t = 1000 + port
+        for _ in range(40):
+            t = c.line(port, DT_RAW8, 8, t + 2, vc=1)
+        for vc in range(4):
+            c.marker(port, DT_FE, 999, span + 300 + 20 * vc, vc=vc)
+    c.at(5)
+    c.ready([READY_SPARSE] * 4)
+    c.at(700)
+    c.ready([READY_HIGH] * 4)
+    c.at(1000)
+    c.ready([READY_SPARSE] * 4)
+    c.at(1700)
+    c.ready([READY_HIGH] * 4)
+    c.finish()
+    for port in range(6):
+        c.command(OP_LOSS_CHECK, kind=port, arg=0x5)
 
 
 def fault_mix(c, port, t, vc):
@@ -1004,38 +1158,45 @@ def run_registers():
     c = Case("registers", 10)
     c.ready([READY_HIGH] * 4)
 
-    # reset values
-    c.read_everything()
+    # Accesses to one node go back to back: each request reaches the master
+    # in the cycle that takes the previous response.
+    def burst(accesses):
+        for k, access in enumerate(accesses):
+            flags = RF_NO_WAIT if k < len(accesses) - 1 else 0
+            if isinstance(access[-1], dict):
+                c.ring(*access[:-1], flags=flags, **access[-1])
+            else:
+                c.ring(*access, flags=flags)
+
+    # read/write, read-only and undefined offsets
+    for addr in c.top_registers():
+        c.ring(0, addr)
     c.ring(7, 0x000)
     c.ring(7, 0x004, True, 0x12345678)
-
-    # read/write and read-only
-    patterns = [0xFFFFFFFF, 0xA5A5A5A5]
     for node in range(1, 7):
-        for value in patterns:
-            c.ring(node, REG_PORT_CTRL, True, value)
-            c.ring(node, REG_PORT_CTRL)
-            c.ring(node, REG_DT_ENABLE, True, value ^ (node * 0x01010101))
-            c.ring(node, REG_DT_ENABLE)
-        c.ring(node, REG_PORT_CTRL, True, 1)
-        c.ring(node, REG_DT_ENABLE, True, 0x1F1F1F1F)
-        c.ring(node, REG_PORT_ID, True, 0)
-        c.ring(node, REG_PORT_ID)
-        for addr in (0x03C, 0x100 * node, 0xFFC):
-            c.ring(node, addr)
-            c.ring(node, addr, True, 0xFFFFFFFF)
-        c.ring(node, REG_DT_ENABLE | 3)
-    for p in range(6):
-        for value in patterns:
-            c.ring(0, REG_ROUTE_BASE + 4 * p, True, value ^ (p * 0x1111))
-            c.ring(0, REG_ROUTE_BASE + 4 * p)
-    for p in range(6):
-        c.ring(0, REG_ROUTE_BASE + 4 * p, True, default_route(p))
-    c.ring(0, REG_TOP_ID, True, 0)
-    c.ring(0, REG_TOP_ID | 2)
-    for addr in (0x040, 0x044, 0x200, 0xFFC):
-        c.ring(0, addr)
-        c.ring(0, addr, True, 0)
+        value = 0xA5A5A5A5 ^ (node * 0x01010101)
+        burst([(node, REG_PORT_ID), (node, REG_PORT_CTRL),
+               (node, REG_DT_ENABLE), (node, REG_STATUS),
+               (node, REG_PORT_CTRL, True, 0xFFFFFFFE),
+               (node, REG_PORT_CTRL),
+               (node, REG_DT_ENABLE, True, value),
+               (node, REG_DT_ENABLE | 3),
+               (node, REG_PORT_CTRL, True, 0xFFFFFFFF),
+               (node, REG_PORT_CTRL),
+               (node, REG_DT_ENABLE, True, ~value & 0xFFFFFFFF),
+               (node, REG_DT_ENABLE),
+               (node, REG_DT_ENABLE, True, 0x1F1F1F1F),
+               (node, REG_PORT_ID, True, 0),
+               (node, 0x03C), (node, 0x100 * node, True, 0xFFFFFFFF),
+               (node, 0xFFC)])
+    routes = [0xFFFFFFFF, 0xA5A5A5A5]
+    burst([(0, REG_ROUTE_BASE + 4 * p, True, routes[p % 2] ^ (p * 0x1111))
+           for p in range(6)] + [(0, REG_ROUTE_BASE + 4 * p)
+                                 for p in range(6)])
+    burst([(0, REG_ROUTE_BASE + 4 * p, True, default_route(p))
+           for p in range(6)] + [(0, REG_TOP_ID, True, 0),
+                                 (0, REG_TOP_ID | 2), (0, 0x040),
+                                 (0, 0x200, True, 0), (0, 0xFFC)])
     # VC3 of port 2 is dropped at the crossbar
     c.ring(0, REG_ROUTE_BASE + 8, True, 0x0666)
 
@@ -1045,69 +1206,73 @@ def run_registers():
         fault_mix(c, port, 10 + 7 * port, port % 3)
         c.line(port, DT_RAW8, 16, 1500 + 11 * port, vc=3)
     c.finish()
+
+    # every counter after the events; a write elsewhere clears none
     for node in range(1, 7):
-        for addr in c.port_registers():
-            c.ring(node, addr)
-    for addr in c.top_registers():
+        burst([(node, REG_PORT_CTRL, True, 1)] +
+              [(node, addr) for addr in sorted(PORT_COUNTERS)] +
+              [(node, REG_STATUS)])
+    for addr in (REG_ROUTE_DROPS, REG_OUT_BASE, REG_OUT_BASE + 4):
         c.ring(0, addr)
 
-    # markers and lines pile up behind stalled outputs
-    for node in range(1, 7):
-        for addr in (REG_CNT_LINES, REG_CNT_FRAMES, REG_CNT_LINE_OVERFLOW,
-                     REG_CNT_MARKER_DROP):
-            c.ring(node, addr, True, 0)
-    for n in range(4):
-        c.ring(0, REG_OUT_BASE + 8 * n, True, 0)
-        c.ring(0, REG_OUT_BASE + 8 * n + 4, True, 0)
-    c.ready([READY_LOW] * 4)
-    c.go(lossy(set(range(6)), 0, 4000, 0, 4000), check_timing=False)
+    # lines and markers overflow their queues behind a slow output
+    c.ring(0, REG_ROUTE_BASE + 8, True, default_route(2))
+    c.go(lossy(set(range(6)), 0, 1200, 0, 1200), check_timing=False)
     for port in range(6):
         t = 5
-        for k in range(24):
-            t = c.marker(port, DT_FS if k % 2 == 0 else DT_FE, k // 2, t + 3,
-                         vc=0)
         for k in range(16):
-            t = c.line(port, DT_RAW8, 8, t + 3, vc=0)
-    c.at(2500)
+            t = c.marker(port, DT_FE if k % 2 else DT_FS, k // 2, t, vc=0)
+        for k in range(24):
+            t = c.line(port, DT_RAW8, 8, t + 1, vc=0)
+        c.line(port, DT_RAW8, 8, 1500, vc=0)
+    c.at(3)
+    c.ready([READY_LOW] * 4)
+    c.at(500)
+    c.ready([READY_SPARSE] * 4)
+    c.at(900)
     c.ready([READY_HIGH] * 4)
-    for port in range(6):
-        c.line(port, DT_RAW8, 8, 4500, vc=0)
     c.finish()
     for port in range(6):
         model = c.top.ports[port]
         model.lost[0] = False
-        c.command(OP_LOSS_CHECK, kind=port, arg=0x5)
-        c.ring(port + 1, REG_CNT_MARKER_DROP, kind=EXP_MARKER_DROP,
-               arg=port)
-        c.ring(port + 1, REG_CNT_LINE_OVERFLOW, kind=EXP_LINE_LOSS,
-               arg=port)
-        c.ring(port + 1, REG_CNT_LINES, kind=EXP_LINES, arg=port)
-        c.ring(port + 1, REG_CNT_FRAMES, kind=EXP_FRAMES, arg=port)
-        c.ring(port + 1, REG_STATUS, kind=EXP_STATUS, arg=port,
-               expect=model.status())
         model.sticky |= STATUS_MARKER_DROP | STATUS_LINE_OVERFLOW
-    for n in range(4):
-        c.ring(0, REG_OUT_BASE + 8 * n, kind=EXP_OUT_LINES, arg=n)
-        c.ring(0, REG_OUT_BASE + 8 * n + 4, kind=EXP_OUT_FRAMES, arg=n)
+        c.command(OP_LOSS_CHECK, kind=port, arg=0x5)
 
-    # clear on write and write-1-to-clear
+    # losses, then clear on write and write 1 to clear
     for node in range(1, 7):
+        port = node - 1
+        model = c.top.ports[port]
+        burst([(node, REG_CNT_LINE_OVERFLOW,
+                {"kind": EXP_LINE_LOSS, "arg": port}),
+               (node, REG_CNT_MARKER_DROP,
+                {"kind": EXP_MARKER_DROP, "arg": port}),
+               (node, REG_STATUS,
+                {"kind": EXP_STATUS, "arg": port,
+                 "expect": model.status() & ~(STATUS_LINE_OVERFLOW |
+                                              STATUS_MARKER_DROP)})])
+        clears = []
         for addr in sorted(PORT_COUNTERS):
-            c.ring(node, addr, True, 0xFFFFFFFF if node % 2 else 0)
-            c.ring(node, addr)
+            clears += [(node, addr, True, 0xFFFFFFFF if node % 2 else 0),
+                       (node, addr)]
+        burst(clears)
+        accesses = []
         for bit in (8, 9, 10, 11, 12):
-            c.ring(node, REG_STATUS, True, (1 << bit) | 0x0F)
-            c.ring(node, REG_STATUS)
-        c.ring(node, REG_STATUS, True, 0)
-        c.ring(node, REG_STATUS)
-    c.ring(0, REG_ROUTE_DROPS)
-    c.ring(0, REG_ROUTE_DROPS, True, 0)
-    c.ring(0, REG_ROUTE_DROPS)
+            accesses += [(node, REG_STATUS, True, (1 << bit) | 0x0F),
+                         (node, REG_STATUS)]
+        burst(accesses + [(node, REG_STATUS, True, 0), (node, REG_STATUS)])
+    burst([(0, REG_ROUTE_DROPS), (0, REG_ROUTE_DROPS, True, 0),
+           (0, REG_ROUTE_DROPS)])
+    accesses = []
     for n in range(4):
-        c.ring(0, REG_OUT_BASE + 8 * n, True, 0xFFFFFFFF)
-        c.ring(0, REG_OUT_BASE + 8 * n)
-        c.ring(0, REG_OUT_BASE + 8 * n + 4, True, 0)
-        c.ring(0, REG_OUT_BASE + 8 * n + 4)
+        accesses += [(0, REG_OUT_BASE + 8 * n,
+                      {"kind": EXP_OUT_LINES, "arg": n}),
+                     (0, REG_OUT_BASE + 8 * n + 4,
+                      {"kind": EXP_OUT_FRAMES, "arg": n}),
+                     (0, REG_OUT_BASE + 8 * n, True, 0xFFFFFFFF),
+                     (0, REG_OUT_BASE + 8 * n),
+                     (0, REG_OUT_BASE + 8 * n + 4, True, 0),
+                     (0, REG_OUT_BASE + 8 * n + 4)]
+    burst(accesses)
     return c
 
 

@@ -15,6 +15,9 @@ module csirx_tb;
     localparam int CMD_DEPTH  = 4096;
     localparam int STREAMS    = 24;
 
+    // Frame-start latency bound of the specification, in clk cycles
+    localparam int FS_LATENCY_MAX = 24;
+
     logic [19:0]  stim_mem [STIM_DEPTH];
     logic [191:0] exp_mem  [EXP_DEPTH];
     logic [127:0] cmd_mem  [CMD_DEPTH];
@@ -209,6 +212,7 @@ module csirx_tb;
     always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
     bit failed = 1'b0;
+    bit trace  = 1'b0;
 
     function automatic void fail(string message);
         if (failed)
@@ -330,6 +334,7 @@ module csirx_tb;
             case (ready_mode[n])
                 4'd0:    out_ready[n] <= 1'b0;
                 4'd2:    out_ready[n] <= ready_lfsr[n][3:0] > 4'd3;
+                4'd3:    out_ready[n] <= ready_lfsr[n][2:0] == 3'd0;
                 default: out_ready[n] <= 1'b1;
             endcase
         end
@@ -358,6 +363,7 @@ module csirx_tb;
     bit     counted     [6];
     longint latency_max = -1;
     int     latency_seen = 0;
+    longint latency_port [6];
 
     function automatic int phase_of(int index);
         return int'(exp_mem[index][187:180]);
@@ -459,6 +465,8 @@ module csirx_tb;
         end
         sid = 4 * port + int'(out_vc[n]);
         beats_checked++;
+        if (trace)
+            $display("- beat cycle %0d: %s", cycle, describe(b));
         last_beat = cycle;
         if (b[139]) begin
             seen_lines[port]++;
@@ -493,6 +501,13 @@ module csirx_tb;
                     latency_seen++;
                     if (latency > latency_max)
                         latency_max = latency;
+                    if (latency > latency_port[port])
+                        latency_port[port] = latency;
+                    if (latency > FS_LATENCY_MAX) begin
+                        fail($sformatf("frame start reached out%0d %0d cycles after its first word: %s",
+                                       n, latency, describe(b)));
+                        return;
+                    end
                 end
                 end_item(sid, b, e, 1'b0);
                 exp_ptr[sid]++;
@@ -551,6 +566,44 @@ module csirx_tb;
     longint       quiet_until  = 0;
     int           rst_low_edges = 0;
 
+    // Marker round-robin windows, one per output
+    bit           rr_active [4];
+    logic [5:0]   rr_ports  [4];
+    int           rr_target [4];
+    int           rr_count  [4][6];
+    int           rr_last   [4];
+    int           rr_opened = 0;
+    int           rr_closed = 0;
+
+    // While every port of the window still holds markers, each port is served
+    // once per round: never twice in a row, and never a round ahead.
+    function automatic void round_robin(int n, int port);
+        int low;
+        int high;
+        if (!rr_ports[n][port])
+            return;
+        if (port == rr_last[n])
+            fail($sformatf("out%0d sent two markers of port %0d in a row while ports %06b held markers",
+                           n, port, rr_ports[n]));
+        rr_count[n][port]++;
+        rr_last[n] = port;
+        low = 1 << 30;
+        high = 0;
+        for (int p = 0; p < 6; p++)
+            if (rr_ports[n][p]) begin
+                low = rr_count[n][p] < low ? rr_count[n][p] : low;
+                high = rr_count[n][p] > high ? rr_count[n][p] : high;
+            end
+        if (high - low > 1)
+            fail($sformatf("out%0d markers out of round-robin order: port %0d served %0d times, another port %0d",
+                           n, port, high, low));
+        if (high >= rr_target[n]) begin
+            rr_active[n] = 1'b0;
+            rr_closed++;
+            $display("note: out%0d served markers of ports %06b in round-robin order", n, rr_ports[n]);
+        end
+    endfunction
+
     always @(posedge clk) begin
         rst_low_edges = rst_n ? 0 : rst_low_edges + 1;
         for (int n = 0; n < 4; n++) begin
@@ -577,6 +630,8 @@ module csirx_tb;
                 if (quiet_source == int'(out_source[n]) && cycle < quiet_until)
                     fail($sformatf("port %0d sent a beat on out%0d while a stalled output blocks it",
                                    out_source[n], n));
+                if (rr_active[n] && (out_frame_start[n] || out_frame_end[n]) && out_source[n] < 3'd6)
+                    round_robin(n, int'(out_source[n]));
                 check_beat(n);
             end
         end
@@ -644,6 +699,7 @@ module csirx_tb;
     // ------------------------------------------------------------------------
 
     logic [127:0] ring_cmd;
+    logic [127:0] ring_posted;
     bit           ring_start = 1'b0;
     int           ring_state = 0;          // 0 idle, 1 request, 2 response, 3 done
     bit           ring_killed;
@@ -666,6 +722,7 @@ module csirx_tb;
                 ring_state = 3;
                 ring_req_valid <= 1'b0;
                 ring_rsp_ready <= 1'b1;
+                ring_check(ring_cmd);
             end
         end else begin
             if (rsp_held_live && (!ring_rsp_valid || rsp_held != {ring_rsp_error, ring_rsp_rdata}))
@@ -691,13 +748,16 @@ module csirx_tb;
                         ring_rdata = ring_rsp_rdata;
                         ring_error = ring_rsp_error;
                         ring_state = 3;
+                        ring_check(ring_cmd);
                     end else if (++ring_wait > 4000)
                         fail("ring response missing");
                 end
                 default: ;
             endcase
         end
+        // A posted request starts in the cycle that takes the last response.
         if (ring_start && ring_state != 1 && ring_state != 2) begin
+            ring_cmd = ring_posted;
             ring_start = 1'b0;
             ring_killed = 1'b0;
             ring_state = 1;
@@ -756,6 +816,8 @@ module csirx_tb;
         logic [31:0] want;
         string what = $sformatf("ring %s node %0d addr %03h", write ? "write" : "read ",
                                 c[106:104], c[103:92]);
+        if (trace)
+            $display("- %s: data %08h error %0d", what, ring_rdata, ring_error);
         if (killed) begin
             if (!ring_killed)
                 fail($sformatf("%s: response delivered across a ring reset", what));
@@ -788,19 +850,20 @@ module csirx_tb;
     // Command sequencer
     // ------------------------------------------------------------------------
 
+    // One request may wait behind the one in flight, so requests marked
+    // not to wait reach the master back to back.
     task automatic ring_issue(logic [127:0] c);
         @(posedge ring_clk);
-        while (ring_state == 1 || ring_state == 2 || ring_start)
+        while (ring_start)
             @(posedge ring_clk);
-        ring_cmd   = c;
-        ring_start = 1'b1;
+        ring_posted = c;
+        ring_start  = 1'b1;
         @(posedge ring_clk);
     endtask
 
     task automatic ring_collect();
         while (ring_start || ring_state == 1 || ring_state == 2)
             @(posedge ring_clk);
-        ring_check(ring_cmd);
     endtask
 
     task automatic final_checks();
@@ -839,6 +902,9 @@ module csirx_tb;
             $display("FIGURE port_accept_gbps %.2f", lowest * 1.1);
         if (latency_seen > 0) begin
             $display("note: %0d frame-start markers measured", latency_seen);
+            for (int p = 0; p < 6; p++)
+                if (latency_port[p] >= 0)
+                    $display("note: port %0d frame-start latency up to %0d cycles", p, latency_port[p]);
             $display("FIGURE fs_latency_cycles %0d", latency_max);
         end
         $display("FIGURE cycles %0d", cycle);
@@ -849,6 +915,7 @@ module csirx_tb;
         int    phase;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
+        trace = $test$plusargs("trace");
         path = $sformatf("tests/cases/%s.stim.hex", test_name);
         $readmemh(path, stim_mem);
         path = $sformatf("tests/cases/%s.exp.hex", test_name);
@@ -869,9 +936,12 @@ module csirx_tb;
         for (int p = 0; p < 6; p++) begin
             intact_bits[p] = 0;
             counted[p] = 1'b0;
+            latency_port[p] = -1;
         end
-        for (int n = 0; n < 4; n++)
+        for (int n = 0; n < 4; n++) begin
             held_live[n] = 1'b0;
+            rr_active[n] = 1'b0;
+        end
         clear_observed();
         $display("note: test %s, clk period %.4f ns", test_name, period_ns);
 
@@ -973,6 +1043,19 @@ module csirx_tb;
                     $display("note: port %0d lost %0d lines, truncated %0d, dropped %0d markers",
                              p, line_drops[p], line_cuts[p], marker_drops[p]);
                 end
+                8'h12: begin
+                    int n;
+                    n = int'(c[111:108]);
+                    if (rr_active[n])
+                        fail($sformatf("round-robin window on out%0d opened twice", n));
+                    rr_active[n] = 1'b1;
+                    rr_ports[n] = arg[5:0];
+                    rr_target[n] = arg[15:8];
+                    rr_last[n] = -1;
+                    for (int p = 0; p < 6; p++)
+                        rr_count[n][p] = 0;
+                    rr_opened++;
+                end
                 8'h11: begin
                     longint target;
                     target = seg_base[segment - 1] + longint'(arg);
@@ -986,6 +1069,9 @@ module csirx_tb;
         end
         if (rate_state != 0)
             fail("drain rate check never completed");
+        ring_collect();
+        if (rr_closed != rr_opened)
+            fail($sformatf("%0d of %0d round-robin windows never completed", rr_opened - rr_closed, rr_opened));
 
         // late beats count as extra
         repeat (200) @(posedge clk);
