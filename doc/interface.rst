@@ -226,7 +226,8 @@ Losses are flagged, not corrected:
 * A line whose next word finds the buffer full is truncated there. The
   pixels stored so far are delivered, and its last beat has ``error`` set.
 * A line longer than 8,192 pixels is truncated to 8,192 and flagged.
-* A marker that finds the marker queue full is dropped.
+* A marker that cannot go straight to the stream and finds the marker
+  queue full is dropped.
 
 Each of these increments the line overflow counter (the last one the marker
 drop counter) and sets the lost flag of the virtual channel concerned. A
