@@ -31,8 +31,10 @@ module csirx_deskew (
 
     // Packet state
     // While the sixth header word sits in the merge register the vote is
-    // being taken, so the packet may or may not go on. Payload words are
-    // merged on speculation then, and a sync word waits.
+    // being taken, so the packet may or may not go on. The next word is
+    // merged on speculation then: a payload word, or a sync word on every
+    // trio as the next packet's first word. The decode aborts a long packet
+    // that such a start cuts off.
     wire in_packet    = (header_count != 3'd0);
     wire in_payload   = (header_count == 3'd6);
     wire vote         = merge_valid & (merge_index == 3'd5);
@@ -54,7 +56,7 @@ module csirx_deskew (
     // Merge decision
     // A skew or sync abort always leaves a lane without a mergeable head, so
     // only overflow and flush need blocking here.
-    wire merge_start = idle & (&head_start) & ~any_overflow & ~flush;
+    wire merge_start = (idle | vote) & (&head_start) & ~any_overflow & ~flush;
     wire merge_word  = open & (&head_present) & ~any_sync & ~any_overflow & ~flush;
     wire merge_pop   = merge_start | merge_word;
 
@@ -142,6 +144,12 @@ module csirx_deskew (
 
     always @(posedge merge_payload_clk) begin
         merge_payload_data <= head_data;
+    end
+
+    // An abort never comes with a merged word, so the decode never sees an
+    // abort and a packet start together.
+    always @(posedge clk) begin
+        if (rst_n) assert (!(abort && merge_pop));
     end
 
 endmodule

@@ -116,10 +116,14 @@ module csirx_deskew_lane (
             end else if (sync_out && !sync_in) begin
                 sync_count <= sync_count_down;
             end
-            if (drop_arm && sync_count != 5'd0) begin
-                drop_sync <= 1'b1;
-            end else if (discard && head_sync) begin
+
+            // The clear wins. A lane that discards its dropped sync word has
+            // no part in an abort of the same cycle, and a flag left set
+            // would cost it the next packet's sync word.
+            if (discard && head_sync) begin
                 drop_sync <= 1'b0;
+            end else if (drop_arm && sync_count != 5'd0) begin
+                drop_sync <= 1'b1;
             end
         end
     end

@@ -131,6 +131,11 @@ module csirx_packet_decode (
     wire crc_in_word    = ~crc_high_pending & ~remaining_full;
     wire crc_straddles  = crc_in_word & (remaining[2:0] == 3'd5);
 
+    // A first header word while a long packet is open comes from sync words
+    // that the deskew merged during the vote, so the long packet is aborted.
+    wire sync_cut     = merge_valid & (merge_index == 3'd0) & payload_open;
+    wire packet_abort = merge_abort | sync_cut;
+
     reg [2:0] word_bytes;
 
     always @(*) begin
@@ -228,7 +233,7 @@ module csirx_packet_decode (
             payload_last     <= (header_wc <= 16'd4);
             line_open        <= is_line;
             crc_high_pending <= 1'b0;
-        end else if (merge_abort) begin
+        end else if (packet_abort) begin
             payload_open     <= 1'b0;
         end else if (payload_word) begin
             if (payload_last) begin
@@ -259,8 +264,8 @@ module csirx_packet_decode (
             end_aborted <= 3'b000;
             end_line    <= 3'b000;
         end else begin
-            end_valid   <= {end_valid[1:0], (payload_word & payload_last) | (merge_abort & payload_open)};
-            end_aborted <= {end_aborted[1:0], merge_abort};
+            end_valid   <= {end_valid[1:0], (payload_word & payload_last) | (packet_abort & payload_open)};
+            end_aborted <= {end_aborted[1:0], packet_abort};
             end_line    <= {end_line[1:0], line_open};
         end
     end
@@ -339,7 +344,7 @@ module csirx_packet_decode (
             event_packet       <= accepted;
             event_header_error <= header_done & ~header_accept;
             event_crc_error    <= end_checked & crc_mismatch;
-            event_abort        <= merge_abort;
+            event_abort        <= packet_abort;
             event_vc_drop      <= accepted & ~vc_supported;
             event_type_drop    <= accepted & vc_supported & ~dt_short & ~type_ok;
             event_short_drop   <= accepted & vc_supported & dt_short & ~dt_frame_start & ~dt_frame_end;
