@@ -3,7 +3,7 @@
 // ============================================================================
 
 module csirx_port #(
-    parameter PIXELS_PER_CYCLE = 6
+    parameter PIXELS_PER_CYCLE = 7
 ) (
     input  wire         clk,
     input  wire         ring_clk,
