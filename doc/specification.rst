@@ -85,6 +85,30 @@ routed to one output must together stay below 8 pixels per cycle on
 average: two RAW10 ports at 6 Gsym/s (2 x 3.74) fit, two RAW8 ports
 (2 x 4.67) do not.
 
+2.4 Size and unpacker width
+---------------------------
+
+``PIXELS_PER_CYCLE`` was set from the first synthesis of the partition
+(Yosys, ASAP7 SS, LVT with SLVT allowed, before scan and placement), to
+come nearest the planned 23,000 cells. The counts are given in the
+following table.
+
+==================  =============  ===================
+PIXELS_PER_CYCLE    Cells          Cell area (um2)
+==================  =============  ===================
+6                   19,838         8,060
+7                   21,215         8,181
+8                   20,268         8,115
+==================  =============  ===================
+
+The value is 7. The partition comes out 1,785 cells (7.8%) below the
+plan, because the unpacker's byte gearbox maps to about 3,300 cells
+against the plan's 8,000. The deskew buffers and the line buffer's
+per-bank holding registers are larger than planned, which covers part of
+the difference. A width of 8 gives fewer cells than 7, since its
+gearbox counts in powers of two. Nothing was added or removed to reach
+the plan's figure.
+
 3. Partition pipeline
 =====================
 

@@ -28,3 +28,31 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the scan ports with scan_out tied low"
+
+# Port budgets, derived from the top's budgets and wires
+[[timing.port]]
+name     = "trio*"
+input_ns = [0.0, 0.360]
+
+[[timing.port]]
+name      = "stream_*"
+input_ns  = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+
+[[timing.port]]
+name     = "ring_in_*"
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name      = "ring_out_*"
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4

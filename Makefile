@@ -1,0 +1,166 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Implementation flow of csirx_port and csirx_top
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+
+PYTHON   ?= python3
+OPENROAD ?= openroad -threads 8 -no_init -exit
+YOSYS    ?= yosys
+STAMP    := $(PYTHON) scripts/stamp.py
+BUILD    := build
+
+PORT_JSON ?= designs/csirx_port.json
+TOP_JSON  ?= designs/csirx_top.json
+
+KIT_DIR  := $(FLOW_HOME)/platforms/asap7
+KIT_LIBS := $(sort $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*))
+KIT_LEFS := $(sort $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_*.lef))
+CELLS    := flow/cells/approved_cells.txt flow/cells/dont_use.txt flow/cells/approved_cells.rec
+TOOLS    := $(shell $(YOSYS) -V 2>/dev/null) $(shell openroad -version 2>/dev/null)
+
+COMMON   := flow/lib/kit.tcl flow/lib/common.tcl
+
+.PHONY: all cells synth-port floorplan-port scan-port global-port place-port abstract-port \
+        synth-top floorplan-top scan-top global-top place-top \
+        check-floorplan check-floorplan-port check-floorplan-top audit-port audit-top ci-flow clean FORCE
+
+all: cells place-port abstract-port check-floorplan-port audit-port place-top check-floorplan-top audit-top
+
+# ============================================================================
+# Approved cells
+# ============================================================================
+
+cells: $(CELLS)
+
+$(BUILD)/cells.stamp: FORCE
+	@$(STAMP) update $@ scripts/approved_cells.py $(KIT_LIBS) $(KIT_LEFS)
+
+# The lists are committed; they are written again when the kit or the
+# script changes, and kept when the script fails.
+.PRECIOUS: $(CELLS)
+$(CELLS) &: $(BUILD)/cells.stamp
+	$(call run-stage,cells,$(BUILD)/logs/cells.log,$(PYTHON) scripts/approved_cells.py --out-dir flow/cells)
+
+# ============================================================================
+# Block stages
+# ============================================================================
+
+# run-stage: log, time and stop with the log's tail on failure
+define run-stage
+	@mkdir -p $(dir $(2))
+	@echo "[$(1)] $(2)"
+	@start=$$SECONDS; \
+	( $(3) ) > $(2) 2>&1 || { tail -40 $(2); echo "[$(1)] failed, see $(2)"; exit 1; }; \
+	echo "$(1) $$((SECONDS - start)) s" | tee -a $(dir $(2))times.txt
+endef
+
+# block-stages: name, short name, design JSON, extra floorplan inputs
+define block-stages
+$(1)_DIR   := $(BUILD)/$(1)
+$(1)_FILES  = $$(shell $(STAMP) files $(3))
+$(1)_ENV   := BLOCK=$(1) OUTPUT_DIR=$(BUILD)/$(1)
+$(1)_SETUP := flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc flow/cells/dont_use.txt
+
+$$($(1)_DIR)/synth.stamp: FORCE
+	@$(STAMP) files $(3) > /dev/null
+	@$(STAMP) update $$@ $$($(1)_FILES) flow/lib/synth.tcl flow/lib/kit.tcl $$($(1)_SETUP) \
+	    --text "$(TOOLS)" --text "$$($(1)_FILES)"
+$$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.stamp
+	$$(call run-stage,synth-$(2),$$($(1)_DIR)/logs/synth.log,\
+	    $$($(1)_ENV) RTL_FILES="$$($(1)_FILES)" $(YOSYS) -c flow/lib/synth.tcl)
+
+$$($(1)_DIR)/floorplan.stamp: $$($(1)_DIR)/synth.v $(4) FORCE
+	@$(STAMP) update $$@ $$< $(4) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl $(COMMON) $$($(1)_SETUP)
+$$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.stamp
+	$$(call run-stage,floorplan-$(2),$$($(1)_DIR)/logs/floorplan.log,\
+	    $$($(1)_ENV) $(OPENROAD) flow/lib/floorplan.tcl)
+
+$$($(1)_DIR)/scan.stamp: $$($(1)_DIR)/floorplan.odb FORCE
+	@$(STAMP) update $$@ $$< flow/lib/scan.tcl flow/lib/dft.tcl $(COMMON) $$($(1)_SETUP)
+$$($(1)_DIR)/scan.odb: $$($(1)_DIR)/scan.stamp
+	$$(call run-stage,scan-$(2),$$($(1)_DIR)/logs/scan.log,\
+	    $$($(1)_ENV) $(OPENROAD) flow/lib/scan.tcl)
+
+$$($(1)_DIR)/global.stamp: $$($(1)_DIR)/scan.odb FORCE
+	@$(STAMP) update $$@ $$< flow/lib/place.tcl flow/lib/dft.tcl flow/$(1)/clock.tcl $(COMMON) $$($(1)_SETUP)
+$$($(1)_DIR)/global.odb: $$($(1)_DIR)/global.stamp
+	$$(call run-stage,global-$(2),$$($(1)_DIR)/logs/global.log,\
+	    $$($(1)_ENV) $(OPENROAD) flow/lib/place.tcl)
+
+$$($(1)_DIR)/placed.stamp: $$($(1)_DIR)/global.odb FORCE
+	@$(STAMP) update $$@ $$< flow/lib/resize.tcl flow/lib/report.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl \
+	    $(COMMON) $$($(1)_SETUP)
+$$($(1)_DIR)/placed.odb: $$($(1)_DIR)/placed.stamp
+	$$(call run-stage,place-$(2),$$($(1)_DIR)/logs/placed.log,\
+	    $$($(1)_ENV) $(OPENROAD) flow/lib/resize.tcl)
+
+$$($(1)_DIR)/timing.stamp: $$($(1)_DIR)/placed.odb FORCE
+	@$(STAMP) update $$@ $$< flow/lib/timing.tcl flow/lib/report.tcl $(COMMON) $$($(1)_SETUP)
+$$($(1)_DIR)/timing_%.rpt: $$($(1)_DIR)/timing.stamp
+	$$(call run-stage,timing-$(2)-$$*,$$($(1)_DIR)/logs/timing_$$*.log,\
+	    $$($(1)_ENV) MODE=$$* $(OPENROAD) flow/lib/timing.tcl)
+
+$$($(1)_DIR)/audit.stamp: $$($(1)_DIR)/placed.odb FORCE
+	@$(STAMP) update $$@ $$< flow/cells/approved_cells.txt scripts/audit_cells.tcl
+$$($(1)_DIR)/audit.rpt: $$($(1)_DIR)/audit.stamp
+	$$(call run-stage,audit-$(2),$$($(1)_DIR)/logs/audit.log,\
+	    DB=$$($(1)_DIR)/placed.odb REPORT=$$@.tmp $(OPENROAD) scripts/audit_cells.tcl && mv $$@.tmp $$@)
+
+check-floorplan-$(2): $$($(1)_DIR)/placed.odb
+	$$(call run-stage,check-floorplan-$(2),$$($(1)_DIR)/logs/check_floorplan.log,\
+	    BLOCK=$(1) DB=$$< $(OPENROAD) scripts/check_floorplan.tcl)
+	@grep -h "^check_floorplan" $$($(1)_DIR)/logs/check_floorplan.log
+
+synth-$(2):     $$($(1)_DIR)/synth.v
+floorplan-$(2): $$($(1)_DIR)/floorplan.odb
+scan-$(2):      $$($(1)_DIR)/scan.odb
+global-$(2):    $$($(1)_DIR)/global.odb
+place-$(2):     $$($(1)_DIR)/placed.odb $$($(1)_DIR)/timing_shift.rpt
+audit-$(2):     $$($(1)_DIR)/audit.rpt
+endef
+
+PORT_VIEWS := $(BUILD)/csirx_port/abstract/csirx_port.lef $(BUILD)/csirx_port/abstract/csirx_port_SS.lib
+
+$(eval $(call block-stages,csirx_port,port,$(PORT_JSON),))
+$(eval $(call block-stages,csirx_top,top,$(TOP_JSON),$(PORT_VIEWS)))
+
+# ============================================================================
+# Partition views for the top
+# ============================================================================
+
+CORNERS := SS TT FF
+
+$(BUILD)/csirx_port/abstract.stamp: $(BUILD)/csirx_port/placed.odb FORCE
+	@$(STAMP) update $@ $< flow/lib/abstract.tcl $(COMMON) $(csirx_port_SETUP)
+
+$(BUILD)/csirx_port/abstract/csirx_port.lef: $(BUILD)/csirx_port/abstract.stamp
+	$(call run-stage,abstract-port,$(BUILD)/csirx_port/logs/abstract_lef.log,\
+	    BLOCK=csirx_port OUTPUT_DIR=$(BUILD)/csirx_port VIEW=lef $(OPENROAD) flow/lib/abstract.tcl)
+
+$(BUILD)/csirx_port/abstract/csirx_port_%.lib: $(BUILD)/csirx_port/abstract.stamp
+	$(call run-stage,abstract-port-$*,$(BUILD)/csirx_port/logs/abstract_$*.log,\
+	    BLOCK=csirx_port OUTPUT_DIR=$(BUILD)/csirx_port VIEW=$* $(OPENROAD) flow/lib/abstract.tcl)
+
+abstract-port: $(BUILD)/csirx_port/abstract/csirx_port.lef $(foreach c,$(CORNERS),$(BUILD)/csirx_port/abstract/csirx_port_$(c).lib)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check-floorplan: check-floorplan-port
+
+# CI: the partition through placement, then the floorplan and cell checks
+ci-flow: place-port check-floorplan-port audit-port
+
+clean:
+	rm -rf $(BUILD)/csirx_port $(BUILD)/csirx_top $(BUILD)/cells.stamp
+
+FORCE:

@@ -1,0 +1,347 @@
+==========================================================================
+Cervantite-CSIRX implementation
+==========================================================================
+
+.. Floorplan, clocking, constraints and flow settings of both levels
+
+1. Partition floorplan
+======================
+
+1.1 Size
+--------
+
+``csirx_port`` is a 134.0 x 118.0 um block. Its width is set by the line
+buffer: two mirrored pairs of 16.72 um SRAMs with a 16 um channel inside
+each pair and 35 um between the pairs take 133.9 um. Its height was sized
+from the synthesis of the complete partition RTL at 54% utilization,
+counting standard cells, taps and SRAMs over the core area. Scan flops
+and placement repair then add about three points.
+
+The derivation is given in the following table.
+
+=====================================  ============  ==========================
+Item                                   Value         Source
+=====================================  ============  ==========================
+Standard cells after synthesis         2,682 um2     21,094 cells, LEF area
+Taps and row end cells                 75 um2        2,566 cells
+SRAMs                                  5,618 um2     4 x 16.72 x 84.0 um
+Sum                                    8,375 um2
+Core area at 54%                       15,509 um2
+Core width                             133.974 um    2,481 sites of 0.054 um
+Core height                            115.83 um     429 rows of 0.27 um
+Core area                              15,518 um2    54.0% utilized
+Die                                    134.0 x 118.0 core inset 1.08 um north
+                                                     and south
+=====================================  ============  ==========================
+
+1.2 SRAMs and channels
+----------------------
+
+The four ``fakeram_256x128`` SRAMs stand upright, flush with the north
+edge of the core, as two pairs. Each pair is an ``MY`` copy and an ``R0``
+copy whose pin edges face a 16 um channel between them, where the bank
+logic and the hold buffers of the SRAM inputs are placed. The 35 um region
+between the pairs holds the line reader and the output registers under
+the stream pins. The front end and the unpacker occupy the 31 um band
+along the south edge, below the SRAMs and under the trio pins.
+
+The SRAM positions are listed in the following table (lower left corner,
+um).
+
+===============================  =======  =======  ======
+Instance                         x        y        Orient
+===============================  =======  =======  ======
+``u_line_buffer.u_bank0.u_ram``  0.000    32.910   MY
+``u_line_buffer.u_bank1.u_ram``  32.724   32.910   R0
+``u_line_buffer.u_bank2.u_ram``  84.510   32.910   MY
+``u_line_buffer.u_bank3.u_ram``  117.234  32.910   R0
+===============================  =======  =======  ======
+
+Rows are cut 1 um around every SRAM, which is the keep-out. The rows of
+each channel are 14 um long and end in tap cells at both ends.
+
+1.3 Pins
+--------
+
+Pins are placed by ``place_pins`` on M5 (north and south edges) inside
+regions found from the SRAM positions. The regions are listed in the
+following table.
+
+=======================================  ======  ==================
+Ports                                    Edge    Span (um)
+=======================================  ======  ==================
+``clk``                                  north   67.0 (centre)
+``ring_clk``, ``ring_in_*``              north   2 to 12
+``rst_n``, ``ring_rst_n``, ``scan_en``,  north   12 to 30.7
+``test_mode``, ``scan_in``, ``scan_out``
+``stream_*``, control and data[47:0]     north   50.4 to 66.0
+``stream_data[127:48]``                  north   68.0 to 83.5
+``ring_out_*``                           north   122 to 132
+``trio0_*``                              south   4 to 40.7
+``trio1_*``                              south   48.7 to 85.3
+``trio2_*``                              south   93.3 to 130
+=======================================  ======  ==================
+
+1.4 Supply grid
+---------------
+
+The grid has M1 and M2 rails on every row, M5 straps (0.12 um, 5.4 um
+pitch) and M6 straps (0.288 um, 5.4 um pitch). The M6 straps are the
+block's supply pins. The M5 straps run over the SRAMs and are joined to
+their M4 supply pins. Taps are placed every 25 um along each row and at
+both ends of each row, within the kit's 30 um.
+
+2. Top-level floorplan
+======================
+
+2.1 Size
+--------
+
+``csirx_top`` is a 874.0 x 182.0 um block (4.8:1). Six partitions of
+134 um with seven 10 um channels give the width. The height is the 8 um
+south band, the partition's 118.0 um and the 56 um north strip. The
+channels carry routing only and have no rows.
+
+2.2 Placement
+-------------
+
+The partitions are placed in R0 at y = 8 um, ``u_port0`` at the west end,
+each on the site grid, so the channels are 9.98 to 10.03 um wide. The
+south band holds one input buffer for each trio input.
+
+The stream skid registers of partition P (``gen_stream[P].u_skid``) are
+held in a 45 x 12 um region at the bottom of the north strip, directly
+above the partition's stream pins. A region is a fence for every other
+cell, and synthesis leaves the combinational cells without their
+module's name, so the crossbar and the ring master are not fenced. The
+crossbar and the output registers follow the output pins to the centre
+of the strip, and the ring master follows the host port to its west end.
+
+2.3 Pins
+--------
+
+The trio pins of port P are on the south edge under ``u_portP``, in the
+same thirds as the partition's. The outputs are on the north edge in four
+60 um slots around the centre, ``out0`` to the west. Clocks, resets,
+``scan_en``, ``test_mode`` and the ring host port are on the west edge
+between 1 and 68 um. The scan data pins of partition P are on the north
+edge above that partition's own scan pins, and the top's three chains
+(bits 30 to 32) are above the west channel, so that no scan path crosses
+the die.
+
+2.4 Supply grid
+---------------
+
+The band and the strip have M1 and M2 rails and M5 and M6 straps like the
+partition. A mesh covers the die: M7 straps (0.544 um, 10.8 um pitch),
+M8 and M9 straps (1.6 um, 21.6 um pitch). The M9 straps are the block's
+supply pins. The partitions' M6 pins are joined to the M7 straps above
+them. Vias from M6 to M7 use a cut pitch of 0.078 um and vias from M8 to
+M9 one of 0.114 um, which the kit's rules need.
+
+3. Clocking
+===========
+
+Placement is timed with ideal clocks. The clock wires of later stages are
+estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's
+default estimate of 51 ohm/um is far above M5's 19 ohm/um. Both clocks
+enter at the partition's north edge, ``clk`` at its centre.
+
+4. Constraints
+==============
+
+4.1 Files and modes
+-------------------
+
+Each level has one SDC, ``constraints/csirx_port.sdc`` and
+``constraints/csirx_top.sdc``, read from the project's root in every mode
+and corner. The Tcl variable ``SIGNOFF_MODE`` selects the mode, ``func``
+when it is not set. The flow reads the same file in ``func`` mode.
+
+The modes are listed in the following table.
+
+=====  ===========  ================  ============  ===============
+Mode   ``clk``      ``ring_clk``      ``scan_en``   ``test_mode``
+=====  ===========  ================  ============  ===============
+func   909 ps       5,000 ps          0             0
+shift  10,000 ps    10,000 ps         1             1
+=====  ===========  ================  ============  ===============
+
+Partition timing views are written with ``CSIRX_VIEWS`` set to 1, which
+leaves the driving cell off the clock ports.
+
+4.2 Common settings
+-------------------
+
+The settings shared by both levels are listed in the following table.
+
+=================================  =====================================
+Item                               Value
+=================================  =====================================
+Setup uncertainty                  27 ps, both clocks
+Hold uncertainty                   8 ps, both clocks
+Derate, cells and nets             0.95 early, 1.05 late
+Derate, ``fakeram_256x128``        0.90 early, 1.10 late (typical view only)
+Driving cell                       ``BUFx4_ASAP7_75t_L``, clocks included
+Load                               4 fF (partition), 10 fF (top)
+Maximum transition                 250 ps
+=================================  =====================================
+
+All port delays are set against ``at_mean_arrival`` of their clock, after
+clocks, case analysis, drivers and loads, so that they count from the
+mean clock arrival at the registers once the tree is built.
+
+4.3 Top-level port budgets
+--------------------------
+
+The top's budgets are the specification's, listed in the following table.
+
+========================================  ==========  =======  =======
+Ports                                     Clock       -max     -min
+========================================  ==========  =======  =======
+``port*_trio*`` inputs                    clk         320 ps   0
+``out*`` outputs                          clk         450 ps   0
+``out*_ready`` inputs                     clk         450 ps   0
+``ring_req*``, ``ring_rsp*``              ring_clk    2250 ps  0
+``scan_in``, ``scan_out``                 own chain   150 ps   0
+========================================  ==========  =======  =======
+
+4.4 Partition port budgets
+--------------------------
+
+The partition's budgets follow from the top's budgets and the top's wires.
+
+A trio input passes one ``BUFx4`` in the south band and about 10 um of
+wire before the partition's pin. At SS with the late derate this adds
+about 40 ps, so the partition's input delay is 320 + 40 = 360 ps.
+
+A stream output goes to a skid register in the north strip directly above
+the partition, about 15 um from the pin. The top's part is the wire
+(10 ps), the register's setup time (55 ps at SS) and a margin of 85 ps for
+the difference of clock arrival between the partition's registers and the
+top's until both trees are balanced, 150 ps in all. ``stream_ready`` comes
+from the same register, whose clock to output (70 ps) and wire leave the
+partition the same 150 ps.
+
+A ring link joins a node's registered output to the next node's input
+through a 10 um channel. Each node keeps 5,000 - 2,600 = 2,400 ps for its
+own part, and the wire takes under 100 ps, so the link closes within the
+5,000 ps period less its uncertainty.
+
+The partition's budgets are listed in the following table.
+
+========================================  ==========  =======  =======
+Ports                                     Clock       -max     -min
+========================================  ==========  =======  =======
+``trio*`` inputs                          clk         360 ps   0
+``stream_*`` outputs                      clk         150 ps   0
+``stream_ready``                          clk         150 ps   0
+``ring_in_*`` inputs                      ring_clk    2600 ps  0
+``ring_out_*`` outputs                    ring_clk    2600 ps  0
+``scan_in[3:0]``, ``scan_out[3:0]``       clk         150 ps   0
+``scan_in[4]``, ``scan_out[4]``           ring_clk    150 ps   0
+========================================  ==========  =======  =======
+
+4.5 Asynchronous inputs and crossings
+-------------------------------------
+
+``clk`` and ``ring_clk`` are asynchronous. Their only crossings are the
+``csirx_sync`` synchronizers of the reset states and of the request and
+acknowledge toggles, and the data bundles that those toggles qualify. Each
+direction is bounded by ``set_max_delay -ignore_clock_latency`` of one
+core period (909 ps) and has no hold check (``set_false_path -hold``).
+No clock groups and no full false paths are used.
+
+``rst_n`` and ``ring_rst_n`` reach only the ``csirx_reset_sync`` stages
+in ``func`` mode. There they carry an input delay of 0 against their
+clock for ``check_setup``, the same 909 ps bound and no hold check. In
+``shift`` mode the tester holds them released, and they are set by case
+analysis like ``scan_en`` and ``test_mode``.
+
+5. Flow
+=======
+
+5.1 Stages
+----------
+
+The flow is a set of plain Tcl files in ``flow/lib`` driven by ``make``,
+with each block's settings and plan in ``flow/<block>``. Each stage reads
+the previous stage's database and writes its own under
+``build/<block>``. A stage runs again only when the content of its inputs
+changes, which a stamp of content hashes records for each stage.
+
+The stages are listed in the following table, with the times measured on
+``csirx_port`` (19,838 cells) and ``csirx_top`` (14,068 cells).
+
+=========  ==================  =============================================  =========  =========
+Stage      Script              Work                                           Partition  Top
+=========  ==================  =============================================  =========  =========
+synth      ``synth.tcl``       Yosys, flat, register names kept               85 s       50 s
+floorplan  ``floorplan.tcl``   die, rows, tracks, plan, taps, supply grid     50 s       285 s
+scan       ``scan.tcl``        functional flops to ``SDFH``                   16 s       16 s
+global     ``place.tcl``       global placement, chain stitching, checks      43 s       185 s
+placed     ``resize.tcl``      repair, detailed placement, ``func`` timing    36 s       395 s
+timing     ``timing.tcl``      ``shift`` timing                               19 s       20 s
+abstract   ``abstract.tcl``    LEF, then one Liberty view a corner            75 s
+=========  ==================  =============================================  =========  =========
+
+5.2 Settings by stage
+---------------------
+
+The flow settings are listed in the following table.
+
+=========  =========================================================================
+Stage      Settings
+=========  =========================================================================
+synth      Corner SS; LVT first, SLVT allowed; flops mapped from the LVT library;
+           ``synth -noabc`` with the Kogge-Stone adder map and no full-adder map;
+           ABC speed script at 909 ps; don't-use list; ``splitnets`` and
+           ``rename -wire`` so that each flop carries its register's name
+floorplan  Site ``asap7sc7p5t``; kit tracks; taps every 25 um, 1 um row cut around
+           macros
+scan       Every flop but ``*sync_stage*`` swapped to ``SDFHx1..3`` of its Vt;
+           ``SE`` on ``scan_en``
+global     8 threads; density 0.62 (partition), 0.55 (top); layers M2 to M6
+           (partition), M2 to M7 (top)
+placed     ``repair_design``; ``repair_timing -setup``; ``detailed_placement``;
+           ``optimize_mirroring``
+all        Liberty at SS for L, R and SL; ``setRC.tcl`` of the platform with clock
+           wires on M5; don't-use list applied
+=========  =========================================================================
+
+5.3 Scan
+--------
+
+Chains are stitched by location after global placement, one chain set per
+clock domain. The flops of a domain are cut into slices of equal count
+from west to east, each slice is ordered as a serpentine in 5 um bands,
+and each chain ends at the flop nearer its ``scan_out`` pin. ``SDFH`` has
+only ``QN``, so every link inverts. A new ``BUFx2`` drives each
+``scan_out`` port in place of the tie cell of the RTL. Synchronizer flops
+are never scanned, so no chain starts or ends on one.
+
+The chain sets are listed in the following table.
+
+=========  ===========================  ==========================
+Level      ``clk`` chains               ``ring_clk`` chains
+=========  ===========================  ==========================
+Partition  ``scan_in[3:0]``             ``scan_in[4]``
+Top        ``scan_in[31:30]``           ``scan_in[32]``
+=========  ===========================  ==========================
+
+5.4 Checks in the flow
+----------------------
+
+A stage stops on any of the following: a warning while the SDC is read
+(a name that matches nothing), findings of ``check_setup`` (such as an
+unconstrained endpoint), a macro outside the core, off the site grid or
+overlapping another, a supply pin on no supply net, a failed
+``check_power_grid``, and a failed ``check_placement``.
+
+``scripts/check_floorplan.tcl`` holds a placed database to this document:
+utilization (partition 54% within 4 points), the keep-out around macros,
+pin edges and spans, SRAM orientation and channels or the partition row,
+scan chains traced from each ``scan_in`` to its ``scan_out``, and the top
+routing and supply layers (M6 and M6 in the partition, M7 and M9 at the
+top). ``scripts/audit_cells.tcl`` fails on any cell that is not approved
+and reports the SLVT share of logic instances against 28%.

@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl
+# Receive port partition plan
+# ----------------------------------------------------------------------------
+
+set db_block [ord::get_db_block]
+set dbu      [[ord::get_db_tech] getDbUnitsPerMicron]
+set core     [$db_block getCoreArea]
+set site     [expr {0.054}]
+set core_x0  [expr {double([$core xMin]) / $dbu}]
+set core_x1  [expr {$core_x0 + [[lindex [$db_block getRows] 0] getSiteCount] * $site}]
+set core_y1  [expr {double([$core yMax]) / $dbu}]
+
+proc on_site {x direction} {
+    set sites [expr {($x - $::core_x0) / $::site}]
+    set sites [expr {$direction eq "up" ? ceil($sites - 1e-6) : floor($sites + 1e-6)}]
+    return [format %.3f [expr {$::core_x0 + $sites * $::site}]]
+}
+
+# ============================================================================
+# Line buffer SRAMs
+# ============================================================================
+
+# Two mirrored pairs flush with the north edge. In each pair the MY copy
+# has its pins on the east side and the R0 copy on the west side, so both
+# face the channel between them.
+set srams {}
+foreach inst [block_instances] {
+    if {[[$inst getMaster] getName] eq $sram_master} { lappend srams [list [$inst getName] $inst] }
+}
+if {[llength $srams] != [llength $sram_orients]} {
+    error "floorplan: [llength $srams] $sram_master instances, [llength $sram_orients] expected"
+}
+set srams [lmap entry [lsort -index 0 $srams] {lindex $entry 1}]
+set sram_width  [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $dbu}]
+set sram_height [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $dbu}]
+set sram_y      [format %.3f [expr {$core_y1 - $sram_height}]]
+
+set x0 [on_site $core_x0 up]
+set x1 [on_site [expr {$x0 + $sram_width + $sram_channel}] up]
+set x3 [on_site [expr {$core_x1 - $sram_width}] down]
+set x2 [on_site [expr {$x3 - $sram_channel - $sram_width}] down]
+
+foreach inst $srams x [list $x0 $x1 $x2 $x3] orient $sram_orients {
+    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orient -exact
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set east [expr {$die_width}]
+set middle_west [expr {$x1 + $sram_width}]
+set middle_east $x2
+set centre [expr {$die_width / 2.0}]
+
+proc pins {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set found [get_ports $pattern]
+        if {![llength $found]} { error "floorplan: no port matches $pattern" }
+        foreach port $found { lappend names [get_full_name $port] }
+    }
+    return $names
+}
+
+# Core clock at the north edge centre
+place_pin -pin_name clk -layer M5 -location [list $centre $die_height] -force_to_die_boundary
+
+# Trios along the south edge, trio0 to the west
+set third [expr {$die_width / 3.0}]
+foreach trio {0 1 2} {
+    set from [expr {$trio * $third + 4.0}]
+    set to   [expr {($trio + 1) * $third - 4.0}]
+    set_io_pin_constraint -region bottom:$from-$to -group -order \
+        -pin_names [pins [list trio${trio}_valid trio${trio}_sync trio${trio}_data*]]
+}
+
+# North edge: ring input and ring clock at the west corner, then resets,
+# test controls and scan; the stream above the middle region; ring output
+# at the east corner
+set_io_pin_constraint -region top:2-12 -group \
+    -pin_names [pins {ring_clk ring_in_valid ring_in_data*}]
+set_io_pin_constraint -region top:12-[expr {$x1 - 2.0}] \
+    -pin_names [pins {rst_n ring_rst_n scan_en test_mode scan_in* scan_out*}]
+set stream_west [pins {stream_valid stream_ready stream_keep* stream_frame_* stream_line_* stream_error stream_vc* stream_dt*}]
+set stream_east {}
+for {set bit 0} {$bit < 128} {incr bit} {
+    if {$bit < 48} {
+        lappend stream_west {*}[pins "stream_data\\\[$bit\\\]"]
+    } else {
+        lappend stream_east {*}[pins "stream_data\\\[$bit\\\]"]
+    }
+}
+set_io_pin_constraint -region top:[expr {$middle_west + 1.0}]-[expr {$centre - 1.0}] -pin_names $stream_west
+set_io_pin_constraint -region top:[expr {$centre + 1.0}]-[expr {$middle_east - 1.0}] -pin_names $stream_east
+set_io_pin_constraint -region top:[expr {$east - 12.0}]-[expr {$east - 2.0}] -group \
+    -pin_names [pins {ring_out_valid ring_out_data*}]
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# ============================================================================
+# Supply grid
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, straps on M5 and M6; M6 carries the block's pins
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The M5 straps cross the SRAMs' M4 supply pins
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
+    -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}

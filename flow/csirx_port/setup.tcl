@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# setup.tcl
+# Receive port partition settings
+# ----------------------------------------------------------------------------
+
+set design      csirx_port
+set sdc_file    constraints/csirx_port.sdc
+set blackboxes  {}
+
+# Synthesis
+set synth_vts    {L SL}
+set synth_period 909
+
+# Floorplan
+set die_width    134.0
+set die_height   118.0
+set core_margin_x 0.0
+set core_margin_y 1.08
+set target_util  54.0
+set util_tolerance 4.0
+set min_layer    M2
+set max_layer    M6
+set pin_layers   {M4 M5}
+
+# Scan chains: clock port, then the scan_in and scan_out bits of its chains
+set scan_chains {
+    clk      {0 1 2 3}
+    ring_clk {4}
+}
+set scan_exclude {*sync_stage*}
+
+# Placement
+set place_density 0.62
+set buffer_inputs {}
+
+# Hardened blocks: LEF and slow-corner Liberty
+set hard_blocks {}
+
+# Floorplan targets, held by scripts/check_floorplan.tcl
+set supply_layer  M6
+set sram_master   fakeram_256x128
+set sram_orients  {MY R0 MY R0}
+set sram_channel  16.0
+set macro_halo    1.0
+
+# Pin sides: port pattern, edge, span along the edge in um
+set pin_rules {
+    clk                 top    {62 72}
+    ring_clk            top    {0 16}
+    ring_in_*           top    {0 16}
+    rst_n               top    {0 50}
+    ring_rst_n          top    {0 50}
+    scan_en             top    {0 50}
+    test_mode           top    {0 50}
+    scan_in*            top    {0 50}
+    scan_out*           top    {0 50}
+    stream_*            top    {49 85}
+    ring_out_*          top    {118 134}
+    trio0_*             bottom {0 45}
+    trio1_*             bottom {44 90}
+    trio2_*             bottom {89 134}
+}

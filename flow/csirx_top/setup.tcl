@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# setup.tcl
+# Receive front end top-level settings
+# ----------------------------------------------------------------------------
+
+set design      csirx_top
+set sdc_file    constraints/csirx_top.sdc
+set blackboxes  {csirx_port}
+
+# Synthesis
+set synth_vts    {L SL}
+set synth_period 909
+
+# Hardened blocks: LEF and slow-corner Liberty
+set hard_blocks {
+    build/csirx_port/abstract/csirx_port.lef
+    build/csirx_port/abstract/csirx_port_SS.lib
+}
+
+# Floorplan: six partitions in a row between a south band and a north strip
+set partition_count   6
+set partition_width   134.0
+set partition_height  118.0
+set partition_channel 10.0
+set band_height       8.0
+set strip_height      56.0
+set die_width   [expr {$partition_count * $partition_width + ($partition_count + 1) * $partition_channel}]
+set die_height  [expr {$band_height + $partition_height + $strip_height}]
+set core_margin_x 0.0
+set core_margin_y 0.54
+set target_util   0.0
+set min_layer    M2
+set max_layer    M7
+set supply_layer M9
+set macro_halo   1.0
+
+# Scan chains of the top's own flops
+set scan_chains {
+    clk      {30 31}
+    ring_clk {32}
+}
+set scan_exclude {*sync_stage*}
+
+# Placement
+set place_density 0.55
+set buffer_inputs {port*_trio*}
+
+# Pin sides: port pattern, edge, span along the edge in um
+set pin_rules {}
+for {set port 0} {$port < $partition_count} {incr port} {
+    set left [expr {$partition_channel + $port * ($partition_width + $partition_channel)}]
+    lappend pin_rules port${port}_trio* bottom [list $left [expr {$left + $partition_width}]]
+    for {set bit [expr {5 * $port}]} {$bit < 5 * $port + 5} {incr bit} {
+        foreach name [list scan_in scan_out] {
+            lappend pin_rules "$name\\\[$bit\\\]" top [list $left [expr {$left + 50}]]
+        }
+    }
+}
+lappend pin_rules {scan_*\[3?\]} top {0 10}
+lappend pin_rules out* top [list [expr {$die_width / 2 - 130}] [expr {$die_width / 2 + 130}]]
+foreach pattern {clk ring_clk rst_n ring_rst_n scan_en test_mode ring_req_* ring_rsp_*} {
+    lappend pin_rules $pattern left {0 70}
+}

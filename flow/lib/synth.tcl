@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# synth.tcl
+# Yosys synthesis to the ASAP7 slow corner
+# ----------------------------------------------------------------------------
+
+yosys -import
+
+set block  $::env(BLOCK)
+set output $::env(OUTPUT_DIR)
+source flow/lib/kit.tcl
+source flow/$block/setup.tcl
+
+# Liberty views
+set dont_use [read_cell_list flow/cells/dont_use.txt]
+set liberty_args {}
+foreach vt $synth_vts {
+    foreach file [kit_libs SS $vt] { lappend liberty_args -liberty $file }
+}
+set dont_use_args {}
+foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
+
+# ABC takes the hold buffers (HB*) for ordinary buffers on long nets, where
+# they are slow. They stay approved for hold repair.
+lappend dont_use_args -dont_use {HB*}
+
+foreach vt $synth_vts {
+    foreach file [kit_libs SS $vt] { read_liberty -lib -overwrite $file }
+}
+read_liberty -lib -overwrite $fakeram_lib
+
+# Design
+foreach file $::env(RTL_FILES) {
+    read_verilog -defer -sv $file
+}
+hierarchy -check -top $design
+foreach module $blackboxes {
+    blackbox $module
+}
+hierarchy -check -top $design
+
+# Assertions in the RTL are for simulation
+chformal -remove
+
+# Generic synthesis
+# The kit's full-adder map is left out and synth runs no ABC of its own, so
+# the adders keep the carry structure of the extra map.
+set extra_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design -flatten -noabc -extra-map $extra_map -run :fine
+synth -top $design -flatten -noabc -extra-map $extra_map -run fine:check
+opt -purge
+
+# Register names
+# Flops are named after the nets they drive, so that the netlist's
+# registers carry the RTL's names for equivalence and for the scan flow.
+splitnets
+yosys rename -wire -move-to-cell {t:$_*DFF*}
+
+# Flops, LVT only
+dfflibmap -liberty [kit_lib SS L SEQ] {*}$dont_use_args
+opt
+
+# Logic
+setundef -zero
+set constraints $output/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $handle "set_load 3.898"
+close $handle
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
+    -constr $constraints -D $synth_period
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+opt_clean -purge
+
+# Reports and netlist
+tee -o $output/synth_check.txt check -mapped -assert
+tee -o $output/synth_stat.txt stat {*}$liberty_args -liberty $fakeram_lib
+write_verilog -noattr -noexpr -nohex -nodec $output/synth.v
