@@ -164,3 +164,51 @@ clean:
 	rm -rf $(BUILD)/csirx_port $(BUILD)/csirx_top $(BUILD)/cells.stamp
 
 FORCE:
+
+# ============================================================================
+# Tests
+# ============================================================================
+
+SIGNOFF ?= signoff
+PYTHON_EXE ?= /opt/eda/bin/python3
+SIGNOFF_JOBS ?= 8
+
+.PHONY: test test-model test-bench test-early pictures
+
+# The project's test command: model, bench with mutants and coverage at
+# both levels, the partition through placement with its floorplan and
+# cell checks, and the early sign-off of both levels.
+test: test-model test-bench ci-flow test-early
+
+test-model:
+	cd model && $(PYTHON) -m pytest -q
+
+test-bench:
+	$(SIGNOFF) run signoff/csirx_top.toml --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/test_top
+	$(SIGNOFF) run signoff/csirx_port.toml --only lock,design,bench,mutants \
+	    -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/test_port
+
+test-early: $(BUILD)/csirx_port/placed.odb $(BUILD)/csirx_top/synth.v
+	$(SIGNOFF) run signoff/csirx_port.toml --early $(BUILD)/csirx_port/placed.odb \
+	    --out $(BUILD)/signoff/test_port_early
+	$(SIGNOFF) run signoff/csirx_top.toml --early $(BUILD)/csirx_top/synth.v \
+	    --out $(BUILD)/signoff/test_top_early
+
+# ============================================================================
+# Layout pictures
+# ============================================================================
+
+PICTURE_LEFS := $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram_256x128.lef
+
+$(BUILD)/%/placed.def: $(BUILD)/%/placed.odb
+	echo 'read_db $<; write_def $@' | openroad -no_init -exit > $@.log 2>&1
+
+runs/csirx_port_placed.png: $(BUILD)/csirx_port/placed.def
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ $(PICTURE_LEFS)
+
+runs/csirx_top_placed.png: $(BUILD)/csirx_top/placed.def $(BUILD)/csirx_port/abstract/csirx_port.lef
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ $(PICTURE_LEFS) $(BUILD)/csirx_port/abstract/csirx_port.lef
+
+pictures: runs/csirx_port_placed.png runs/csirx_top_placed.png
