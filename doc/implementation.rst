@@ -30,7 +30,7 @@ Core area at 54%                       15,509 um2
 Core width                             133.974 um    2,481 sites of 0.054 um
 Core height                            115.83 um     429 rows of 0.27 um
 Core area                              15,518 um2    54.0% utilized
-Die                                    134.0 x 118.0 core inset 1.08 um north
+Die                                    134 x 118 um  core inset 1.08 um north
                                                      and south
 =====================================  ============  ==========================
 
@@ -67,20 +67,19 @@ Pins are placed by ``place_pins`` on M5 (north and south edges) inside
 regions found from the SRAM positions. The regions are listed in the
 following table.
 
-=======================================  ======  ==================
-Ports                                    Edge    Span (um)
-=======================================  ======  ==================
-``clk``                                  north   67.0 (centre)
-``ring_clk``, ``ring_in_*``              north   2 to 12
-``rst_n``, ``ring_rst_n``, ``scan_en``,  north   12 to 30.7
-``test_mode``, ``scan_in``, ``scan_out``
-``stream_*``, control and data[47:0]     north   50.4 to 66.0
-``stream_data[127:48]``                  north   68.0 to 83.5
-``ring_out_*``                           north   122 to 132
-``trio0_*``                              south   4 to 40.7
-``trio1_*``                              south   48.7 to 85.3
-``trio2_*``                              south   93.3 to 130
-=======================================  ======  ==================
+=========================================  ======  ==================
+Ports                                      Edge    Span (um)
+=========================================  ======  ==================
+``clk``                                    north   67.0 (centre)
+``ring_clk``, ``ring_in_*``                north   2 to 12
+Resets, test controls and scan data        north   12 to 30.7
+``stream_*`` and ``stream_data[47:0]``     north   50.4 to 66.0
+``stream_data[127:48]``                    north   68.0 to 83.5
+``ring_out_*``                             north   122 to 132
+``trio0_*``                                south   4 to 40.7
+``trio1_*``                                south   48.7 to 85.3
+``trio2_*``                                south   93.3 to 130
+=========================================  ======  ==================
 
 1.4 Supply grid
 ---------------
@@ -160,12 +159,12 @@ when it is not set. The flow reads the same file in ``func`` mode.
 
 The modes are listed in the following table.
 
-=====  ===========  ================  ============  ===============
-Mode   ``clk``      ``ring_clk``      ``scan_en``   ``test_mode``
-=====  ===========  ================  ============  ===============
-func   909 ps       5,000 ps          0             0
-shift  10,000 ps    10,000 ps         1             1
-=====  ===========  ================  ============  ===============
+=====  ===========  ================  ============  ===============  ============================
+Mode   ``clk``      ``ring_clk``      ``scan_en``   ``test_mode``    ``rst_n``, ``ring_rst_n``
+=====  ===========  ================  ============  ===============  ============================
+func   909 ps       5,000 ps          0             0                asynchronous, 909 ps bound
+shift  10,000 ps    10,000 ps         1             1                1 (released)
+=====  ===========  ================  ============  ===============  ============================
 
 Partition timing views are written with ``CSIRX_VIEWS`` set to 1, which
 leaves the driving cell off the clock ports.
@@ -194,7 +193,8 @@ mean clock arrival at the registers once the tree is built.
 4.3 Top-level port budgets
 --------------------------
 
-The top's budgets are the specification's, listed in the following table.
+The top's budgets are the specification's, except for the scan data,
+whose budgets are the flow's. They are listed in the following table.
 
 ========================================  ==========  =======  =======
 Ports                                     Clock       -max     -min
@@ -213,7 +213,8 @@ The partition's budgets follow from the top's budgets and the top's wires.
 
 A trio input passes one ``BUFx4`` in the south band and about 10 um of
 wire before the partition's pin. At SS with the late derate this adds
-about 40 ps, so the partition's input delay is 320 + 40 = 360 ps.
+about 40 ps (31 ps in the top's placement), so the partition's input
+delay is 320 + 40 = 360 ps.
 
 A stream output goes to a skid register in the north strip directly above
 the partition, about 15 um from the pin. The top's part is the wire
@@ -271,19 +272,40 @@ the previous stage's database and writes its own under
 changes, which a stamp of content hashes records for each stage.
 
 The stages are listed in the following table, with the times measured on
-``csirx_port`` (19,838 cells) and ``csirx_top`` (14,068 cells).
+``csirx_port`` (21,094 cells) and ``csirx_top`` (13,470 cells) on 8
+threads. A complete ``make`` from synthesis took 26 minutes.
 
 =========  ==================  =============================================  =========  =========
 Stage      Script              Work                                           Partition  Top
 =========  ==================  =============================================  =========  =========
-synth      ``synth.tcl``       Yosys, flat, register names kept               85 s       50 s
-floorplan  ``floorplan.tcl``   die, rows, tracks, plan, taps, supply grid     50 s       285 s
-scan       ``scan.tcl``        functional flops to ``SDFH``                   16 s       16 s
-global     ``place.tcl``       global placement, chain stitching, checks      43 s       185 s
-placed     ``resize.tcl``      repair, detailed placement, ``func`` timing    36 s       395 s
-timing     ``timing.tcl``      ``shift`` timing                               19 s       20 s
-abstract   ``abstract.tcl``    LEF, then one Liberty view a corner            75 s
+synth      ``synth.tcl``       Yosys, flat, register names kept               95 s       54 s
+floorplan  ``floorplan.tcl``   die, rows, tracks, plan, taps, supply grid     58 s       307 s
+scan       ``scan.tcl``        functional flops to ``SDFH``                   19 s       19 s
+global     ``place.tcl``       global placement, chain stitching, checks      73 s       180 s
+placed     ``resize.tcl``      repair, detailed placement, ``func`` timing    53 s       577 s
+timing     ``timing.tcl``      ``shift`` timing                               25 s       22 s
+abstract   ``abstract.tcl``    LEF, then one Liberty view a corner            73 s
 =========  ==================  =============================================  =========  =========
+
+Of the top's floorplan stage, 251 s are ``check_power_grid`` on the two
+supply nets of the whole die.
+
+The make targets are listed in the following table.
+
+===================  =========================================================
+Target               Result
+===================  =========================================================
+``cells``            ``flow/cells``: approved list, don't-use list, run record
+``synth-port``       ``build/csirx_port/synth.v`` and ``synth_stat.txt``
+``floorplan-port``   ``build/csirx_port/floorplan.odb``
+``place-port``       ``placed.odb``, ``timing_func.rpt``, ``timing_shift.rpt``
+``abstract-port``    ``build/csirx_port/abstract``: LEF, Liberty at SS, TT, FF
+``synth-top``        ``build/csirx_top/synth.v``
+``place-top``        as ``place-port``, for the top
+``check-floorplan``  ``scripts/check_floorplan.tcl`` on the placed partition
+``ci-flow``          partition through placement, floorplan check, cell audit
+``all``              everything above, both levels (the default)
+===================  =========================================================
 
 5.2 Settings by stage
 ---------------------
@@ -293,20 +315,21 @@ The flow settings are listed in the following table.
 =========  =========================================================================
 Stage      Settings
 =========  =========================================================================
-synth      Corner SS; LVT first, SLVT allowed; flops mapped from the LVT library;
-           ``synth -noabc`` with the Kogge-Stone adder map and no full-adder map;
-           ABC speed script at 909 ps; don't-use list; ``splitnets`` and
-           ``rename -wire`` so that each flop carries its register's name
-floorplan  Site ``asap7sc7p5t``; kit tracks; taps every 25 um, 1 um row cut around
-           macros
-scan       Every flop but ``*sync_stage*`` swapped to ``SDFHx1..3`` of its Vt;
-           ``SE`` on ``scan_en``
-global     8 threads; density 0.62 (partition), 0.55 (top); layers M2 to M6
-           (partition), M2 to M7 (top)
-placed     ``repair_design``; ``repair_timing -setup``; ``detailed_placement``;
-           ``optimize_mirroring``
-all        Liberty at SS for L, R and SL; ``setRC.tcl`` of the platform with clock
-           wires on M5; don't-use list applied
+synth      Corner SS, LVT first and SLVT allowed, flops from the LVT library,
+           ``synth -noabc`` with the Kogge-Stone adder map and no full-adder map,
+           ABC speed script at 909 ps, don't-use list and hold buffers (``HB*``)
+           left out, ``splitnets`` and ``rename -wire`` so that each flop carries
+           its register's name
+floorplan  Site ``asap7sc7p5t``, kit tracks, taps every 25 um, rows cut 1 um around
+           macros, skid regions at the top
+scan       Every flop but ``*sync_stage*`` swapped to ``SDFHx1`` to ``SDFHx3`` of
+           its Vt, ``SE`` on ``scan_en``
+global     Density 0.62 (partition) and 0.55 (top), layers M2 to M6 (partition)
+           and M2 to M7 (top), one ``BUFx4`` on each trio input at the top
+placed     ``repair_design``, ``repair_timing -setup`` to a 20 ps margin,
+           ``detailed_placement``, ``optimize_mirroring``, regions removed
+all        8 threads, Liberty at SS for L, R and SL, the platform's ``setRC.tcl``
+           with clock wires on M5, don't-use list applied
 =========  =========================================================================
 
 5.3 Scan

@@ -75,6 +75,7 @@ if {[info exists sram_master]} {
         }
     }
     set srams [lmap entry [lsort -integer -index 0 $srams] {lindex $entry 1}]
+    set before [llength $failures]
     if {[llength $srams] != [llength $sram_orients]} {
         fail macros "[llength $srams] $sram_master found, [llength $sram_orients] expected"
     } else {
@@ -96,6 +97,8 @@ if {[info exists sram_master]} {
             }
             set previous $inst
         }
+    }
+    if {[llength $failures] == $before} {
         pass macros "[llength $srams] $sram_master, orientations [lmap i $srams {$i getOrient}]"
     }
 }
@@ -107,6 +110,7 @@ if {[info exists partition_count]} {
         if {[[$inst getMaster] getName] eq "csirx_port"} { lappend row [list [[$inst getBBox] xMin] $inst] }
     }
     set row [lmap entry [lsort -integer -index 0 $row] {lindex $entry 1}]
+    set before [llength $failures]
     if {[llength $row] != $partition_count} {
         fail macros "[llength $row] partitions found, $partition_count expected"
     } else {
@@ -123,6 +127,8 @@ if {[info exists partition_count]} {
         }
         set channel [um [expr {[$die xMax] - $edge}]]
         if {$channel > 12.0} { fail macros [format "east channel is %.2f um" $channel] }
+    }
+    if {[llength $failures] == $before} {
         pass macros "$partition_count partitions in a row, [lmap i $row {$i getName}]"
     }
 }
@@ -253,8 +259,8 @@ foreach inst $cells {
     dict set flops $name [clock_source $inst CLK]
 }
 
-# The next scan flop behind a net, through buffers that repair inserted;
-# "end" where the net reaches the chain's scan output
+# The next scan flops behind a net, through buffers that repair inserted,
+# or "end" where the net reaches the chain's scan output
 proc next_on_chain {net out_net} {
     set queue [list $net]
     set found {}

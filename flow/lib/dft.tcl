@@ -104,7 +104,7 @@ proc swap_scan_flops {} {
 }
 
 # Scan flops of each clock, in chains ordered by location. SDFH has only
-# QN, so every link inverts; the chains are flushed with that in mind.
+# QN, so every link of a chain inverts.
 proc stitch_scan_chains {} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

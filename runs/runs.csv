@@ -1,0 +1,9 @@
+run,block,stage,mode,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,commit
+port_first_placement,csirx_port,placed,flow,-3.3,-36.7,-8.0,,not routed,8624,RTL not yet committed
+port_first_placement,csirx_port,placed,func,86.5,0.0,-8.1,0.0998,not routed,8663,RTL not recorded
+port_resize,csirx_port,placed,func,37.3,0.0,-8.1,,not routed,8766,2363779
+port_resize,csirx_port,placed,func,-16.2,-17.5,-8.1,,not routed,8770,2363779
+port_resize,csirx_port,placed,func,1.8,0.0,-8.1,0.0987,not routed,8770,2363779
+top_first_placement,csirx_top,placed,func,-384.7,-2466.1,6.7,,not routed,95494,RTL not yet committed
+top_first_placement,csirx_top,placed,func,5.8,0.0,25.6,,not routed,95349,2363779
+top_first_placement,csirx_top,placed,func,-112.4,-796.6,10.3,0.0993,not routed,97600,2363779
