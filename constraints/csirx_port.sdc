@@ -93,11 +93,12 @@ set trio_ports [get_ports {trio*_data[*] trio*_valid trio*_sync}]
 set_input_delay {*}$core -max 360 $trio_ports
 set_input_delay {*}$core -min 0   $trio_ports
 
-# Stream interface to the skid registers in the top's north strip
+# Stream interface to the crossbar's input skid registers at the centre
+# of the top's north strip, up to 300 um away
 set stream_outputs [get_ports {stream_valid stream_data[*] stream_keep[*] stream_frame_* stream_line_* stream_error stream_vc[*] stream_dt[*]}]
-set_output_delay {*}$core -max 150 $stream_outputs
+set_output_delay {*}$core -max 350 $stream_outputs
 set_output_delay {*}$core -min 0   $stream_outputs
-set_input_delay  {*}$core -max 150 [get_ports stream_ready]
+set_input_delay  {*}$core -max 350 [get_ports stream_ready]
 set_input_delay  {*}$core -min 0   [get_ports stream_ready]
 
 # Core scan chains

@@ -15,7 +15,9 @@ reported only faults that they could show with a failing case. The plan
 was fixed before the RTL was written. The table below gives each finding,
 its severity, the fix or the reason for none, and the test or run that
 covers it. The status column says whether that test or run has been
-carried out on the current design and with what result.
+carried out on the current design and with what result. The bench
+results are from ``make test-bench`` at commit 597a599 (csirx_top and
+csirx_port, 16 of 16 bench items each).
 
 2. Findings
 ===========
@@ -43,7 +45,7 @@ carried out on the current design and with what result.
        8 words of skew and at most three simultaneous markers on one
        output.
      - Bench run ``test=latency`` (``FIGURE fs_latency_cycles``)
-     - Open
+     - Passes: largest latency 24 cycles over 48 rounds on all four outputs; the run fails above 24
    * - DR-2
      - RAW10 at 6 Gsym/s writes 0.47 words a cycle in bursts. With writes
        winning bank conflicts the reader delivered 0.78 words a cycle, and
@@ -55,7 +57,7 @@ carried out on the current design and with what result.
      - Bench run ``test=stall`` (drain rate and data after release);
        assertion in ``csirx_bank`` that a full holding register is never
        loaded
-     - Open
+     - Passes: 256 beats on consecutive cycles after release; the assertion never fired
    * - DR-3
      - After an odd number of accesses all handshake toggles are 1. A ring
        reset alone clears the request toggle and the core performs an
@@ -70,7 +72,7 @@ carried out on the current design and with what result.
        plan's rule of resetting the toggles by either reset caused a double
        access after a short core reset in unit simulation.
      - Bench runs ``test=ring_reset`` and ``test=core_reset``
-     - Open
+     - Passes: both runs, with every register and response checked
    * - DR-4
      - A descriptor write pointer behind a clock gate enabled by push never
        sees a clock edge during reset, so its power-up value survives and
@@ -80,7 +82,7 @@ carried out on the current design and with what result.
        is asserted.
      - Four-state Icarus run; gate-level simulation from random starts;
        bench run ``test=core_reset``
-     - Open
+     - Partly: ``test=core_reset`` passes; the four-state run and gate-level simulation have not been run
    * - DR-5
      - Trio 1 stops after word 400 of a 1,366-word RAW8 line. FIFOs 0 and
        2 overflow, the line never ends, and when trio 1 resumes its words
@@ -91,7 +93,7 @@ carried out on the current design and with what result.
        9 words. It flushes to the next sync and the line is closed with
        ``line_end`` and ``error``.
      - Bench runs ``test=trio_stop`` and ``test=skew``
-     - Open
+     - Passes: both runs, the clean packet after each arrives intact
    * - DR-6
      - An output holds ready low until the descriptor FIFO is full. The
        next FE has no entry, and a dropped line's error flag has nowhere to
@@ -101,7 +103,7 @@ carried out on the current design and with what result.
        flag of each VC sets ``error`` on that VC's next beat with
        ``line_end`` or ``frame_end``.
      - Bench run ``test=stall``
-     - Open
+     - Passes: every loss flagged and counted
    * - DR-7
      - 125 x 118 um is 14,750 um2. SRAMs take 38.1%, cells 21.5% and hold
        buffers 1.4%: 61% at synthesis and 63 to 66% routed, against 54%.
@@ -110,7 +112,7 @@ carried out on the current design and with what result.
        17,400 um2 (134 x 130 um), and corrected from the first synthesis.
      - Floorplan check on the placed partition in CI; utilization of the
        routed partition
-     - Open
+     - Partly: 56.5% at placement on a 134 x 118 um partition, check passes in CI; the routed figure is not yet measured
    * - DR-8
      - The far partition's clock pin is about 873 um of wire from the
        southwest corner. At 275 to 370 ps/mm that is 255 to 335 ps before
@@ -120,7 +122,7 @@ carried out on the current design and with what result.
        crossbar's registers are balanced to the sum.
      - Insertion delay and skew measurement across the hierarchy on the
        routed design
-     - Open
+     - Open: no clock tree has been built yet
    * - DR-9
      - Port A (RAW8 at 2.34 pixels a cycle) and port B (4.67) share output
        0. A's line held the grant for 3,500 cycles while B's buffer filled
@@ -130,7 +132,7 @@ carried out on the current design and with what result.
        is stated in pixels per cycle.
      - Bench run ``test=latency`` (two ports at unequal rates on one output,
        no loss)
-     - Open
+     - Passes: no loss, overflow counters 0
    * - DR-10
      - Port 0 sends VC0 to output 0 and VC1 to output 2. Output 2 holds
        ready low for 10 us. A VC1 beat at the head of the single stream
@@ -142,4 +144,4 @@ carried out on the current design and with what result.
        every port routed to it, and the overflow flags and counters report
        the loss.
      - Bench run ``test=stall``
-     - Open
+     - Passes: the stalled output stops the port's other VC, and the losses are flagged

@@ -108,9 +108,13 @@ The partitions are placed in R0 at y = 8 um, ``u_port0`` at the west end,
 each on the site grid, so the channels are 9.98 to 10.03 um wide. The
 south band holds one input buffer for each trio input.
 
-The stream skid registers of partition P (``gen_stream[P].u_skid``) are
-held in a 45 x 12 um region at the bottom of the north strip, directly
-above the partition's stream pins. A region is a fence for every other
+The stream skid registers of all six partitions
+(``gen_stream[P].u_skid``) are held in six 30 x 12 um regions side by
+side at the bottom of the north strip, centred on the die, in port order
+from west to east. They stand beside the crossbar because the crossbar's
+grant returns to them in the same cycle: with the registers above their
+partitions that loop crossed up to 720 um and missed setup by 112 ps
+(``runs/skid_at_crossbar.rst``). A region is a fence for every other
 cell, and synthesis leaves the combinational cells without their
 module's name, so the crossbar and the ring master are not fenced. The
 crossbar and the output registers follow the output pins to the centre
@@ -216,13 +220,15 @@ wire before the partition's pin. At SS with the late derate this adds
 about 40 ps (31 ps in the top's placement), so the partition's input
 delay is 320 + 40 = 360 ps.
 
-A stream output goes to a skid register in the north strip directly above
-the partition, about 15 um from the pin. The top's part is the wire
-(10 ps), the register's setup time (55 ps at SS) and a margin of 85 ps for
-the difference of clock arrival between the partition's registers and the
-top's until both trees are balanced, 150 ps in all. ``stream_ready`` comes
-from the same register, whose clock to output (70 ps) and wire leave the
-partition the same 150 ps.
+A stream output goes to the crossbar's skid register at the centre of the
+north strip, at most about 300 um of wire from the pin (``u_port0`` and
+``u_port5``). The top's part is the repeated wire (about 0.4 ps/um at SS
+with the late derate, 120 ps), the register's setup time (55 ps), a
+margin of 85 ps for the difference of clock arrival between the
+partition's registers and the top's until both trees are balanced, and
+90 ps for the buffers that the wire needs, 350 ps in all. ``stream_ready``
+comes from the same register over the same wire, so the partition keeps
+the same 350 ps for it.
 
 A ring link joins a node's registered output to the next node's input
 through a 10 um channel. Each node keeps 5,000 - 2,600 = 2,400 ps for its
@@ -235,8 +241,8 @@ The partition's budgets are listed in the following table.
 Ports                                     Clock       -max     -min
 ========================================  ==========  =======  =======
 ``trio*`` inputs                          clk         360 ps   0
-``stream_*`` outputs                      clk         150 ps   0
-``stream_ready``                          clk         150 ps   0
+``stream_*`` outputs                      clk         350 ps   0
+``stream_ready``                          clk         350 ps   0
 ``ring_in_*`` inputs                      ring_clk    2600 ps  0
 ``ring_out_*`` outputs                    ring_clk    2600 ps  0
 ``scan_in[3:0]``, ``scan_out[3:0]``       clk         150 ps   0

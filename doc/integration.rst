@@ -11,9 +11,12 @@ Cervantite-CSIRX integration notes
 Liberty views at the slow and fast corners, netlist, parasitics and SDC.
 It sits along the C-PHY edge of the SoC. The trio inputs of port P are on
 the south edge directly under partition ``u_portP``, in port order from
-west to east. The four outputs are on the north edge. Clock, resets, scan
-controls and the ring host port are at the southwest corner, where the
-SoC's clock controller sits.
+west to east. The four outputs are on the north edge. Clock, resets,
+``scan_en``, ``test_mode`` and the ring host port are on the west edge at
+the southwest corner, where the SoC's clock controller sits. The scan
+data pins of partition P are on the north edge above that partition, and
+those of the top's own chains above the west channel, so that no scan
+path crosses the die.
 
 The SoC connects the block as follows.
 

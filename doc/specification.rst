@@ -151,9 +151,11 @@ interface section 4.
 ============
 
 The top receives one stream from each partition. Each stream is
-registered at the partition's north edge and again in a two-entry skid
-buffer in the north strip directly above the partition, so that the long
-wires along the strip run register to register. The crossbar routes each
+registered at the partition's north edge and again in the crossbar's
+two-entry input skid buffer at the centre of the north strip, so that the
+long wires along the strip run register to register. The skid buffers
+stand beside the crossbar, not above their partitions, because the
+crossbar's grant returns to them in the same cycle. The crossbar routes each
 beat by its (port, VC) pair to one of four outputs, and each output
 arbitrates beat by beat with marker beats first. Each output has a
 two-entry skid buffer and 32-bit line and frame counters.

@@ -7,3 +7,5 @@ port_resize,csirx_port,placed,func,1.8,0.0,-8.1,0.0987,not routed,8770,2363779
 top_first_placement,csirx_top,placed,func,-384.7,-2466.1,6.7,,not routed,95494,RTL not yet committed
 top_first_placement,csirx_top,placed,func,5.8,0.0,25.6,,not routed,95349,2363779
 top_first_placement,csirx_top,placed,func,-112.4,-796.6,10.3,0.0993,not routed,97600,2363779
+skid_at_crossbar,csirx_port,placed,func,17.0,0.0,-8.1,,not routed,8770,2363779
+skid_at_crossbar,csirx_top,placed,func,33.0,0.0,14.5,,not routed,97634,2363779

@@ -36,8 +36,8 @@ input_ns = [0.0, 0.360]
 
 [[timing.port]]
 name      = "stream_*"
-input_ns  = [0.0, 0.150]
-output_ns = [0.0, 0.150]
+input_ns  = [0.0, 0.350]
+output_ns = [0.0, 0.350]
 
 [[timing.port]]
 name     = "ring_in_*"

@@ -68,14 +68,18 @@ proc strip_region {name x0 x1 y0 y1 prefixes} {
 
 # Regions act as fences for cells outside their group, and synthesis
 # leaves the combinational cells without their module's name. So only the
-# skid registers are fenced, in bands low enough for any other cell to
-# leave within the legalizer's reach. The crossbar follows the output
-# pins at the centre and the ring master the host port at the southwest
-# corner.
-set skid_top [expr {$strip_y + 12.0}]
+# skid registers are fenced, in a band low enough for any other cell to
+# leave within the legalizer's reach. They sit at the centre of the strip
+# with the crossbar, in port order from west to east, because the
+# crossbar's grant returns to them in the same cycle: placed above their
+# partitions, that loop crossed up to 720 um and missed by 112 ps. The
+# partition's stream wires to them run register to register.
+set skid_top   [expr {$strip_y + 12.0}]
+set skid_width 30.0
+set skid_left  [expr {$die_width / 2.0 - $partition_count * $skid_width / 2.0}]
 for {set port 0} {$port < $partition_count} {incr port} {
-    set left [expr {$partition_channel + $port * ($partition_width + $partition_channel)}]
-    strip_region skid_$port [expr {$left + 45.0}] [expr {$left + 90.0}] $strip_y $skid_top \
+    set left [expr {$skid_left + $port * $skid_width}]
+    strip_region skid_$port $left [expr {$left + $skid_width}] $strip_y $skid_top \
         [list "gen_stream\[$port\].u_skid."]
 }
 
