@@ -4,14 +4,16 @@
 # ----------------------------------------------------------------------------
 
 # Units: ps and fF, from the ASAP7 Liberty files.
-# SIGNOFF_MODE selects func (the default) or shift.
+# SIGNOFF_MODE selects func or shift. Without it the flow's own mode
+# applies: func timing with scan_en and test_mode left free, so that
+# repair also sees the shift paths.
 
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } else {
-    set mode func
+    set mode flow
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift flow}} {
     error "csirx_port.sdc: unknown mode '$mode'"
 }
 set views [expr {[info exists ::CSIRX_VIEWS] && $::CSIRX_VIEWS}]
@@ -45,7 +47,7 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode: reset synchronizers and clock gates in use
     set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {$mode eq "shift"} {
     # Shift mode: every scan flop takes its scan input
     set_case_analysis 1 [get_ports scan_en]
     # Shift mode: resets bypass their synchronizers
@@ -88,6 +90,13 @@ set_max_transition 250 [current_design]
 
 set core [at_mean_arrival clk]
 
+# Test controls, free only in the flow's own mode. They change only between
+# test phases, so half a core period is left for their buffer trees.
+if {$mode eq "flow"} {
+    set_input_delay {*}$core -max 450 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core -min 0   [get_ports {scan_en test_mode}]
+}
+
 # Trio inputs, after the top's band buffer
 set trio_ports [get_ports {trio*_data[*] trio*_valid trio*_sync}]
 set_input_delay {*}$core -max 360 $trio_ports
@@ -95,11 +104,13 @@ set_input_delay {*}$core -min 0   $trio_ports
 
 # Stream interface to the crossbar's input skid registers at the centre
 # of the top's north strip, up to 300 um away
-set stream_outputs [get_ports {stream_valid stream_data[*] stream_keep[*] stream_frame_* stream_line_* stream_error stream_vc[*] stream_dt[*]}]
+set stream_outputs [get_ports {stream_valid stream_data[*] stream_keep[*] stream_line_start stream_line_end stream_error stream_vc[*] stream_dt[*]
+                                stream_marker_valid stream_marker_frame_end stream_marker_vc[*] stream_marker_number[*] stream_marker_error}]
+set stream_inputs  [get_ports {stream_ready stream_marker_ready[*]}]
 set_output_delay {*}$core -max 350 $stream_outputs
 set_output_delay {*}$core -min 0   $stream_outputs
-set_input_delay  {*}$core -max 350 [get_ports stream_ready]
-set_input_delay  {*}$core -min 0   [get_ports stream_ready]
+set_input_delay  {*}$core -max 350 $stream_inputs
+set_input_delay  {*}$core -min 0   $stream_inputs
 
 # Core scan chains
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
@@ -137,7 +148,7 @@ set_output_delay {*}$ring -min 0   [get_ports {scan_out[4]}]
 # Bound them to one core period there. In shift mode the tester holds
 # them released, as it does scan_en and test_mode.
 set reset_ports [get_ports {rst_n ring_rst_n}]
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
     set_input_delay {*}$core 0 [get_ports rst_n]
     set_input_delay {*}$ring 0 [get_ports ring_rst_n]
     set_max_delay 909 -ignore_clock_latency -from $reset_ports

@@ -4,14 +4,16 @@
 # ----------------------------------------------------------------------------
 
 # Units: ps and fF, from the ASAP7 Liberty files.
-# SIGNOFF_MODE selects func (the default) or shift.
+# SIGNOFF_MODE selects func or shift. Without it the flow's own mode
+# applies: func timing with scan_en and test_mode left free, so that
+# repair also sees the shift paths.
 
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } else {
-    set mode func
+    set mode flow
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift flow}} {
     error "csirx_top.sdc: unknown mode '$mode'"
 }
 
@@ -44,7 +46,7 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode: reset synchronizers and clock gates in use
     set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {$mode eq "shift"} {
     # Shift mode: every scan flop takes its scan input
     set_case_analysis 1 [get_ports scan_en]
     # Shift mode: resets bypass their synchronizers
@@ -78,6 +80,13 @@ set_max_transition 250 [current_design]
 # ============================================================================
 
 set core [at_mean_arrival clk]
+
+# Test controls, free only in the flow's own mode. They change only between
+# test phases, so half a core period is left for their buffer trees.
+if {$mode eq "flow"} {
+    set_input_delay {*}$core -max 450 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core -min 0   [get_ports {scan_en test_mode}]
+}
 
 # Trio inputs from the adjacent PHY
 set trio_ports [get_ports {port*_trio*}]
@@ -132,7 +141,7 @@ set_output_delay {*}$ring -min 0   $ring_scan_out
 # shift mode the tester holds them released, as it does scan_en and
 # test_mode.
 set reset_ports [get_ports {rst_n ring_rst_n}]
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
     set_input_delay {*}$core 0 [get_ports rst_n]
     set_input_delay {*}$ring 0 [get_ports ring_rst_n]
     set_max_delay 909 -ignore_clock_latency -from $reset_ports

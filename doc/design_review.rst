@@ -7,17 +7,14 @@ Cervantite-CSIRX design review
 1. Review
 =========
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it (area
-and pin counts against the floorplan, timing budgets across boundaries and
-corners, clock and power plans, and the design's own hazards), and
-reported only faults that they could show with a failing case. The plan
-was fixed before the RTL was written. The table below gives each finding,
-its severity, the fix or the reason for none, and the test or run that
-covers it. The status column says whether that test or run has been
-carried out on the current design and with what result. The bench
-results are from ``make test-bench`` at commit 597a599 (csirx_top and
-csirx_port, 16 of 16 bench items each).
+The table below gives each finding against the design plan, its
+severity, the fix or the reason for none, and the test or run that covers
+it. Findings DR-1 to DR-10 were raised before the RTL was written. DR-11
+to DR-15 were raised later by reading the plan, and each was then run on
+the design as it stood. The status column says whether the covering test
+or run has been carried out on the current design and with what result.
+The bench results are from ``tb/run_bench.sh`` (12 runs, assertions on) at
+the commit that declares RTL freeze.
 
 2. Findings
 ===========
@@ -45,7 +42,7 @@ csirx_port, 16 of 16 bench items each).
        8 words of skew and at most three simultaneous markers on one
        output.
      - Bench run ``test=latency`` (``FIGURE fs_latency_cycles``)
-     - Passes: largest latency 24 cycles over 48 rounds on all four outputs; the run fails above 24
+     - Passes: largest latency 23 cycles over all rounds on all four outputs; the run fails above 24
    * - DR-2
      - RAW10 at 6 Gsym/s writes 0.47 words a cycle in bursts. With writes
        winning bank conflicts the reader delivered 0.78 words a cycle, and
@@ -145,3 +142,71 @@ csirx_port, 16 of 16 bench items each).
        the loss.
      - Bench run ``test=stall``
      - Passes: the stalled output stops the port's other VC, and the losses are flagged
+   * - DR-11
+     - Three ports send VC0 lines to output 0 faster than it drains, so
+       VC0 beats fill the partition's stream register and the crossbar's
+       input skid buffer. Port 0's FS for VC1 waits behind three beats that
+       leave one every three cycles and reaches the output near edge 31.
+     - High
+     - Markers leave the partition on a channel of their own, with a
+       marker register and a ready for each VC, and wait at the crossbar
+       input in one slot for each VC. A slot waits only for data of its
+       own VC that entered before it, and later data of that VC waits for
+       the slot.
+     - Bench run ``test=latency``, contended segment (FS of VC1 at eight
+       points of a VC0 backlog on three ports); assertions in
+       ``csirx_stream_skid`` and ``csirx_line_reader`` on slot order
+     - Passes after the fix (23 cycles). Before it the run failed with FS at 25 and 26 cycles in 6 of 8 rounds
+   * - DR-12
+     - An FE of VC0 waits at the head of the marker queue for a long VC0
+       line that drains slowly at a shared output, and an FS of VC1 that
+       arrives next waits behind it for hundreds of cycles.
+     - High
+     - The marker queue already sent the oldest marker whose own lines had
+       left, so an FE of another VC did not hold it back. The remaining
+       wait was behind data beats of other VCs (DR-11), fixed there. The
+       marker register loads a marker only when the top slot of its VC is
+       known to be free, so a waiting FE never blocks another VC.
+     - Bench run ``test=latency``, segments with three 8,192-pixel lines
+       on one output (FS of VC1 while 293 beats of port 0's VC0 line are
+       queued, and the FE after the line's last beat)
+     - Passes after the fix (at most 23 cycles). Before it FS took 26 to 28 cycles
+   * - DR-13
+     - After an odd number of accesses the request toggle is 1. A ring
+       reset alone clears it, and a core edge that sees the new toggle but
+       the old reset state performs a stale access.
+     - High
+     - Already handled. The request toggle is cleared one ``ring_clk``
+       cycle (5 ns) after the ring's reset state is exported, and both
+       cross through two-flop synchronizers on ``clk``, whose uncertainty
+       is one core cycle. The core therefore sees the reset state first,
+       and the edge detector follows the toggle in reset.
+     - Bench run ``test=ring_reset``: 24 ring resets alone at swept phases
+       with the request toggle at 1, after which register values, counters
+       and a RW1C bit are read back
+     - Passes. A mutant that ignores the ring's reset state fails it. Zero-delay simulation cannot show the ordering itself, and clearing the toggle in the same cycle as the reset state also passes, so the ordering rests on the argument above
+   * - DR-14
+     - A frame is open on VC1 and its next line packet is lost before its
+       header is known (six bad header copies, or an abort before the
+       header). No VC is known, so no lost flag is set and the frame ends
+       without ``error``.
+     - High
+     - Already handled. A header error or an abort during a header sets
+       the lost flag of every VC and counts a header error or an abort
+       (interface section 3.4 and 3.5).
+     - Bench runs ``test=header`` and ``test=trio_stop``, final segments
+       (STATUS, counters and ``error`` on the next end beat of each VC)
+     - Passes. Mutants that stop either loss from setting the flags fail it
+   * - DR-15
+     - A route write in mid-line sends the rest of the line to another
+       output, so one output never gets ``line_end`` or ``frame_end`` and
+       the other gets the end of a line that never started.
+     - High
+     - An active route for each (port, VC) pair, loaded from ROUTE_P when
+       that pair's frame start enters the crossbar, so a new route takes
+       effect at the next frame.
+     - Bench run ``test=filter``, final segments (route write near beat
+       500 of a 1,024-beat line, and between frames); reference model
+       tests of the active route
+     - Passes after the fix. Before it beat 601 of the line left on output 2
+

@@ -200,15 +200,15 @@ mean clock arrival at the registers once the tree is built.
 The top's budgets are the specification's, except for the scan data,
 whose budgets are the flow's. They are listed in the following table.
 
-========================================  ==========  =======  =======
-Ports                                     Clock       -max     -min
-========================================  ==========  =======  =======
-``port*_trio*`` inputs                    clk         320 ps   0
-``out*`` outputs                          clk         450 ps   0
-``out*_ready`` inputs                     clk         450 ps   0
-``ring_req*``, ``ring_rsp*``              ring_clk    2250 ps  0
-``scan_in``, ``scan_out``                 own chain   150 ps   0
-========================================  ==========  =======  =======
+=========================================  ==========  =======  =======
+Ports                                      Clock       -max     -min
+=========================================  ==========  =======  =======
+``port*_trio*`` inputs                     clk         320 ps   0
+``out*`` outputs                           clk         450 ps   0
+``out*_ready`` inputs                      clk         450 ps   0
+``ring_req*``, ``ring_rsp*``               ring_clk    2250 ps  0
+``scan_in``, ``scan_out``                  own chain   150 ps   0
+=========================================  ==========  =======  =======
 
 4.4 Partition port budgets
 --------------------------
@@ -237,17 +237,17 @@ own part, and the wire takes under 100 ps, so the link closes within the
 
 The partition's budgets are listed in the following table.
 
-========================================  ==========  =======  =======
-Ports                                     Clock       -max     -min
-========================================  ==========  =======  =======
-``trio*`` inputs                          clk         360 ps   0
-``stream_*`` outputs                      clk         350 ps   0
-``stream_ready``                          clk         350 ps   0
-``ring_in_*`` inputs                      ring_clk    2600 ps  0
-``ring_out_*`` outputs                    ring_clk    2600 ps  0
-``scan_in[3:0]``, ``scan_out[3:0]``       clk         150 ps   0
-``scan_in[4]``, ``scan_out[4]``           ring_clk    150 ps   0
-========================================  ==========  =======  =======
+=========================================  ==========  =======  =======
+Ports                                      Clock       -max     -min
+=========================================  ==========  =======  =======
+``trio*`` inputs                           clk         360 ps   0
+``stream_*`` outputs                       clk         350 ps   0
+``stream_ready``, ``stream_marker_ready``  clk         350 ps   0
+``ring_in_*`` inputs                       ring_clk    2600 ps  0
+``ring_out_*`` outputs                     ring_clk    2600 ps  0
+``scan_in[3:0]``, ``scan_out[3:0]``        clk         150 ps   0
+``scan_in[4]``, ``scan_out[4]``            ring_clk    150 ps   0
+=========================================  ==========  =======  =======
 
 4.5 Asynchronous inputs and crossings
 -------------------------------------

@@ -54,7 +54,8 @@ drive the internal resets directly.
 While the synchronized core reset is asserted:
 
 * trio words are ignored,
-* ``stream_valid``, ``outN_valid`` and the top's internal ready signals are 0,
+* ``stream_valid``, ``stream_marker_valid``, ``outN_valid`` and the top's
+  internal ready signals are 0,
 * the line buffer, the queues, the lost flags, the counters and every core
   register return to their reset values,
 * a ring access addressed to a core register of that level is answered with
@@ -218,7 +219,9 @@ Pixels are stored in the line buffer, 1,024 words of 8 pixels (8,192
 pixels), shared by all virtual channels in arrival order. Each line starts
 on a new word. A line becomes readable when its last word is written and
 its descriptor is placed in the line queue (8 entries). Frame markers go
-to a separate marker queue (8 entries).
+to a separate marker queue (10 entries). With the crossbar's marker slot,
+up to 11 markers of one virtual channel can wait behind a stalled output
+before one is dropped.
 
 Losses are flagged, not corrected:
 
@@ -226,8 +229,8 @@ Losses are flagged, not corrected:
 * A line whose next word finds the buffer full is truncated there. The
   pixels stored so far are delivered, and its last beat has ``error`` set.
 * A line longer than 8,192 pixels is truncated to 8,192 and flagged.
-* A marker that cannot go straight to the stream and finds the marker
-  queue full is dropped.
+* A marker that cannot go straight to the marker register and finds the
+  marker queue full is dropped.
 
 Each of these increments the line overflow counter (the last one the marker
 drop counter) and sets the lost flag of the virtual channel concerned. A
@@ -236,11 +239,13 @@ carries ``line_end`` or ``frame_end`` and is formed by the line reader after
 the loss, and is then cleared. When a loss and the clearing meet in one
 cycle, the flag stays set.
 
-Beats leave the partition in this order. Lines are delivered whole, one
-after the other, in arrival order. A marker beat is delivered after every
-line of its own virtual channel that arrived before it, and ahead of the
-remaining beats of lines of other virtual channels: it may be inserted
-between two beats of such a line.
+Data beats and markers leave the partition on separate ports (section
+5.1). Lines are delivered whole, one after the other, in arrival order.
+A marker is sent once the last beat of every line of its own virtual
+channel that arrived before it has been transferred, and no beat of a
+later line of that virtual channel is sent before the marker. Markers do
+not wait for lines of other virtual channels, and the markers of one
+virtual channel keep their order.
 
 5. Stream and output beats
 ==========================
@@ -248,11 +253,12 @@ between two beats of such a line.
 5.1 Ports
 ---------
 
-The partition's ``stream_`` port and each top output ``out<N>_`` (N = 0 to
-3) carry the same beat. A beat is transferred on a cycle in which both
-``valid`` and ``ready`` are 1. ``valid`` never depends combinationally on
-``ready``, and a beat that is presented is held unchanged until it is
-transferred.
+Each top output ``out<N>_`` (N = 0 to 3) carries the data beats and the
+marker beats of the ports routed to it. A beat is transferred on a cycle
+in which both ``valid`` and ``ready`` are 1. ``valid`` never depends
+combinationally on ``ready``, and a beat that is presented is held
+unchanged until it is transferred. The fields of a beat are listed in the
+following table.
 
 =============  =====  =====  ==========================================================
 Field          Dir    Width  Description
@@ -278,17 +284,52 @@ Every beat of a line but the last carries 8 pixels. The last carries 1 to
 pixels that are not present are 0. Marker beats have ``keep``,
 ``line_start``, ``line_end`` and data bits 127:16 at 0.
 
+The partition sends data beats on its ``stream_`` port, which has the
+fields of the table above except ``frame_start``, ``frame_end`` and
+``source``, and markers on its ``stream_marker_`` port. The marker port is
+listed in the following table.
+
+=======================  =====  =====  =============================================
+Port                     Dir    Width  Description
+=======================  =====  =====  =============================================
+stream_marker_valid      out    1      Marker present
+stream_marker_ready      in     4      Bit v: the top can take a marker of VC v
+stream_marker_frame_end  out    1      0 frame start, 1 frame end
+stream_marker_vc         out    2      Virtual channel
+stream_marker_number     out    16     Frame number
+stream_marker_error      out    1      Lost-flag error of a frame end (section 4)
+=======================  =====  =====  =============================================
+
+A marker of virtual channel v is transferred on a cycle in which
+``stream_marker_valid`` and bit v of ``stream_marker_ready`` are 1. The
+ready bits come from registers in the top. The partition presents a
+marker of virtual channel v only when bit v was 1 on the previous cycle
+and no marker of v was transferred on that cycle, so every marker is
+taken on the cycle after it is presented, and a marker of one virtual
+channel never holds back another's.
+
 5.2 Crossbar
 ------------
 
 Each beat of port P and virtual channel v goes to the output given by
-ROUTE_P (section 7.2). A beat whose route is disabled is discarded and
-counted. Each output arbitrates every cycle among the inputs whose next
-beat is routed to it. Marker beats go first, round-robin among the inputs
-that hold one. Otherwise data beats go round-robin. Beats of one input
-leave in their order. An input whose next beat is refused waits, so an
-output that holds ``ready`` low stops every port routed to it, including
-that port's other virtual channels.
+the active route of that pair. The active route is loaded from ROUTE_P
+(section 7.2) when a frame-start marker of the pair reaches the crossbar,
+so a route takes effect for a (port, VC) pair at that pair's next frame
+start. The lines and the frame end of a frame follow its frame start.
+Lines with no frame start use the active route as it stands. After reset
+the active routes equal the reset value of ROUTE_P. A beat or marker
+whose active route is disabled is discarded and counted.
+
+The crossbar holds for each port two data beats and one marker per
+virtual channel. Each output arbitrates every cycle. Marker beats go
+first, round-robin among the ports that hold a marker for that output.
+Otherwise data beats go round-robin. A marker leaves after the data beats
+of its virtual channel that reached the crossbar before it, and data
+beats of that virtual channel that arrive later wait for the marker.
+Data beats of one port leave in their order. A port whose next data beat
+is refused waits, so an output that holds ``ready`` low stops the data
+beats of every port routed to it, including that port's other virtual
+channels. Markers to other outputs still pass.
 
 Outputs 0 and 1 feed the ISP and outputs 2 and 3 the raw-DMA write ports.
 Each output has a two-entry skid buffer, so ``out<N>_ready`` only loads a
@@ -419,8 +460,8 @@ Offset   Name               Access  Reset         Description
 028h     CNT_VC_DROP        RC      0             Packets with VC above 3
 02Ch     CNT_TYPE_DROP      RC      0             Long packets of a disabled or unsupported type
 030h     CNT_SHORT_DROP     RC      0             LS, LE and generic short packets
-034h     CNT_LINES          RC      0             Beats with line_end sent on stream_
-038h     CNT_FRAMES         RC      0             Beats with frame_start sent on stream_
+034h     CNT_LINES          RC      0             Beats with line_end sent on ``stream_``
+038h     CNT_FRAMES         RC      0             Frame starts sent on ``stream_marker_``
 =======  =================  ======  ============  ==========================================
 
 RC means read-only, cleared by a write. A write to PORT_ID or to an offset
@@ -437,7 +478,8 @@ Offset       Name            Access  Reset         Description
 000h         TOP_ID          RO      43540001h     Identification
 004h + 4P    ROUTE_P         RW      see below     For VC v: bits 4v+1:4v output, bit 4v+2
              (P = 0..5)                            enable
-01Ch         ROUTE_DROPS     RC      0             Beats discarded by a disabled route
+01Ch         ROUTE_DROPS     RC      0             Beats and markers discarded by a
+                                                   disabled route
 020h + 8N    OUT_LINES_N     RC      0             32-bit count of beats with line_end
              (N = 0..3)                            transferred on out<N>_
 024h + 8N    OUT_FRAMES_N    RC      0             32-bit count of beats with frame_start
@@ -446,4 +488,6 @@ Offset       Name            Access  Reset         Description
 
 At reset every virtual channel of port P is enabled and routed to output
 P mod 4, so ports 4 and 5 share outputs 0 and 1 with ports 0 and 1.
-OUT_LINES_N and OUT_FRAMES_N wrap at 2^32.
+A write to ROUTE_P takes effect for a (port, VC) pair at that pair's next
+frame start (section 5.2), so it never splits a line or a frame. A read
+returns the value written. OUT_LINES_N and OUT_FRAMES_N wrap at 2^32.

@@ -124,7 +124,7 @@ Deskew             One 16-word elastic buffer per trio, aligned on sync, with th
                    abort rules of interface section 3.4
 Merge              48-bit word {trio2, trio1, trio0}; register duplicated for the    400
                    CRC and the header fan-out
-Header check       Six PH copies checked as their words arrive; vote of the good    1,200
+Header check       Six PH copies checked as their words arrive; vote of the good     1,200
                    copies
 Payload CRC        CRC-16 over 1 to 6 bytes a cycle                                  1,000
 Packet decode      Markers, line filter by VC and data type, counters                800
@@ -132,9 +132,9 @@ Unpacker           Five formats to 16-bit pixels through a byte gearbox         
 Line writer        Packs pixels into 128-bit words of 8 pixels                       1,500
 Line buffer        Four bank wrappers around ``fakeram_256x128``                     600 + 4
                                                                                      macros
-Line descriptors   Line queue and marker queue, 8 entries each                       2,000
+Line descriptors   Line queue (8 entries) and marker queue (10 entries)              2,000
 Line reader        Reads words in order and forms the stream beat                    1,200
-Register node      Ring node, toggle handshake, registers and counters              2,500
+Register node      Ring node, toggle handshake, registers and counters               2,500
 Reset, clock gate  Reset synchronizers and clock gate wrappers                       300
 =================  ================================================================  =========
 
@@ -150,14 +150,20 @@ interface section 4.
 4. Top level
 ============
 
-The top receives one stream from each partition. Each stream is
-registered at the partition's north edge and again in the crossbar's
-two-entry input skid buffer at the centre of the north strip, so that the
-long wires along the strip run register to register. The skid buffers
+The top receives two channels from each partition: data beats, and frame
+markers with their own register and a ready for each virtual channel.
+Both are registered at the partition's north edge and again at the
+crossbar's input at the centre of the north strip, data in a two-entry
+skid buffer and markers in one slot for each virtual channel, so that the
+long wires along the strip run register to register. A marker slot waits
+only for the data beats of its own virtual channel that entered before it,
+and later data of that channel waits for the marker. The skid buffers
 stand beside the crossbar, not above their partitions, because the
 crossbar's grant returns to them in the same cycle. The crossbar routes each
 beat by its (port, VC) pair to one of four outputs, and each output
-arbitrates beat by beat with marker beats first. Each output has a
+arbitrates beat by beat with marker beats first. A new route for a (port,
+VC) pair takes effect at that pair's next frame start, so a frame is never
+split between two outputs. Each output has a
 two-entry skid buffer and 32-bit line and frame counters.
 
 The register ring is a byte-wide daisy chain on ``ring_clk``: master, top
@@ -178,8 +184,8 @@ Step                                                       Edge
 Latest trio's sixth header word sampled, (8 + 5) x 9 / 7   17
 Merge register, buffer bypassed when empty                 18
 CRC compare of the last PH copy, vote and decode           19
-Marker beat in the partition's stream register             20
-Top stream skid register                                   21
+Marker in the partition's marker register                  20
+Marker slot at the crossbar input                          21
 Crossbar output register (the ``out<N>_`` port)            22
 =========================================================  ====
 

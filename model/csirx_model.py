@@ -33,6 +33,13 @@ LINE_PIXELS_MAX = 8192
 SKEW_LIMIT = 9
 COUNTER_MAX = 0xFFFF
 
+# Syncs of one packet on the three trios lie within this many cycles
+SYNC_WINDOW = 24
+
+# A route write lands in the core within this many cycles of its issue
+ROUTE_WRITE_WINDOW = 400
+ROUTE_WRITE_LEAD = 50
+
 PPC = 7
 PORT_ID = 0x43520000 + PPC
 TOP_ID = 0x43540001
@@ -423,29 +430,44 @@ class PortModel:
                 if split:
                     split[-1].append((cycle, data))
             packets.append(split)
-        if len({len(p) for p in packets}) != 1:
-            raise AmbiguousStimulus(
-                f"port {self.number}: trios carry different packet counts")
+        if len({len(p) for p in packets}) == 1:
+            groups = [[packets[t][k] for t in range(3)]
+                      for k in range(len(packets[0]))]
+        else:
+            groups = self.group(packets)
 
-        count = len(packets[0])
-        for k in range(count):
-            words = [packets[t][k] for t in range(3)]
+        for k, words in enumerate(groups):
             following = None
-            if k + 1 < count:
-                following = min(packets[t][k + 1][0][0] for t in range(3))
+            if k + 1 < len(groups):
+                following = min(w[0][0] for w in groups[k + 1] if w)
             self.packet(words, following, items, check_timing)
         return items
 
+    def group(self, packets):
+        """Packets of the three trios matched by their sync cycles.
+
+        A trio that missed a packet's sync gets no words for it: its words
+        up to its next sync trail its previous packet and are discarded.
+        """
+        index = [0, 0, 0]
+        groups = []
+        while any(index[t] < len(packets[t]) for t in range(3)):
+            lead = min(packets[t][index[t]][0][0] for t in range(3)
+                       if index[t] < len(packets[t]))
+            words = []
+            for t in range(3):
+                if index[t] < len(packets[t]) and \
+                        packets[t][index[t]][0][0] <= lead + SYNC_WINDOW:
+                    words.append(packets[t][index[t]])
+                    index[t] += 1
+                else:
+                    words.append([])
+            groups.append(words)
+        return groups
+
     def packet(self, words, following, items, check_timing):
-        first_cycle = min(w[0][0] for w in words)
+        first_cycle = min(w[0][0] for w in words if w)
         cycles = sorted({c for trio in words for c, _ in trio})
-        last_seen = max(w[-1][0] for w in words)
-        if following is not None and following <= last_seen:
-            # The specification does not say whether a sync counts against
-            # the packet's end on its own trio or on the latest one.
-            raise AmbiguousStimulus(
-                f"port {self.number}: next sync at {following} before every "
-                f"trio ended the packet that started at {first_cycle}")
 
         header = None
         total = None
@@ -472,6 +494,19 @@ class PortModel:
                 abort_cycle = cycle
                 merged_at_abort = min(delivered)
                 break
+
+        # Words past the packet's length on a trio are discarded, so only
+        # the words up to its end are held against the next sync.
+        if total is None:
+            last_seen = max(w[-1][0] for w in words if w)
+        else:
+            last_seen = max(w[min(len(w), total) - 1][0] for w in words if w)
+        if following is not None and following <= last_seen:
+            # The specification does not say whether a sync counts against
+            # the packet's end on its own trio or on the latest one.
+            raise AmbiguousStimulus(
+                f"port {self.number}: next sync at {following} before every "
+                f"trio ended the packet that started at {first_cycle}")
 
         if header is None and header_cycle is not None:
             # header error
@@ -570,8 +605,17 @@ def default_route(port):
     return sum(((port % 4) | 4) << (4 * v) for v in range(4))
 
 
+def route_field(value, vc):
+    return (value >> (4 * vc)) & 7
+
+
 class TopModel:
-    """Crossbar routes and the top node's registers."""
+    """Crossbar routes and the top node's registers.
+
+    route holds the ROUTE_P registers. Each (port, VC) pair has an active
+    route, loaded from its ROUTE_P field by the pair's frame start and used
+    by every beat of the pair until the next one.
+    """
 
     def __init__(self):
         self.ports = [PortModel(p) for p in range(6)]
@@ -579,6 +623,8 @@ class TopModel:
 
     def reset(self):
         self.route = [default_route(p) for p in range(6)]
+        self.active = [[route_field(self.route[p], v) for v in range(4)]
+                       for p in range(6)]
         self.route_drops = 0
         self.out_lines = [0] * 4
         self.out_frames = [0] * 4
@@ -586,14 +632,36 @@ class TopModel:
             port.reset()
 
     def output_of(self, port, vc):
-        """Output number, or None for a disabled route."""
-        field = (self.route[port] >> (4 * vc)) & 0xF
+        """Output of the pair's active route, or None when disabled."""
+        field = self.active[port][vc]
         return field & 3 if field & 4 else None
 
-    def deliver(self, port, items):
-        """Beats per (vc) with their output, and the top's counters."""
+    def route_at(self, port, cycle, writes):
+        """ROUTE_P as a frame start decoded at a cycle finds it.
+
+        writes lists (issue cycle, port, value) of ring writes made while
+        the segment runs, in issue order.
+        """
+        value = self.route[port]
+        for issued, target, data in writes:
+            if target != port:
+                continue
+            if issued - ROUTE_WRITE_LEAD <= cycle <= \
+                    issued + ROUTE_WRITE_WINDOW:
+                raise AmbiguousStimulus(
+                    f"port {port}: frame start at cycle {cycle} against a "
+                    f"route write issued at {issued}")
+            if issued < cycle:
+                value = data & 0x7777
+        return value
+
+    def deliver(self, port, items, writes=()):
+        """Beats of each item with their output, and the top's counters."""
         routed = []
         for item in items:
+            if item.kind == "fs":
+                table = self.route_at(port, item.done_cycle, writes)
+                self.active[port][item.vc] = route_field(table, item.vc)
             output = self.output_of(port, item.vc)
             beats = item_beats(item, port)
             if output is None:

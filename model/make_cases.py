@@ -17,7 +17,8 @@ from csirx_model import (  # noqa: E402
     REG_CNT_MARKER_DROP, REG_CNT_PACKETS, REG_CNT_SHORT_DROP,
     REG_CNT_TYPE_DROP, REG_CNT_VC_DROP, REG_DT_ENABLE, REG_OUT_BASE,
     REG_PORT_CTRL, REG_PORT_ID, REG_ROUTE_BASE, REG_ROUTE_DROPS, REG_STATUS,
-    REG_TOP_ID, STATUS_LINE_OVERFLOW, STATUS_MARKER_DROP, AmbiguousStimulus,
+    REG_TOP_ID, STATUS_ABORT, STATUS_HEADER_ERR, STATUS_LINE_OVERFLOW,
+    STATUS_MARKER_DROP, STATUS_STICKY, AmbiguousStimulus,
     Packet, TopModel, default_route, header_copy, line_packet,
 )
 
@@ -53,6 +54,7 @@ OP_QUIET_CHECK = 0x0F
 OP_LOSS_CHECK = 0x10
 OP_WAIT_UNTIL = 0x11
 OP_MARKER_ROUNDS = 0x12
+OP_RING_RST_AT = 0x13
 
 # ring flags
 RF_WRITE = 1 << 0
@@ -123,6 +125,7 @@ class Case:
         self.attr = None
         self.check_timing = True
         self.modes = [READY_HIGH] * 4
+        self.route_writes = []
 
     # ------------------------------------------------------------------
     # Commands
@@ -178,6 +181,21 @@ class Case:
         self.clock += 60 * 6
         return rdata
 
+    def route_at(self, cycle, port, value):
+        """ROUTE_P write issued at a cycle of the running segment."""
+        assert not self.evaluated, "route write after the segment's evaluation"
+        self.at(cycle)
+        self.route_writes.append((cycle, port, value))
+        self.command(OP_RING, flags=RF_WRITE, node=0,
+                     addr=REG_ROUTE_BASE + 4 * port, high=value, low=value)
+        self.clock += 60 * 6
+
+    def ring_reset_at(self, asserted, offset_ps):
+        """Ring reset pin set at an offset after a ring_clk rising edge."""
+        assert 0 <= offset_ps < 5000
+        self.command(OP_RING_RST_AT, flags=int(asserted), arg=offset_ps)
+        self.clock += 6
+
     def ring_raw(self, node, addr, write=False, data=0, flags=0, expect=0):
         """Access with an expectation given by the caller."""
         if write:
@@ -205,12 +223,14 @@ class Case:
     # ------------------------------------------------------------------
 
     def send(self, port, packet, start, rate=FULL, skew=(0, 0, 0),
-             phase=(0, 0, 0), stop=None, resume=None, trailing=0):
+             phase=(0, 0, 0), stop=None, resume=None, trailing=0,
+             unsynced=()):
         """Place a packet on a port's trios; returns the cycle after it.
 
         skew gives each trio's delay in words of the leading trio. stop
         maps a trio to the number of its words that are sent, and resume
-        maps it to the cycle from which the rest is sent.
+        maps it to the cycle from which the rest is sent. The trios in
+        unsynced send the first word without sync.
         """
         words = packet.trio_words()
         lead = slots(start, len(words[0]) + max(skew) + 1, rate, phase[0])
@@ -230,7 +250,8 @@ class Case:
             for i, (cycle, value) in enumerate(sent):
                 assert not timeline or cycle > timeline[-1][0], \
                     f"port {port} trio {t}: overlap at cycle {cycle}"
-                timeline.append((cycle, int(i == 0), value))
+                timeline.append((cycle, int(i == 0 and t not in unsynced),
+                                 value))
             if sent:
                 end = max(end, sent[-1][0] + 1)
         return end
@@ -243,6 +264,13 @@ class Case:
     def marker(self, port, dt, frame, start, vc=0, rate=FULL, **kwargs):
         return self.send(port, Packet(dt=dt, wc=frame, vc=vc), start,
                          rate=rate, **kwargs)
+
+    def route_frames(self, port, vcs, start, frame=0, rate=FULL):
+        """Frame starts that load the routes of a port's VCs."""
+        t = start
+        for vc in vcs:
+            t = self.marker(port, DT_FS, frame, t, vc=vc, rate=rate) + 2
+        return t
 
     def pixels(self, dt, count):
         _, group, _ = FORMATS[dt]
@@ -259,11 +287,13 @@ class Case:
     # ------------------------------------------------------------------
 
     def go(self, attr=None, check_timing=True):
+        assert self.segment < 256, "more segments than the bench holds"
         self.command(OP_GO)
         self.cmd_time = -1
         self.attr = attr
         self.check_timing = check_timing
         self.evaluated = False
+        self.route_writes = []
 
     def finish(self, drain=True):
         """Close the running segment."""
@@ -292,12 +322,14 @@ class Case:
         for port in range(6):
             items = self.top.ports[port].run(self.timeline[port],
                                              self.check_timing)
-            routed.append(self.top.deliver(port, items))
+            routed.append(self.top.deliver(port, items, self.route_writes))
             for item, output, beats in routed[-1]:
                 if output is None:
                     continue
                 extra = self.attr(port, item) if self.attr else 0
                 self.expect(port, item, output, beats, extra)
+        for _, port, value in self.route_writes:
+            self.top.write(REG_ROUTE_BASE + 4 * port, value)
         if self.check_timing:
             self.check_occupancy(routed)
         for port in range(6):
@@ -369,6 +401,8 @@ class Case:
                 ((self.phase & 0xFF) << 180) | ((self.segment & 0xF) << 188)
             if item.prefix:
                 value |= ATTR_ABORTED
+            if extra & ATTR_MEASURE:
+                assert self.segment < 16, "measured marker past segment 15"
             if j == len(beats) - 1:
                 if extra & ATTR_COUNT:
                     value |= item.words << 160
@@ -595,7 +629,93 @@ def run_latency():
         c.ring(node, REG_CNT_MARKER_DROP)
     for n in range(4):
         c.ring(0, REG_OUT_BASE + 8 * n + 4)
+
+    # Ports 0 to 2 send VC0 to output 0, port 0 also VC1
+    for port, value in ((0, 0x4444), (1, 0x5554), (2, 0x6664)):
+        c.ring(0, REG_ROUTE_BASE + 4 * port, True, value)
+    start_against_data(c)
+    start_behind_end(c, 2200, (3, 300, 600), 80)
+    start_behind_end(c, 2, (3, 1000, 2000, 2900), 100)
+    for node in range(1, 4):
+        c.ring(node, REG_CNT_FRAMES)
+        c.ring(node, REG_CNT_LINE_OVERFLOW)
+        c.ring(node, REG_CNT_MARKER_DROP)
+    c.ring(0, REG_OUT_BASE + 4)
+    c.ring(0, REG_OUT_BASE)
     return c
+
+
+def measure_starts(port, item):
+    return ATTR_MEASURE if item.kind == "fs" else 0
+
+
+def start_against_data(c):
+    """VC1 frame starts of port 0 while VC0 data backs up.
+
+    Ports 0 to 2 each send two 1,024-pixel RAW10 lines per round at
+    6 Gsym/s, half of the time on average but all at once, so output 0
+    is asked for 11.2 pixels a cycle and serves each port every third
+    cycle. Port 0's VC1 frame start comes at a different point of its
+    backlog in each round.
+    """
+    c.go(measure_starts)
+    for port in range(3):
+        c.marker(port, DT_FS, 60, 5 + 3 * port, rate=GSYM6)
+    # (after which line of port 0, cycles after it, delay of ports 1 and 2)
+    rounds = [(1, 2, 0), (2, 2, 0), (2, 40, 0), (2, 120, 0),
+              (2, 250, 0), (1, 2, 0), (2, 400, 0), (2, 2, 60)]
+    period = 1100
+    for r, (after, delay, late) in enumerate(rounds):
+        base = 200 + r * period
+        for port in (1, 2):
+            t = c.line(port, DT_RAW10, 1024, base + port + late, rate=GSYM6)
+            c.line(port, DT_RAW10, 1024, t + 4, rate=GSYM6)
+        if r % 2:
+            lag = c.rng.randrange(9)
+            skew = (0, c.rng.randrange(lag + 1), lag)
+            phase = tuple(c.rng.randrange(7) for _ in range(3))
+        else:
+            skew, phase = (0, 8, 8), (6, 6, 6)
+        t = c.line(0, DT_RAW10, 1024, base, rate=GSYM6)
+        if after == 1:
+            t = c.marker(0, DT_FS, 70 + r, t + delay, vc=1, rate=GSYM6,
+                         skew=skew, phase=phase)
+            t = c.line(0, DT_RAW10, 1024, t + 4, rate=GSYM6)
+        else:
+            t = c.line(0, DT_RAW10, 1024, t + 4, rate=GSYM6)
+            t = c.marker(0, DT_FS, 70 + r, t + delay, vc=1, rate=GSYM6,
+                         skew=skew, phase=phase)
+        c.marker(0, DT_FE, 70 + r, max(t + 10, base + 1000), vc=1,
+                 rate=GSYM6)
+    end = 200 + len(rounds) * period
+    for port in range(3):
+        c.marker(port, DT_FE, 60, end + 3 * port, rate=GSYM6)
+    c.finish()
+
+
+def start_behind_end(c, end_delay, probes, frame):
+    """VC1 frame starts of port 0 while its VC0 frame end waits.
+
+    Ports 0 to 2 send an 8,192-pixel RAW10 line each at once, so output 0
+    needs about 3,070 cycles for them. Port 0's VC0 frame end comes
+    end_delay cycles after its line, and a VC1 frame opens and closes at
+    each probe, in cycles after that frame end.
+    """
+    c.go(measure_starts, check_timing=False)
+    for port in range(3):
+        c.marker(port, DT_FS, frame, 5 + 3 * port, rate=GSYM6)
+    ends = [c.line(port, DT_RAW10, 8192, 30 + port, rate=GSYM6)
+            for port in range(3)]
+    t = c.marker(0, DT_FE, frame, ends[0] + end_delay, rate=GSYM6)
+    frame_end = t
+    for k, delay in enumerate(probes):
+        u = c.marker(0, DT_FS, frame + 10 + k,
+                     max(t + 2, frame_end + delay), vc=1, rate=GSYM6,
+                     skew=(0, 8, 8), phase=(6, 6, 6))
+        t = c.marker(0, DT_FE, frame + 10 + k, u + 60, vc=1, rate=GSYM6)
+    for port in (1, 2):
+        c.marker(port, DT_FE, frame, ends[port] + 10, rate=GSYM6)
+    c.finish()
 
 
 def run_formats():
@@ -603,6 +723,7 @@ def run_formats():
     c.ready([READY_RANDOM, READY_HIGH, READY_RANDOM, READY_HIGH])
     c.ring(0, REG_ROUTE_BASE + 4 * 4, True, 0x7777)
     c.go()
+    c.route_frames(4, (1,), 10)
     times = [0] * 6
     free = [0] * 6
     port = 0
@@ -729,7 +850,59 @@ def run_header():
     c.finish()
     c.ring(4, REG_STATUS)
     c.ring(4, REG_CNT_HEADER_ERR)
+
+    # every header copy of a line in an open VC1 frame fails its CRC
+    def faulty(port, start):
+        packet = line_packet(DT_RAW10, c.pixels(DT_RAW10, 96), vc=1,
+                             bad_crc=tuple(range(6)))
+        return c.send(port, packet, start, rate=GSYM6)
+    lost_header(c, (0, 1), faulty, "header_err", STATUS_HEADER_ERR)
     return c
+
+
+def lost_header(c, ports, faulty, counter, sticky):
+    """A line of an open VC1 frame lost before its header is known.
+
+    faulty(port, start) places the packet. Every lost flag is set, the
+    counter moves by one, no line is delivered, and the next beat of each
+    VC with line_end or frame_end carries error.
+    """
+    for port in ports:
+        assert not any(c.top.ports[port].lost)
+        node = port + 1
+        c.ring(node, REG_STATUS, True, STATUS_STICKY)
+        for addr in (REG_CNT_PACKETS, REG_CNT_HEADER_ERR, REG_CNT_ABORT,
+                     REG_CNT_LINES):
+            c.ring(node, addr, True, 0)
+    c.go()
+    for port in ports:
+        t = c.marker(port, DT_FS, 40 + port, 10 + 3 * port, vc=1,
+                     rate=GSYM6)
+        t = c.line(port, DT_RAW10, 64, t + 20, vc=1, rate=GSYM6)
+        faulty(port, t + 150)
+    c.finish()
+    for port in ports:
+        model = c.top.ports[port]
+        assert model.status() == sticky | 0xF
+        assert model.count[counter] == 1 and model.count["lines"] == 1
+        for addr in (REG_STATUS, REG_CNT_PACKETS, REG_CNT_HEADER_ERR,
+                     REG_CNT_ABORT, REG_CNT_LINES):
+            c.ring(port + 1, addr)
+
+    # the first end beat of each VC carries the loss
+    c.go()
+    first, second = ports
+    t = c.line(first, DT_RAW10, 32, 10, vc=1, rate=GSYM6)
+    t = c.line(first, DT_RAW10, 32, t + 20, vc=0, rate=GSYM6)
+    c.marker(first, DT_FE, 40, t + 20, vc=1, rate=GSYM6)
+    t = c.marker(second, DT_FE, 41, 13, vc=1, rate=GSYM6)
+    c.line(second, DT_RAW10, 32, t + 20, vc=2, rate=GSYM6)
+    c.finish()
+    assert c.top.ports[first].lost == [False, False, True, True]
+    assert c.top.ports[second].lost == [True, False, False, True]
+    for port in ports:
+        for addr in (REG_STATUS, REG_CNT_LINES):
+            c.ring(port + 1, addr)
 
 
 def run_crc():
@@ -875,6 +1048,14 @@ def run_trio_stop():
         for addr in (REG_CNT_ABORT, REG_CNT_LINES, REG_STATUS,
                      REG_CNT_PACKETS):
             c.ring(node, addr)
+
+    # trio 2 misses the sync of a line in an open VC1 frame, so the other
+    # trios overrun the skew limit before the header is merged
+    def faulty(port, start):
+        packet = line_packet(DT_RAW10, c.pixels(DT_RAW10, 96), vc=1)
+        return c.send(port, packet, start, rate=GSYM6 if port % 2 else FULL,
+                      unsynced=(2,))
+    lost_header(c, (1, 4), faulty, "abort", STATUS_ABORT)
     return c
 
 
@@ -891,6 +1072,8 @@ def run_filter():
 
     def put(packet, gap=60):
         t[port] = c.send(port, packet, t[port] + gap, rate=GSYM6)
+
+    put(Packet(dt=DT_FS, wc=4, vc=3))
 
     for vcx in (1, 2, 3):
         for dt in (DT_FS, DT_RAW8, DT_FE, 0x08):
@@ -938,7 +1121,50 @@ def run_filter():
     c.marker(2, DT_FS, 3, u + 50)
     c.finish()
     c.ring(3, REG_CNT_PACKETS)
+    route_change(c)
     return c
+
+
+def route_change(c):
+    """ROUTE_0 moves VC0 from output 0 to output 2 during traffic.
+
+    A route takes effect at the pair's next frame start, so every beat of
+    a frame leaves where its frame start went.
+    """
+    def frame(number, start, lines):
+        t = c.marker(0, DT_FS, number, start)
+        for count in lines:
+            t = c.line(0, DT_RAW8, count, t + 20)
+        return c.marker(0, DT_FE, number, t + 20)
+
+    # between frames, VC1 untouched
+    c.go()
+    t = frame(1, 10, (200, 96))
+    c.line(0, DT_RAW8, 64, t + 20, vc=1)
+    c.finish()
+    c.ring(0, REG_ROUTE_BASE, True, 0x4446)
+    c.go()
+    t = frame(2, 10, (200, 96))
+    c.line(0, DT_RAW8, 64, t + 20, vc=1)
+    c.finish()
+    c.ring(0, REG_ROUTE_BASE, True, 0x4444)
+
+    # Mid-line: the write lands near beat 500 of a 1,024-beat line. The
+    # frame's next line and its frame end are sent after the write, and a
+    # line with no frame start keeps the active route.
+    c.go()
+    t = c.marker(0, DT_FS, 3, 10)
+    t = c.line(0, DT_RAW8, 8192, t + 14)
+    c.route_at(t + 520, 0, 0x4446)
+    t = c.line(0, DT_RAW8, 64, t + 700)
+    t = c.marker(0, DT_FE, 3, t + 20)
+    t = c.line(0, DT_RAW8, 40, t + 150)
+    frame(4, t + 400, (120,))
+    c.finish()
+    assert c.top.active[0] == [6, 4, 4, 4]
+    for addr in (REG_OUT_BASE, REG_OUT_BASE + 4, REG_OUT_BASE + 16,
+                 REG_OUT_BASE + 20, REG_ROUTE_BASE):
+        c.ring(0, addr)
 
 
 def run_stall():
@@ -985,7 +1211,7 @@ def run_stall():
     clean = release + 2000
     c.go(lossy({5}, stall + 500, clean, stall - 600, clean),
          check_timing=False)
-    t = 0
+    t = c.route_frames(5, (0, 1), 0, rate=GSYM6)
     n = 0
     while t < span:
         t = c.line(5, DT_RAW8, 1200, t + 4, vc=n % 2, rate=GSYM6)
@@ -1203,7 +1429,9 @@ def run_registers():
     # events on every port
     c.go()
     for port in range(6):
-        fault_mix(c, port, 10 + 7 * port, port % 3)
+        t = fault_mix(c, port, 10 + 7 * port, port % 3)
+        if port == 2:
+            c.route_frames(2, (3,), t + 40)
         c.line(port, DT_RAW8, 16, 1500 + 11 * port, vc=3)
     c.finish()
 
@@ -1291,6 +1519,8 @@ def run_core_reset():
     c.go(attr, check_timing=False)
     for port in range(6):
         t = 5 + 3 * port
+        if port == 1:
+            t = c.route_frames(1, (1,), t, rate=GSYM6)
         while t < 2300:
             t = c.line(port, DT_RAW8, 240 + 24 * port, t + 2,
                        vc=port % 4, rate=GSYM6)
@@ -1346,6 +1576,8 @@ def run_core_reset():
     c.go()
     for port in range(6):
         t = 5
+        if port == 2:
+            t = c.route_frames(2, (0, 1, 2), t, rate=GSYM6)
         for k in range(3):
             t = c.line(port, DT_RAW12, 120 + 8 * k, t + 10, vc=k % 4,
                        rate=GSYM6)
@@ -1364,6 +1596,7 @@ def run_ring_reset():
     c.ring(4, REG_DT_ENABLE, True, 0x1F1F0F1F)
     c.ring(0, REG_ROUTE_BASE + 12, True, 0x6666)
     c.go()
+    c.route_frames(3, range(4), 8, rate=GSYM6)
     for port in range(5):
         t = 5 + port
         k = 0
@@ -1413,7 +1646,73 @@ def run_ring_reset():
     for n in range(4):
         c.ring(0, REG_OUT_BASE + 8 * n)
     c.read_everything()
+    ring_reset_sweep(c)
     return c
+
+
+def ring_reset_sweep(c):
+    """Ring resets alone, each after an odd number of accesses.
+
+    The request toggle of every node under test is 1 when the reset pin
+    falls, at one of 24 offsets across a ring_clk period, and rises at
+    another. Each node's last access is a write that clears a counter or
+    a status bit, which traffic then sets again, so an access replayed by
+    the reset shows in the read that follows.
+    """
+    accesses = [0] * 7
+
+    def access(node, addr, write=False, data=0, flags=0):
+        accesses[node] += 1
+        c.ring(node, addr, write, data, flags=flags)
+
+    c.command(OP_RING_RST, flags=1)
+    c.wait_ring(4)
+    c.command(OP_RING_RST, flags=0)
+    writable = {0: (REG_ROUTE_BASE + 20, 0x3675)}
+    for node in range(1, 7):
+        writable[node] = (REG_DT_ENABLE, 0x1B0E1F01 ^ (node << 9))
+    flags = RF_READY_DELAY
+    for node in range(7):
+        access(node, writable[node][0], True, writable[node][1], flags)
+        flags = 0
+
+    count = 24
+    for k in range(count):
+        tested = (0, 1 + 2 * (k % 3), 2 + 2 * (k % 3))
+        cleared = {0: REG_OUT_BASE + 8 * (k % 2)}
+        for node in tested[1:]:
+            cleared[node] = REG_STATUS if (k // 3) % 2 else REG_CNT_PACKETS
+        for node in tested:
+            if accesses[node] % 2:
+                access(node, REG_PORT_ID)
+            access(node, cleared[node], True,
+                   0x200 if cleared[node] == REG_STATUS else 0)
+
+        c.go()
+        for port in range(6):
+            line = line_packet(DT_RAW8, c.pixels(DT_RAW8, 16), crc_xor=0x8)
+            c.send(port, line, 10 + 4 * port)
+        c.finish()
+        for node in tested:
+            assert accesses[node] % 2
+            if node == 0:
+                assert c.top.out_lines[k % 2] > 0
+            elif cleared[node] == REG_STATUS:
+                assert c.top.ports[node - 1].status() & 0x200
+            else:
+                assert c.top.ports[node - 1].count["packets"] > 0
+
+        c.ring_reset_at(True, 37 + 208 * k)
+        if k % 4:
+            c.wait_ring((0, 1, 3, 6)[k % 4])
+        c.ring_reset_at(False, 91 + 208 * ((7 * k + 3) % count))
+        accesses = [0] * 7
+
+        flags = RF_READY_DELAY
+        for node in tested:
+            access(node, cleared[node], flags=flags)
+            access(node, writable[node][0])
+            flags = 0
 
 
 RUNS = {

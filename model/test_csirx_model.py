@@ -341,7 +341,119 @@ def test_disabled_route_counts_beats():
     top = TopModel()
     top.write(0x004 + 4 * 2, 0x0444)
     port = top.ports[2]
-    items = port.run(timeline(line_packet(DT_RAW8, [1] * 20, vc=3)))
+    items = port.run(join(timeline(Packet(dt=DT_FS, wc=1, vc=3)),
+                          timeline(line_packet(DT_RAW8, [1] * 20, vc=3), 20)))
     routed = top.deliver(2, items)
-    assert routed[0][1] is None and top.route_drops == 3
-    assert top.out_lines == [0, 0, 0, 0] and port.count["lines"] == 1
+    assert [r[1] for r in routed] == [None, None] and top.route_drops == 4
+    assert top.out_lines == [0, 0, 0, 0] and top.out_frames == [0, 0, 0, 0]
+    assert port.count["lines"] == 1 and port.count["frames"] == 1
+
+
+# ----------------------------------------------------------------------------
+# Route activation
+# ----------------------------------------------------------------------------
+
+def frame(vc, number, lines, start, gap=30):
+    """FS, lines of 8 RAW8 pixels and FE of one frame on one VC."""
+    parts = [timeline(Packet(dt=DT_FS, wc=number, vc=vc), start)]
+    t = start + gap
+    for k in range(lines):
+        parts.append(timeline(line_packet(DT_RAW8, [k + 1] * 8, vc=vc), t))
+        t += gap
+    parts.append(timeline(Packet(dt=DT_FE, wc=number, vc=vc), t))
+    return join(*parts), t + gap
+
+
+def outputs(routed):
+    return [(item.kind, output) for item, output, _ in routed]
+
+
+def test_route_write_waits_for_frame_start():
+    top = TopModel()
+    top.write(0x004, 0x0006)
+    items = top.ports[0].run(timeline(line_packet(DT_RAW8, [5] * 8)))
+    assert outputs(top.deliver(0, items)) == [("line", 0)]
+    trios, _ = frame(0, 1, 1, 0)
+    assert outputs(top.deliver(0, top.ports[0].run(trios))) == \
+        [("fs", 2), ("line", 2), ("fe", 2)]
+
+
+def test_route_is_kept_per_vc():
+    top = TopModel()
+    top.write(0x004 + 4 * 3, 0x1576)
+    first, t = frame(2, 4, 1, 0)
+    second, _ = frame(0, 4, 0, t)
+    items = top.ports[3].run(join(first, second))
+    assert outputs(top.deliver(3, items)) == \
+        [("fs", 1), ("line", 1), ("fe", 1), ("fs", 2), ("fe", 2)]
+    assert top.active[3] == [6, 7, 5, 7]
+    assert top.out_frames == [0, 1, 1, 0] and top.out_lines == [0, 1, 0, 0]
+
+
+def test_route_write_in_mid_frame():
+    top = TopModel()
+    first, t = frame(1, 7, 3, 0, gap=100)
+    second, _ = frame(1, 8, 1, t + 600, gap=100)
+    items = top.ports[0].run(join(first, second))
+    routed = top.deliver(0, items, writes=[(150, 0, 0x0060)])
+    assert outputs(routed) == [("fs", 0), ("line", 0), ("line", 0),
+                               ("line", 0), ("fe", 0), ("fs", 2),
+                               ("line", 2), ("fe", 2)]
+    assert top.route[0] == 0x4444
+
+
+def test_route_write_near_frame_start_is_refused():
+    top = TopModel()
+    trios, _ = frame(0, 1, 1, 500)
+    items = top.ports[0].run(trios)
+    with pytest.raises(AmbiguousStimulus):
+        top.deliver(0, items, writes=[(480, 0, 0x0006)])
+
+
+def test_disabled_route_drops_the_whole_frame():
+    top = TopModel()
+    top.write(0x004 + 4 * 5, 0x5535)
+    trios, _ = frame(1, 2, 2, 0)
+    routed = top.deliver(5, top.ports[5].run(trios))
+    assert [r[1] for r in routed] == [None] * 4
+    assert top.route_drops == 4 and top.out_frames == [0, 0, 0, 0]
+
+
+def test_reset_restores_active_routes():
+    top = TopModel()
+    top.write(0x004 + 4 * 1, 0x7777)
+    trios, _ = frame(0, 1, 0, 0)
+    top.deliver(1, top.ports[1].run(trios))
+    assert top.active[1][0] == 7
+    top.reset()
+    assert top.active[1] == [5, 5, 5, 5] and top.route[1] == 0x5555
+
+
+# ----------------------------------------------------------------------------
+# Packet lost before its header
+# ----------------------------------------------------------------------------
+
+def test_missed_sync_aborts_before_header():
+    port = PortModel(0)
+    opening = timeline(Packet(dt=DT_FS, wc=3, vc=1))
+    lost = timeline(line_packet(DT_RAW8, list(range(60)), vc=1), 100)
+    lost[2] = [(cycle, 0, word) for cycle, _, word in lost[2]]
+    closing = timeline(Packet(dt=DT_FE, wc=3, vc=1), 300)
+    items = port.run(join(opening, lost, closing))
+    assert [(i.kind, i.error) for i in items] == [("fs", False), ("fe", True)]
+    assert port.read(REG_CNT_ABORT)[0] == 1
+    assert port.read(REG_CNT_PACKETS)[0] == 2
+    assert port.read(REG_STATUS)[0] == 0x400 | 0b1101
+
+
+def test_short_packet_with_missed_sync_aborts_at_next_sync():
+    port = PortModel(0)
+    lost = timeline(Packet(dt=DT_FS, wc=3, vc=2), 20)
+    lost[0] = [(cycle, 0, word) for cycle, _, word in lost[0]]
+    after = timeline(line_packet(DT_RAW8, [9] * 16, vc=2), 200)
+    items = port.run(join(timeline(Packet(dt=DT_FE, wc=2, vc=0)), lost,
+                          after))
+    assert [(i.kind, i.error) for i in items] == [("fe", False),
+                                                  ("line", True)]
+    assert port.read(REG_CNT_ABORT)[0] == 1 and port.lost == [True, True,
+                                                              False, True]

@@ -30,12 +30,16 @@ module csirx_line_reader (
 
     // Marker queue
     input  wire [3:0]   vc_idle,
+    input  wire [3:0]   vc_held,
     input  wire         queued_valid,
     input  wire         queued_frame_end,
     input  wire [1:0]   queued_vc,
     input  wire [15:0]  queued_frame_number,
+    output wire [3:0]   marker_open,
     output wire         marker_queue_push,
     output wire         marker_queue_pop,
+    output wire         line_begin,
+    output wire [1:0]   line_begin_vc,
     output wire         line_leave,
     output wire [1:0]   line_leave_vc,
 
@@ -43,18 +47,25 @@ module csirx_line_reader (
     input  wire [3:0]   lost_set,
     output reg  [3:0]   lost_flags,
 
-    // Stream output
+    // Stream data output
     output reg          stream_valid,
     input  wire         stream_ready,
     output reg  [127:0] stream_data,
     output reg  [7:0]   stream_keep,
-    output reg          stream_frame_start,
-    output reg          stream_frame_end,
     output reg          stream_line_start,
     output reg          stream_line_end,
     output reg          stream_error,
     output reg  [1:0]   stream_vc,
     output reg  [5:0]   stream_dt,
+
+    // Stream marker output
+    output reg          stream_marker_valid,
+    input  wire [3:0]   stream_marker_ready,
+    output reg          stream_marker_frame_end,
+    output reg  [1:0]   stream_marker_vc,
+    output reg  [15:0]  stream_marker_number,
+    output reg          stream_marker_error,
+
     output reg          event_line_sent,
     output reg          event_frame_sent
 );
@@ -79,14 +90,19 @@ module csirx_line_reader (
     // Each beat holds one of four slots from its read to the stream register.
     reg [2:0]  outstanding;
 
-    wire issue      = line_active & ~outstanding[2];
+    // A line's first word waits while a marker of its VC that arrived
+    // before the line is still in the partition.
+    wire line_held  = first_word & (vc_held[line_vc] | (stream_marker_valid & (stream_marker_vc == line_vc)));
+    wire issue      = line_active & ~outstanding[2] & ~line_held;
     wire issue_last = line_empty | (words_left == 11'd1);
     wire load       = head_valid & (~line_active | (issue & issue_last));
 
-    assign line_pop     = load;
-    assign read_valid   = issue & ~line_empty;
-    assign read_address = address;
-    assign word_freed   = read_valid;
+    assign line_pop      = load;
+    assign read_valid    = issue & ~line_empty;
+    assign read_address  = address;
+    assign word_freed    = read_valid;
+    assign line_begin    = issue & first_word;
+    assign line_begin_vc = line_vc;
 
     wire [2:0]  count_low   = head_pixel_count[2:0];
     wire [10:0] words_total = head_pixel_count[13:3] + {10'd0, count_low != 3'd0};
@@ -201,39 +217,11 @@ module csirx_line_reader (
     wire       beat_error = head_tag[0];
 
     // ------------------------------------------------------------------------
-    // Stream register: markers first, bypassing the queue when they can
+    // Stream data register
     // ------------------------------------------------------------------------
 
-    // Markers still waiting for lines of their own VC do not hold back a
-    // new marker whose VC is idle, so only a ready queued marker blocks the
-    // bypass.
-    wire out_free    = ~stream_valid | stream_ready;
-    wire bypass      = marker_valid & ~queued_valid & vc_idle[marker_vc] & out_free;
-    wire queued_take = queued_valid & out_free;
-    wire data_take   = fifo_valid & out_free & ~bypass & ~queued_valid;
-    wire load_marker = bypass | queued_take;
-    wire load_beat   = load_marker | data_take;
-
-    assign marker_queue_push = marker_valid & ~bypass;
-    assign marker_queue_pop  = queued_take;
-    assign line_leave        = data_take & beat_end;
-    assign line_leave_vc     = beat_vc;
-
-    wire        mark_frame_end = bypass ? marker_frame_end    : queued_frame_end;
-    wire [1:0]  mark_vc        = bypass ? marker_vc           : queued_vc;
-    wire [15:0] mark_number    = bypass ? marker_frame_number : queued_frame_number;
-
-    wire [1:0] load_vc   = load_marker ? mark_vc : beat_vc;
-
-    // Error and flag clear of each candidate, selected with the beat
-    wire [3:0] bypass_end  = {4{marker_frame_end}} & (4'b0001 << marker_vc);
-    wire [3:0] queued_end  = {4{queued_frame_end}} & (4'b0001 << queued_vc);
-    wire [3:0] data_end    = {4{beat_end}} & (4'b0001 << beat_vc);
-    wire [3:0] lost_clear  = bypass ? bypass_end : (queued_take ? queued_end : ({4{data_take}} & data_end));
-    wire       bypass_error = marker_frame_end & lost_flags[marker_vc];
-    wire       queued_error = queued_frame_end & lost_flags[queued_vc];
-    wire       data_error   = beat_end & (beat_error | lost_flags[beat_vc]);
-    wire       load_error   = bypass ? bypass_error : (queued_valid ? queued_error : data_error);
+    wire data_free = ~stream_valid | stream_ready;
+    wire data_take = fifo_valid & data_free;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -253,19 +241,19 @@ module csirx_line_reader (
         if (!rst_n)
             stream_valid <= 1'b0;
         else
-            stream_valid <= load_beat | (stream_valid & ~stream_ready);
+            stream_valid <= data_take | (stream_valid & ~stream_ready);
     end
 
+    wire data_error = beat_end & (beat_error | lost_flags[beat_vc]);
+
     always @(posedge clk) begin
-        if (load_beat) begin
-            stream_keep        <= load_marker ? 8'h00 : beat_keep;
-            stream_frame_start <= load_marker & ~mark_frame_end;
-            stream_frame_end   <= load_marker & mark_frame_end;
-            stream_line_start  <= ~load_marker & beat_start;
-            stream_line_end    <= ~load_marker & beat_end;
-            stream_error       <= load_error;
-            stream_vc          <= load_vc;
-            stream_dt          <= load_marker ? {5'd0, mark_frame_end} : beat_dt;
+        if (data_take) begin
+            stream_keep       <= beat_keep;
+            stream_line_start <= beat_start;
+            stream_line_end   <= beat_end;
+            stream_error      <= data_error;
+            stream_vc         <= beat_vc;
+            stream_dt         <= beat_dt;
         end
     end
 
@@ -273,19 +261,93 @@ module csirx_line_reader (
 
     csirx_clock_gate u_stream_gate (
         .clk          (clk),
-        .enable       (load_beat),
+        .enable       (data_take),
         .reset_active (~rst_n),
         .scan_en      (scan_en),
         .gated_clk    (stream_data_clk)
     );
 
     always @(posedge stream_data_clk) begin
-        stream_data <= load_marker ? {112'd0, mark_number} : head_data;
+        stream_data <= head_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stream marker register, bypassing the queue when it can
+    // ------------------------------------------------------------------------
+
+    // The top's ready bit of a VC is registered from its marker slot, and is
+    // sampled here once more. A marker is loaded only when its VC's slot is
+    // known to be free on the next cycle: the slot was free on the previous
+    // cycle, and no marker of that VC was sent then or is presented now. So
+    // the register never waits, and a marker of one VC never holds up
+    // another VC's.
+    reg  [3:0] ready_seen;
+    reg  [3:0] marker_sent;
+    wire [3:0] marker_presented = {4{stream_marker_valid}} & (4'b0001 << stream_marker_vc);
+
+    assign marker_open = ready_seen & ~marker_sent & ~marker_presented;
+
+    wire marker_taken = stream_marker_valid & stream_marker_ready[stream_marker_vc];
+    wire marker_free  = ~stream_marker_valid | marker_taken;
+
+    // Markers still waiting for lines of their own VC do not hold back a
+    // new marker whose VC is idle, so only a queued marker that can go
+    // blocks the bypass.
+    wire bypass      = marker_valid & ~queued_valid & vc_idle[marker_vc] & marker_open[marker_vc] & marker_free;
+    wire queued_take = queued_valid & marker_free;
+    wire load_marker = bypass | queued_take;
+
+    assign marker_queue_push = marker_valid & ~bypass;
+    assign marker_queue_pop  = queued_take;
+
+    wire        mark_frame_end = bypass ? marker_frame_end    : queued_frame_end;
+    wire [1:0]  mark_vc        = bypass ? marker_vc           : queued_vc;
+    wire [15:0] mark_number    = bypass ? marker_frame_number : queued_frame_number;
+    wire        bypass_error   = marker_frame_end & lost_flags[marker_vc];
+    wire        queued_error   = queued_frame_end & lost_flags[queued_vc];
+    wire        mark_error     = bypass ? bypass_error : queued_error;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stream_marker_valid <= 1'b0;
+            ready_seen          <= 4'd0;
+            marker_sent         <= 4'd0;
+        end else begin
+            stream_marker_valid <= load_marker | (stream_marker_valid & ~marker_taken);
+            ready_seen          <= stream_marker_ready;
+            marker_sent         <= {4{marker_taken}} & marker_presented;
+        end
+    end
+
+    wire marker_clk;
+
+    csirx_clock_gate u_marker_gate (
+        .clk          (clk),
+        .enable       (load_marker),
+        .reset_active (~rst_n),
+        .scan_en      (scan_en),
+        .gated_clk    (marker_clk)
+    );
+
+    always @(posedge marker_clk) begin
+        stream_marker_frame_end <= mark_frame_end;
+        stream_marker_vc        <= mark_vc;
+        stream_marker_number    <= mark_number;
+        stream_marker_error     <= mark_error;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n)
+            assert (!(stream_marker_valid && !stream_marker_ready[stream_marker_vc]));
     end
 
     // ------------------------------------------------------------------------
     // Lost flags: applied to a VC's next line or frame end
     // ------------------------------------------------------------------------
+
+    wire [3:0] marker_clear = {4{load_marker & mark_frame_end}} & (4'b0001 << mark_vc);
+    wire [3:0] data_clear   = {4{data_take & beat_end}} & (4'b0001 << beat_vc);
+    wire [3:0] lost_clear   = marker_clear | data_clear;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -295,8 +357,12 @@ module csirx_line_reader (
     end
 
     // ------------------------------------------------------------------------
-    // Transfer events
+    // Transfer events and line leave
     // ------------------------------------------------------------------------
+
+    // A line leaves one cycle after its last beat is transferred, which only
+    // delays the markers that wait for it.
+    reg [1:0] sent_line_vc;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -304,8 +370,15 @@ module csirx_line_reader (
             event_frame_sent <= 1'b0;
         end else begin
             event_line_sent  <= stream_valid & stream_ready & stream_line_end;
-            event_frame_sent <= stream_valid & stream_ready & stream_frame_start;
+            event_frame_sent <= marker_taken & ~stream_marker_frame_end;
         end
     end
+
+    always @(posedge clk) begin
+        sent_line_vc <= stream_vc;
+    end
+
+    assign line_leave    = event_line_sent;
+    assign line_leave_vc = sent_line_vc;
 
 endmodule

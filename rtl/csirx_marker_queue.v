@@ -13,7 +13,8 @@ module csirx_marker_queue (
     input  wire [1:0]  push_vc,
     input  wire [15:0] push_frame_number,
 
-    // Oldest marker whose own lines have all left
+    // Oldest marker whose own lines have all left and whose VC is open
+    input  wire [3:0]  vc_open,
     input  wire        pop,
     output reg         head_valid,
     output reg         head_frame_end,
@@ -23,9 +24,12 @@ module csirx_marker_queue (
     // Lines of each VC between start and last beat
     input  wire        line_enter,
     input  wire [1:0]  line_enter_vc,
+    input  wire        line_begin,
+    input  wire [1:0]  line_begin_vc,
     input  wire        line_leave,
     input  wire [1:0]  line_leave_vc,
     output wire [3:0]  vc_idle,
+    output reg  [3:0]  vc_held,
 
     // Loss
     output wire [3:0]  lost_set,
@@ -38,10 +42,12 @@ module csirx_marker_queue (
     // Line numbers per VC
     // ------------------------------------------------------------------------
 
-    // Lines that entered and left, counted modulo 16 per VC. A marker
+    // Lines that entered and left, counted modulo 16 per VC. A line leaves
+    // when its last beat is transferred on the stream port. A marker
     // records the entered count of its VC, and the lines ahead of it are
-    // that number less the left count. At most 13 lines of a VC are
-    // pending, so four bits do not wrap.
+    // that number less the left count. At most 15 lines of a VC are
+    // pending (8 in the line queue, 5 in the reader, one in the stream
+    // register and one leave in flight), so four bits do not alias.
     reg  [15:0] entered;
     reg  [15:0] left;
     reg  [15:0] entered_next;
@@ -73,6 +79,23 @@ module csirx_marker_queue (
         end
     end
 
+    // Lines whose first word the reader has issued
+    reg  [15:0] started;
+    reg  [15:0] started_next;
+    wire [3:0]  begin_onehot = {4{line_begin}} & (4'b0001 << line_begin_vc);
+
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1)
+            started_next[4*k +: 4] = started[4*k +: 4] + {3'd0, begin_onehot[k]};
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            started <= 16'd0;
+        else
+            started <= started_next;
+    end
+
     // A line that starts in the marker's own cycle is taken as the earlier one.
     genvar v;
     generate
@@ -87,14 +110,17 @@ module csirx_marker_queue (
     // Entries in arrival order, oldest at index 0
     // ------------------------------------------------------------------------
 
-    wire [7:0]   valid;
-    wire [7:0]   frame_end;
-    wire [15:0]  vc;
-    wire [127:0] frame_number;
-    wire [31:0]  target_above;
+    localparam ENTRIES = 10;
+
+    wire [ENTRIES-1:0]    valid;
+    wire [ENTRIES-1:0]    frame_end;
+    wire [2*ENTRIES-1:0]  vc;
+    wire [16*ENTRIES-1:0] frame_number;
+    wire [4*ENTRIES-1:0]  target_above;
+    wire [ENTRIES-1:0]    holds;
 
     // Drop on full
-    wire full = valid[7];
+    wire full = valid[ENTRIES-1];
     wire drop = push & full;
 
     assign lost_set = {4{drop}} & (4'b0001 << push_vc);
@@ -106,27 +132,31 @@ module csirx_marker_queue (
             event_marker_drop <= drop;
     end
 
-    // Oldest entry whose VC has let all earlier lines go. Eligibility is
-    // registered from the next state, so the choice starts at flops.
-    wire [7:0] eligible;
-    reg  [7:0] select;
-    reg  [7:0] at_or_above;
+    // Oldest entry whose VC has let all earlier lines go and may send a
+    // marker. Eligibility is registered from the next state, so the choice
+    // starts at flops.
+    wire [ENTRIES-1:0] eligible;
+    reg  [ENTRIES-1:0] candidate;
+    reg  [ENTRIES-1:0] select;
+    reg  [ENTRIES-1:0] at_or_above;
 
     always @(*) begin
-        select[0]      = eligible[0];
-        at_or_above[0] = eligible[0];
-        for (k = 1; k < 8; k = k + 1) begin
-            select[k]      = eligible[k] & ~at_or_above[k-1];
-            at_or_above[k] = eligible[k] | at_or_above[k-1];
+        for (k = 0; k < ENTRIES; k = k + 1)
+            candidate[k] = eligible[k] & vc_open[vc[2*k +: 2]];
+        select[0]      = candidate[0];
+        at_or_above[0] = candidate[0];
+        for (k = 1; k < ENTRIES; k = k + 1) begin
+            select[k]      = candidate[k] & ~at_or_above[k-1];
+            at_or_above[k] = candidate[k] | at_or_above[k-1];
         end
     end
 
     always @(*) begin
-        head_valid        = |eligible;
+        head_valid        = |candidate;
         head_frame_end    = 1'b0;
         head_vc           = 2'd0;
         head_frame_number = 16'd0;
-        for (k = 0; k < 8; k = k + 1) begin
+        for (k = 0; k < ENTRIES; k = k + 1) begin
             head_frame_end    = head_frame_end    | (select[k] & frame_end[k]);
             head_vc           = head_vc           | ({2{select[k]}} & vc[2*k +: 2]);
             head_frame_number = head_frame_number | ({16{select[k]}} & frame_number[16*k +: 16]);
@@ -134,18 +164,18 @@ module csirx_marker_queue (
     end
 
     // Collapse above the popped entry, an empty entry entering at the top
-    wire [7:0]   shift        = {8{pop}} & at_or_above;
-    wire [7:0]   valid_above  = {1'b0, valid[7:1]};
-    wire [7:0]   end_above    = {1'b0, frame_end[7:1]};
-    wire [15:0]  vc_above     = {2'd0, vc[15:2]};
-    wire [127:0] number_above = {16'd0, frame_number[127:16]};
+    wire [ENTRIES-1:0]    shift        = {ENTRIES{pop}} & at_or_above;
+    wire [ENTRIES-1:0]    valid_above  = {1'b0, valid[ENTRIES-1:1]};
+    wire [ENTRIES-1:0]    end_above    = {1'b0, frame_end[ENTRIES-1:1]};
+    wire [2*ENTRIES-1:0]  vc_above     = {2'd0, vc[2*ENTRIES-1:2]};
+    wire [16*ENTRIES-1:0] number_above = {16'd0, frame_number[16*ENTRIES-1:16]};
 
-    assign target_above[31:28] = 4'd0;
+    assign target_above[4*ENTRIES-1 -: 4] = 4'd0;
 
     // Eligibility after this cycle of each entry and of a new marker. Both
     // outcomes of this cycle's line leave are compared ahead of it.
-    wire [7:0] ready;
-    wire [7:0] ready_above = {1'b0, ready[7:1]};
+    wire [ENTRIES-1:0] ready;
+    wire [ENTRIES-1:0] ready_above = {1'b0, ready[ENTRIES-1:1]};
     wire       push_enter   = enter_onehot[push_vc];
     wire       push_leave   = leave_onehot[push_vc];
     wire       push_none    = (entered[4*push_vc +: 4] == left[4*push_vc +: 4]);
@@ -153,21 +183,21 @@ module csirx_marker_queue (
     wire       push_ready   = (push_enter ^ push_leave) ? (push_leave & push_one) : push_none;
 
     // New marker goes to the first free slot after the collapse
-    reg [7:0] kept_valid;
-    reg [7:0] push_here;
+    reg [ENTRIES-1:0] kept_valid;
+    reg [ENTRIES-1:0] push_here;
 
     always @(*) begin
-        for (k = 0; k < 8; k = k + 1)
+        for (k = 0; k < ENTRIES; k = k + 1)
             kept_valid[k] = shift[k] ? valid_above[k] : valid[k];
         push_here[0] = push & ~full & ~kept_valid[0];
-        for (k = 1; k < 8; k = k + 1)
+        for (k = 1; k < ENTRIES; k = k + 1)
             push_here[k] = push & ~full & ~kept_valid[k] & kept_valid[k-1];
     end
 
     // Entry registers
     genvar i;
     generate
-        for (i = 0; i < 8; i = i + 1) begin : entry
+        for (i = 0; i < ENTRIES; i = i + 1) begin : entry
             reg        valid_q;
             reg        frame_end_q;
             reg [1:0]  vc_q;
@@ -227,7 +257,34 @@ module csirx_marker_queue (
             if (i > 0) begin : below
                 assign target_above[4*i-4 +: 4] = target_q;
             end
+
+            // This entry waits ahead of the next line to start on its VC.
+            assign holds[i] = valid_q & (started_next[4*vc_q +: 4] == target_q);
         end
     endgenerate
+
+    // ------------------------------------------------------------------------
+    // VCs whose next line must wait for a marker
+    // ------------------------------------------------------------------------
+
+    // A line may not start while a marker that arrived before it is still in
+    // the partition. Such a marker's target equals the started count of its
+    // VC. An entry popped in this cycle still holds its VC for one more
+    // cycle, which the stream marker register covers anyway.
+    wire       push_holds = push & ~full & (started_next[4*push_vc +: 4] == push_target);
+    reg  [3:0] held_next;
+
+    always @(*) begin
+        held_next = {4{push_holds}} & (4'b0001 << push_vc);
+        for (k = 0; k < ENTRIES; k = k + 1)
+            held_next = held_next | ({4{holds[k]}} & (4'b0001 << vc[2*k +: 2]));
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            vc_held <= 4'd0;
+        else
+            vc_held <= held_next;
+    end
 
 endmodule

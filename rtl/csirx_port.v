@@ -30,13 +30,18 @@ module csirx_port #(
     input  wire         stream_ready,
     output wire [127:0] stream_data,
     output wire [7:0]   stream_keep,
-    output wire         stream_frame_start,
-    output wire         stream_frame_end,
     output wire         stream_line_start,
     output wire         stream_line_end,
     output wire         stream_error,
     output wire [1:0]   stream_vc,
     output wire [5:0]   stream_dt,
+
+    output wire         stream_marker_valid,
+    input  wire [3:0]   stream_marker_ready,
+    output wire         stream_marker_frame_end,
+    output wire [1:0]   stream_marker_vc,
+    output wire [15:0]  stream_marker_number,
+    output wire         stream_marker_error,
 
     input  wire         ring_in_valid,
     input  wire [7:0]   ring_in_data,
@@ -290,13 +295,17 @@ module csirx_port #(
 
     wire         marker_queue_push;
     wire         marker_queue_pop;
+    wire [3:0]   marker_open;
     wire         queued_valid;
     wire         queued_frame_end;
     wire [1:0]   queued_vc;
     wire [15:0]  queued_frame_number;
+    wire         line_begin;
+    wire [1:0]   line_begin_vc;
     wire         line_leave;
     wire [1:0]   line_leave_vc;
     wire [3:0]   vc_idle;
+    wire [3:0]   vc_held;
     wire [3:0]   marker_lost_set;
     wire         event_marker_drop;
 
@@ -308,6 +317,7 @@ module csirx_port #(
         .push_frame_end    (marker_frame_end),
         .push_vc           (marker_vc),
         .push_frame_number (marker_frame_number),
+        .vc_open           (marker_open),
         .pop               (marker_queue_pop),
         .head_valid        (queued_valid),
         .head_frame_end    (queued_frame_end),
@@ -315,9 +325,12 @@ module csirx_port #(
         .head_frame_number (queued_frame_number),
         .line_enter        (line_reserve),
         .line_enter_vc     (pkt_vc),
+        .line_begin        (line_begin),
+        .line_begin_vc     (line_begin_vc),
         .line_leave        (line_leave),
         .line_leave_vc     (line_leave_vc),
         .vc_idle           (vc_idle),
+        .vc_held           (vc_held),
         .lost_set          (marker_lost_set),
         .event_marker_drop (event_marker_drop)
     );
@@ -332,48 +345,56 @@ module csirx_port #(
     wire       event_frame_sent;
 
     csirx_line_reader u_line_reader (
-        .clk                 (clk),
-        .rst_n               (core_reset_n),
-        .scan_en             (scan_en),
-        .head_valid          (head_valid),
-        .head_vc             (head_vc),
-        .head_dt             (head_dt),
-        .head_start_word     (head_start_word),
-        .head_pixel_count    (head_pixel_count),
-        .head_error          (head_error),
-        .line_pop            (line_pop),
-        .read_valid          (read_valid),
-        .read_address        (read_address),
-        .read_data           (read_data),
-        .word_freed          (word_freed),
-        .marker_valid        (marker_valid),
-        .marker_frame_end    (marker_frame_end),
-        .marker_vc           (marker_vc),
-        .marker_frame_number (marker_frame_number),
-        .vc_idle             (vc_idle),
-        .queued_valid        (queued_valid),
-        .queued_frame_end    (queued_frame_end),
-        .queued_vc           (queued_vc),
-        .queued_frame_number (queued_frame_number),
-        .marker_queue_push   (marker_queue_push),
-        .marker_queue_pop    (marker_queue_pop),
-        .line_leave          (line_leave),
-        .line_leave_vc       (line_leave_vc),
-        .lost_set            (lost_set),
-        .lost_flags          (lost_flags),
-        .stream_valid        (stream_valid),
-        .stream_ready        (stream_ready),
-        .stream_data         (stream_data),
-        .stream_keep         (stream_keep),
-        .stream_frame_start  (stream_frame_start),
-        .stream_frame_end    (stream_frame_end),
-        .stream_line_start   (stream_line_start),
-        .stream_line_end     (stream_line_end),
-        .stream_error        (stream_error),
-        .stream_vc           (stream_vc),
-        .stream_dt           (stream_dt),
-        .event_line_sent     (event_line_sent),
-        .event_frame_sent    (event_frame_sent)
+        .clk                     (clk),
+        .rst_n                   (core_reset_n),
+        .scan_en                 (scan_en),
+        .head_valid              (head_valid),
+        .head_vc                 (head_vc),
+        .head_dt                 (head_dt),
+        .head_start_word         (head_start_word),
+        .head_pixel_count        (head_pixel_count),
+        .head_error              (head_error),
+        .line_pop                (line_pop),
+        .read_valid              (read_valid),
+        .read_address            (read_address),
+        .read_data               (read_data),
+        .word_freed              (word_freed),
+        .marker_valid            (marker_valid),
+        .marker_frame_end        (marker_frame_end),
+        .marker_vc               (marker_vc),
+        .marker_frame_number     (marker_frame_number),
+        .vc_idle                 (vc_idle),
+        .vc_held                 (vc_held),
+        .queued_valid            (queued_valid),
+        .queued_frame_end        (queued_frame_end),
+        .queued_vc               (queued_vc),
+        .queued_frame_number     (queued_frame_number),
+        .marker_open             (marker_open),
+        .marker_queue_push       (marker_queue_push),
+        .marker_queue_pop        (marker_queue_pop),
+        .line_begin              (line_begin),
+        .line_begin_vc           (line_begin_vc),
+        .line_leave              (line_leave),
+        .line_leave_vc           (line_leave_vc),
+        .lost_set                (lost_set),
+        .lost_flags              (lost_flags),
+        .stream_valid            (stream_valid),
+        .stream_ready            (stream_ready),
+        .stream_data             (stream_data),
+        .stream_keep             (stream_keep),
+        .stream_line_start       (stream_line_start),
+        .stream_line_end         (stream_line_end),
+        .stream_error            (stream_error),
+        .stream_vc               (stream_vc),
+        .stream_dt               (stream_dt),
+        .stream_marker_valid     (stream_marker_valid),
+        .stream_marker_ready     (stream_marker_ready),
+        .stream_marker_frame_end (stream_marker_frame_end),
+        .stream_marker_vc        (stream_marker_vc),
+        .stream_marker_number    (stream_marker_number),
+        .stream_marker_error     (stream_marker_error),
+        .event_line_sent         (event_line_sent),
+        .event_frame_sent        (event_frame_sent)
     );
 
     // ------------------------------------------------------------------------

@@ -239,7 +239,7 @@ module csirx_tb;
     bit          stim_done   [18];
     int          go_request = 0;
     int          go_served  = 0;
-    longint      seg_base [16];
+    longint      seg_base [256];
     int          segment = 0;
     longint      first_word [6];
     longint      last_word  [6];
@@ -363,7 +363,9 @@ module csirx_tb;
     bit     counted     [6];
     longint latency_max = -1;
     int     latency_seen = 0;
+    int     latency_over = 0;
     longint latency_port [6];
+    longint latency_segment [16];
 
     function automatic int phase_of(int index);
         return int'(exp_mem[index][187:180]);
@@ -503,10 +505,14 @@ module csirx_tb;
                         latency_max = latency;
                     if (latency > latency_port[port])
                         latency_port[port] = latency;
+                    if (latency > latency_segment[e[191:188]])
+                        latency_segment[e[191:188]] = latency;
+                    // Every marker is measured before the run fails, so the report
+                    // gives the whole spread.
                     if (latency > FS_LATENCY_MAX) begin
-                        fail($sformatf("frame start reached out%0d %0d cycles after its first word: %s",
-                                       n, latency, describe(b)));
-                        return;
+                        latency_over++;
+                        $display("note: frame start reached out%0d %0d cycles after its first word, at cycle %0d: %s",
+                                 n, latency, cycle, describe(b));
                     end
                 end
                 end_item(sid, b, e, 1'b0);
@@ -905,9 +911,15 @@ module csirx_tb;
             for (int p = 0; p < 6; p++)
                 if (latency_port[p] >= 0)
                     $display("note: port %0d frame-start latency up to %0d cycles", p, latency_port[p]);
+            for (int s = 0; s < 16; s++)
+                if (latency_segment[s] >= 0)
+                    $display("note: segment %0d frame-start latency up to %0d cycles", s, latency_segment[s]);
             $display("FIGURE fs_latency_cycles %0d", latency_max);
         end
         $display("FIGURE cycles %0d", cycle);
+        if (latency_over > 0)
+            fail($sformatf("%0d frame starts above the bound of %0d cycles, largest %0d",
+                           latency_over, FS_LATENCY_MAX, latency_max));
     endtask
 
     initial begin
@@ -938,6 +950,8 @@ module csirx_tb;
             counted[p] = 1'b0;
             latency_port[p] = -1;
         end
+        for (int s = 0; s < 16; s++)
+            latency_segment[s] = -1;
         for (int n = 0; n < 4; n++) begin
             held_live[n] = 1'b0;
             rr_active[n] = 1'b0;
@@ -1010,6 +1024,14 @@ module csirx_tb;
                     if (!c[112])
                         ring_release = ring_cycle;
                 end
+                8'h13: begin
+                    // ring reset pin at a given offset in ps after a ring_clk edge
+                    @(posedge ring_clk);
+                    #(real'(arg) / 1000.0);
+                    ring_rst_n <= c[112] ? 1'b0 : 1'b1;
+                    if (!c[112])
+                        ring_release = ring_cycle;
+                end
                 8'h09: repeat (arg) @(posedge clk);
                 8'h0A: repeat (arg) @(posedge ring_clk);
                 8'h0B: ring_collect();
@@ -1078,7 +1100,8 @@ module csirx_tb;
         final_checks();
         figures();
         $display("note: %0d beats checked", beats_checked);
-        $display("BENCH PASS");
+        if (!failed)
+            $display("BENCH PASS");
         $finish;
     end
 

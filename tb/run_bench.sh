@@ -39,7 +39,7 @@ MODEL
 if [ "${SKIP_BUILD:-0}" = 1 ] && [ -x "$work/obj/csirx_tb" ]; then
     :
 else
-verilator --binary --timing -j 3 --threads 1 -O3 \
+verilator --binary --timing --assert -j 3 --threads 1 -O3 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
     --top-module csirx_tb -Mdir "$work/obj" -o csirx_tb \
     tb/csirx_tb.sv rtl/*.v "$work/models/fakeram_256x128.v" \

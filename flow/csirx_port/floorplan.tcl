@@ -83,7 +83,7 @@ set_io_pin_constraint -region top:2-12 -group \
     -pin_names [pins {ring_clk ring_in_valid ring_in_data*}]
 set_io_pin_constraint -region top:12-[expr {$x1 - 2.0}] \
     -pin_names [pins {rst_n ring_rst_n scan_en test_mode scan_in* scan_out*}]
-set stream_west [pins {stream_valid stream_ready stream_keep* stream_frame_* stream_line_* stream_error stream_vc* stream_dt*}]
+set stream_west [pins {stream_valid stream_ready stream_keep* stream_marker_* stream_line_* stream_error stream_vc* stream_dt*}]
 set stream_east {}
 for {set bit 0} {$bit < 128} {incr bit} {
     if {$bit < 48} {
@@ -107,11 +107,23 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# The SRAM pins are reached only by vias up to M5, so no M5 strap pair may
+# cover an SRAM's pin edge.
+set strap_offset 1.5
+set strap_span   [expr {0.12 + 0.072 + 0.12}]
+foreach inst $srams x [list $x0 $x1 $x2 $x3] orient $sram_orients {
+    set edge [expr {$orient eq "MY" ? $x + $sram_width : $x}]
+    set phase [expr {fmod($edge - $core_x0 - $strap_offset, 5.4)}]
+    if {$phase < $strap_span + 0.3 || $phase > 5.4 - 0.3} {
+        error "floorplan: an M5 strap pair covers the pin edge of [$inst getName] at $edge um"
+    }
+}
+
 # Rails on M1 and M2, straps on M5 and M6; M6 carries the block's pins
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset $strap_offset
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
