@@ -246,14 +246,24 @@ module csirx_line_reader (
 
     wire data_error = beat_end & (beat_error | lost_flags[beat_vc]);
 
+    // The flags reset so that no control output is unknown after reset.
     always @(posedge clk) begin
-        if (data_take) begin
-            stream_keep       <= beat_keep;
+        if (!rst_n) begin
+            stream_line_start <= 1'b0;
+            stream_line_end   <= 1'b0;
+            stream_error      <= 1'b0;
+        end else if (data_take) begin
             stream_line_start <= beat_start;
             stream_line_end   <= beat_end;
             stream_error      <= data_error;
-            stream_vc         <= beat_vc;
-            stream_dt         <= beat_dt;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (data_take) begin
+            stream_keep <= beat_keep;
+            stream_vc   <= beat_vc;
+            stream_dt   <= beat_dt;
         end
     end
 

@@ -7,7 +7,8 @@ module csirx_marker_queue (
     input  wire        rst_n,
     input  wire        scan_en,
 
-    // Marker from the front end that missed the bypass
+    // Marker from the front end, and whether it missed the bypass
+    input  wire        arrival,
     input  wire        push,
     input  wire        push_frame_end,
     input  wire [1:0]  push_vc,
@@ -217,22 +218,26 @@ module csirx_marker_queue (
 
             wire payload_clk;
 
+            // The gate opens while the queue holds a marker or one arrives,
+            // so that its enable comes straight from registers. Taken from
+            // the push and pop, it missed the gate's setup after the clock
+            // tree. Entries that neither load nor move keep their value
+            // through the select below.
             csirx_clock_gate u_gate (
                 .clk          (clk),
-                .enable       (shift[i] | push_here[i]),
+                .enable       (arrival | valid[0]),
                 .reset_active (~rst_n),
                 .scan_en      (scan_en),
                 .gated_clk    (payload_clk)
             );
 
-            // The gate opens only for a push or a shift.
             always @(posedge payload_clk) begin
                 if (push_here[i]) begin
                     frame_end_q    <= push_frame_end;
                     vc_q           <= push_vc;
                     frame_number_q <= push_frame_number;
                     target_q       <= push_target;
-                end else begin
+                end else if (shift[i]) begin
                     frame_end_q    <= end_above[i];
                     vc_q           <= vc_above[2*i +: 2];
                     frame_number_q <= number_above[16*i +: 16];

@@ -280,7 +280,11 @@ module csirx_packet_decode (
     wire start_beat   = is_line;
     wire payload_beat = payload_word & line_open & (word_bytes != 3'd0);
     wire end_beat     = end_valid[2] & end_line[2];
-    wire data_load    = payload_word | start_beat | end_beat;
+
+    // The register clears on every header, not only on a line start, so
+    // that the gate's enable stays off the vote, which missed the gate's
+    // setup after the clock tree. pkt_valid qualifies its content.
+    wire data_load    = payload_word | header_done | end_beat;
     wire data_clk;
 
     csirx_clock_gate u_data_gate (

@@ -313,6 +313,7 @@ module csirx_port #(
         .clk               (clk),
         .rst_n             (core_reset_n),
         .scan_en           (scan_en),
+        .arrival           (marker_valid),
         .push              (marker_queue_push),
         .push_frame_end    (marker_frame_end),
         .push_vc           (marker_vc),

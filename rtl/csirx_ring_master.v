@@ -124,7 +124,9 @@ module csirx_ring_master (
     end
 
     always @(posedge ring_clk) begin
-        if (accept)
+        if (!ring_rst_n)
+            ring_rsp_error <= 1'b0;
+        else if (accept)
             ring_rsp_error <= (ring_req_node == 3'd7);
         else if (time_out)
             ring_rsp_error <= 1'b1;
