@@ -55,6 +55,7 @@ OP_LOSS_CHECK = 0x10
 OP_WAIT_UNTIL = 0x11
 OP_MARKER_ROUNDS = 0x12
 OP_RING_RST_AT = 0x13
+OP_CLK_PERIOD = 0x14
 
 # ring flags
 RF_WRITE = 1 << 0
@@ -98,6 +99,10 @@ DRAIN_QUIET = 4000
 FULL = (1, 1)
 GSYM6 = (7, 9)
 GSYM3 = (7, 18)
+
+# Core clock for some of the register traffic with no data traffic. The
+# ring is asynchronous to clk, and such traffic takes a third of the cycles.
+SLOW_CLK_PS = 2500
 
 
 def slots(start, count, rate, phase=0):
@@ -211,12 +216,23 @@ class Case:
         return [0x000] + [0x004 + 4 * p for p in range(6)] + [0x01C] + \
             [0x020 + 4 * i for i in range(8)]
 
+    def core_clock(self, period_ps):
+        """Core clock period for the commands that follow; 0 restores the
+        run's own."""
+        self.command(OP_CLK_PERIOD, arg=period_ps)
+
     def read_everything(self):
         for addr in self.top_registers():
             self.ring(0, addr)
         for node in range(1, 7):
             for addr in self.port_registers():
                 self.ring(node, addr)
+
+    def read_everything_slow(self):
+        """Every register, read at the slower core clock with no traffic."""
+        self.core_clock(SLOW_CLK_PS)
+        self.read_everything()
+        self.core_clock(0)
 
     # ------------------------------------------------------------------
     # Trio stimulus
@@ -526,16 +542,29 @@ def run_workload():
     c.go(attr)
     length = 4000
     lengths = [1992, 2004, 1500, 2400]
+    # Port P's frames are on VC P and its lines alternate between VC P and
+    # the next VC. Mid-way a frame end and the next frame start follow a
+    # long line, and a short line of the same VC comes right after them, so
+    # it is readable while both markers still wait for the long line.
     for port in range(4):
-        t = c.send(port, Packet(dt=DT_FS, wc=port + 1), 0)
+        own = port
+        other = (port + 1) % 4
+        frame = port + 1
+        t = c.marker(port, DT_FS, frame, 0, vc=own)
         n = 0
         while True:
             count = lengths[(port + n) % 4]
             if t + (count + 2) // 6 + 20 > length:
                 break
-            t = c.line(port, DT_RAW8, count, t, vc=n % 2)
+            vc = own if n % 2 == 0 else other
+            t = c.line(port, DT_RAW8, count, t, vc=vc)
             n += 1
-        c.send(port, Packet(dt=DT_FE, wc=port + 1), t)
+            if n == 5:
+                t = c.marker(port, DT_FE, frame, t, vc=own)
+                frame += 4
+                t = c.marker(port, DT_FS, frame, t, vc=own)
+                t = c.line(port, DT_RAW8, 64, t, vc=own)
+        c.marker(port, DT_FE, frame, t, vc=own)
 
     # ports 4 and 5 share outputs 0 and 1 at a quarter of the rate
     for port in (4, 5):
@@ -942,6 +971,15 @@ def run_crc():
         t[port] = c.send(port, Packet(dt=DT_RAW8, wc=0, crc_xor=0x1234),
                          t[port] + 20)
         t[port] = c.send(port, Packet(dt=DT_RAW8, wc=0), t[port] + 20)
+    # packets back to back: each sync follows the last payload word
+    for port in range(6):
+        for rate in (FULL, GSYM6):
+            t[port] += 20
+            for dt, count, fault in ((DT_RAW10, 40, 0), (DT_RAW8, 31, 0x10),
+                                     (DT_RAW12, 22, 0), (DT_YUV422, 9, 0)):
+                packet = line_packet(dt, c.pixels(dt, count), vc=port % 4,
+                                     crc_xor=fault)
+                t[port] = c.send(port, packet, t[port], rate=rate)
     c.finish()
     for node in range(1, 7):
         for addr in (REG_CNT_CRC_ERR, REG_STATUS):
@@ -991,6 +1029,18 @@ def run_skew():
             line = line_packet(DT_RAW12, c.pixels(DT_RAW12, 160), vc=lead)
             t = c.send(port, line, t + 10, rate=GSYM6, skew=skew)
             t = c.line(port, DT_RAW12, 32, t + 200, vc=lead)
+            t += 200
+            # The leading trio ends the packet 8 words ahead and sends four
+            # more words while the others pause, which adds no skew.
+            skew = [8, 8, 8]
+            skew[lead] = 0
+            line = line_packet(DT_RAW10, c.pixels(DT_RAW10, 120), vc=lead)
+            words = len(line.trio_words()[0])
+            start = t + 10
+            late = [u for u in range(3) if u != lead]
+            t = c.send(port, line, start, skew=tuple(skew), trailing=4,
+                       stop={u: words - 8 for u in late},
+                       resume={u: start + words + 6 for u in late})
             t += 200
         # skew that grows inside a packet
         line = line_packet(DT_RAW12, c.pixels(DT_RAW12, 400), vc=1)
@@ -1064,8 +1114,8 @@ def run_filter():
     c.ready([READY_HIGH] * 4)
     # VC1 takes only RAW8 and RAW12, VC2 nothing, VC3 every format
     c.ring(5, REG_DT_ENABLE, True, 0x1F00051F)
-    # VC3 of port 4 has its route disabled
-    c.ring(0, REG_ROUTE_BASE + 4 * 4, True, 0x0444)
+    # VC2 and VC3 of port 4 have their routes disabled
+    c.ring(0, REG_ROUTE_BASE + 4 * 4, True, 0x0044)
     c.go()
     t = [0] * 6
     port = 4
@@ -1074,6 +1124,7 @@ def run_filter():
         t[port] = c.send(port, packet, t[port] + gap, rate=GSYM6)
 
     put(Packet(dt=DT_FS, wc=4, vc=3))
+    put(Packet(dt=DT_FS, wc=6, vc=2))
 
     for vcx in (1, 2, 3):
         for dt in (DT_FS, DT_RAW8, DT_FE, 0x08):
@@ -1091,6 +1142,7 @@ def run_filter():
     put(Packet(dt=DT_FS, wc=5, vc=3))
     put(line_packet(DT_RAW8, c.pixels(DT_RAW8, 40), vc=3))
     put(Packet(dt=DT_FE, wc=5, vc=3))
+    put(Packet(dt=DT_FE, wc=6, vc=2), gap=0)
     # markers and short packets back to back at one word per cycle
     u = 20
     for k in range(32):
@@ -1232,10 +1284,13 @@ def run_stall():
     c.command(OP_LOSS_CHECK, kind=5, arg=0x3)
 
     shared_routes(c)
-    marker_rounds(c)
     marker_order(c)
+    marker_behind_waiting_beat(c)
+    marker_holds_line(c)
+    marker_behind_lines(c)
     marker_against_leave(c)
     queue_overflow(c)
+    marker_rounds(c)
 
     for node in range(1, 7):
         port = node - 1
@@ -1250,43 +1305,47 @@ def run_stall():
 
 
 def marker_rounds(c):
-    """Markers queued on every port, then served round-robin per output."""
-    c.go(check_timing=False)
-    # VC1 puts ports 0-2 on output 2 and ports 3-5 on output 3, VC3 ports
-    # 0, 2, 4 on output 3 and ports 1, 3, 5 on output 2, and so on.
-    for k, vc in enumerate((1, 3, 0, 2)):
-        base = 20 + 320 * k
-        c.at(base)
+    """Markers of all six ports queued for one output, then served round-robin.
+
+    Every port sends VC0 and VC1 to one output and VC2 and VC3 to another,
+    so each port still offers a marker to both outputs while one of its
+    slots refills.
+    """
+    for first, second in ((0, 1), (2, 3)):
+        for port in range(6):
+            c.ring(0, REG_ROUTE_BASE + 4 * port, True,
+                   route_word((first, first, second, second)))
+        c.go(check_timing=False)
+        c.at(20)
         c.ready([READY_LOW] * 4)
         for port in range(6):
-            t = base + 5
-            for m in range(10):
-                t = c.marker(port, DT_FE if m % 2 else DT_FS, 16 * k + m // 2,
-                             t + 2, vc=vc)
-        c.at(base + 150)
-        for n in range(4):
-            ports = sum(1 << p for p in range(6) if SHARED_ROUTES[p][vc] == n)
-            if ports:
-                c.command(OP_MARKER_ROUNDS, kind=n, arg=ports | (7 << 8))
-        c.at(base + 160)
+            t = 25
+            for m in range(12):
+                t = c.marker(port, DT_FE if m // 4 == 1 else DT_FS,
+                             700 + 4 * first + m // 4, t + 2, vc=m % 4)
+        c.at(150)
+        for n in (first, second):
+            c.command(OP_MARKER_ROUNDS, kind=n, arg=0x3F | (5 << 8))
+        c.at(160)
         c.ready([READY_HIGH] * 4)
-    c.finish()
+        c.finish()
 
 
 def marker_order(c):
     """A marker waits for its own VC's lines behind markers of another VC.
 
     Each port queues a long VC2 line, two short VC1 lines and a VC0 line,
-    then a number of VC0 markers and last a VC1 marker, which sits in the
-    marker queue entry given by that number.
+    then a number of VC0 markers and a VC1 marker, which sits in the marker
+    queue entry given by that number, and last another VC1 line, which
+    must follow the VC1 marker.
     """
     c.go(check_timing=False)
-    for r in range(8):
+    for r in range(10):
         base = 20 + 300 * r
         c.at(base)
         c.ready([READY_LOW] * 4)
         for port in range(6):
-            depth = (r + port) % 8
+            depth = (r + port) % 10
             t = c.line(port, DT_RAW8, 128, base + 4 + port, vc=2)
             t = c.line(port, DT_RAW8, 8, t + 2, vc=1)
             t = c.line(port, DT_RAW8, 8, t + 2, vc=1)
@@ -1294,8 +1353,99 @@ def marker_order(c):
             for m in range(depth):
                 t = c.marker(port, DT_FE if m % 2 else DT_FS,
                              200 + 8 * r + m // 2, t + 2, vc=0)
-            c.marker(port, DT_FS, 300 + r, t + 2, vc=1)
+            t = c.marker(port, DT_FS, 300 + r, t + 2, vc=1)
+            c.line(port, DT_RAW8, 8, t + 2, vc=1)
         c.at(base + 175)
+        c.ready([READY_HIGH] * 4)
+    c.finish()
+
+
+def marker_behind_waiting_beat(c):
+    """A marker behind a beat of its VC that waits at the crossbar input.
+
+    Each port sends a one-beat line to a stalled output, a one-beat line of
+    another VC, which waits behind it, and a frame start of that other VC.
+    The frame start must follow the waiting beat, and both must leave once
+    the stalled output runs again. Each pair of VCs is released after an
+    even and an odd number of cycles.
+    """
+    c.go(check_timing=False)
+    for r in range(4):
+        first = r // 2
+        second = first ^ 1
+        stalled = {outputs[first] for outputs in SHARED_ROUTES}
+        base = 20 + 150 * r
+        c.at(base)
+        c.ready([READY_LOW if n in stalled else READY_HIGH
+                 for n in range(4)])
+        for port in range(6):
+            t = c.line(port, DT_RAW8, 8, base + 4 + port, vc=first)
+            t = c.line(port, DT_RAW8, 8, t + 1, vc=second)
+            c.marker(port, DT_FS, 950 + r, t + 1, vc=second)
+        c.at(base + 100 + r % 2)
+        c.ready([READY_HIGH] * 4)
+    c.finish()
+
+
+def marker_holds_line(c):
+    """A line waits for a marker of its VC that sits high in the queue.
+
+    Two ports at a time queue a long and a short line of the held VC, then
+    markers of another VC whose output stays stalled, so that all but the
+    first stay in the marker queue, a marker of the held VC above them and
+    one more line of the held VC. Once the held VC's output runs, that line
+    can be read while the marker still waits for the short line, and must
+    follow the marker. The held VC's marker visits every entry of the
+    queue, and each pair of ports uses outputs of its own.
+    """
+    c.go(check_timing=False)
+    for r in range(20):
+        held = r // 5
+        other = held ^ 1
+        base = 20 + 240 * r
+        c.at(base)
+        c.ready([READY_LOW] * 4)
+        for k, port in enumerate((r % 3, r % 3 + 3)):
+            depth = 2 * (r % 5) + k
+            t = c.line(port, DT_RAW8, 64, base + 4, vc=held)
+            t = c.line(port, DT_RAW8, 8, t + 1, vc=held)
+            for m in range(depth + 1):
+                t = c.marker(port, DT_FE if m % 2 else DT_FS,
+                             800 + 8 * r + m // 2, t + 1, vc=other)
+            t = c.marker(port, DT_FS, 900 + r, t + 1, vc=held)
+            c.line(port, DT_RAW8, 8, t + 1, vc=held)
+        stalled = {outputs[other] for outputs in SHARED_ROUTES}
+        c.at(base + 150)
+        c.ready([READY_LOW if n in stalled else READY_HIGH
+                 for n in range(4)])
+        c.at(base + 200)
+        c.ready([READY_HIGH] * 4)
+    c.finish()
+
+
+def marker_behind_lines(c):
+    """A full marker queue behind nine lines of the markers' own VC.
+
+    With the outputs stalled each port queues nine 16-beat lines of one VC
+    and then ten markers of that VC, so every queue entry holds a marker
+    with nine lines ahead, and then eight, seven and so on as the lines
+    leave. Each round adds nine to the VC's line count modulo 16, whose
+    bit 3 then takes both values over the three rounds.
+    """
+    c.go(check_timing=False)
+    for r in range(3):
+        base = 20 + 700 * r
+        c.at(base)
+        c.ready([READY_LOW] * 4)
+        for port in range(6):
+            vc = port % 4
+            t = base + 4 + port
+            for _ in range(9):
+                t = c.line(port, DT_RAW8, 128, t + 1, vc=vc)
+            for m in range(10):
+                t = c.marker(port, DT_FE if m % 2 else DT_FS,
+                             600 + 8 * r + m // 2, t + 1, vc=vc)
+        c.at(base + 360)
         c.ready([READY_HIGH] * 4)
     c.finish()
 
@@ -1466,6 +1616,17 @@ def run_registers():
         model.sticky |= STATUS_MARKER_DROP | STATUS_LINE_OVERFLOW
         c.command(OP_LOSS_CHECK, kind=port, arg=0x5)
 
+    # The rest is register traffic alone, with the core clock at 400 MHz.
+    # An access then takes the core longer than a ring_clk cycle, and reads
+    # in a row of registers that hold other values show a response that
+    # leaves before the core has answered.
+    c.core_clock(SLOW_CLK_PS)
+    burst([(0, REG_TOP_ID), (0, 0x040), (0, REG_ROUTE_BASE + 4),
+           (0, REG_TOP_ID)])
+    for node in range(1, 7):
+        burst([(node, REG_PORT_ID), (node, 0x03C), (node, REG_DT_ENABLE),
+               (node, REG_PORT_CTRL)])
+
     # losses, then clear on write and write 1 to clear
     for node in range(1, 7):
         port = node - 1
@@ -1501,6 +1662,7 @@ def run_registers():
                      (0, REG_OUT_BASE + 8 * n + 4, True, 0),
                      (0, REG_OUT_BASE + 8 * n + 4)]
     burst(accesses)
+    c.core_clock(0)
     return c
 
 
@@ -1571,7 +1733,7 @@ def run_core_reset():
     c.wait_clk(3)
     c.ring(0, REG_ROUTE_BASE + 8, True, 0x4466)
     c.ring(0, REG_ROUTE_BASE + 8)
-    c.read_everything()
+    c.read_everything_slow()
 
     c.go()
     for port in range(6):
@@ -1645,7 +1807,7 @@ def run_ring_reset():
             c.ring(node, addr)
     for n in range(4):
         c.ring(0, REG_OUT_BASE + 8 * n)
-    c.read_everything()
+    c.read_everything_slow()
     ring_reset_sweep(c)
     return c
 

@@ -253,6 +253,26 @@ def test_skew_limit(lag, aborted):
         assert items[0].pixels == list(range(48)) and not items[0].error
 
 
+def test_words_after_the_end_add_no_skew():
+    port = PortModel(0)
+    pixels = list(range(60))
+    words = line_packet(DT_RAW8, pixels).trio_words()
+    count = len(words[0])
+    trios = []
+    for t in range(3):
+        if t == 2:
+            cycles = list(range(count + 4))
+            data = words[t] + [0x1234] * 4
+        else:
+            cycles = list(range(8, count)) + list(range(count + 6, count + 14))
+            data = words[t]
+        trios.append([(cycle, int(i == 0), word)
+                      for i, (cycle, word) in enumerate(zip(cycles, data))])
+    items = port.run(trios)
+    assert items[0].pixels == pixels and not items[0].error
+    assert port.read(REG_CNT_ABORT)[0] == 0
+
+
 def test_trio_stop_closes_line_with_prefix():
     port = PortModel(0)
     pixels = [i & 0xFF for i in range(600)]

@@ -23,6 +23,7 @@ module csirx_tb;
     logic [127:0] cmd_mem  [CMD_DEPTH];
 
     string test_name;
+    real   run_period_ns;
     real   period_ns;
 
     // ------------------------------------------------------------------------
@@ -35,8 +36,9 @@ module csirx_tb;
     logic ring_rst_n = 1'b0;
 
     initial begin
-        if (!$value$plusargs("period_ns=%f", period_ns))
-            period_ns = 0.909;
+        if (!$value$plusargs("period_ns=%f", run_period_ns))
+            run_period_ns = 0.909;
+        period_ns = run_period_ns;
         forever #(period_ns / 2.0) clk = ~clk;
     end
 
@@ -1033,6 +1035,12 @@ module csirx_tb;
                         ring_release = ring_cycle;
                 end
                 8'h09: repeat (arg) @(posedge clk);
+                8'h14: begin
+                    // core clock period in ps, 0 for the run's own
+                    @(negedge clk);
+                    period_ns = arg == 0 ? run_period_ns : real'(arg) / 1000.0;
+                    $display("note: clk period %.4f ns from cycle %0d", period_ns, cycle);
+                end
                 8'h0A: repeat (arg) @(posedge ring_clk);
                 8'h0B: ring_collect();
                 8'h0D: begin
