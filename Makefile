@@ -29,6 +29,7 @@ TOOLS    := $(shell $(YOSYS) -V 2>/dev/null) $(shell openroad -version 2>/dev/nu
 COMMON   := flow/lib/kit.tcl flow/lib/common.tcl
 
 .PHONY: all cells synth-port floorplan-port scan-port global-port place-port abstract-port \
+        cts-port route-port final-port gds-port cts-top route-top final-top gds-top \
         synth-top floorplan-top scan-top global-top place-top \
         check-floorplan check-floorplan-port check-floorplan-top audit-port audit-top ci-flow clean FORCE
 
@@ -108,11 +109,54 @@ $$($(1)_DIR)/timing_%.rpt: $$($(1)_DIR)/timing.stamp
 	$$(call run-stage,timing-$(2)-$$*,$$($(1)_DIR)/logs/timing_$$*.log,\
 	    $$($(1)_ENV) MODE=$$* $(OPENROAD) flow/lib/timing.tcl)
 
+$$($(1)_DIR)/cts.stamp: $$($(1)_DIR)/placed.odb FORCE
+	@$$(STAMP) update $$@ $$< flow/lib/cts.tcl flow/$(1)/eco.tcl $(COMMON) $$($(1)_SETUP)
+$$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.stamp
+	$$(call run-stage,cts-$(2),$$($(1)_DIR)/logs/cts.log,\
+	    $$($(1)_ENV) $(OPENROAD) flow/lib/cts.tcl)
+
+$$($(1)_DIR)/grouted.stamp: $$($(1)_DIR)/cts.odb FORCE
+	@$$(STAMP) update $$@ $$< flow/lib/route.tcl flow/lib/report.tcl $(COMMON) $$($(1)_SETUP)
+$$($(1)_DIR)/grouted.odb: $$($(1)_DIR)/grouted.stamp
+	$$(call run-stage,grt-$(2),$$($(1)_DIR)/logs/grouted.log,\
+	    $$($(1)_ENV) $(OPENROAD) flow/lib/route.tcl)
+
+$$($(1)_DIR)/routed.stamp: $$($(1)_DIR)/grouted.odb FORCE
+	@$$(STAMP) update $$@ $$< flow/lib/detail.tcl $(COMMON) $$($(1)_SETUP)
+$$($(1)_DIR)/routed.odb: $$($(1)_DIR)/routed.stamp
+	$$(call run-stage,route-$(2),$$($(1)_DIR)/logs/routed.log,\
+	    $$($(1)_ENV) $(OPENROAD) flow/lib/detail.tcl)
+
+$$($(1)_DIR)/final.stamp: $$($(1)_DIR)/routed.odb FORCE
+	@$$(STAMP) update $$@ $$< flow/lib/final.tcl flow/lib/report.tcl $(COMMON) $$($(1)_SETUP)
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/final.stamp
+	$$(call run-stage,final-$(2),$$($(1)_DIR)/logs/final.log,\
+	    $$($(1)_ENV) $(OPENROAD) flow/lib/final.tcl)
+
+$$($(1)_DIR)/gds.stamp: $$($(1)_DIR)/final.odb $(5) FORCE
+	@$$(STAMP) update $$@ $$< $(5) flow/lib/gds.sh
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/gds.stamp
+	$$(call run-stage,gds-$(2),$$($(1)_DIR)/logs/gds.log,\
+	    BLOCK_LEFS="$(6)" flow/lib/gds.sh $(1) $$($(1)_DIR) $(5))
+
 $$($(1)_DIR)/audit.stamp: $$($(1)_DIR)/placed.odb FORCE
 	@$(STAMP) update $$@ $$< flow/cells/approved_cells.txt scripts/audit_cells.tcl
 $$($(1)_DIR)/audit.rpt: $$($(1)_DIR)/audit.stamp
 	$$(call run-stage,audit-$(2),$$($(1)_DIR)/logs/audit.log,\
 	    DB=$$($(1)_DIR)/placed.odb REPORT=$$@.tmp $(OPENROAD) scripts/audit_cells.tcl && mv $$@.tmp $$@)
+
+audit-final-$(2): $$($(1)_DIR)/final.odb
+	@mkdir -p $$($(1)_DIR)/checks
+	$$(call run-stage,audit-final-$(2),$$($(1)_DIR)/logs/audit_final.log,\
+	    DB=$$< REPORT=$$($(1)_DIR)/checks/audit_routed.rpt $(OPENROAD) scripts/audit_cells.tcl && \
+	    NETLIST=$$($(1)_DIR)/final.v TOP=$(1) EXTRA_LEFS="$(6)" REPORT=$$($(1)_DIR)/checks/audit_netlist.rpt \
+	        $(OPENROAD) scripts/audit_cells.tcl)
+	@grep -h "^audit_cells" $$($(1)_DIR)/logs/audit_final.log
+
+check-routed-$(2): $$($(1)_DIR)/final.odb
+	$$(call run-stage,check-routed-$(2),$$($(1)_DIR)/logs/check_routed.log,\
+	    BLOCK=$(1) DB=$$< $(OPENROAD) scripts/check_floorplan.tcl)
+	@grep -h "^check_floorplan" $$($(1)_DIR)/logs/check_routed.log
 
 check-floorplan-$(2): $$($(1)_DIR)/placed.odb
 	$$(call run-stage,check-floorplan-$(2),$$($(1)_DIR)/logs/check_floorplan.log,\
@@ -125,12 +169,17 @@ scan-$(2):      $$($(1)_DIR)/scan.odb
 global-$(2):    $$($(1)_DIR)/global.odb
 place-$(2):     $$($(1)_DIR)/placed.odb $$($(1)_DIR)/timing_shift.rpt
 audit-$(2):     $$($(1)_DIR)/audit.rpt
+cts-$(2):       $$($(1)_DIR)/cts.odb
+grt-$(2):       $$($(1)_DIR)/grouted.odb
+route-$(2):     $$($(1)_DIR)/routed.odb
+final-$(2):     $$($(1)_DIR)/final.odb
+gds-$(2):       $$($(1)_DIR)/final.gds
 endef
 
-PORT_VIEWS := $(BUILD)/csirx_port/abstract/csirx_port.lef $(BUILD)/csirx_port/abstract/csirx_port_SS.lib
+PORT_VIEWS := $(BUILD)/csirx_port/abstract/csirx_port.lef $(foreach c,SS TT FF,$(BUILD)/csirx_port/abstract/csirx_port_$(c).lib)
 
-$(eval $(call block-stages,csirx_port,port,$(PORT_JSON),))
-$(eval $(call block-stages,csirx_top,top,$(TOP_JSON),$(PORT_VIEWS)))
+$(eval $(call block-stages,csirx_port,port,$(PORT_JSON),,,))
+$(eval $(call block-stages,csirx_top,top,$(TOP_JSON),$(PORT_VIEWS),$(BUILD)/csirx_port/final.gds,$(BUILD)/csirx_port/abstract/csirx_port.lef))
 
 # ============================================================================
 # Partition views for the top
@@ -138,7 +187,7 @@ $(eval $(call block-stages,csirx_top,top,$(TOP_JSON),$(PORT_VIEWS)))
 
 CORNERS := SS TT FF
 
-$(BUILD)/csirx_port/abstract.stamp: $(BUILD)/csirx_port/placed.odb FORCE
+$(BUILD)/csirx_port/abstract.stamp: $(BUILD)/csirx_port/final.odb FORCE
 	@$(STAMP) update $@ $< flow/lib/abstract.tcl $(COMMON) $(csirx_port_SETUP)
 
 $(BUILD)/csirx_port/abstract/csirx_port.lef: $(BUILD)/csirx_port/abstract.stamp
@@ -194,6 +243,28 @@ test-early: $(BUILD)/csirx_port/placed.odb $(BUILD)/csirx_top/synth.v
 	    --out $(BUILD)/signoff/test_port_early
 	$(SIGNOFF) run signoff/csirx_top.toml --early $(BUILD)/csirx_top/synth.v \
 	    --out $(BUILD)/signoff/test_top_early
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every level from the committed files to GDS, the whole sign-off of each
+# and the project's own checks. It takes hours and runs outside CI.
+.PHONY: signoff signoff-port signoff-top checks
+
+include flow/checks.mk
+
+signoff: signoff-port signoff-top checks
+
+checks: $(BUILD)/csirx_top/final.gds
+	$(MAKE) -k check-scan-port check-scan-top check-four-state-port check-four-state-top \
+	    check-flat-timing audit-final-port audit-final-top check-routed-port check-routed-top
+
+signoff-port: $(BUILD)/csirx_port/final.gds
+	$(SIGNOFF) run signoff/csirx_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/csirx_port
+
+signoff-top: $(BUILD)/csirx_top/final.gds
+	$(SIGNOFF) run signoff/csirx_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/csirx_top
 
 # ============================================================================
 # Layout pictures

@@ -5,8 +5,8 @@
 
 # Units: ps and fF, from the ASAP7 Liberty files.
 # SIGNOFF_MODE selects func or shift. Without it the flow's own mode
-# applies: func timing with scan_en and test_mode left free, so that
-# repair also sees the shift paths.
+# applies: func timing with scan_en left free, so that repair also sees
+# the shift paths.
 
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
@@ -51,6 +51,9 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     # Shift mode: resets bypass their synchronizers
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # Flow mode: reset synchronizers in use, scan_en free
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # ============================================================================
@@ -81,11 +84,14 @@ set_max_transition 250 [current_design]
 
 set core [at_mean_arrival clk]
 
-# Test controls, free only in the flow's own mode. They change only between
-# test phases, so half a core period is left for their buffer trees.
+# Scan enable, free only in the flow's own mode, where repair needs its
+# hold paths. It changes only between test phases, and the shift mode
+# times it at the tester's clock.
 if {$mode eq "flow"} {
-    set_input_delay {*}$core -max 450 [get_ports {scan_en test_mode}]
-    set_input_delay {*}$core -min 0   [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core -max 200 [get_ports scan_en]
+    set_input_delay {*}$core -min 0   [get_ports scan_en]
+    # Flow mode only: scan_en is static at the functional clock
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Trio inputs from the adjacent PHY

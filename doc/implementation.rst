@@ -10,14 +10,15 @@ Cervantite-CSIRX implementation
 1.1 Size
 --------
 
-``csirx_port`` is a 134.0 x 118.0 um block. Its width is set by the line
-buffer: two mirrored pairs of 16.72 um SRAMs with a 16 um channel inside
-each pair and 35 um between the pairs take 133.9 um. Its height was sized
-from the synthesis of the complete partition RTL at 54% utilization,
-counting standard cells, taps and SRAMs over the core area. Scan flops
-and placement repair then add about three points.
+``csirx_port`` is a 134.0 x 132.0 um block. Its width is set by the line
+buffer: two mirrored pairs of 16.72 um SRAMs with a 16.2 um channel inside
+each pair and 35 um between the pairs take 133.9 um. Its height was first
+sized from the synthesis at 54% utilization (118 um), counting standard
+cells, taps and SRAMs over the core area. The first clock tree and hold
+repair then brought the partition to 60%, so the height grew to 132 um,
+for 54% after the tree and repair.
 
-The derivation is given in the following table.
+The first derivation is given in the following table.
 
 =====================================  ============  ==========================
 Item                                   Value         Source
@@ -32,6 +33,8 @@ Core height                            115.83 um     429 rows of 0.27 um
 Core area                              15,518 um2    54.0% utilized
 Die                                    134 x 118 um  core inset 1.08 um north
                                                      and south
+Cells and taps after tree and repair   3,747 um2     first tree run, 60%
+Core height for 54%                    129.4 um      die 132 um
 =====================================  ============  ==========================
 
 1.2 SRAMs and channels
@@ -39,10 +42,10 @@ Die                                    134 x 118 um  core inset 1.08 um north
 
 The four ``fakeram_256x128`` SRAMs stand upright, flush with the north
 edge of the core, as two pairs. Each pair is an ``MY`` copy and an ``R0``
-copy whose pin edges face a 16 um channel between them, where the bank
+copy whose pin edges face a 16.2 um channel between them, where the bank
 logic and the hold buffers of the SRAM inputs are placed. The 35 um region
 between the pairs holds the line reader and the output registers under
-the stream pins. The front end and the unpacker occupy the 31 um band
+the stream pins. The front end and the unpacker occupy the 45 um band
 along the south edge, below the SRAMs and under the trio pins.
 
 The SRAM positions are listed in the following table (lower left corner,
@@ -51,14 +54,18 @@ um).
 ===============================  =======  =======  ======
 Instance                         x        y        Orient
 ===============================  =======  =======  ======
-``u_line_buffer.u_bank0.u_ram``  0.000    32.910   MY
-``u_line_buffer.u_bank1.u_ram``  32.724   32.910   R0
-``u_line_buffer.u_bank2.u_ram``  84.510   32.910   MY
-``u_line_buffer.u_bank3.u_ram``  117.234  32.910   R0
+``u_line_buffer.u_bank0.u_ram``  0.000    46.680   MY
+``u_line_buffer.u_bank1.u_ram``  32.940   46.680   R0
+``u_line_buffer.u_bank2.u_ram``  84.294   46.680   MY
+``u_line_buffer.u_bank3.u_ram``  117.234  46.680   R0
 ===============================  =======  =======  ======
 
-Rows are cut 1 um around every SRAM, which is the keep-out. The rows of
-each channel are 14 um long and end in tap cells at both ends.
+Rows end 3 um beside every SRAM and 1 um above and below it, which is the
+keep-out. The SRAM pins sit 0.288 um apart on one edge and can be reached
+only by a via up to M5, and with cells up to 1 um from that edge the
+router found no path to some of them (``runs/port_sram_pin_access.rst``).
+The rows of each channel are 10.2 um long and end in tap cells at both
+ends.
 
 1.3 Pins
 --------
@@ -84,11 +91,13 @@ Resets, test controls and scan data        north   12 to 30.7
 1.4 Supply grid
 ---------------
 
-The grid has M1 and M2 rails on every row, M5 straps (0.12 um, 5.4 um
+The grid has M1 and M2 rails on every row, M5 straps (0.12 um, 7.68 um
 pitch) and M6 straps (0.288 um, 5.4 um pitch). The M6 straps are the
 block's supply pins. The M5 straps run over the SRAMs and are joined to
-their M4 supply pins. Taps are placed every 25 um along each row and at
-both ends of each row, within the kit's 30 um.
+their M4 supply pins. Their pitch and offset are chosen by the floorplan
+script so that no strap pair comes within 2.5 um of an SRAM's pin edge.
+Taps are placed every 25 um along each row and at both ends of each row,
+within the kit's 30 um.
 
 2. Top-level floorplan
 ======================
@@ -96,9 +105,9 @@ both ends of each row, within the kit's 30 um.
 2.1 Size
 --------
 
-``csirx_top`` is a 874.0 x 182.0 um block (4.8:1). Six partitions of
+``csirx_top`` is a 874.0 x 196.0 um block (4.5:1). Six partitions of
 134 um with seven 10 um channels give the width. The height is the 8 um
-south band, the partition's 118.0 um and the 56 um north strip. The
+south band, the partition's 132.0 um and the 56 um north strip. The
 channels carry routing only and have no rows.
 
 2.2 Placement
@@ -106,10 +115,11 @@ channels carry routing only and have no rows.
 
 The partitions are placed in R0 at y = 8 um, ``u_port0`` at the west end,
 each on the site grid, so the channels are 9.98 to 10.03 um wide. The
-south band holds one input buffer for each trio input.
+south band holds the input buffer of each trio input, which the flow
+places at the pin with every other port buffer.
 
 The stream skid registers of all six partitions
-(``gen_stream[P].u_skid``) are held in six 30 x 12 um regions side by
+(``gen_stream[P].u_skid``) are held in six 30 x 16 um regions side by
 side at the bottom of the north strip, centred on the die, in port order
 from west to east. They stand beside the crossbar because the crossbar's
 grant returns to them in the same cycle: with the registers above their
@@ -150,6 +160,18 @@ estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's
 default estimate of 51 ohm/um is far above M5's 19 ohm/um. Both clocks
 enter at the partition's north edge, ``clk`` at its centre.
 
+The partition's tree is built by ``clock_tree_synthesis`` with SLVT
+buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``, root ``BUFx16f``), sinks
+clustered by 20 within 40 um, on M4 to M6. The approved list bars SLVT
+clock gates, not SLVT buffers, and the SLVT tree is about 30 ps shorter
+than an LVT one. The SRAMs' clock pins are taken off the net before the
+tree is built, because the tree builder would put them on a macro tree
+clocked well ahead of the registers. Each SRAM then gets a ``BUFx4`` of
+its own at its clock pin, fed from the register tree two levels above the
+nearest leaf, so that it is clocked a little ahead of the registers that
+drive it. That covers most of the SRAM's 50 ps hold requirement
+(``runs/port_clock_tree.rst``).
+
 4. Constraints
 ==============
 
@@ -158,8 +180,14 @@ enter at the partition's north edge, ``clk`` at its centre.
 
 Each level has one SDC, ``constraints/csirx_port.sdc`` and
 ``constraints/csirx_top.sdc``, read from the project's root in every mode
-and corner. The Tcl variable ``SIGNOFF_MODE`` selects the mode, ``func``
-when it is not set. The flow reads the same file in ``func`` mode.
+and corner. The Tcl variable ``SIGNOFF_MODE`` selects the mode. Without
+it the file gives the flow's own mode, ``flow``, which times the ``func``
+clocks with ``scan_en`` free, so that hold repair also sees the shift
+paths. Its setup from ``scan_en`` is not timed, because ``scan_en`` is
+static at the functional clock and ``shift`` times it at the tester's.
+After global routing the flow also repairs hold in ``func`` and
+``shift``, whose port delays count from reference registers of their
+own.
 
 The modes are listed in the following table.
 
@@ -168,6 +196,7 @@ Mode   ``clk``      ``ring_clk``      ``scan_en``   ``test_mode``    ``rst_n``, 
 =====  ===========  ================  ============  ===============  ============================
 func   909 ps       5,000 ps          0             0                asynchronous, 909 ps bound
 shift  10,000 ps    10,000 ps         1             1                1 (released)
+flow   909 ps       5,000 ps          free          0                asynchronous, 909 ps bound
 =====  ===========  ================  ============  ===============  ============================
 
 Partition timing views are written with ``CSIRX_VIEWS`` set to 1, which

@@ -264,3 +264,12 @@ latch and clock gate. LVT is unrestricted, and SLVT must stay within 28%
 of the instances at each level. The flow's don't-use list is derived from
 the approved list, and an audit checks every level's netlist and routed
 database against it.
+
+9. RTL freeze
+=============
+
+The RTL was frozen at commit 4eb3131, after the clock tree runs of the
+partition had moved two clock-gate enables off deep logic and the
+four-state run had given the stream flags and ``ring_rsp_error`` a reset.
+A later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, named in its commit.

@@ -36,7 +36,10 @@ set sram_width  [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $dbu}]
 set sram_height [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $dbu}]
 set sram_y      [format %.3f [expr {$core_y1 - $sram_height}]]
 
-set x0 [on_site $core_x0 up]
+# The first SRAM stands 0.54 um off the west edge. Flush with it, the
+# router found no path to some of its pins (DRT-0255), with the straps,
+# cells and pins kept away from its pin edge.
+set x0 [on_site [expr {$core_x0 + $sram_west_gap}] up]
 set x1 [on_site [expr {$x0 + $sram_width + $sram_channel}] up]
 set x3 [on_site [expr {$core_x1 - $sram_width}] down]
 set x2 [on_site [expr {$x3 - $sram_channel - $sram_width}] down]
@@ -76,12 +79,16 @@ foreach trio {0 1 2} {
         -pin_names [pins [list trio${trio}_valid trio${trio}_sync trio${trio}_data*]]
 }
 
-# North edge: ring input and ring clock at the west corner, then resets,
-# test controls and scan; the stream above the middle region; ring output
-# at the east corner
+# North edge: ring input and ring clock at the west corner, resets, test
+# controls and scan over the second SRAM, the stream above the middle
+# region, ring output at the east corner
 set_io_pin_constraint -region top:2-12 -group \
     -pin_names [pins {ring_clk ring_in_valid ring_in_data*}]
-set_io_pin_constraint -region top:12-[expr {$x1 - 2.0}] \
+# The resets, test controls and scan data stand above the interior of the
+# second SRAM. Their wires come down over the SRAM on M5, and placed over
+# the first pair's channel and pin edge they took the M5 tracks that the
+# first SRAM's pins need (DRT-0255).
+set_io_pin_constraint -region top:[expr {$x1 + 3.0}]-[expr {$x1 + $sram_width - 1.0}] \
     -pin_names [pins {rst_n ring_rst_n scan_en test_mode scan_in* scan_out*}]
 set stream_west [pins {stream_valid stream_ready stream_keep* stream_marker_* stream_line_* stream_error stream_vc* stream_dt*}]
 set stream_east {}
@@ -107,23 +114,43 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The SRAM pins are reached only by vias up to M5, so no M5 strap pair may
-# cover an SRAM's pin edge.
-set strap_offset 1.5
-set strap_span   [expr {0.12 + 0.072 + 0.12}]
-foreach inst $srams x [list $x0 $x1 $x2 $x3] orient $sram_orients {
-    set edge [expr {$orient eq "MY" ? $x + $sram_width : $x}]
-    set phase [expr {fmod($edge - $core_x0 - $strap_offset, 5.4)}]
-    if {$phase < $strap_span + 0.3 || $phase > 5.4 - 0.3} {
-        error "floorplan: an M5 strap pair covers the pin edge of [$inst getName] at $edge um"
+# The SRAM pins are reached only by vias up to M5. With an M5 strap pair
+# within 1.5 um of an SRAM's pin edge the router found no path to some of
+# its pins (DRT-0255), so the M5 straps get a pitch and an offset that
+# keep them at least 2.5 um from every pin edge.
+set strap_pitch 7.68
+set strap_low   -0.06
+set strap_high  [expr {0.12 + 0.072 + 0.12 - 0.06}]
+set pin_edges {}
+foreach x [list $x0 $x1 $x2 $x3] orient $sram_orients {
+    lappend pin_edges [expr {$orient eq "MY" ? $x + $sram_width : $x}]
+}
+set strap_offset ""
+set best_clearance -1.0
+for {set step 0} {$step * 0.012 < $strap_pitch} {incr step} {
+    set offset [expr {$step * 0.012}]
+    set clearance 1e9
+    foreach edge $pin_edges {
+        set phase [expr {fmod($edge - $core_x0 - $offset - $strap_low + 100 * $strap_pitch, $strap_pitch)}]
+        set span [expr {$strap_high - $strap_low}]
+        set distance [expr {$phase < $span ? 0.0 : min($phase - $span, $strap_pitch - $phase)}]
+        set clearance [expr {min($clearance, $distance)}]
+    }
+    if {$clearance > $best_clearance} {
+        set best_clearance $clearance
+        set strap_offset [format %.3f $offset]
     }
 }
+if {$best_clearance < 2.5} {
+    error "floorplan: M5 straps come within [format %.2f $best_clearance] um of an SRAM pin edge"
+}
+puts [format "floorplan: M5 strap offset %.3f um, %.2f um from the nearest SRAM pin edge" $strap_offset $best_clearance]
 
 # Rails on M1 and M2, straps on M5 and M6; M6 carries the block's pins
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset $strap_offset
+add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -13,7 +13,7 @@ set synth_period 909
 
 # Floorplan
 set die_width    134.0
-set die_height   118.0
+set die_height   132.0
 set core_margin_x 0.0
 set core_margin_y 1.08
 set target_util  54.0
@@ -29,6 +29,9 @@ set scan_chains {
 }
 set scan_exclude {*sync_stage*}
 
+# Routing: share of each layer's tracks held back from global routing
+set route_adjustment 0.25
+
 # Placement
 set place_density 0.62
 set buffer_inputs {}
@@ -40,8 +43,13 @@ set hard_blocks {}
 set supply_layer  M6
 set sram_master   fakeram_256x128
 set sram_orients  {MY R0 MY R0}
-set sram_channel  16.0
+set sram_channel  16.2
+set sram_west_gap 0.54
 set macro_halo    1.0
+# Rows end 3 um beside the SRAMs, 1 um above and below. Their pins sit
+# 0.29 um apart on one edge and are reached only from M5; with cells up to
+# 1 um from that edge the router found no path to some of them (DRT-0255).
+set macro_halo_x 3.0
 
 # Pin sides: port pattern, edge, span along the edge in um
 set pin_rules {

@@ -6,3 +6,18 @@
 # The platform estimates clock wires at 51 ohm/um; they are routed on M5,
 # which has 19.
 set clock_wire_layer M5
+set clock_layers     M4-M7
+
+# Tree
+set cts_args {
+    -buf_list                      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+    -root_buf                      BUFx16f_ASAP7_75t_SL
+    -sink_clustering_enable
+    -sink_clustering_size          20
+    -sink_clustering_max_diameter  40
+    -repair_clock_nets
+    -dont_use_dummy_load
+}
+
+set setup_margin 10
+set hold_margin  10

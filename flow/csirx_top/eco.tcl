@@ -5,3 +5,28 @@
 
 # Sourced after detailed placement. Changes go here as plain commands,
 # each followed by detailed_placement.
+
+# Clock wire buffers
+# Repair with ideal clocks buffers the clock nets as long wires: five
+# buffers and 240 ps ahead of the tree's root. They are taken out, so that
+# the tree builder buffers the whole net.
+set clock_wire_buffers {}
+foreach port {clk ring_clk} {
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![$term isInputSignal] || ![string match wire* [$inst getName]]} continue
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            lappend clock_wire_buffers [$inst getName]
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+if {[llength $clock_wire_buffers]} {
+    puts "eco: [llength $clock_wire_buffers] clock wire buffers removed"
+    remove_buffers {*}$clock_wire_buffers
+    detailed_placement
+}

@@ -74,7 +74,7 @@ proc strip_region {name x0 x1 y0 y1 prefixes} {
 # crossbar's grant returns to them in the same cycle: placed above their
 # partitions, that loop crossed up to 720 um and missed by 112 ps. The
 # partition's stream wires to them run register to register.
-set skid_top   [expr {$strip_y + 12.0}]
+set skid_top   [expr {$strip_y + 16.0}]
 set skid_width 30.0
 set skid_left  [expr {$die_width / 2.0 - $partition_count * $skid_width / 2.0}]
 for {set port 0} {$port < $partition_count} {incr port} {

@@ -20,7 +20,7 @@ set hard_blocks {
 # Floorplan: six partitions in a row between a south band and a north strip
 set partition_count   6
 set partition_width   134.0
-set partition_height  118.0
+set partition_height  132.0
 set partition_channel 10.0
 set band_height       8.0
 set strip_height      56.0
@@ -33,6 +33,7 @@ set min_layer    M2
 set max_layer    M7
 set supply_layer M9
 set macro_halo   1.0
+set macro_halo_x 1.0
 
 # Scan chains of the top's own flops
 set scan_chains {
@@ -41,9 +42,12 @@ set scan_chains {
 }
 set scan_exclude {*sync_stage*}
 
+# Routing: share of each layer's tracks held back from global routing
+set route_adjustment 0.25
+
 # Placement
 set place_density 0.55
-set buffer_inputs {port*_trio*}
+set buffer_inputs {}
 
 # Pin sides: port pattern, edge, span along the edge in um
 set pin_rules {}

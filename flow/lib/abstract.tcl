@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # abstract.tcl
-# Abstract LEF and timing views of a placed block
+# Abstract LEF and timing views of the routed block
 # ----------------------------------------------------------------------------
 
 # VIEW is lef, or a corner (SS, TT, FF). Each corner is written in a
@@ -13,7 +13,7 @@ set view      $::env(VIEW)
 set views_dir $out_dir/abstract
 file mkdir $views_dir
 
-read_db $out_dir/placed.odb
+read_db $out_dir/final.odb
 
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
@@ -21,10 +21,11 @@ if {$view eq "lef"} {
     read_libraries $view
 
     # Without a driver on the clocks, which write_timing_model would add to
-    # every arc
+    # every arc. The flow's mode keeps the scan arcs in the view.
     set ::CSIRX_VIEWS 1
+    set ::clock_tree_built 1
     read_constraints
-    set_parasitics_model
-    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+    read_spef $out_dir/final.spef
     write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
 }

@@ -9,8 +9,12 @@ source flow/lib/kit.tcl
 source flow/$block/setup.tcl
 source flow/$block/clock.tcl
 
+# An experiment may name other constraints.
+if {[info exists ::env(SDC_FILE)]} { set sdc_file $::env(SDC_FILE) }
+if {[info exists ::env(HARD_BLOCKS)]} { set hard_blocks $::env(HARD_BLOCKS) }
+
 # Repeatable runs: a fixed thread count
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Kit views, slow corner unless named
 proc read_libraries {{corner SS}} {
@@ -21,6 +25,21 @@ proc read_libraries {{corner SS}} {
     read_liberty $::fakeram_lib
     foreach {lef lib} $::hard_blocks {
         read_liberty [string map [list _SS.lib _$corner.lib] $lib]
+    }
+}
+
+# Slow and fast views together, for repair across corners
+proc read_corner_libraries {corners} {
+    suppress_message STA 1212
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach vt {L R SL} {
+            foreach file [kit_libs $corner $vt] { read_liberty -corner $corner $file }
+        }
+        read_liberty -corner $corner $::fakeram_lib
+        foreach {lef lib} $::hard_blocks {
+            read_liberty -corner $corner [string map [list _SS.lib _$corner.lib] $lib]
+        }
     }
 }
 
@@ -132,6 +151,62 @@ proc check_supply_pins {} {
     if {[llength $open]} {
         error "supply: [llength $open] supply pin(s) unconnected: [lrange $open 0 9]"
     }
+}
+
+# The net at the root of a clock net, up through the tree's buffers
+proc clock_root_net {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return $net }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { return $net }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# The clock net, under the given root, of the register nearest a pin whose
+# clock comes straight from a tree buffer, not through a clock gate
+proc nearest_leaf_net {term root} {
+    lassign [$term getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL"} continue
+        set net [$clock getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$best ne "" && $distance >= $best_distance} continue
+        if {[clock_root_net $net] ne $root} continue
+        set best $net
+        set best_distance $distance
+    }
+    if {$best eq ""} { error "cts: no leaf clock net near [[$term getInst] getName]" }
+    return $best
+}
+
+# Insertion delay and skew of every clock at the registers, per corner
+proc report_clock_latency_summary {file} {
+    set handle [open $file w]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        lassign [::clock_arrival::measure $name] - pins means
+        foreach corner [dict keys $means] {
+            set times {}
+            dict for {pin corners} $pins { lappend times [dict get $corners $corner] }
+            set low  [sta::time_sta_ui [tcl::mathfunc::min {*}$times]]
+            set high [sta::time_sta_ui [tcl::mathfunc::max {*}$times]]
+            puts $handle [format "%-9s %-3s registers %5d  latency %6.1f to %6.1f ps  mean %6.1f  skew %5.1f" \
+                $name $corner [llength $times] $low $high [sta::time_sta_ui [dict get $means $corner]] [expr {$high - $low}]]
+        }
+    }
+    close $handle
+    puts [exec cat $file]
 }
 
 proc write_stage {name} {

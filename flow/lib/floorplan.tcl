@@ -26,7 +26,7 @@ check_macro_placement
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master  TAPCELL_ASAP7_75t_L \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_halo_x -halo_width_y $macro_halo
 
 # Supply grid
 global_connect

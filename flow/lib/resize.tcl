@@ -12,6 +12,9 @@ apply_dont_use
 set_routing_layers -signal $min_layer-$max_layer
 estimate_parasitics -placement
 
+# A buffer at every port that switches
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
 # Slew, capacitance and fanout, then setup by sizing and buffering. The
 # 20 ps margin covers what legalization takes back.
 repair_design

@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------------
+# cts.tcl
+# Clock tree, timing repair across corners and legal placement
+# ----------------------------------------------------------------------------
+
+source flow/lib/common.tcl
+
+read_db $out_dir/placed.odb
+read_corner_libraries {SS FF}
+read_constraints
+set_parasitics_model
+apply_dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+estimate_parasitics -placement
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The tree builder puts SRAMs on a macro tree of their own, which clocks
+# them well ahead of the registers. Their clock pins leave the net here.
+set sram_clock_pins {}
+foreach inst [block_instances] {
+    if {![info exists sram_master] || [[$inst getMaster] getName] ne $sram_master} continue
+    set term [$inst findITerm clk]
+    lappend sram_clock_pins $term [$term getNet]
+    $term disconnect
+}
+
+repair_clock_inverters
+clock_tree_synthesis {*}$cts_args
+
+# Each SRAM then gets a buffer of its own at its clock pin, fed from the
+# register tree some levels above the nearest leaf. The SRAM is clocked
+# ahead of the registers that drive it, which covers most of its 50 ps
+# hold requirement and adds to the read path's margin.
+set index 0
+foreach {term root} $sram_clock_pins {
+    set net [nearest_leaf_net $term $root]
+    for {set level 0} {$level < $sram_clock_levels} {incr level} {
+        set driver [[$net getFirstOutput] getInst]
+        set net [[$driver findITerm A] getNet]
+    }
+    set block_db [ord::get_db_block]
+    set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
+    set leaf [odb::dbNet_create $block_db sram_clock_$index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    $term connect $leaf
+    lassign [$term getAvgXY] found x y
+    $buffer setLocation [expr {$x - 2000}] $y
+    $buffer setPlacementStatus PLACED
+    puts "cts: [[$term getInst] getName]/clk on [$leaf getName] from [$net getName]"
+    incr index
+}
+global_connect
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency_summary $out_dir/cts_latency.rpt
+
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 30
+detailed_placement
+source flow/$block/eco.tcl
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supply_pins
+write_stage cts
+
+estimate_parasitics -placement
+set report_mode cts
+source flow/lib/report.tcl

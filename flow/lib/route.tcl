@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# route.tcl
+# Global routing and repair on routed estimates
+# ----------------------------------------------------------------------------
+
+source flow/lib/common.tcl
+
+read_db $out_dir/cts.odb
+read_corner_libraries {SS FF}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitics_model
+apply_dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+pin_access
+global_route -congestion_report_file $out_dir/congestion.rpt -congestion_iterations 100
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on routed estimates, then route the changed nets again
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+repair_antennas -iterations 5 -ratio_margin 20
+
+# Hold in each sign-off mode. Their port delays count from a reference
+# register of their own, so a port path met in the flow's mode can still
+# miss in func mode by a few ps.
+foreach mode {func shift} {
+    set ::SIGNOFF_MODE $mode
+    read_constraints
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 10
+}
+# A later read of the SDC keeps what an earlier one set, so the modes'
+# case analysis is taken off before the flow's own mode is read again.
+unset ::SIGNOFF_MODE
+unset_case_analysis [get_ports {scan_en test_mode rst_n ring_rst_n}]
+read_constraints
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_hold.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+set report_mode global_route
+source flow/lib/report.tcl
+write_stage grouted
