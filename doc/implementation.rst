@@ -41,11 +41,13 @@ Core height for 54%                    129.4 um      die 132 um
 ----------------------
 
 The four ``fakeram_256x128`` SRAMs stand upright, flush with the north
-edge of the core, as two pairs. Each pair is an ``MY`` copy and an ``R0``
+edge of the core, as two pairs, the eastern pair flush with the east edge
+and the western pair 4.05 um off the west edge
+(``runs/port_sram_pin_access.rst``). Each pair is an ``MY`` copy and an ``R0``
 copy whose pin edges face a 16.2 um channel between them, where the bank
-logic and the hold buffers of the SRAM inputs are placed. The 35 um region
-between the pairs holds the line reader and the output registers under
-the stream pins. The front end and the unpacker occupy the 45 um band
+logic and the hold buffers of the SRAM inputs are placed. The 30.6 um
+region between the pairs holds the line reader and the output registers
+under the stream pins. The front end and the unpacker occupy the 45 um band
 along the south edge, below the SRAMs and under the trio pins.
 
 The SRAM positions are listed in the following table (lower left corner,
@@ -54,8 +56,8 @@ um).
 ===============================  =======  =======  ======
 Instance                         x        y        Orient
 ===============================  =======  =======  ======
-``u_line_buffer.u_bank0.u_ram``  0.000    46.680   MY
-``u_line_buffer.u_bank1.u_ram``  32.940   46.680   R0
+``u_line_buffer.u_bank0.u_ram``  4.050    46.680   MY
+``u_line_buffer.u_bank1.u_ram``  36.990   46.680   R0
 ``u_line_buffer.u_bank2.u_ram``  84.294   46.680   MY
 ``u_line_buffer.u_bank3.u_ram``  117.234  46.680   R0
 ===============================  =======  =======  ======
@@ -79,9 +81,9 @@ Ports                                      Edge    Span (um)
 =========================================  ======  ==================
 ``clk``                                    north   67.0 (centre)
 ``ring_clk``, ``ring_in_*``                north   2 to 12
-Resets, test controls and scan data        north   12 to 30.7
-``stream_*`` and ``stream_data[47:0]``     north   50.4 to 66.0
-``stream_data[127:48]``                    north   68.0 to 83.5
+Resets, test controls and scan data        north   40.0 to 52.7
+``stream_*`` and ``stream_data[47:0]``     north   54.7 to 66.0
+``stream_data[127:48]``                    north   68.0 to 83.3
 ``ring_out_*``                             north   122 to 132
 ``trio0_*``                                south   4 to 40.7
 ``trio1_*``                                south   48.7 to 85.3
@@ -307,8 +309,10 @@ the previous stage's database and writes its own under
 changes, which a stamp of content hashes records for each stage.
 
 The stages are listed in the following table, with the times measured on
-``csirx_port`` (21,094 cells) and ``csirx_top`` (13,470 cells) on 8
-threads. A complete ``make`` from synthesis took 26 minutes.
+``csirx_port`` (21,094 cells, 21,933 for the tree stages) and
+``csirx_top`` (13,470 cells) on 8 threads. A complete ``make`` through
+placement took 26 minutes. The partition's views for the top are now
+written from its routed database, with its SPEF.
 
 =========  ==================  =============================================  =========  =========
 Stage      Script              Work                                           Partition  Top
@@ -320,6 +324,11 @@ global     ``place.tcl``       global placement, chain stitching, checks      73
 placed     ``resize.tcl``      repair, detailed placement, ``func`` timing    53 s       577 s
 timing     ``timing.tcl``      ``shift`` timing                               25 s       22 s
 abstract   ``abstract.tcl``    LEF, then one Liberty view a corner            73 s
+cts        ``cts.tcl``         tree, SRAM taps, repair at SS and FF           178 s
+grt        ``route.tcl``       global routing, repair, hold in every mode     586 s
+route      ``detail.tcl``      detailed routing, antennas, fill               not run
+final      ``final.tcl``       extraction, reports, netlist, DEF              not run
+gds        ``gds.sh``          KLayout stream-out with the kit's cells        not run
 =========  ==================  =============================================  =========  =========
 
 Of the top's floorplan stage, 251 s are ``check_power_grid`` on the two

@@ -28,19 +28,42 @@ the offset chosen by the floorplan script for the largest clearance
 (1.46 um), 11 pins of ``u_bank0`` still failed. Their drivers had been
 placed up to the 1 um keep-out, between the pin edge and the strap.
 
-The rows now end 3 um beside every SRAM (1 um above and below), which
-leaves the pin edges' first 3 um to the router. The rows behind the
-SRAMs lose the same strip, which the middle region between the pairs can
-spare.
+The rows then ended 3 um beside every SRAM (1 um above and below), and
+the resets and scan pins, whose wires come down over the first pair on
+M5, moved over the second SRAM's interior. The straps got a 7.68 um pitch
+and an offset 3.2 um from every pin edge. The first SRAM was then moved
+0.54 um and one site off the west edge. None of this changed the
+failure: every run stopped at pins of ``u_bank0`` only, always in the
+router's tiles from x = 15.96 to 19.95 um, while the mirror-image pins of
+``u_bank2`` routed. The global route of a failing net is a short local
+one, from the SRAM pin on M4 down to M1 at a hold buffer 4 um away::
+
+  pin u_line_buffer.u_bank0.u_ram/wd_in[47] fakeram_256x128 17.248 99.444
+  pin hold1377/Y HB4xp67_ASAP7_75t_R 21.13 99.495
+  guide M4 17.1 99.18 18.81 99.75
+  guide M3 18.24 99.18 18.81 99.75
+  guide M2 18.24 99.18 21.66 99.75
+
+The cause is not found. The next run places the first SRAM 4.05 um off
+the west edge, one router tile further east.
 
 The runs were as follows (partition of commit 4eb3131 or earlier, same
 tree settings).
 
-==============================  ==============  ===================================
-Floorplan                       Result          Figure
-==============================  ==============  ===================================
-Offset 0.3 um, rows at 1 um     DRT-0255        23 pins of ``u_bank0``, ``u_bank1``
-Offset 1.5 um, rows at 1 um     DRT-0255        22 pins of ``u_bank0``, ``u_bank1``
-16.2 um channels, offset 2.106  DRT-0255        11 pins of ``u_bank0``
-Rows end 3 um beside SRAMs      see below
-==============================  ==============  ===================================
+==================================  ==========  ===================================
+Floorplan                           Result      Figure
+==================================  ==========  ===================================
+Offset 0.3 um, rows at 1 um         DRT-0255    23 pins of ``u_bank0``, ``u_bank1``
+Offset 1.5 um, rows at 1 um         DRT-0255    22 pins of ``u_bank0``, ``u_bank1``
+16.2 um channels, offset 2.106 um   DRT-0255    11 pins of ``u_bank0``
+Rows end 3 um beside the SRAMs      DRT-0255    7 pins of ``u_bank0``
+Pins moved, 7.68 um strap pitch     DRT-0255    4 pins of ``u_bank0``
+``u_bank0`` 0.54 um off the edge    DRT-0255    4 pins of ``u_bank0``
+``u_bank0`` 0.054 um off the edge   DRT-0255    8 pins of ``u_bank0``
+==================================  ==========  ===================================
+
+Each failure ends the router in its first iteration, so no routed
+database, utilization or DRC count exists yet. After global routing the
+last run's partition met ``func`` setup by 13.9 ps and hold by 9.9 ps, and
+``shift`` hold by 10.1 ps (SS and FF, parasitics estimated from
+placement).

@@ -9,3 +9,7 @@ top_first_placement,csirx_top,placed,func,5.8,0.0,25.6,,not routed,95349,2363779
 top_first_placement,csirx_top,placed,func,-112.4,-796.6,10.3,0.0993,not routed,97600,2363779
 skid_at_crossbar,csirx_port,placed,func,17.0,0.0,-8.1,,not routed,8770,2363779
 skid_at_crossbar,csirx_top,placed,func,33.0,0.0,14.5,,not routed,97634,2363779
+port_clock_tree,csirx_port,cts,flow,8.8,0.0,7.6,,not routed,9365,9b4e895
+port_clock_tree,csirx_port,cts,func,18.7,0.0,-8.9,,not routed,9456,4eb3131
+port_sram_pin_access,csirx_port,global route,func,13.9,0.0,9.9,0,DRT-0255 (8 pins),9520,6007a13
+top_clock_trial,csirx_top,cts,flow,-388.2,-14792.2,,,not routed,,6007a13

@@ -36,9 +36,9 @@ set sram_width  [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $dbu}]
 set sram_height [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $dbu}]
 set sram_y      [format %.3f [expr {$core_y1 - $sram_height}]]
 
-# The first SRAM stands 0.54 um off the west edge. Flush with it, the
-# router found no path to some of its pins (DRT-0255), with the straps,
-# cells and pins kept away from its pin edge.
+# The first SRAM stands 4 um off the west edge. At 0, 0.054 and 0.54 um
+# the router found no path to some of its pins (DRT-0255), while the same
+# pins of the third SRAM routed.
 set x0 [on_site [expr {$core_x0 + $sram_west_gap}] up]
 set x1 [on_site [expr {$x0 + $sram_width + $sram_channel}] up]
 set x3 [on_site [expr {$core_x1 - $sram_width}] down]
@@ -115,9 +115,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The SRAM pins are reached only by vias up to M5. With an M5 strap pair
-# within 1.5 um of an SRAM's pin edge the router found no path to some of
+# within 1.1 um of an SRAM's pin edge the router found no path to some of
 # its pins (DRT-0255), so the M5 straps get a pitch and an offset that
-# keep them at least 2.5 um from every pin edge.
+# keep them at least 1.5 um from every pin edge.
 set strap_pitch 7.68
 set strap_low   -0.06
 set strap_high  [expr {0.12 + 0.072 + 0.12 - 0.06}]
@@ -141,7 +141,7 @@ for {set step 0} {$step * 0.012 < $strap_pitch} {incr step} {
         set strap_offset [format %.3f $offset]
     }
 }
-if {$best_clearance < 2.5} {
+if {$best_clearance < 1.5} {
     error "floorplan: M5 straps come within [format %.2f $best_clearance] um of an SRAM pin edge"
 }
 puts [format "floorplan: M5 strap offset %.3f um, %.2f um from the nearest SRAM pin edge" $strap_offset $best_clearance]

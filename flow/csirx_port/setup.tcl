@@ -44,7 +44,7 @@ set supply_layer  M6
 set sram_master   fakeram_256x128
 set sram_orients  {MY R0 MY R0}
 set sram_channel  16.2
-set sram_west_gap 0.54
+set sram_west_gap 4.05
 set macro_halo    1.0
 # Rows end 3 um beside the SRAMs, 1 um above and below. Their pins sit
 # 0.29 um apart on one edge and are reached only from M5; with cells up to

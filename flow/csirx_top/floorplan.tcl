@@ -126,7 +126,7 @@ for {set port 0} {$port < $partition_count} {incr port} {
     for {set bit [expr {5 * $port}]} {$bit < 5 * $port + 5} {incr bit} {
         lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
     }
-    set_io_pin_constraint -region top:[expr {$left + 12.0}]-[expr {$left + 40.0}] -pin_names [pins $names]
+    set_io_pin_constraint -region top:[expr {$left + 40.0}]-[expr {$left + 53.0}] -pin_names [pins $names]
 }
 set_io_pin_constraint -region top:1-9 \
     -pin_names [pins {scan_in[30] scan_in[31] scan_in[32] scan_out[30] scan_out[31] scan_out[32]}]

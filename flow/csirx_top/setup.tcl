@@ -56,7 +56,7 @@ for {set port 0} {$port < $partition_count} {incr port} {
     lappend pin_rules port${port}_trio* bottom [list $left [expr {$left + $partition_width}]]
     for {set bit [expr {5 * $port}]} {$bit < 5 * $port + 5} {incr bit} {
         foreach name [list scan_in scan_out] {
-            lappend pin_rules "$name\\\[$bit\\\]" top [list $left [expr {$left + 50}]]
+            lappend pin_rules "$name\\\[$bit\\\]" top [list [expr {$left + 38}] [expr {$left + 55}]]
         }
     }
 }
