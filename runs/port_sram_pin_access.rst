@@ -44,8 +44,14 @@ one, from the SRAM pin on M4 down to M1 at a hold buffer 4 um away::
   guide M3 18.24 99.18 18.81 99.75
   guide M2 18.24 99.18 21.66 99.75
 
-The cause is not found. The next run places the first SRAM 4.05 um off
-the west edge, one router tile further east.
+The first SRAM was then placed 4.05 um off the west edge, one router tile
+further east, and the placement density lowered from 0.62 to 0.45, after
+the layout picture showed the first pair's channel filled to its rows'
+capacity while the second pair's was half empty. The failure moved east
+with the SRAM, to the tiles from x = 19.95 to 23.94 um, and stayed with
+``u_bank0``'s pins and its clock net ``sram_clock_0``. The cause is not
+found; the router's guides and access points of ``u_bank0`` against
+``u_bank2`` are the next thing to compare.
 
 The runs were as follows (partition of commit 4eb3131 or earlier, same
 tree settings).
@@ -60,10 +66,13 @@ Rows end 3 um beside the SRAMs      DRT-0255    7 pins of ``u_bank0``
 Pins moved, 7.68 um strap pitch     DRT-0255    4 pins of ``u_bank0``
 ``u_bank0`` 0.54 um off the edge    DRT-0255    4 pins of ``u_bank0``
 ``u_bank0`` 0.054 um off the edge   DRT-0255    8 pins of ``u_bank0``
+4.05 um off the edge, density 0.45  DRT-0255    ``u_bank0`` pins and clock
 ==================================  ==========  ===================================
 
 Each failure ends the router in its first iteration, so no routed
 database, utilization or DRC count exists yet. After global routing the
-last run's partition met ``func`` setup by 13.9 ps and hold by 9.9 ps, and
-``shift`` hold by 10.1 ps (SS and FF, parasitics estimated from
-placement).
+0.054 um run's partition met ``func`` setup by 13.9 ps and hold by 9.9 ps,
+and ``shift`` hold by 10.1 ps (SS and FF, parasitics estimated from
+placement). The last run's tree spans 212 to 260 ps at SS (mean 234 ps),
+and the flow's mode met setup by 10.4 ps and hold by 10.0 ps after
+global routing.

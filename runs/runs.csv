@@ -13,3 +13,4 @@ port_clock_tree,csirx_port,cts,flow,8.8,0.0,7.6,,not routed,9365,9b4e895
 port_clock_tree,csirx_port,cts,func,18.7,0.0,-8.9,,not routed,9456,4eb3131
 port_sram_pin_access,csirx_port,global route,func,13.9,0.0,9.9,0,DRT-0255 (8 pins),9520,6007a13
 top_clock_trial,csirx_top,cts,flow,-388.2,-14792.2,,,not routed,,6007a13
+port_sram_pin_access,csirx_port,global route,flow,10.4,0.0,10.0,0,DRT-0255 (u_bank0),9529,c46964c

@@ -33,7 +33,9 @@ set scan_exclude {*sync_stage*}
 set route_adjustment 0.25
 
 # Placement
-set place_density 0.62
+# Spread over the channels: at 0.62 the channel of the first SRAM pair
+# filled to its rows' capacity.
+set place_density 0.45
 set buffer_inputs {}
 
 # Hardened blocks: LEF and slow-corner Liberty

@@ -16,7 +16,9 @@ one partition, `csirx_port`, placed six times, and a top level,
 *The placed top, 874 x 182 um, from run `skid_at_crossbar` (RTL at
 commit 2363779, before the partition grew to 132 um): six `csirx_port` partitions in a row along the south
 edge, the crossbar and its skid and output registers at the centre of
-the north strip. The placed partition is in `runs/csirx_port_placed.png`. Both pictures are drawn by `make pictures` (scripts/layout_picture.py).*
+the north strip. The placed partition of 134 x 132 um (RTL at 4eb3131,
+density 0.45, last run of `port_sram_pin_access`) is in
+`runs/csirx_port_placed.png`. Both pictures are drawn by `make pictures` (scripts/layout_picture.py).*
 
 ## Status
 
@@ -35,7 +37,7 @@ that measured it.
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles, also with three ports contending for one output | bench `test=latency`, `review_cases` |
 | Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the `signoff --early` sdc check passes at both levels | `make test-early` |
-| Insertion delay and skew of `clk` | 590 ps, 100 ps | partition tree 210 to 264 ps at SS (mean 232); trial top tree 632 to 727 ps at SS: missed | `port_clock_tree`, `top_clock_trial` |
+| Insertion delay and skew of `clk` | 590 ps, 100 ps | partition tree 212 to 260 ps at SS (mean 234, against a 230 ps share); trial top tree 632 to 727 ps at SS: missed | `port_sram_pin_access`, `top_clock_trial` |
 | Partition utilization | 54% (routed) | 51.7% placed, 55% after the tree and hold repair, 134 x 132 um; routed figure not yet measured | `port_clock_tree` |
 | Top channels | at most 12 um | 9.98 to 10.03 um | floorplan of `skid_at_crossbar` |
 | Static IR drop | 1% partition, 2% top | not measured: no routed grid yet | |
@@ -53,8 +55,8 @@ its global routing.
 ### Open items
 
 - Detailed routing of the partition: DRT-0255 at `u_bank0`'s pins in
-  every run so far. The next run places that SRAM one site off the west
-  edge, so that its pins stand on the M3 tracks as the other SRAMs' do.
+  all eight floorplans tried, while the mirror-image `u_bank2` routes;
+  the cause is not found (`runs/port_sram_pin_access.rst`).
 - The top's tree: 590 ps across the hierarchy is missed by the tree
   builder's own trunk. A trunk of the project's own is next.
 - Routing, fill and GDS of both levels, the views from the routed
