@@ -53,17 +53,19 @@ set macro_halo    1.0
 # 1 um from that edge the router found no path to some of them (DRT-0255).
 set macro_halo_x 3.0
 
-# Pin sides: port pattern, edge, span along the edge in um
+# Pin sides: port pattern, edge, span along the edge in um. The resets,
+# test controls and scan data stand above the second SRAM's interior
+# (floorplan.tcl: 3 um in from its west edge to 1 um short of its east).
 set pin_rules {
     clk                 top    {62 72}
     ring_clk            top    {0 16}
     ring_in_*           top    {0 16}
-    rst_n               top    {0 50}
-    ring_rst_n          top    {0 50}
-    scan_en             top    {0 50}
-    test_mode           top    {0 50}
-    scan_in*            top    {0 50}
-    scan_out*           top    {0 50}
+    rst_n               top    {39 68}
+    ring_rst_n          top    {39 68}
+    scan_en             top    {39 68}
+    test_mode           top    {39 68}
+    scan_in*            top    {39 68}
+    scan_out*           top    {39 68}
     stream_*            top    {49 85}
     ring_out_*          top    {118 134}
     trio0_*             bottom {0 45}
