@@ -110,7 +110,7 @@ $$($(1)_DIR)/timing_%.rpt: $$($(1)_DIR)/timing.stamp
 	    $$($(1)_ENV) MODE=$$* $(OPENROAD) flow/lib/timing.tcl)
 
 $$($(1)_DIR)/cts.stamp: $$($(1)_DIR)/placed.odb FORCE
-	@$$(STAMP) update $$@ $$< flow/lib/cts.tcl flow/$(1)/eco.tcl $(COMMON) $$($(1)_SETUP)
+	@$$(STAMP) update $$@ $$< flow/lib/cts.tcl flow/lib/trunk.tcl flow/$(1)/eco.tcl $(COMMON) $$($(1)_SETUP)
 $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.stamp
 	$$(call run-stage,cts-$(2),$$($(1)_DIR)/logs/cts.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/cts.tcl)
@@ -265,6 +265,11 @@ signoff-port: $(BUILD)/csirx_port/final.gds
 
 signoff-top: $(BUILD)/csirx_top/final.gds
 	$(SIGNOFF) run signoff/csirx_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/csirx_top
+
+# The top's supply bump feed points for the IR analysis (committed)
+.PHONY: bumps
+bumps: $(BUILD)/csirx_top/floorplan.odb
+	DB=$< OUT=signoff/csirx_top_bumps.toml $(OPENROAD) scripts/bump_sources.tcl
 
 # ============================================================================
 # Layout pictures

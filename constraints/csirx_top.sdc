@@ -148,8 +148,11 @@ set_output_delay {*}$ring -min 0   $ring_scan_out
 # test_mode.
 set reset_ports [get_ports {rst_n ring_rst_n}]
 if {$mode ne "shift"} {
-    set_input_delay {*}$core 0 [get_ports rst_n]
-    set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+    # The bound runs from the pin itself: the input delays are taken from
+    # the ideal clock edges, not from the registers' mean arrival, which
+    # -ignore_clock_latency would not remove (about 700 ps at the top).
+    set_input_delay 0 -clock clk      [get_ports rst_n]
+    set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
     set_max_delay 909 -ignore_clock_latency -from $reset_ports
     # Asynchronous at the pin: no hold check against either clock
     set_false_path -hold -from $reset_ports

@@ -76,3 +76,40 @@ and ``shift`` hold by 10.1 ps (SS and FF, parasitics estimated from
 placement). The last run's tree spans 212 to 260 ps at SS (mean 234 ps),
 and the flow's mode met setup by 10.4 ps and hold by 10.0 ps after
 global routing.
+
+Three more runs followed (partition at commit 4eb3131's RTL, the
+settings above otherwise unchanged):
+
+- **Same track phase as the east pair.** The first SRAM was moved to the
+  first site (4.374 um) from which its pins have the same phase against
+  the M3, M4 and M5 tracks as the third SRAM's. It still failed at 11 of
+  its pins and its clock net. Its guides then showed a second effect: the
+  pins stood 4 nm across an edge of global routing's 0.57 um cells, and
+  their M4 guides began 8 nm east of the pins' centres.
+- **Pins inside the routing cells.** At 4.806 um the pins lie 134 nm and
+  more inside a cell, and their guides covered them. The router still
+  failed at 11 pins of ``u_bank0``. Counting guides in the failing tiles
+  against the same tiles beside ``u_bank2`` showed no shortage: 370 nets
+  against 891, and none on M6 against 304.
+- **M4 tracks through the pins.** The kit's LEF of ``fakeram_256x128``
+  covers the whole macro with M1 to M4 obstructions, pins included, and
+  its pins' centres lie 24 nm off the platform's M4 tracks (offset 12 nm,
+  pitch 48 nm), so every pin could be reached only by an off-track M4
+  stub or a via from M5 beside the obstruction. The floorplan now lays
+  the M4 tracks from 36 nm, through every SRAM pin's centre, and checks
+  that each pin lies on one. The partition's pins use M5 on the north and
+  south edges, so nothing else uses M4 tracks of the platform's phase.
+  The first iteration then completed with no DRT-0255.
+
+The floorplan keeps the first two measures (they cost nothing and make
+both pairs' pins see the same grid); the M4 tracks are what removed the
+failure. Why ``u_bank0`` alone failed while the same geometry at
+``u_bank2`` routed was not found.
+
+==================================  ==========  ===================================
+Floorplan                           Result      Figure
+==================================  ==========  ===================================
+Track phase of the east pair        DRT-0255    11 pins and clock of ``u_bank0``
+Pins inside routing cells           DRT-0255    11 pins of ``u_bank0``
+M4 tracks through the pins          routed      see below
+==================================  ==========  ===================================

@@ -36,17 +36,84 @@ set sram_width  [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $dbu}]
 set sram_height [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $dbu}]
 set sram_y      [format %.3f [expr {$core_y1 - $sram_height}]]
 
-# The first SRAM stands 4 um off the west edge. At 0, 0.054 and 0.54 um
-# the router found no path to some of its pins (DRT-0255), while the same
-# pins of the third SRAM routed.
-set x0 [on_site [expr {$core_x0 + $sram_west_gap}] up]
-set x1 [on_site [expr {$x0 + $sram_width + $sram_channel}] up]
+# The east pair stands flush with the east edge, the west pair about 4 um
+# off the west edge, at the first site from which
+# - its pins have the same phase against the M3 and M5 tracks as the east
+#   pair's, so that both pairs' pins offer the router the same access, and
+# - every pin lies at least sram_pin_margin inside a cell of the global
+#   routing grid (gcell_size): a pin 4 nm across a cell's edge got a guide
+#   that began 8 nm past its centre.
+# Neither cured the first SRAM's unreachable pins (DRT-0255); the M4
+# tracks below did.
 set x3 [on_site [expr {$core_x1 - $sram_width}] down]
 set x2 [on_site [expr {$x3 - $sram_channel - $sram_width}] down]
+set m5_pitch [lindex [[$db_block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] 2]
+set gcell  [expr {round($gcell_size * $dbu)}]
+set margin [expr {round($sram_pin_margin * $dbu)}]
+
+# Smallest distance of an SRAM's clk pin to the edge of its routing cell,
+# with the SRAM placed at x (all pins share one x)
+# (negative where the pin crosses a cell's edge)
+proc place_sram {inst x orient} {
+    $inst setPlacementStatus NONE
+    place_macro -macro_name [$inst getName] -location [list $x $::sram_y] -orientation $orient -exact
+}
+proc pin_margin {inst x orient} {
+    place_sram $inst $x $orient
+    set box [[$inst findITerm clk] getBBox]
+    set cell [expr {[$box xMin] / $::gcell}]
+    if {([$box xMax] - 1) / $::gcell != $cell} { return -1 }
+    return [expr {min([$box xMin] - $cell * $::gcell, ($cell + 1) * $::gcell - [$box xMax])}]
+}
+
+foreach inst [lrange $srams 2 3] x [list $x2 $x3] orient [lrange $sram_orients 2 3] {
+    if {[pin_margin $inst $x $orient] < $margin} {
+        error "floorplan: [$inst getName]'s pins lie within $sram_pin_margin um of a routing cell's edge"
+    }
+}
+set x0 [on_site [expr {$core_x0 + $sram_west_gap}] up]
+set steps 0
+while 1 {
+    set x1 [on_site [expr {$x0 + $sram_width + $sram_channel}] up]
+    if {[expr {round(($x2 - $x0) * $dbu)}] % $m5_pitch == 0 &&
+        [pin_margin [lindex $srams 0] $x0 [lindex $sram_orients 0]] >= $margin &&
+        [pin_margin [lindex $srams 1] $x1 [lindex $sram_orients 1]] >= $margin} break
+    set x0 [format %.3f [expr {$x0 + $site}]]
+    if {[incr steps] > 200} { error "floorplan: no site within 10 um suits the west pair's pins" }
+}
+if {round(($x1 - $x0) * $dbu) != round(($x3 - $x2) * $dbu)} {
+    error "floorplan: the pairs' spacings differ ([expr {$x1 - $x0}] and [expr {$x3 - $x2}] um)"
+}
+puts [format "floorplan: SRAMs at x %.3f %.3f %.3f %.3f um (west pair %d sites past the %.2f um gap)" $x0 $x1 $x2 $x3 $steps $sram_west_gap]
 
 foreach inst $srams x [list $x0 $x1 $x2 $x3] orient $sram_orients {
-    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orient -exact
+    place_sram $inst $x $orient
 }
+
+# M4 tracks through the SRAM pins' centres. The pins lie 24 nm off the
+# platform's M4 tracks, inside the macro's M1 to M4 obstruction, so the
+# router reached them only by off-track wires and vias; some of the first
+# SRAM's were never reached (DRT-0255, runs/port_sram_pin_access.rst). On
+# a track, each pin is reached by a straight M4 wire from its channel.
+set m4      [[ord::get_db_tech] findLayer M4]
+set m4_grid [$db_block findTrackGrid $m4]
+set m4_step [lindex [$m4_grid getGridPatternY 0] 2]
+set pin_box [[[lindex $srams 0] findITerm clk] getBBox]
+set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+odb::dbTrackGrid_destroy $m4_grid
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 \
+    -y_offset [expr {double($pin_y % $m4_step) / $dbu}] -y_pitch [expr {double($m4_step) / $dbu}]
+set m4_origin [lindex [[$db_block findTrackGrid $m4] getGridPatternY 0] 0]
+foreach inst $srams {
+    foreach term [$inst getITerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        set box [$term getBBox]
+        if {(([$box yMin] + [$box yMax]) / 2 - $m4_origin) % $m4_step} {
+            error "floorplan: [$inst getName]/[[$term getMTerm] getName] is off the M4 tracks"
+        }
+    }
+}
+puts "floorplan: M4 tracks from [expr {double($m4_origin) / $dbu}] um, through every SRAM pin"
 
 # ============================================================================
 # Pins

@@ -47,6 +47,10 @@ set sram_master   fakeram_256x128
 set sram_orients  {MY R0 MY R0}
 set sram_channel  16.2
 set sram_west_gap 4.05
+# Global routing's cell (0.57 um, from the die's origin; route.tcl checks
+# it), and the least distance of an SRAM pin from a cell's edge
+set gcell_size      0.57
+set sram_pin_margin 0.09
 set macro_halo    1.0
 # Rows end 3 um beside the SRAMs, 1 um above and below. Their pins sit
 # 0.29 um apart on one edge and are reached only from M5; with cells up to

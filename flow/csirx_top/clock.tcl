@@ -21,5 +21,46 @@ set cts_args {
     -dont_use_dummy_load
 }
 
+# Trunk from the clock pin at the southwest corner: up the west channel
+# into the north strip, then east above the skid regions to the tree's
+# root (flow/lib/trunk.tcl). The tree builder's own repair put five BUFx6f
+# and 240 ps on it. Its nets run at twice the width and spacing on M6 and
+# M7.
+#
+# The partitions' clk pins are left off the tree builder's tree: as its
+# sinks they were balanced through four levels and delay buffers to 440
+# to 460 ps. They get a spine each way from the trunk's end instead, one
+# BUFx24 above each partition, padded by BUFx4 to within 15 ps of the
+# latest pin. A chain of BUFx4 then delays the tree builder's tree until
+# the top's registers are block_latency behind the pins' mean: the
+# partition's own mean insertion at SS (237.2 ps after its tree,
+# build/csirx_port/cts_latency.rpt).
+set clock_trunk {
+    port            clk
+    buffer          BUFx24_ASAP7_75t_SL
+    pitch           150
+    y               160
+    ndr             clock_trunk
+    ndr_rule        {M6:M7 *2}
+    block_pin       clk
+    spine_y         158
+    spine_buffer    BUFx24_ASAP7_75t_SL
+    pad_buffer      BUFx4_ASAP7_75t_SL
+    root_pad_buffer BUFx4_ASAP7_75t_SL
+    corner          SS
+    tolerance       15
+    block_latency   237.2
+}
+
+# The partitions' clk pins leave the clock net just before the tree is
+# built, by a trace on clock_tree_synthesis in cts.tcl.
+proc detach_before_tree {args} {
+    source flow/lib/trunk.tcl
+    detach_block_clocks $::clock_trunk
+}
+if {[info commands clock_tree_synthesis] ne ""} {
+    trace add execution clock_tree_synthesis enter detach_before_tree
+}
+
 set setup_margin 10
 set hold_margin  10

@@ -132,9 +132,11 @@ set_io_pin_constraint -region top:1-9 \
     -pin_names [pins {scan_in[30] scan_in[31] scan_in[32] scan_out[30] scan_out[31] scan_out[32]}]
 
 # Clocks, resets, test controls and the ring host port at the southwest
-# corner
-set_io_pin_constraint -region left:1-[expr {$band_height + 60.0}] \
-    -pin_names [pins {clk ring_clk rst_n ring_rst_n scan_en test_mode ring_req_* ring_rsp_*}]
+# corner. The core clock stands highest, nearest the strip where its
+# trunk runs.
+set_io_pin_constraint -region left:[expr {$band_height + 56.0}]-[expr {$band_height + 60.0}] -pin_names clk
+set_io_pin_constraint -region left:1-[expr {$band_height + 54.0}] \
+    -pin_names [pins {ring_clk rst_n ring_rst_n scan_en test_mode ring_req_* ring_rsp_*}]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 

@@ -48,13 +48,27 @@ foreach {term root} $sram_clock_pins {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $leaf
     $term connect $leaf
+    # The buffer goes into the channel that the SRAM's pins face (east of
+    # a mirrored SRAM, west of an unmirrored one), past the rows' end.
     lassign [$term getAvgXY] found x y
-    $buffer setLocation [expr {$x - 2000}] $y
+    set step [expr {round(($macro_halo_x + 0.5) * [$block_db getDefUnits])}]
+    if {[[$term getInst] getOrient] in {MY R180}} {
+        $buffer setLocation [expr {$x + $step}] $y
+    } else {
+        $buffer setLocation [expr {$x - $step - [[$buffer getMaster] getWidth]}] $y
+    }
     $buffer setPlacementStatus PLACED
     puts "cts: [[$term getInst] getName]/clk on [$leaf getName] from [$net getName]"
     incr index
 }
 global_connect
+
+# A clock trunk of the block's own (clock_trunk in its clock.tcl) replaces
+# the tree builder's wire buffers between the clock port and the root.
+if {[info exists clock_trunk]} {
+    source flow/lib/trunk.tcl
+    build_clock_trunk $clock_trunk
+}
 
 set ::clock_tree_built 1
 read_constraints

@@ -12,6 +12,16 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # ============================================================================
+# Views
+# ============================================================================
+
+# Written before extraction, which drops the router's patches from the
+# database
+write_db  $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $out_dir/final.v
+
+# ============================================================================
 # Extraction
 # ============================================================================
 
@@ -30,10 +40,3 @@ set report_mode final
 source flow/lib/report.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/final_drv.rpt
 
-# ============================================================================
-# Views
-# ============================================================================
-
-write_db  $out_dir/final.odb
-write_def $out_dir/final.def
-write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $out_dir/final.v

@@ -21,6 +21,16 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 pin_access
 global_route -congestion_report_file $out_dir/congestion.rpt -congestion_iterations 100
+
+# The floorplan kept the SRAM pins off the routing cells' edges, for a
+# cell of gcell_size: stop here if global routing used another.
+if {[info exists gcell_size]} {
+    set grid_x [[[ord::get_db_block] getGCellGrid] getGridX]
+    set step [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    if {[lindex $grid_x 0] != 0 || $step != round($gcell_size * [[ord::get_db_block] getDefUnits])} {
+        error "route: global routing cells are $step dbu from [lindex $grid_x 0], the floorplan assumed $gcell_size um from 0"
+    }
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
