@@ -45,6 +45,39 @@ Top registers, ``ring_clk``          442 to 458 ps    371 to 387 ps
 ===================================  ================  ================
 
 Both miss the specification's 590 ps of insertion across the hierarchy.
-A trunk of the project's own (placed buffers along the north strip, with
-the tree builder below its taps) is the next attempt. The top's flow uses
-the second settings until then.
+
+Two trunks of the project's own followed, on partition views from a
+globally routed partition (commit 59c739e's flow, estimated parasitics,
+clock wires estimated on M7 at single width although the trunk is routed
+at twice the width and spacing):
+
+- **Own trunk, tree builder below.** Three ``BUFx24`` at 150 um along the
+  north strip replaced the five ``BUFx6f`` (flow/lib/trunk.tcl); the tree
+  builder still balanced the partitions' pins as its sinks. The trunk's
+  end came at 209 ps, but the path to ``u_port0/clk`` ran back west
+  through four levels and a wire buffer, and ``u_port2/clk`` was padded
+  by six delay buffers: pins at 440 to 462 ps, top registers 655 to
+  732 ps. The trunk alone did not help.
+- **Own trunk, partition spines.** The partitions' clk pins leave the
+  tree builder's tree and hang on a spine each way from the trunk's end,
+  one ``BUFx24`` above each partition, padded by ``BUFx4`` to within
+  15 ps of the latest pin; a chain of nine ``BUFx4`` then delays the tree
+  builder's tree until the top's registers' mean is the partition's mean
+  insertion (237.2 ps) behind the pins' mean. Pins 371 to 384 ps, top
+  registers 593 to 626 ps (mean 603) at SS, 404 to 431 ps at FF. With the
+  partition's own 214 to 278 ps, its registers would stand at 585 to
+  662 ps.
+
+===================================  ================  ================
+Item (SS, estimated)                 Own trunk         Spines
+===================================  ================  ================
+Partition ``clk`` pins               440 to 462 ps     371 to 384 ps
+Top registers, ``clk``               655 to 732 ps     593 to 626 ps
+===================================  ================  ================
+
+The spines are the top's flow now. Their stage delay is mostly the wire:
+about 50 ps for each 150 um stage of the trunk on the estimate, so the
+far partition's pin, some 900 um of wire from the clock pin at the
+southwest corner, cannot be reached much below 370 ps, and the
+partition's own tree adds up to 278 ps. The routed figures are in the
+README's table.

@@ -4,10 +4,10 @@
 # ----------------------------------------------------------------------------
 
 # The platform estimates clock wires at 51 ohm/um. The top's clock nets
-# are routed on M6 and M7 (12 ohm/um), and the long trunk from the
-# southwest corner is estimated on M7.
+# are routed on M5 to M7 (M5 for the partitions' clock pins), and the long
+# trunk from the southwest corner is estimated on M7.
 set clock_wire_layer M7
-set clock_layers     M6-M7
+set clock_layers     M5-M7
 
 # Tree
 set cts_args {

@@ -20,11 +20,16 @@ if {[llength $partitions] != $partition_count} {
     error "floorplan: [llength $partitions] csirx_port instances, $partition_count expected"
 }
 set partitions [lmap entry [lsort -dictionary -index 0 $partitions] {lindex $entry 1}]
-set site 0.054
+# Each stands on a multiple of 0.432 um, the least common multiple of the
+# site (0.054) and the M5 pitch (0.048), so that the M5 tracks run through
+# the centres of its pins. With the pins 6 to 18 nm off the tracks, the
+# router found no access point for the first connected pin of each
+# partition (DRT-0073).
+set grid  0.432
 set index 0
 foreach inst $partitions {
     set x [expr {$partition_channel + $index * ($partition_width + $partition_channel)}]
-    set x [format %.3f [expr {round($x / $site) * $site}]]
+    set x [format %.3f [expr {round($x / $grid) * $grid}]]
     place_macro -macro_name [$inst getName] -location [list $x $band_height] -orientation R0 -exact
     incr index
 }
