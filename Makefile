@@ -110,7 +110,7 @@ $$($(1)_DIR)/timing_%.rpt: $$($(1)_DIR)/timing.stamp
 	    $$($(1)_ENV) MODE=$$* $(OPENROAD) flow/lib/timing.tcl)
 
 $$($(1)_DIR)/cts.stamp: $$($(1)_DIR)/placed.odb FORCE
-	@$$(STAMP) update $$@ $$< flow/lib/cts.tcl flow/lib/trunk.tcl flow/$(1)/eco.tcl $(COMMON) $$($(1)_SETUP)
+	@$$(STAMP) update $$@ $$< flow/lib/cts.tcl $$($(1)_CTS_EXTRA) flow/$(1)/eco.tcl $(COMMON) $$($(1)_SETUP)
 $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.stamp
 	$$(call run-stage,cts-$(2),$$($(1)_DIR)/logs/cts.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/cts.tcl)
@@ -175,6 +175,9 @@ route-$(2):     $$($(1)_DIR)/routed.odb
 final-$(2):     $$($(1)_DIR)/final.odb
 gds-$(2):       $$($(1)_DIR)/final.gds
 endef
+
+# The top's own clock trunk (the partition's clock tree does not read it)
+csirx_top_CTS_EXTRA := flow/lib/trunk.tcl
 
 PORT_VIEWS := $(BUILD)/csirx_port/abstract/csirx_port.lef $(foreach c,SS TT FF,$(BUILD)/csirx_port/abstract/csirx_port_$(c).lib)
 

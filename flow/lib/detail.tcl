@@ -27,7 +27,14 @@ if {[check_antennas]} {
 # Fill
 # ============================================================================
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The routed database is kept before fill, so that a failure from here on
+# does not cost the detailed routing.
+write_db $out_dir/routed_unfilled.odb
+
+# Fillers of every threshold voltage: each filler carries its neighbours'
+# implant layer (DPL-0050 with LVT fillers alone beside RVT hold buffers).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_supply_pins
