@@ -109,7 +109,7 @@ the commit that declares RTL freeze.
        17,400 um2 (134 x 130 um), and corrected from the first synthesis.
      - Floorplan check on the placed partition in CI; utilization of the
        routed partition
-     - Partly: the first tree run brought the 118 um partition to 60%, so it grew to 134 x 132 um, which gives 51.7% placed and 55% after the tree and hold repair (``runs/port_clock_tree.rst``). The routed figure is not yet measured, because detailed routing stops at the first SRAM's pins (``runs/port_sram_pin_access.rst``)
+     - Met on the routed partition: 55.0% of 17,363 um2 after routing (cells, taps and SRAMs, no fill; ``make check-routed-port``, run ``port_routed``), with the partition at 134 x 132 um (``runs/port_clock_tree.rst``, ``runs/port_signoff.rst``)
    * - DR-8
      - The far partition's clock pin is about 873 um of wire from the
        southwest corner. At 275 to 370 ps/mm that is 255 to 335 ps before
@@ -119,7 +119,7 @@ the commit that declares RTL freeze.
        crossbar's registers are balanced to the sum.
      - Insertion delay and skew measurement across the hierarchy on the
        routed design
-     - Open, missed in a trial: the partition's own tree has 232 ps mean insertion at SS (210 to 264 ps). A trial top tree on estimated partition views, built by the tree builder from the southwest corner, reached the top's registers at 632 to 727 ps at SS, and ``u_port5``'s registers at about 640 to 695 ps (``runs/top_clock_trial.rst``), against 590 ps. The builder's own trunk to its root takes 244 ps (five repair buffers), and it pads the crossbar's registers with 16 delay buffers to meet the partitions' insertion. The routed measurement across the hierarchy has not been made
+     - Open, missed in three attempts. The routed partition's tree spans 201 to 259 ps at SS (mean 223.5 ps). At the top, the tree builder alone reached the top's registers at 632 to 796 ps; a trunk of the project's own with the tree builder below at 655 to 732 ps; the trunk with a spine to the partitions' pins, padded and balanced, puts the pins at 371 to 384 ps and the top's registers at 593 to 626 ps, so that the far partitions' registers stand at about 643 ps (estimated parasitics and views, ``runs/top_clock_trial.rst``). The routed measurement across the hierarchy has not been made
    * - DR-9
      - Port A (RAW8 at 2.34 pixels a cycle) and port B (4.67) share output
        0. A's line held the grant for 3,500 cycles while B's buffer filled

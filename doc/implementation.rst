@@ -42,7 +42,9 @@ Core height for 54%                    129.4 um      die 132 um
 
 The four ``fakeram_256x128`` SRAMs stand upright, flush with the north
 edge of the core, as two pairs, the eastern pair flush with the east edge
-and the western pair 4.05 um off the west edge
+and the western pair 4.806 um off the west edge: the first site past
+4.05 um from which its pins have the east pair's phase against the M3 to
+M5 tracks and lie at least 90 nm inside global routing's 0.57 um cells
 (``runs/port_sram_pin_access.rst``). Each pair is an ``MY`` copy and an ``R0``
 copy whose pin edges face a 16.2 um channel between them, where the bank
 logic and the hold buffers of the SRAM inputs are placed. The 30.6 um
@@ -56,16 +58,20 @@ um).
 ===============================  =======  =======  ======
 Instance                         x        y        Orient
 ===============================  =======  =======  ======
-``u_line_buffer.u_bank0.u_ram``  4.050    46.680   MY
-``u_line_buffer.u_bank1.u_ram``  36.990   46.680   R0
+``u_line_buffer.u_bank0.u_ram``  4.806    46.680   MY
+``u_line_buffer.u_bank1.u_ram``  37.746   46.680   R0
 ``u_line_buffer.u_bank2.u_ram``  84.294   46.680   MY
 ``u_line_buffer.u_bank3.u_ram``  117.234  46.680   R0
 ===============================  =======  =======  ======
 
 Rows end 3 um beside every SRAM and 1 um above and below it, which is the
-keep-out. The SRAM pins sit 0.288 um apart on one edge and can be reached
-only by a via up to M5, and with cells up to 1 um from that edge the
-router found no path to some of them (``runs/port_sram_pin_access.rst``).
+keep-out. The SRAM pins are 24 nm squares on M4, 0.288 um apart on one
+edge, inside the macro's M1 to M4 obstruction. Their centres lie 24 nm
+off the platform's M4 tracks, and the router could not reach some of the
+first SRAM's pins in ten floorplans (DRT-0255). The floorplan therefore
+lays the partition's M4 tracks from 0.036 um instead of 0.012 um, through
+every SRAM pin's centre, and checks each pin; each is then reached by a
+straight M4 wire from its channel (``runs/port_sram_pin_access.rst``).
 The rows of each channel are 10.2 um long and end in tap cells at both
 ends.
 
@@ -81,7 +87,7 @@ Ports                                      Edge    Span (um)
 =========================================  ======  ==================
 ``clk``                                    north   67.0 (centre)
 ``ring_clk``, ``ring_in_*``                north   2 to 12
-Resets, test controls and scan data        north   40.0 to 52.7
+Resets, test controls and scan data        north   40.7 to 53.5
 ``stream_*`` and ``stream_data[47:0]``     north   54.7 to 66.0
 ``stream_data[127:48]``                    north   68.0 to 83.3
 ``ring_out_*``                             north   122 to 132
@@ -173,6 +179,23 @@ its own at its clock pin, fed from the register tree two levels above the
 nearest leaf, so that it is clocked a little ahead of the registers that
 drive it. That covers most of the SRAM's 50 ps hold requirement
 (``runs/port_clock_tree.rst``).
+
+At the top, ``clk`` enters at the west edge, 64 to 68 um up, and its
+trunk (``flow/lib/trunk.tcl``) runs up the west channel into the north
+strip and east along it at 160 um: three ``BUFx24`` 150 um apart, on M6
+and M7 at twice the width and spacing, to the root of the tree that the
+tree builder makes for the top's own registers. The partitions' clk pins
+are not sinks of that tree. A spine runs each way from the trunk's end at
+158 um, one ``BUFx24`` above each partition's clock pin driving the pin
+and the next spine buffer, and ``BUFx4`` pads bring every pin to within
+15 ps of the latest. A chain of ``BUFx4`` between the trunk's end and the
+tree's root then delays the top's registers until their mean insertion is
+the partition's own mean (237.2 ps at SS) behind the pins' mean. The tree
+builder alone put the pins at 440 to 460 ps and the top's registers at 655
+to 732 ps (``runs/top_clock_trial.rst``). The partitions stand on a
+0.432 um grid, so that the top's M5 tracks run through the centres of
+their pins; off the grid, the router found no access point for the first
+connected pin of each partition (DRT-0073).
 
 4. Constraints
 ==============

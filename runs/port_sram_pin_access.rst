@@ -69,8 +69,7 @@ Pins moved, 7.68 um strap pitch     DRT-0255    4 pins of ``u_bank0``
 4.05 um off the edge, density 0.45  DRT-0255    ``u_bank0`` pins and clock
 ==================================  ==========  ===================================
 
-Each failure ends the router in its first iteration, so no routed
-database, utilization or DRC count exists yet. After global routing the
+Each of these failures ended the router in its first iteration. After global routing the
 0.054 um run's partition met ``func`` setup by 13.9 ps and hold by 9.9 ps,
 and ``shift`` hold by 10.1 ps (SS and FF, parasitics estimated from
 placement). The last run's tree spans 212 to 260 ps at SS (mean 234 ps),
@@ -99,7 +98,11 @@ settings above otherwise unchanged):
   the M4 tracks from 36 nm, through every SRAM pin's centre, and checks
   that each pin lies on one. The partition's pins use M5 on the north and
   south edges, so nothing else uses M4 tracks of the platform's phase.
-  The first iteration then completed with no DRT-0255.
+  The first iteration then completed with no DRT-0255, and the router
+  ended with no violation after seven iterations (9,517, 1,578, 1,085,
+  20, 10, 10, 0), with clean antennas; the stage took 64 minutes at 14
+  threads
+  (run ``port_routed``, ``runs/port_signoff.rst``).
 
 The floorplan keeps the first two measures (they cost nothing and make
 both pairs' pins see the same grid); the M4 tracks are what removed the
@@ -111,5 +114,5 @@ Floorplan                           Result      Figure
 ==================================  ==========  ===================================
 Track phase of the east pair        DRT-0255    11 pins and clock of ``u_bank0``
 Pins inside routing cells           DRT-0255    11 pins of ``u_bank0``
-M4 tracks through the pins          routed      see below
+M4 tracks through the pins          routed      0 violations after 7 iterations
 ==================================  ==========  ===================================

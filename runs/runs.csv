@@ -14,3 +14,5 @@ port_clock_tree,csirx_port,cts,func,18.7,0.0,-8.9,,not routed,9456,4eb3131
 port_sram_pin_access,csirx_port,global route,func,13.9,0.0,9.9,0,DRT-0255 (8 pins),9520,6007a13
 top_clock_trial,csirx_top,cts,flow,-388.2,-14792.2,,,not routed,,6007a13
 port_sram_pin_access,csirx_port,global route,flow,10.4,0.0,10.0,0,DRT-0255 (u_bank0),9529,c46964c
+port_sram_pin_access,csirx_port,global route,flow,-5.6,-10.7,10.0,0,routed after M4 tracks,9548,59c739e
+port_routed,csirx_port,final,flow,5.0,0.0,0.9,0,0 router violations,9548,33736f1

@@ -49,9 +49,11 @@ foreach inst [$block getInsts] {
 # Utilization
 # ============================================================================
 
+# Fill (CORE SPACER) is left out: the routed block's rows are full of it.
 set area 0.0
 foreach inst [concat $macros $cells] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -226,13 +228,14 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getRoutingLevel] > $limit} {
-                incr high
-                fail layers "[$net getName] routed on [[$shape getTechLayer] getName]"
-                break
-            }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer eq "NULL" || [$layer getRoutingLevel] <= $limit} continue
+            incr high
+            fail layers "[$net getName] routed on [$layer getName]"
+            break
         }
     }
 }

@@ -17,56 +17,62 @@ one partition, `csirx_port`, placed six times, and a top level,
 commit 2363779, before the partition grew to 132 um): six `csirx_port` partitions in a row along the south
 edge, the crossbar and its skid and output registers at the centre of
 the north strip. The placed partition of 134 x 132 um (RTL at 4eb3131,
-density 0.45, last run of `port_sram_pin_access`) is in
+density 0.45, run `port_routed`) is in
 `runs/csirx_port_placed.png`. Both pictures are drawn by `make pictures` (scripts/layout_picture.py).*
 
 ## Status
 
 The design is not signed off. The RTL was frozen at commit 4eb3131
-(specification section 9). Both levels are placed; the partition also has
-its clock tree and global routing, and its detailed routing still stops
-at the first SRAM's pins (`runs/port_sram_pin_access.rst`). The top has
-been taken through a trial clock tree only (`runs/top_clock_trial.rst`).
-No GDS and no whole `signoff` run exist yet. The table gives each target
-of the specification against what has been measured, and names the run
-that measured it.
+(specification section 9). The partition has been taken to GDS and
+through a whole `signoff` run; the top has been placed on the routed
+partition's views, with its own clock trunk, but not routed, and has had
+no whole run yet. Partition figures below are from the run
+`port_routed` (flow at commit 33736f1 and this commit's checks; the
+`signoff` run is in `runs/port_signoff.rst`), top figures from
+`top_clock_trial`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition after the tree and global routing, parasitics estimated from placement: `func` setup +13.9 ps, hold +9.9 ps (SS and FF) | `port_sram_pin_access` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup met in `func` and `shift` at every corner; hold missed by 0.75 ps on one `scan_in[3]` path at FF; the flow's own report after extraction: setup +5.0 ps, hold +0.9 ps | `port_routed` |
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles, also with three ports contending for one output | bench `test=latency`, `review_cases` |
-| Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the `signoff --early` sdc check passes at both levels | `make test-early` |
-| Insertion delay and skew of `clk` | 590 ps, 100 ps | partition tree 212 to 260 ps at SS (mean 234, against a 230 ps share); trial top tree 632 to 727 ps at SS: missed | `port_sram_pin_access`, `top_clock_trial` |
-| Partition utilization | 54% (routed) | 51.7% placed, 55% after the tree and hold repair, 134 x 132 um; routed figure not yet measured | `port_clock_tree` |
-| Top channels | at most 12 um | 9.98 to 10.03 um | floorplan of `skid_at_crossbar` |
-| Static IR drop | 1% partition, 2% top | not measured: no routed grid yet | |
-| Approved cells only, SLVT share | no removed cell, at most 28% | 0 unapproved; SLVT 14.4% (partition), 17.5% (top) at placement | `skid_at_crossbar` |
-| Partition size | about 23,000 cells | 21,933 after synthesis at `PIXELS_PER_CYCLE` = 7 | synthesis at 4eb3131 |
+| Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `port_routed` |
+| Insertion delay and skew of `clk` | 590 ps, 100 ps | partition tree after routing 201 to 259 ps at SS (mean 223.5, against a 230 ps share); top on estimated views: partition pins 371 to 384 ps, top registers 593 to 626 ps, so partition registers at about 572 to 643 ps: missed by the far partitions | `port_routed`, `top_clock_trial` |
+| Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_routed` |
+| Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
+| Static IR drop | 1% partition, 2% top | not measured: the partition's power and IR checks stop on SPEF names that clash with register names (`runs/port_signoff.rst`); top not routed | `port_routed` |
+| Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 16.8% of 27,191 logic instances | `port_routed` |
+| Partition size | about 23,000 cells | 21,933 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 20,703 | synthesis at 4eb3131 |
 | Top size | about 10,000 cells | 17,083 after synthesis (crossbar marker slots) | synthesis at 4eb3131 |
-| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass; mutants 27 of 30 at both levels | `signoff run --only lock,design,bench,coverage,mutants` at 6007a13 |
+| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | bench and coverage pass in the partition's whole run; mutants 27 of 30 at both levels | `port_routed`, `signoff run --only ...` at 6007a13 |
 
-Figures before routing rest on estimated parasitics. The SRAM has a
-typical timing view only, which the constraints derate by 10%. The
-partition's timing views for the top are written from its routed
-database, which does not exist yet; the trial top tree used views from
-its global routing.
+The SRAM has a typical timing view only, which the constraints derate by
+10%.
 
 ### Open items
 
-- Detailed routing of the partition: DRT-0255 at `u_bank0`'s pins in
-  all eight floorplans tried, while the mirror-image `u_bank2` routes;
-  the cause is not found (`runs/port_sram_pin_access.rst`).
-- The top's tree: 590 ps across the hierarchy is missed by the tree
-  builder's own trunk. A trunk of the project's own is next.
-- Routing, fill and GDS of both levels, the views from the routed
-  partition, IR drop, the whole `signoff` run of each level with its
-  misses in `signoff/pending`, and the own checks on the final netlists
-  (scan shift, four-state, flat timing), which have run so far only on
-  placed netlists (scan shift passed on all 33 chains; the four-state
-  run found the unknown flags that commit 4eb3131 fixed).
-- `make signoff` exists but has not been run to the end, so its time is
-  not known yet.
+- Partition `signoff` misses, each in `signoff/pending` with its figure
+  (`runs/port_signoff.rst`): parasitics of 170 output port nets whose
+  registers share their names, which also stops power and IR; slew over
+  250 ps on 30 pins at SS; hold at FF by 0.75 ps on one scan path; and
+  gate-level simulation from random starts, where `out0_valid` is still
+  set two edges into a reset.
+- The own checks on the routed partition pass: scan shift on all 5
+  chains of the final netlist, the four-state reset run, the cell audit
+  (SLVT 16.8%) and the routed floorplan check (55.0%). The flat timing
+  across the hierarchy waits for the top's final netlist.
+- The top: routing, fill, GDS, its whole `signoff` run, IR drop, and the
+  own checks on its final netlist. Its placement and clock trunk on the
+  routed partition's views are built by `make grt-top`.
+- Insertion delay across the hierarchy: 590 ps is missed in all three
+  attempts at the top's tree (`runs/top_clock_trial.rst`); the best
+  estimate puts the far partitions' registers at about 643 ps. The trunk's
+  wire from the southwest corner sets the floor.
+- `make signoff` has not been run from a clean checkout to the end, so
+  its time is not known. The partition's stages took 54 min of detailed
+  routing and about 20 min for the rest on 8 to 14 threads in this
+  session's runs; its `signoff` run took the time given in
+  `runs/port_signoff.rst`.
 
 ## Repository
 
