@@ -39,12 +39,23 @@ Four-state reset run                    PASS: no control output unknown
 The whole sign-off run
 ======================
 
+The run took 16 minutes at ``-j 8`` and ended::
+
+  SIGNOFF FAIL csirx_port (not signed off): 21 passed; failed: gatesim,
+  power, ir, parasitics, slack, electrical; not applicable: frozen,
+  antenna, rebuilt, levels, goals, faults, record
+
+Its figures went to ``runs/signoff.csv`` (setup slack +12.8 ps, hold
+slack -0.75 ps, 191,814 um of signal wire, 22,340 cells in its count of
+the synthesized netlist). With the misses now listed in
+``signoff/pending``, the next run is expected to end OPEN, not PASS.
+
 The checks that passed: lock, size (20,703 of 46,000 cells), structure,
 design, placement, equiv, corners, grid, crossings, lvs (metal traced to
 the cells' pins; the kit has no LVS deck), routing, exceptions,
 constrained, clocks, sdc, macros, bench, coverage, drc (40 of 196
 windows; 9,839 markers in 12 rules that stock blocks break too are not
-judged) and rtl. Not applicable: frozen, rebuilt, antenna (the kit has
+judged), rtl and mutants. Not applicable: frozen, rebuilt, antenna (the kit has
 no antenna rules).
 
 The misses, each a row of ``signoff/pending``:

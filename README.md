@@ -44,7 +44,7 @@ no whole run yet. Partition figures below are from the run
 | Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 16.8% of 27,191 logic instances | `port_routed` |
 | Partition size | about 23,000 cells | 21,933 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 20,703 | synthesis at 4eb3131 |
 | Top size | about 10,000 cells | 17,083 after synthesis (crossbar marker slots) | synthesis at 4eb3131 |
-| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | bench and coverage pass in the partition's whole run; mutants 27 of 30 at both levels | `port_routed`, `signoff run --only ...` at 6007a13 |
+| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | bench, coverage and mutants pass in the partition's whole run; mutants 27 of 30 at both levels | `port_routed`, `signoff run --only ...` at 6007a13 |
 
 The SRAM has a typical timing view only, which the constraints derate by
 10%.
@@ -69,10 +69,9 @@ The SRAM has a typical timing view only, which the constraints derate by
   estimate puts the far partitions' registers at about 643 ps. The trunk's
   wire from the southwest corner sets the floor.
 - `make signoff` has not been run from a clean checkout to the end, so
-  its time is not known. The partition's stages took 54 min of detailed
-  routing and about 20 min for the rest on 8 to 14 threads in this
-  session's runs; its `signoff` run took the time given in
-  `runs/port_signoff.rst`.
+  its time is not known. In this session's runs the partition's detailed
+  routing stage took 64 min at 14 threads, its other stages about
+  25 min, and its whole `signoff` run 16 min at `-j 8`.
 
 ## Repository
 
