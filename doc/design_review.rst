@@ -119,7 +119,7 @@ the commit that declares RTL freeze.
        crossbar's registers are balanced to the sum.
      - Insertion delay and skew measurement across the hierarchy on the
        routed design
-     - Open, missed in three attempts. The routed partition's tree spans 201 to 259 ps at SS (mean 223.5 ps). At the top, the tree builder alone reached the top's registers at 632 to 796 ps; a trunk of the project's own with the tree builder below at 655 to 732 ps; the trunk with a spine to the partitions' pins, padded and balanced, puts the pins at 371 to 384 ps and the top's registers at 593 to 626 ps, so that the far partitions' registers stand at about 643 ps (estimated parasitics and views, ``runs/top_clock_trial.rst``). The routed measurement across the hierarchy has not been made
+     - Open, missed in three attempts. The routed partition's tree spans 201 to 259 ps at SS (mean 223.5 ps). At the top, the tree builder alone reached the top's registers at 632 to 796 ps; a trunk of the project's own with the tree builder below at 655 to 732 ps; the trunk with a spine to the partitions' pins, padded and balanced, puts the pins at 365 to 380 ps and the top's registers at 580.5 to 613.7 ps on the routed partition's views, so that the far partitions' registers stand at about 639 ps (estimated parasitics, ``runs/top_clock_trial.rst``). The routed measurement across the hierarchy has not been made
    * - DR-9
      - Port A (RAW8 at 2.34 pixels a cycle) and port B (4.67) share output
        0. A's line held the grant for 3,500 cycles while B's buffer filled

@@ -75,6 +75,15 @@ Partition ``clk`` pins               440 to 462 ps     371 to 384 ps
 Top registers, ``clk``               655 to 732 ps     593 to 626 ps
 ===================================  ================  ================
 
+On the routed partition's views (run ``port_routed``, this commit's
+flow, ``make grt-top``), the same tree put the pins at 365 to 380 ps and
+the top's registers at 580.5 to 613.7 ps at SS (mean 601.3 ps, skew
+33.1 ps) and 395.9 to 419.4 ps at FF. With the routed partition's own
+201.2 to 259.3 ps, its registers stand at about 566 to 639 ps: a spread
+of about 73 ps across the hierarchy, within 100 ps, but 49 ps over
+590 ps at the far end. The balance still aims at the partition's mean
+before routing (237.2 ps); the routed mean is 223.5 ps.
+
 The spines are the top's flow now. Their stage delay is mostly the wire:
 about 50 ps for each 150 um stage of the trunk on the estimate, so the
 far partition's pin, some 900 um of wire from the clock pin at the

@@ -37,7 +37,7 @@ no whole run yet. Partition figures below are from the run
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles, also with three ports contending for one output | bench `test=latency`, `review_cases` |
 | Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `port_routed` |
-| Insertion delay and skew of `clk` | 590 ps, 100 ps | partition tree after routing 201 to 259 ps at SS (mean 223.5, against a 230 ps share); top on estimated views: partition pins 371 to 384 ps, top registers 593 to 626 ps, so partition registers at about 572 to 643 ps: missed by the far partitions | `port_routed`, `top_clock_trial` |
+| Insertion delay and skew of `clk` | 590 ps, 100 ps | partition tree after routing 201 to 259 ps at SS (mean 223.5, against a 230 ps share); top after its tree on the routed partition's views, parasitics estimated: partition pins 365 to 380 ps, top registers 580.5 to 613.7 ps, so registers across the hierarchy at about 566 to 639 ps (spread about 73 ps): 590 ps missed by 49 ps | `port_routed`, `top_clock_trial` |
 | Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_routed` |
 | Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
 | Static IR drop | 1% partition, 2% top | not measured: the partition's power and IR checks stop on SPEF names that clash with register names (`runs/port_signoff.rst`); top not routed | `port_routed` |
@@ -65,9 +65,10 @@ The SRAM has a typical timing view only, which the constraints derate by
   own checks on its final netlist. Its placement and clock trunk on the
   routed partition's views are built by `make grt-top`.
 - Insertion delay across the hierarchy: 590 ps is missed in all three
-  attempts at the top's tree (`runs/top_clock_trial.rst`); the best
-  estimate puts the far partitions' registers at about 643 ps. The trunk's
-  wire from the southwest corner sets the floor.
+  attempts at the top's tree (`runs/top_clock_trial.rst`); the best,
+  on the routed partition's views with estimated parasitics, puts the far
+  partitions' registers at about 639 ps. The trunk's wire from the
+  southwest corner sets the floor.
 - `make signoff` has not been run from a clean checkout to the end, so
   its time is not known. In this session's runs the partition's detailed
   routing stage took 64 min at 14 threads, its other stages about
