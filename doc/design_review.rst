@@ -180,11 +180,15 @@ the commit that declares RTL freeze.
        cycle (5 ns) after the ring's reset state is exported, and both
        cross through two-flop synchronizers on ``clk``, whose uncertainty
        is one core cycle. The core therefore sees the reset state first,
-       and the edge detector follows the toggle in reset.
+       and the edge detector follows the toggle in reset. A second guard
+       holds ``core_access`` low unless the synchronized reset state is
+       high in the same cycle.
      - Bench run ``test=ring_reset``: 24 ring resets alone at swept phases
        with the request toggle at 1, after which register values, counters
-       and a RW1C bit are read back
-     - Passes. A mutant that ignores the ring's reset state fails it. Zero-delay simulation cannot show the ordering itself, and clearing the toggle in the same cycle as the reset state also passes, so the ordering rests on the argument above
+       and a RW1C bit are read back. The same run with a synchronizer model
+       whose every change takes two or three edges at random
+       (``make test-jitter``, ``tb/csirx_sync_jitter.v``)
+     - Passes, in zero delay and with jitter (seeds 1 to 5). A mutant that ignores the ring's reset state fails it. A mutant that clears the toggle with the reset state and drops the ``core_access`` guard fails the jitter run on every seed and passes in zero delay. Clearing the toggle in the same cycle alone passes both, because the guard then blocks the access: the model moves two signals that change together at most one edge apart
    * - DR-14
      - A frame is open on VC1 and its next line packet is lost before its
        header is known (six bad header copies, or an abort before the

@@ -51,3 +51,30 @@ ring's reset state and its request toggle: clearing the toggle in the
 same cycle also passes, so that ordering rests on the argument in
 ``doc/design_review.rst`` (DR-13). The new RTL was not synthesized for
 timing in this run; its timing is in the clock tree records.
+
+Synchronizer jitter
+===================
+
+The ordering argument of DR-13 was later put to a run. The bench model
+``tb/csirx_sync_jitter.v`` replaces ``csirx_sync`` and lets each change of
+each bit reach the output after two or three edges, at random with a seed
+(``+jitter_seed``). ``make test-jitter`` builds the bench with it and runs
+``ring_reset``, ``core_reset`` and ``registers``. The results on the RTL of
+this record's commit and on two scratch mutants were as follows.
+
+==========================================  ==============  ==============
+RTL                                         Zero delay      Jitter, seeds 1 to 5
+==========================================  ==============  ==============
+As designed                                 pass            pass
+Toggle cleared with the reset state         pass            pass
+Same, and ``core_access`` not gated         pass            ``ring_reset`` fails on every seed
+==========================================  ==============  ==============
+
+The failing runs replay a clearing write (``ring read node 0 addr 020:
+read 00000000, expected 00000002``). With the toggle cleared in the same
+ring cycle as the reset state, the core saw the toggle change first 13 to
+24 times in each run, and the gate on ``core_access`` blocked every such
+access. The model moves two signals that change on one edge at most one
+core edge apart. Routing skew larger than that is not modelled, so the
+one-cycle separation of the RTL is still the guard that is relied on.
+

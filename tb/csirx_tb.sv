@@ -32,8 +32,19 @@ module csirx_tb;
 
     logic clk        = 1'b0;
     logic ring_clk   = 1'b0;
-    logic rst_n      = 1'b0;
-    logic ring_rst_n = 1'b0;
+    // Both resets fall just after time 0. A reset that is low from time 0
+    // has no falling edge, so the reset synchronizers' asynchronous
+    // assertion would wait for their first clock edge and the output
+    // registers would clear one edge later than a real power-on reset
+    // allows (gate-level runs from random starts showed it).
+    logic rst_n      = 1'b1;
+    logic ring_rst_n = 1'b1;
+
+    initial begin
+        #0.001;
+        rst_n      = 1'b0;
+        ring_rst_n = 1'b0;
+    end
 
     initial begin
         if (!$value$plusargs("period_ns=%f", run_period_ns))

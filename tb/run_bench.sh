@@ -6,7 +6,14 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/tb
+jitter=${JITTER:-0}
+if [ "$jitter" = 1 ]; then
+    work=$root/build/tb_jitter
+    seeds=(${JITTER_SEEDS:-1})
+else
+    work=$root/build/tb
+    seeds=(none)
+fi
 mkdir -p "$work/models"
 cd "$root"
 
@@ -35,6 +42,17 @@ module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
 endmodule
 MODEL
 
+# Sources
+# The jitter build takes the synchronizer's bench model in place of the RTL.
+if [ "$jitter" = 1 ]; then
+    sources=(tb/csirx_sync_jitter.v)
+    for file in rtl/*.v; do
+        [ "$file" = rtl/csirx_sync.v ] || sources+=("$file")
+    done
+else
+    sources=(rtl/*.v)
+fi
+
 # Build
 if [ "${SKIP_BUILD:-0}" = 1 ] && [ -x "$work/obj/csirx_tb" ]; then
     :
@@ -42,7 +60,7 @@ else
 verilator --binary --timing --assert -j 3 --threads 1 -O3 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
     --top-module csirx_tb -Mdir "$work/obj" -o csirx_tb \
-    tb/csirx_tb.sv rtl/*.v "$work/models/fakeram_256x128.v" \
+    tb/csirx_tb.sv "${sources[@]}" "$work/models/fakeram_256x128.v" \
     "$work/models/ICGx1_ASAP7_75t_L.v" > "$work/build.log" 2>&1 || {
     tail -40 "$work/build.log" >&2
     exit 1
@@ -51,19 +69,28 @@ fi
 
 # Runs
 status=0
-for test in "${tests[@]}"; do
-    log=$work/$test.log
-    start=$(date +%s.%N)
-    "$work/obj/csirx_tb" "+test=$test" "+period_ns=0.909" > "$log" 2>&1 || true
-    end=$(date +%s.%N)
-    last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$' "$log" | tail -n 1)
-    if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-        verdict=PASS
-    else
-        verdict=FAIL
-        status=1
+for seed in "${seeds[@]}"; do
+    plusargs=()
+    suffix=
+    if [ "$jitter" = 1 ]; then
+        plusargs=("+jitter_seed=$seed")
+        suffix=_seed$seed
+        echo "jitter seed $seed"
     fi
-    printf '%-12s %s %6.1f s  %s\n' "$test" "$verdict" "$(echo "$end - $start" | bc)" \
-        "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+    for test in "${tests[@]}"; do
+        log=$work/$test$suffix.log
+        start=$(date +%s.%N)
+        "$work/obj/csirx_tb" "+test=$test" "+period_ns=0.909" "${plusargs[@]}" > "$log" 2>&1 || true
+        end=$(date +%s.%N)
+        last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$' "$log" | tail -n 1)
+        if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+            verdict=PASS
+        else
+            verdict=FAIL
+            status=1
+        fi
+        printf '%-12s %s %6.1f s  %s\n' "$test" "$verdict" "$(echo "$end - $start" | bc)" \
+            "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+    done
 done
 exit $status
