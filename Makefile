@@ -29,7 +29,7 @@ TOOLS    := $(shell $(YOSYS) -V 2>/dev/null) $(shell openroad -version 2>/dev/nu
 COMMON   := flow/lib/kit.tcl flow/lib/common.tcl
 
 .PHONY: all cells synth-port floorplan-port scan-port global-port place-port abstract-port \
-        cts-port route-port final-port gds-port cts-top route-top final-top gds-top \
+        cts-port route-port eco-port final-port gds-port cts-top route-top eco-top final-top gds-top \
         synth-top floorplan-top scan-top global-top place-top \
         check-floorplan check-floorplan-port check-floorplan-top audit-port audit-top ci-flow clean FORCE
 
@@ -127,7 +127,13 @@ $$($(1)_DIR)/routed.odb: $$($(1)_DIR)/routed.stamp
 	$$(call run-stage,route-$(2),$$($(1)_DIR)/logs/routed.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/detail.tcl)
 
-$$($(1)_DIR)/final.stamp: $$($(1)_DIR)/routed.odb FORCE
+$$($(1)_DIR)/routed_eco.stamp: $$($(1)_DIR)/routed.odb FORCE
+	@$$(STAMP) update $$@ $$< flow/lib/route_eco.tcl $(COMMON) $$($(1)_SETUP)
+$$($(1)_DIR)/routed_eco.odb: $$($(1)_DIR)/routed_eco.stamp
+	$$(call run-stage,eco-$(2),$$($(1)_DIR)/logs/routed_eco.log,\
+	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_eco.tcl)
+
+$$($(1)_DIR)/final.stamp: $$($(1)_DIR)/routed_eco.odb FORCE
 	@$$(STAMP) update $$@ $$< flow/lib/final.tcl flow/lib/report.tcl $(COMMON) $$($(1)_SETUP)
 $$($(1)_DIR)/final.odb: $$($(1)_DIR)/final.stamp
 	$$(call run-stage,final-$(2),$$($(1)_DIR)/logs/final.log,\
@@ -172,6 +178,7 @@ audit-$(2):     $$($(1)_DIR)/audit.rpt
 cts-$(2):       $$($(1)_DIR)/cts.odb
 grt-$(2):       $$($(1)_DIR)/grouted.odb
 route-$(2):     $$($(1)_DIR)/routed.odb
+eco-$(2):       $$($(1)_DIR)/routed_eco.odb
 final-$(2):     $$($(1)_DIR)/final.odb
 gds-$(2):       $$($(1)_DIR)/final.gds
 endef
@@ -230,7 +237,7 @@ SIGNOFF_JOBS ?= 8
 # The project's test command: model, bench with mutants and coverage at
 # both levels, the partition through placement with its floorplan and
 # cell checks, and the early sign-off of both levels.
-test: test-model test-bench ci-flow test-early
+test: test-model test-bench test-jitter ci-flow test-early
 
 test-model:
 	cd model && $(PYTHON) -m pytest -q
@@ -240,6 +247,14 @@ test-bench:
 	    -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/test_top
 	$(SIGNOFF) run signoff/csirx_port.toml --only lock,design,bench,mutants \
 	    -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/test_port
+
+# The register handshake's reset order with every synchronizer taking two
+# or three edges at random, one build for all seeds
+.PHONY: test-jitter
+JITTER_SEEDS ?= 1 2 3
+
+test-jitter:
+	JITTER=1 JITTER_SEEDS="$(JITTER_SEEDS)" tb/run_bench.sh ring_reset core_reset registers
 
 test-early: $(BUILD)/csirx_port/placed.odb $(BUILD)/csirx_top/synth.v
 	$(SIGNOFF) run signoff/csirx_port.toml --early $(BUILD)/csirx_port/placed.odb \

@@ -8,16 +8,23 @@
 set clock_wire_layer M5
 set clock_layers     M4-M6
 
-# Tree
+# Tree. Clusters of 12 sinks within 20 um: with 20 sinks over 40 um the
+# slowest leaf took 54 ps at SS.
 set cts_args {
     -buf_list                      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
     -root_buf                      BUFx16f_ASAP7_75t_SL
     -sink_clustering_enable
-    -sink_clustering_size          20
-    -sink_clustering_max_diameter  40
+    -sink_clustering_size          12
+    -sink_clustering_max_diameter  20
     -repair_clock_nets
     -dont_use_dummy_load
 }
+
+# The RTL's clock gates (ICGx1) are sized up before the tree is built:
+# with x4 gates the branches behind them, to which the register tree is
+# padded, came out 15 ps shorter at the tree stage.
+set clock_gate_cells  {ICGx1_ASAP7_75t_L}
+set clock_gate_master ICGx4_ASAP7_75t_L
 
 # Repair margins in ps. Hold inside a partition reads a few ps worse in
 # flat timing than alone, so the block keeps 10 ps in hand.

@@ -86,6 +86,17 @@ proc read_constraints {} {
     }
 }
 
+# repair_design leaves nets alone that case analysis holds constant, and
+# the flow's mode holds test_mode at 0, which makes the test-mode reset
+# bypass constant. Sign-off judges the slew of every net in every mode
+# (test_mode at 1 in shift mode), so design rules are repaired with
+# test_mode free and its case analysis restored after.
+proc repair_design_all_modes {args} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports test_mode]
+}
+
 # Unconstrained endpoints, missing clocks and the like end the run.
 proc check_constraints {report} {
     check_setup -verbose > $report

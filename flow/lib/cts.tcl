@@ -27,6 +27,18 @@ foreach inst [block_instances] {
     $term disconnect
 }
 
+if {[info exists clock_gate_master]} {
+    set master [[ord::get_db] findMaster $clock_gate_master]
+    set sized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $clock_gate_cells} {
+            $inst swapMaster $master
+            incr sized
+        }
+    }
+    puts "cts: $sized clock gates sized to $clock_gate_master"
+}
+
 repair_clock_inverters
 clock_tree_synthesis {*}$cts_args
 
@@ -83,7 +95,7 @@ estimate_parasitics -placement
 # Timing repair
 # ============================================================================
 
-repair_design
+repair_design_all_modes
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 30
 detailed_placement

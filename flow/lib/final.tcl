@@ -5,7 +5,7 @@
 
 source flow/lib/common.tcl
 
-read_db $out_dir/routed.odb
+read_db $out_dir/routed_eco.odb
 read_corner_libraries {SS FF}
 set ::clock_tree_built 1
 read_constraints

@@ -17,7 +17,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 # Slew, capacitance and fanout, then setup by sizing and buffering. The
 # 20 ps margin covers what legalization takes back.
-repair_design
+repair_design_all_modes
 repair_timing -setup -setup_margin 20 -skip_last_gasp
 
 # Legal placement

@@ -36,7 +36,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair on routed estimates, then route the changed nets again
-repair_design
+# Design rules with a margin for what detailed routing adds: after routing,
+# 10 nets stood 1 to 8% over the slew limit that global routing had met.
+repair_design_all_modes -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 30
 global_route -start_incremental

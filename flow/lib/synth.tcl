@@ -75,6 +75,40 @@ hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 
+# The rename above gives a register that drives one bit of a multi-bit
+# output port the bit's name (ring_out_data[0]): the port is one wire, so
+# no wire of that name stops it. The SPEF then has a net and an instance of
+# one name, and the timer reads the net's nodes (ring_out_data[0]:10) as
+# pins of that instance. Such registers take the suffix _reg before the
+# index (ring_out_data_reg[0]).
+proc listed {selection file} {
+    tee -q -o $file select -list $selection
+    set names {}
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^[^/]+/(\S+)$} [string trim $line] -> name]} { lappend names $name }
+    }
+    close $handle
+    return $names
+}
+set output_ports {}
+foreach name [listed o:* $output/output_ports.txt] { dict set output_ports $name 1 }
+set wires {}
+foreach name [listed w:* $output/wires.txt] { dict set wires $name 1 }
+set renamed 0
+yosys cd $design
+foreach cell [listed c:* $output/cells.txt] {
+    if {[regexp {^(.*)(\[[0-9]+\])$} $cell -> base index] && [dict exists $output_ports $base]} {
+        if {[dict exists $wires $cell] || [dict exists $wires ${base}_reg$index]} {
+            error "synth: cannot rename register $cell: a wire has its name or its new name"
+        }
+        yosys rename $cell ${base}_reg$index
+        incr renamed
+    }
+}
+yosys cd ..
+puts "synth: $renamed registers renamed apart from their output ports"
+
 # Reports and netlist
 tee -o $output/synth_check.txt check -mapped -assert
 tee -o $output/synth_stat.txt stat {*}$liberty_args -liberty $fakeram_lib
