@@ -33,8 +33,8 @@ set cts_args {
 # BUFx24 above each partition, padded by BUFx4 to within 15 ps of the
 # latest pin. A chain of BUFx4 then delays the tree builder's tree until
 # the top's registers are block_latency behind the pins' mean: the
-# partition's own mean insertion at SS (237.2 ps after its tree,
-# build/csirx_port/cts_latency.rpt).
+# partition's own mean insertion at SS after routing (209.2 ps,
+# build/csirx_port/final_latency.rpt).
 set clock_trunk {
     port            clk
     buffer          BUFx24_ASAP7_75t_SL
@@ -49,7 +49,7 @@ set clock_trunk {
     root_pad_buffer BUFx4_ASAP7_75t_SL
     corner          SS
     tolerance       15
-    block_latency   237.2
+    block_latency   209.2
 }
 
 # The partitions' clk pins leave the clock net just before the tree is

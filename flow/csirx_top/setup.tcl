@@ -47,6 +47,10 @@ set route_adjustment 0.25
 
 # Placement
 set place_density 0.55
+# The crossbar's nets left the placement's estimate by about 100 ps once
+# globally routed around its crowded centre. Routability- and
+# timing-driven placement took that to 77 ps and the total to a tenth.
+set place_options {-routability_driven -timing_driven}
 set buffer_inputs {}
 
 # Pin sides: port pattern, edge, span along the edge in um

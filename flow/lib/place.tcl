@@ -23,7 +23,10 @@ foreach pattern $buffer_inputs {
     }
 }
 
-global_placement -density $place_density
+# A block's setup may add options (the top's placement is routability- and
+# timing-driven)
+if {![info exists place_options]} { set place_options {} }
+global_placement -density $place_density {*}$place_options
 
 stitch_scan_chains
 global_connect
