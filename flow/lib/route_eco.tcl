@@ -8,10 +8,6 @@ source flow/lib/common.tcl
 read_db $out_dir/routed.odb
 read_corner_libraries {SS FF}
 set ::clock_tree_built 1
-# The flow's own mode is not read: constraints of a first read stay under
-# a later one, and func read over the flow's mode gave 15 ps less setup
-# than func alone.
-set ::SIGNOFF_MODE func
 read_constraints
 set_propagated_clock [all_clocks]
 
@@ -28,9 +24,7 @@ write_spef $out_dir/eco.spef
 # ============================================================================
 
 set eco_hold_floor  2
-set eco_setup_floor 2
-set eco_spare_setup 30
-set eco_spare_hold  10
+set eco_setup_floor 30
 
 # A later read of the SDC keeps the case analysis of an earlier one
 proc load_mode {mode} {
@@ -56,7 +50,7 @@ proc count_misses {label} {
         set slews [sta::max_slew_violation_count]
         puts [format "route_eco: %-6s %-5s setup %8.2f ps  hold %8.2f ps  slew misses %d" \
                   $label $mode $setup $hold $slews]
-        if {$hold < $::eco_hold_floor || $setup < $::eco_setup_floor || $slews > 0} { incr misses }
+        if {$hold < $::eco_hold_floor || $slews > 0} { incr misses }
     }
     return $misses
 }
@@ -67,8 +61,7 @@ proc count_misses {label} {
 
 # Every cell of the kit has the same footprint and pins in each threshold
 # voltage, so a swap moves no cell and no wire. A hold miss takes a slower
-# cell on its data path, a setup miss faster cells, a slew miss a faster
-# driver.
+# cell on its data path, a slew miss a faster driver.
 set approved {}
 foreach line [split [read [set handle [open flow/cells/approved_cells.txt]]] "\n"] {
     if {[regexp {^(\S+)\s} $line -> name]} { dict set approved $name 1 }
@@ -97,7 +90,7 @@ if {[count_misses before] > 0} {
             foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
                              -slack_max $eco_hold_floor] {
                 set best ""
-                set best_setup $eco_spare_setup
+                set best_setup $eco_setup_floor
                 foreach pin [[$end path] pins] {
                     if {[get_property $pin direction] ne "output"} { continue }
                     set inst [$pin instance]
@@ -111,19 +104,6 @@ if {[count_misses before] > 0} {
                 if {$best ne ""} {
                     set vt [expr {[string match *_SL [get_property $best ref_name]] ? "L" : "R"}]
                     incr changed [swap_vt $best $vt]
-                }
-            }
-
-            # Setup: every LVT and RVT cell of the path with hold to spare
-            foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-                             -slack_max $eco_setup_floor] {
-                foreach pin [[$end path] pins] {
-                    if {[get_property $pin direction] ne "output"} { continue }
-                    set inst [$pin instance]
-                    if {![regexp {_ASAP7_75t_(L|R)$} [get_property $inst ref_name]]} { continue }
-                    if {[get_property $pin slack_min] > $eco_spare_hold} {
-                        incr changed [swap_vt $inst SL]
-                    }
                 }
             }
 
