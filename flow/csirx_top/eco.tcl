@@ -31,16 +31,19 @@ if {[llength $clock_wire_buffers]} {
     detailed_placement
 }
 
-# Repair on global-route estimates
+# Repair on global-route estimates, in the placement stage only (the tree
+# stage sources this file too)
 # Around the crossbar the globally routed nets run well past the
 # placement's estimate (77 ps of setup after routability-driven placement,
 # and 118 ps before it), which the repair at global routing took too long
 # to win back. A global route here gives the repair real wire lengths.
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
-set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
-global_route -congestion_iterations 100
-estimate_parasitics -global_routing
-repair_design_all_modes
-repair_timing -setup -setup_margin 30 -skip_last_gasp
-estimate_parasitics -placement
-detailed_placement
+if {![info exists ::clock_tree_built]} {
+    set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+    set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+    global_route -congestion_iterations 100
+    estimate_parasitics -global_routing
+    repair_design_all_modes
+    repair_timing -setup -setup_margin 30 -skip_last_gasp
+    estimate_parasitics -placement
+    detailed_placement
+}

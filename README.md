@@ -22,57 +22,49 @@ density 0.45, run `port_routed`) is in
 
 ## Status
 
-The design is not signed off. The RTL was frozen at commit 4eb3131
-(specification section 9). The partition has been taken to GDS and
-through a whole `signoff` run; the top has been placed on the routed
-partition's views, with its own clock trunk, but not routed, and has had
-no whole run yet. Partition figures below are from the run
-`port_routed` (flow at commit 33736f1 and this commit's checks; the
-`signoff` run is in `runs/port_signoff.rst`), top figures from
-`top_clock_trial`.
+The partition `csirx_port` is signed off: `signoff run` on its final
+database and GDS ended `SIGNOFF PASS` (27 checks passed; run
+`port_closure`, flow at f2d04a0, RTL frozen at 4eb3131, record in
+`runs/port_closure.rst`). The top `csirx_top` is not signed off. It has
+been placed and given its clock tree on the routed partition's views; its
+routing, GDS and whole `signoff` run are the open work (see below).
+Partition figures are from `port_closure`, top figures from the run named
+in each row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup met in `func` and `shift` at every corner; hold missed by 0.75 ps on one `scan_in[3]` path at FF; the flow's own report after extraction: setup +5.0 ps, hold +0.9 ps | `port_routed` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner | `port_closure` |
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles, also with three ports contending for one output | bench `test=latency`, `review_cases` |
-| Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `port_routed` |
-| Insertion delay and skew of `clk` | 590 ps, 100 ps | partition tree after routing 201 to 259 ps at SS (mean 223.5, against a 230 ps share); top after its tree on the routed partition's views, parasitics estimated: partition pins 365 to 380 ps, top registers 580.5 to 613.7 ps, so registers across the hierarchy at about 566 to 639 ps (spread about 73 ps): 590 ps missed by 49 ps | `port_routed`, `top_clock_trial` |
-| Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_routed` |
+| Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `port_closure` |
+| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.4 to 232.5 ps at SS (mean 209.2, skew 47.1): its share missed by 2.5 ps. Top after its tree, parasitics estimated: top registers 546.7 to 599.9 ps at SS (skew 53.2); across the hierarchy not yet measured on routed parasitics | `port_closure`, `top_closure` |
+| Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_closure` |
 | Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
-| Static IR drop | 1% partition, 2% top | not measured: the partition's power and IR checks stop on SPEF names that clash with register names (`runs/port_signoff.rst`); top not routed | `port_routed` |
-| Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 16.8% of 27,191 logic instances | `port_routed` |
-| Partition size | about 23,000 cells | 21,933 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 20,703 | synthesis at 4eb3131 |
+| Static IR drop | 1% partition, 2% top | partition 0.78% (VDD) and 0.74% (VSS), fed over its pins; top not yet measured | `port_closure` |
+| Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 16.7% of 27,101 logic instances | `port_closure` |
+| Partition size | about 23,000 cells | 21,933 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,340 | synthesis at 4eb3131 |
 | Top size | about 10,000 cells | 17,083 after synthesis (crossbar marker slots) | synthesis at 4eb3131 |
-| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | bench, coverage and mutants pass in the partition's whole run; mutants 27 of 30 at both levels | `port_routed`, `signoff run --only ...` at 6007a13 |
+| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | bench, coverage, mutants and gate-level simulation pass in the partition's whole run | `port_closure` |
 
 The SRAM has a typical timing view only, which the constraints derate by
 10%.
 
 ### Open items
 
-- Partition `signoff` misses, each in `signoff/pending` with its figure
-  (`runs/port_signoff.rst`): parasitics of 170 output port nets whose
-  registers share their names, which also stops power and IR; slew over
-  250 ps on 30 pins at SS; hold at FF by 0.75 ps on one scan path; and
-  gate-level simulation from random starts, where `out0_valid` is still
-  set two edges into a reset.
-- The own checks on the routed partition pass: scan shift on all 5
-  chains of the final netlist, the four-state reset run, the cell audit
-  (SLVT 16.8%) and the routed floorplan check (55.0%). The flat timing
-  across the hierarchy waits for the top's final netlist.
-- The top: routing, fill, GDS, its whole `signoff` run, IR drop, and the
-  own checks on its final netlist. Its placement and clock trunk on the
-  routed partition's views are built by `make grt-top`.
-- Insertion delay across the hierarchy: 590 ps is missed in all three
-  attempts at the top's tree (`runs/top_clock_trial.rst`); the best,
-  on the routed partition's views with estimated parasitics, puts the far
-  partitions' registers at about 639 ps. The trunk's wire from the
-  southwest corner sets the floor.
+- The top: global and detailed routing, fill, GDS, its whole `signoff`
+  run and IR drop, the flat timing across the hierarchy, and the own
+  checks on its final netlist.
+- The partition's own insertion delay misses its 230 ps share by 2.5 ps
+  at its latest register (`runs/port_closure.rst`), after three attempts
+  at its tree.
+- Insertion delay across the hierarchy: 590 ps was missed by 49 ps in the
+  three attempts at the top's tree of `runs/top_clock_trial.rst`; with the
+  routed partition of `port_closure` the top's registers stand at 546.7
+  to 599.9 ps after the tree.
 - `make signoff` has not been run from a clean checkout to the end, so
-  its time is not known. In this session's runs the partition's detailed
-  routing stage took 64 min at 14 threads, its other stages about
-  25 min, and its whole `signoff` run 16 min at `-j 8`.
+  its time is not known. In this session the partition's stages took
+  about 2 h 15 min at 8 threads from synthesis to its views (detailed
+  routing 83 min), and its whole `signoff` run 20 min at `-j 6`.
 
 ## Repository
 
