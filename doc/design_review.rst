@@ -79,7 +79,7 @@ the commit that declares RTL freeze.
        is asserted.
      - Four-state Icarus run; gate-level simulation from random starts;
        bench run ``test=core_reset``
-     - Partly: ``test=core_reset`` passes; the four-state run and gate-level simulation have not been run
+     - Passes for the partition: ``test=core_reset``, the four-state run on its final netlist (``make check-four-state-port``) and gate-level simulation from random and all-ones starts in its whole sign-off run (run ``port_closure``). The top's final netlist has not had either run
    * - DR-5
      - Trio 1 stops after word 400 of a 1,366-word RAW8 line. FIFOs 0 and
        2 overflow, the line never ends, and when trio 1 resumes its words
@@ -109,7 +109,7 @@ the commit that declares RTL freeze.
        17,400 um2 (134 x 130 um), and corrected from the first synthesis.
      - Floorplan check on the placed partition in CI; utilization of the
        routed partition
-     - Met on the routed partition: 55.0% of 17,363 um2 after routing (cells, taps and SRAMs, no fill; ``make check-routed-port``, run ``port_routed``), with the partition at 134 x 132 um (``runs/port_clock_tree.rst``, ``runs/port_signoff.rst``)
+     - Met on the routed partition: 55.0% of 17,363 um2 after routing (cells, taps and SRAMs, no fill; ``make check-routed-port``, runs ``port_routed`` and ``port_closure``), with the partition at 134 x 132 um (``runs/port_clock_tree.rst``, ``runs/port_signoff.rst``)
    * - DR-8
      - The far partition's clock pin is about 873 um of wire from the
        southwest corner. At 275 to 370 ps/mm that is 255 to 335 ps before
@@ -119,7 +119,7 @@ the commit that declares RTL freeze.
        crossbar's registers are balanced to the sum.
      - Insertion delay and skew measurement across the hierarchy on the
        routed design
-     - Open, missed in three attempts. The routed partition's tree spans 201 to 259 ps at SS (mean 223.5 ps). At the top, the tree builder alone reached the top's registers at 632 to 796 ps; a trunk of the project's own with the tree builder below at 655 to 732 ps; the trunk with a spine to the partitions' pins, padded and balanced, puts the pins at 365 to 380 ps and the top's registers at 580.5 to 613.7 ps on the routed partition's views, so that the far partitions' registers stand at about 639 ps (estimated parasitics, ``runs/top_clock_trial.rst``). The routed measurement across the hierarchy has not been made
+     - Open, missed in three attempts. With the partition of run ``port_closure`` (clock gates sized to ICGx4 and smaller leaf clusters) its routed tree spans 185.4 to 232.5 ps at SS (mean 209.2 ps), 2.5 ps over its 230 ps share. After the top's tree in run ``top_closure`` (trunk, spines and balance of ``runs/top_clock_trial.rst``, parasitics estimated) the partitions' clock pins stand at 366.3 ps on average (within 14.6 ps) and the top's registers at 546.7 to 599.9 ps, so that the registers across the hierarchy span about 543 to 605 ps: 590 ps missed by about 15 ps, skew about 62 ps. The measurement on routed parasitics across the hierarchy has not been made
    * - DR-9
      - Port A (RAW8 at 2.34 pixels a cycle) and port B (4.67) share output
        0. A's line held the grant for 3,500 cycles while B's buffer filled

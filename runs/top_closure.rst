@@ -1,0 +1,53 @@
+==========================================================================
+Top on the routed partition: placement against global routing
+==========================================================================
+
+.. Run top_closure: the top from synthesis on the views of port_closure
+
+The top was built by ``make gds-top`` on the views of the signed-off
+partition (``runs/port_closure.rst``), with its clock balance aimed at the
+partition's routed mean insertion at SS, 209.2 ps.
+
+1. Crossbar nets after global routing
+=====================================
+
+A first build of the top on the partition's earlier views met setup at
+its tree stage, but its global-routing stage read -178 ps before repair,
+and its repair had not finished its first pass after 40 minutes. On the
+placed database with ideal clocks, global routing alone took setup from
++18.5 ps (placement estimate) to -117.9 ps. The worst paths run from a
+skid register's state through the arbitration to an output register, and
+their nets are two to three times their bounding box once routed around
+the crossbar's crowded centre. For example, ``_19311_/Y`` drove 14.7 fF
+over a bounding box of 25.5 um, with 376 ps of slew. Global routing had
+no overflow left after seven extra passes, so the detours were the price
+of that.
+
+Three placements were compared at global routing, each judged with ideal
+clocks on global-route estimates (``estimate_parasitics -global_routing``).
+
+======================================  ============  ============  ==============
+Placement                               Placement     Global route  Global route
+                                        WNS           WNS           TNS
+======================================  ============  ============  ==============
+Density 0.55 (as before)                +18.5 ps      -117.9 ps     -16.2 ns
+Density 0.55, routability and timing    +19.9 ps      -77.0 ps      -1.5 ns
+Density 0.40, routability and timing    +21.5 ps      -77.5 ps      -2.7 ns
+Second, then repair on global-route     not read      +1.4 ps       0
+estimates and a new global route
+======================================  ============  ============  ==============
+
+The top's placement is now routability- and timing-driven, and its
+placement stage ends with a global route and a repair on its estimates
+(``flow/csirx_top/eco.tcl``), which took under 6 minutes. The tree stage
+sources the same file, and there the repair started at -116.8 ps with
+propagated clocks and had not finished its first pass after 25 minutes,
+so the block runs in the placement stage only.
+
+2. Results
+==========
+
+After placement (``func``, ideal clocks, placement estimates): setup
++45.3 ps, hold +36.3 ps. After the tree, before repair, the top's
+registers stood at 546.7 to 599.9 ps at SS (mean 576.3 ps, skew
+53.2 ps) and 374.2 to 418.5 ps at FF.
