@@ -13,12 +13,12 @@ one partition, `csirx_port`, placed six times, and a top level,
 
 ![csirx_top placed: six partitions (orange) and the crossbar in the north strip (blue)](runs/csirx_top_placed.png)
 
-*The placed top, 874 x 182 um, from run `skid_at_crossbar` (RTL at
-commit 2363779, before the partition grew to 132 um): six `csirx_port` partitions in a row along the south
-edge, the crossbar and its skid and output registers at the centre of
-the north strip. The placed partition of 134 x 132 um (RTL at 4eb3131,
-density 0.45, run `port_routed`) is in
-`runs/csirx_port_placed.png`. Both pictures are drawn by `make pictures` (scripts/layout_picture.py).*
+*The placed top, 874 x 196 um, from run `top_closure` (flow at aa548ce):
+six `csirx_port` partitions in a row along the south edge, the crossbar
+and its skid and output registers in the north strip. The placed
+partition of 134 x 132 um (run `port_closure`) is in
+`runs/csirx_port_placed.png`. Both pictures are drawn by `make pictures`
+(scripts/layout_picture.py).*
 
 ## Status
 
