@@ -51,3 +51,21 @@ After placement (``func``, ideal clocks, placement estimates): setup
 +45.3 ps, hold +36.3 ps. After the tree, before repair, the top's
 registers stood at 546.7 to 599.9 ps at SS (mean 576.3 ps, skew
 53.2 ps) and 374.2 to 418.5 ps at FF.
+
+The tree stage took 29 minutes, most of it in a first pass of setup
+repair that started at -26.8 ps on 68 endpoints (``u_port0/stream_marker_ready[1]``
+and the output registers) and spent its time in the timer's required-time
+search (a stack sample showed ``Search::findRequireds`` under
+``RepairSetup``). After the stage: setup -2.7 ps (TNS -4.0 ps), hold
++8.3 ps (``flow`` mode, placement estimates, SS and FF). The partitions'
+clock pins stood within 14.6 ps of 379.0 ps before the balance and at
+366.3 ps on average after it.
+
+The repair is slow at the top because each timing update is. On the
+top's database after its tree, in a session of its own at 4 threads, the
+first full timing took 19.5 s, one cell swap and its update 2.3 s, and a
+full required-time search 10.1 s. With the two clocks created by hand
+in place of ``constraints/csirx_top.sdc`` the same steps took 7.6 s,
+0.19 s and 1.2 s, so the cost comes with the SDC. Which of its
+constraints causes it was not found in this run.
+
