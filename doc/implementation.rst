@@ -138,6 +138,13 @@ module's name, so the crossbar and the ring master are not fenced. The
 crossbar and the output registers follow the output pins to the centre
 of the strip, and the ring master follows the host port to its west end.
 
+Global placement of the top is routability- and timing-driven, and its
+placement stage ends with a global route and a setup repair on the
+global route's estimates, before detailed placement. Around the
+crossbar the routed nets run two to three times their bounding box, and
+without these steps setup fell from +18.5 ps to -117.9 ps between the
+placement's estimate and global routing (``runs/top_closure.rst``).
+
 2.3 Pins
 --------
 
@@ -170,7 +177,11 @@ enter at the partition's north edge, ``clk`` at its centre.
 
 The partition's tree is built by ``clock_tree_synthesis`` with SLVT
 buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``, root ``BUFx16f``), sinks
-clustered by 20 within 40 um, on M4 to M6. The approved list bars SLVT
+clustered by 12 within 20 um, on M4 to M6. The RTL's clock gates
+(``ICGx1``) are sized to ``ICGx4`` before the tree is built. The register
+tree is padded to the gated branches, and both changes together took the
+latest register from 278.5 to 247.0 ps at the tree stage, and to
+232.5 ps after routing (``runs/port_closure.rst``). The approved list bars SLVT
 clock gates, not SLVT buffers, and the SLVT tree is about 30 ps shorter
 than an LVT one. The SRAMs' clock pins are taken off the net before the
 tree is built, because the tree builder would put them on a macro tree
@@ -190,7 +201,7 @@ are not sinks of that tree. A spine runs each way from the trunk's end at
 and the next spine buffer, and ``BUFx4`` pads bring every pin to within
 15 ps of the latest. A chain of ``BUFx4`` between the trunk's end and the
 tree's root then delays the top's registers until their mean insertion is
-the partition's own mean (237.2 ps at SS) behind the pins' mean. The tree
+the partition's own routed mean (209.2 ps at SS) behind the pins' mean. The tree
 builder alone put the pins at 440 to 460 ps and the top's registers at 655
 to 732 ps (``runs/top_clock_trial.rst``). The partitions stand on a
 0.432 um grid, so that the top's M5 tracks run through the centres of
@@ -331,31 +342,35 @@ the previous stage's database and writes its own under
 ``build/<block>``. A stage runs again only when the content of its inputs
 changes, which a stamp of content hashes records for each stage.
 
-The stages are listed in the following table, with the times measured on
-``csirx_port`` (21,094 cells, 21,933 for the tree stages) and
-``csirx_top`` (13,470 cells) on 8 threads. A complete ``make`` through
-placement took 26 minutes. The partition's views for the top are now
-written from its routed database, with its SPEF.
+The stages are listed in the following table, with the times of runs
+``port_closure`` and ``top_closure`` on 8 threads, while other runs
+shared the machine. The partition's views for the top are written from
+its final database, one corner a session.
 
 =========  ==================  =============================================  =========  =========
 Stage      Script              Work                                           Partition  Top
 =========  ==================  =============================================  =========  =========
-synth      ``synth.tcl``       Yosys, flat, register names kept               95 s       54 s
-floorplan  ``floorplan.tcl``   die, rows, tracks, plan, taps, supply grid     58 s       307 s
-scan       ``scan.tcl``        functional flops to ``SDFH``                   19 s       19 s
-global     ``place.tcl``       global placement, chain stitching, checks      73 s       180 s
-placed     ``resize.tcl``      repair, detailed placement, ``func`` timing    53 s       577 s
+synth      ``synth.tcl``       Yosys, flat, register names kept               95 s       53 s
+floorplan  ``floorplan.tcl``   die, rows, tracks, plan, taps, supply grid     54 s       213 s
+scan       ``scan.tcl``        functional flops to ``SDFH``                   18 s       13 s
+global     ``place.tcl``       global placement, chain stitching, checks      52 s       329 s
+placed     ``resize.tcl``      repair, detailed placement, ``func`` timing    61 s       283 s
 timing     ``timing.tcl``      ``shift`` timing                               25 s       22 s
-abstract   ``abstract.tcl``    LEF, then one Liberty view a corner            73 s
-cts        ``cts.tcl``         tree, SRAM taps, repair at SS and FF           178 s
-grt        ``route.tcl``       global routing, repair, hold in every mode     586 s
-route      ``detail.tcl``      detailed routing, antennas, fill               not run
-final      ``final.tcl``       extraction, reports, netlist, DEF              not run
-gds        ``gds.sh``          KLayout stream-out with the kit's cells        not run
+cts        ``cts.tcl``         tree, SRAM taps, repair at SS and FF           295 s      1,747 s
+grt        ``route.tcl``       global routing, repair, hold in every mode     579 s      not done
+route      ``detail.tcl``      detailed routing, antennas, fill               5,004 s    not run
+eco        ``route_eco.tcl``   threshold-voltage swaps for hold, setup, slew  302 s      not run
+final      ``final.tcl``       extraction, reports, netlist, DEF              82 s       not run
+gds        ``gds.sh``          KLayout stream-out with the kit's cells        11 s       not run
+abstract   ``abstract.tcl``    LEF, then one Liberty view a corner            133 s
 =========  ==================  =============================================  =========  =========
 
-Of the top's floorplan stage, 251 s are ``check_power_grid`` on the two
-supply nets of the whole die.
+The ``timing`` times are from an earlier run. The top's tree and
+global-routing stages spend most of their time in setup repair, where
+each timing update at the top takes about 2 s (``runs/top_closure.rst``).
+
+Most of the top's floorplan stage is ``check_power_grid`` on the two
+supply nets of the whole die (251 s of 307 s in an earlier run).
 
 The make targets are listed in the following table.
 
@@ -369,6 +384,8 @@ Target               Result
 ``abstract-port``    ``build/csirx_port/abstract``: LEF, Liberty at SS, TT, FF
 ``synth-top``        ``build/csirx_top/synth.v``
 ``place-top``        as ``place-port``, for the top
+``cts-port``         the tree stage, and likewise ``grt-``, ``route-``,
+                     ``eco-``, ``final-`` and ``gds-`` of ``port`` and ``top``
 ``check-floorplan``  ``scripts/check_floorplan.tcl`` on the placed partition
 ``ci-flow``          partition through placement, floorplan check, cell audit
 ``all``              everything above, both levels (the default)
@@ -386,7 +403,9 @@ synth      Corner SS, LVT first and SLVT allowed, flops from the LVT library,
            ``synth -noabc`` with the Kogge-Stone adder map and no full-adder map,
            ABC speed script at 909 ps, don't-use list and hold buffers (``HB*``)
            left out, ``splitnets`` and ``rename -wire`` so that each flop carries
-           its register's name
+           its register's name; a register named after a bit of an output port
+           takes ``_reg`` before the index, so that no instance shares a net's
+           name in the SPEF
 floorplan  Site ``asap7sc7p5t``, kit tracks, taps every 25 um, rows cut 1 um around
            macros, skid regions at the top
 scan       Every flop but ``*sync_stage*`` swapped to ``SDFHx1`` to ``SDFHx3`` of

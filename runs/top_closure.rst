@@ -66,6 +66,11 @@ top's database after its tree, in a session of its own at 4 threads, the
 first full timing took 19.5 s, one cell swap and its update 2.3 s, and a
 full required-time search 10.1 s. With the two clocks created by hand
 in place of ``constraints/csirx_top.sdc`` the same steps took 7.6 s,
-0.19 s and 1.2 s, so the cost comes with the SDC. Which of its
-constraints causes it was not found in this run.
+0.19 s and 1.2 s, so the cost comes with the SDC. Taking out its
+exceptions (the reset bounds, the clock-crossing bounds or the scan
+enable's false path, one group at a time), or giving its port delays
+the plain clock in place of a reference pin, left an update at 1.8 to
+2.3 s. The plain clocks leave every port untimed, so the remaining cost
+may be the timing of the ports' paths itself. The cause was not settled
+in this run.
 
