@@ -60,10 +60,21 @@ if {$mode eq "func"} {
 # On-chip variation
 # ============================================================================
 
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late  1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late  1.05 -net_delay
+set_timing_derate -data -early 0.95 -cell_delay
+set_timing_derate -data -late  1.05 -cell_delay
+set_timing_derate -data -early 0.95 -net_delay
+set_timing_derate -data -late  1.05 -net_delay
+
+# The clock network is derated in the sign-off modes only. With early and
+# late clock delays apart, the timer removes the trunk's reconvergence
+# pessimism on every update, and each update of the flow's repair at the
+# top took 2 s instead of 0.2 s.
+if {$mode ne "flow"} {
+    set_timing_derate -clock -early 0.95 -cell_delay
+    set_timing_derate -clock -late  1.05 -cell_delay
+    set_timing_derate -clock -early 0.95 -net_delay
+    set_timing_derate -clock -late  1.05 -net_delay
+}
 
 # ============================================================================
 # Drivers, loads and design rules
