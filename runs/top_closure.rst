@@ -71,6 +71,12 @@ exceptions (the reset bounds, the clock-crossing bounds or the scan
 enable's false path, one group at a time), or giving its port delays
 the plain clock in place of a reference pin, left an update at 1.8 to
 2.3 s. The plain clocks leave every port untimed, so the remaining cost
-may be the timing of the ports' paths itself. The cause was not settled
-in this run.
+may be the timing of the ports' paths itself. Taking out the SDC's
+derates, or keeping them on data alone, brought an update to 0.21 to
+0.25 s and the required search to 1.2 to 2.3 s. With early and late
+derates on the clock network the timer removes the reconvergence
+pessimism of the long shared trunk on every update. The top's SDC now
+derates the clock network in the sign-off modes only, and the flow's own
+mode derates data alone. The top was started again from synthesis with
+it, since the SDC is an input of every stage.
 
