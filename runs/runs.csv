@@ -16,3 +16,7 @@ top_clock_trial,csirx_top,cts,flow,-388.2,-14792.2,,,not routed,,6007a13
 port_sram_pin_access,csirx_port,global route,flow,10.4,0.0,10.0,0,DRT-0255 (u_bank0),9529,c46964c
 port_sram_pin_access,csirx_port,global route,flow,-5.6,-10.7,10.0,0,routed after M4 tracks,9548,59c739e
 port_routed,csirx_port,final,flow,5.0,0.0,0.9,0,0 router violations,9548,33736f1
+port_closure,csirx_port,global route,flow,-1.8,-1.8,10.0,0,not routed,9546,7364a18
+port_closure,csirx_port,final,flow,9.7,0.0,2.7,0,0 router violations,9546,f2d04a0
+top_closure,csirx_top,placed,func,45.3,0.0,36.3,,not routed,109625,aa548ce
+top_closure,csirx_top,cts,flow,-2.7,-4.0,8.3,,not routed,110021,aa548ce
