@@ -53,7 +53,12 @@ The SRAM has a typical timing view only, which the constraints derate by
 
 - The top: global and detailed routing, fill, GDS, its whole `signoff`
   run and IR drop, the flat timing across the hierarchy, and the own
-  checks on its final netlist.
+  checks on its final netlist. Its tree stage met hold (+8.3 ps) and
+  missed setup by 2.7 ps on placement estimates (run `top_closure`, flow
+  at aa548ce). Its repair passes were slow because of the clock-network
+  derates in the flow's mode (`runs/top_closure.rst`); the top's SDC now
+  derates the clock network only in the sign-off modes, and the top was
+  being built again with it when this commit was made.
 - The partition's own insertion delay misses its 230 ps share by 2.5 ps
   at its latest register (`runs/port_closure.rst`), after three attempts
   at its tree.
