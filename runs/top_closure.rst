@@ -80,3 +80,14 @@ derates the clock network in the sign-off modes only, and the flow's own
 mode derates data alone. The top was started again from synthesis with
 it, since the SDC is an input of every stage.
 
+3. Run with the clock derates in the sign-off modes only
+========================================================
+
+The top was built again from synthesis with the SDC of a16dd11. Its
+placement came out as before (``func``: setup +45.3 ps, hold +36.3 ps),
+since placement is timed with ideal clocks. The tree stage took 374 s
+instead of 1,747 s and ended at setup +12.8 ps, hold +7.4 ps (``flow``
+mode, SS and FF). The top's registers stand at 546.2 to 599.5 ps at SS
+(mean 575.5 ps, skew 53.3 ps), the partitions' clock pins at 366.1 ps on
+average.
+
