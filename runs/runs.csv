@@ -20,3 +20,5 @@ port_closure,csirx_port,global route,flow,-1.8,-1.8,10.0,0,not routed,9546,7364a
 port_closure,csirx_port,final,flow,9.7,0.0,2.7,0,0 router violations,9546,f2d04a0
 top_closure,csirx_top,placed,func,45.3,0.0,36.3,,not routed,109625,aa548ce
 top_closure,csirx_top,cts,flow,-2.7,-4.0,8.3,,not routed,110021,aa548ce
+top_closure,csirx_top,cts,flow,12.8,0.0,7.4,,not routed,,a16dd11
+top_closure,csirx_top,global route,flow,-149.0,-19807.0,-5.2,,not routed,110097,a16dd11

@@ -91,3 +91,29 @@ mode, SS and FF). The top's registers stand at 546.2 to 599.5 ps at SS
 (mean 575.5 ps, skew 53.3 ps), the partitions' clock pins at 366.1 ps on
 average.
 
+The global-routing stage took 1,705 s, most of it in hold repair in the
+``func`` and ``shift`` modes, which carry the clock derates. It ended far
+from closure (``flow`` mode, global-route estimates)::
+
+  setup_wns_ps  -149.0
+  setup_tns_ps  -19807.0
+  hold_wns_ps   -5.2
+
+Its report shows two causes, neither repaired by the stage:
+
+- The worst path launches from ``gen_output[3].u_skid.in_accept``, whose
+  clock arrives at 706.6 ps with 148 ps of slew, and is captured by
+  ``out3_data_reg[14]`` at 567.6 ps. The output skid's gated clock branch
+  came out 140 ps late on global-route estimates, against a spread of
+  53 ps after the tree on placement estimates.
+- ``ring_clk`` reaches its tree's root with 844 ps of slew
+  (``clkbuf_0_ring_clk/A``). The placement stage removes the wire buffers
+  that repair put on both clock nets so that the tree builder buffers the
+  whole net, but the tree builder does not buffer the wire from the west
+  edge's pin to its root; ``clk`` has the trunk there, ``ring_clk`` has
+  nothing.
+
+Detailed routing of this database had started when this record was
+written; its result, the top's GDS and its whole sign-off run are not in
+this record.
+

@@ -57,8 +57,13 @@ The SRAM has a typical timing view only, which the constraints derate by
   missed setup by 2.7 ps on placement estimates (run `top_closure`, flow
   at aa548ce). Its repair passes were slow because of the clock-network
   derates in the flow's mode (`runs/top_closure.rst`); the top's SDC now
-  derates the clock network only in the sign-off modes, and the top was
-  being built again with it when this commit was made.
+  derates the clock network only in the sign-off modes. Built again with
+  it, the top's tree stage took 374 s instead of 1,747 s (setup +12.8 ps,
+  hold +7.4 ps), but its global-routing stage ended at setup -149 ps and
+  hold -5.2 ps: the output skid's gated clock branch came out 140 ps late
+  on global-route estimates, and `ring_clk` reaches its tree's root with
+  844 ps of slew because nothing buffers the wire from its pin
+  (`runs/top_closure.rst`). Both are for the next pass at the top's clock.
 - The partition's own insertion delay misses its 230 ps share by 2.5 ps
   at its latest register (`runs/port_closure.rst`), after three attempts
   at its tree.
