@@ -26,7 +26,8 @@ The partition `csirx_port` is signed off: `signoff run` on its final
 database and GDS ended `SIGNOFF PASS` (27 checks passed; run
 `port_closure`, flow at f2d04a0, RTL frozen at 4eb3131, record in
 `runs/port_closure.rst`). The top `csirx_top` is not signed off. It has
-been placed and given its clock tree on the routed partition's views; its
+been placed, given its clock tree and globally routed on the routed
+partition's views, with setup and hold still missed; its detailed
 routing, GDS and whole `signoff` run are the open work (see below).
 Partition figures are from `port_closure`, top figures from the run named
 in each row.
@@ -37,7 +38,7 @@ in each row.
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles, also with three ports contending for one output | bench `test=latency`, `review_cases` |
 | Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `port_closure` |
-| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.4 to 232.5 ps at SS (mean 209.2, skew 47.1): its share missed by 2.5 ps. Top after its tree, parasitics estimated: top registers 546.7 to 599.9 ps at SS (skew 53.2); across the hierarchy not yet measured on routed parasitics | `port_closure`, `top_closure` |
+| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.4 to 232.5 ps at SS (mean 209.2, skew 47.1): its share missed by 2.5 ps. Top after its tree, parasitics estimated: top registers 546.2 to 599.5 ps at SS (skew 53.3), partitions' clock pins at 366.1 ps on average, so about 543 to 605 ps across the hierarchy: 590 ps missed by about 15 ps. Not yet measured on routed parasitics | `port_closure`, `top_closure` |
 | Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_closure` |
 | Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
 | Static IR drop | 1% partition, 2% top | partition 0.78% (VDD) and 0.74% (VSS), fed over its pins; top not yet measured | `port_closure` |
@@ -69,10 +70,10 @@ The SRAM has a typical timing view only, which the constraints derate by
   at its tree.
 - Insertion delay across the hierarchy: 590 ps was missed by 49 ps in the
   three attempts at the top's tree of `runs/top_clock_trial.rst`; with the
-  routed partition of `port_closure` the top's registers stand at 546.7
-  to 599.9 ps after the tree.
+  routed partition of `port_closure` the registers across the hierarchy
+  stand at about 543 to 605 ps after the top's tree (estimated).
 - `make signoff` has not been run from a clean checkout to the end, so
-  its time is not known. In this session the partition's stages took
+  its time is not known. In run `port_closure` the partition's stages took
   about 2 h 15 min at 8 threads from synthesis to its views (detailed
   routing 83 min), and its whole `signoff` run 20 min at `-j 6`.
 
