@@ -103,7 +103,9 @@ installs.
 ## Use
 
 The test command is `make test`. It runs the model's tests, the bench
-with coverage and mutants at both levels, the partition from RTL through
+with coverage and mutants at both levels, the register handshake's runs
+with a synchronizer model of random settling (`make test-jitter`), the
+partition from RTL through
 placement with its floorplan and cell checks, and `signoff run --early`
 at both levels. `.ci/run` calls it.
 
