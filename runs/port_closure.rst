@@ -116,8 +116,8 @@ Static IR drop, VDD and VSS             0.78% and 0.74% (at most 1%), fed
                                         over the 48 pin shapes on M6
 Power, ``test=workload`` at TT          34.7 mW
 Gate-level simulation                   24 of 24 items
-Coverage, mutants                       pass; 5 mutants survive, listed in
-                                        the run's notes
+Coverage, mutants                       pass; 5 mutants survived, 4 after
+                                        the bench change of section 4
 DRC                                     pass on 40 of 196 windows; 9,945
                                         markers in 12 rules that stock
                                         blocks break too are not judged
@@ -129,3 +129,50 @@ section 1, and was stopped. The project's own checks on this final
 database also passed: routed floorplan check (55.0% of 17,363 um2, 4,644
 flops on 5 chains), cell audit (27,101 logic instances, SLVT 16.7%),
 scan shift on all 5 chains, and the four-state reset run.
+
+4. Surviving mutants
+====================
+
+Five of the 50 drawn mutants survived the run of section 3. Each was
+applied by hand to a copy of the RTL, and the bench was run on it with
+every port output recorded on every cycle and compared with the
+unmodified design over all 12 runs. The table gives the finding for each.
+
+===  =============================================  ==================================================
+No.  Mutant                                         Finding
+===  =============================================  ==================================================
+27   ``csirx_marker_queue.v:279``, ``push_vc[1]``   Observable. After 16 lines a frame end's line count
+     stuck at 0 in ``push_holds``                   wraps to VC 0's count after reset, and the mutant
+                                                    holds VC 2 for a cycle. A new segment at the end
+                                                    of ``test=stall`` (VC 2, sixteen 8-pixel lines,
+                                                    ``out0`` stalled and released before the frame end)
+                                                    requires a beat on every cycle after the release.
+                                                    It fails on the mutant (``out0 paused after 11
+                                                    beats``) and passes on the design.
+5    ``csirx_deskew_lane.v:144``, reset term of a   Outputs equal in all 12 runs. The entry has no
+     lane entry's clock gate lost                   reset, and the read pointer reaches entry 4 only
+                                                    after a write to it, which opens the gate anyway.
+30   ``csirx_packet_decode.v:160``, ``word_bytes``  Outputs equal in all 12 runs. A 5-byte word falls
+     bit 0 inverted in the 5-byte mask             to the 6-byte mask, and the extra byte is the CRC's,
+                                                    which the payload CRC, the unpacker and the line
+                                                    writer never use.
+99   ``csirx_marker_queue.v:229``, entry 4's gate   Outputs equal in all 12 runs. The gate is closed
+     reset term stuck at 1                          only while the queue is empty, and then the entry
+                                                    reloads its own value.
+102  ``csirx_unpacker.v:205``, ``overflow``'s       Outputs equal in all 12 runs. ``overflow`` never
+     ``~newest_truncated`` term stuck at 0          rises in the design: the bench's largest byte count
+                                                    at a payload beat was 20 of 22, and no two lines
+                                                    share the buffer.
+===  =============================================  ==================================================
+
+The other four are taken to be equivalent by reading, not by proof:
+``signoff`` could not decide them within its time and keeps them as
+survivors. The margin of the new segment is about two cycles of
+front-end latency, and the segment must be retimed if that latency
+changes. Note that the unpacker's overflow flag cannot be raised by any
+traffic that the bench produces, so its logic is not exercised.
+
+``signoff run signoff/csirx_port.toml -j 6 --record`` on the same final
+database and GDS with the new bench again ended ``SIGNOFF PASS
+csirx_port: 27 passed`` in 17 minutes, with 4 mutants surviving and
+every other figure as in section 3.

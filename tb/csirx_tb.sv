@@ -584,6 +584,11 @@ module csirx_tb;
     int           quiet_source = -1;
     longint       quiet_until  = 0;
     int           rst_low_edges = 0;
+    int           burst_state  = 0;
+    int           burst_output = 0;
+    int           burst_stream = 0;
+    int           burst_end    = 0;
+    int           burst_count  = 0;
 
     // Marker round-robin windows, one per output
     bit           rr_active [4];
@@ -675,6 +680,23 @@ module csirx_tb;
                     end
                 end
             endcase
+        end
+
+        // queued lines: back to back from the first beat on
+        if (burst_state != 0) begin
+            bit moved;
+            moved = out_valid[burst_output] && out_ready[burst_output];
+            if (burst_state == 2 && !moved)
+                fail($sformatf("out%0d paused after %0d beats while lines of port %0d vc %0d were queued",
+                               burst_output, burst_count, burst_stream / 4, burst_stream % 4));
+            if (moved) begin
+                burst_state = 2;
+                burst_count++;
+            end
+            if (exp_ptr[burst_stream] >= burst_end) begin
+                $display("note: out%0d sent %0d queued beats on consecutive cycles", burst_output, burst_count);
+                burst_state = 0;
+            end
         end
     end
 
@@ -864,6 +886,204 @@ module csirx_tb;
         if (write)
             mirror_clear(c);
     endfunction
+
+    // ------------------------------------------------------------------------
+    // Segments built by the bench
+    // ------------------------------------------------------------------------
+
+    // Words go to port 0 after the case's own records, and beats to one
+    // stream after the case's own beats.
+    localparam int BUILT_SPAN = 1024;
+
+    int          built_base;
+    int          built_length [3];
+    int          built_stream;
+    logic [31:0] pixel_lfsr = 32'h6A09_E667;
+
+    function automatic logic [15:0] crc16(logic [15:0] crc, logic [7:0] data);
+        crc = crc ^ 16'(data);
+        for (int i = 0; i < 8; i++)
+            crc = crc[0] ? (crc >> 1) ^ 16'h8408 : crc >> 1;
+        return crc;
+    endfunction
+
+    function automatic logic [7:0] next_pixel();
+        pixel_lfsr = pixel_lfsr ^ (pixel_lfsr << 13);
+        pixel_lfsr = pixel_lfsr ^ (pixel_lfsr >> 17);
+        pixel_lfsr = pixel_lfsr ^ (pixel_lfsr << 5);
+        return pixel_lfsr[7:0];
+    endfunction
+
+    function automatic void build_open(int sid);
+        built_base   = int'(stim_mem[18]);
+        built_stream = sid;
+        for (int t = 0; t < 3; t++)
+            built_length[t] = 0;
+        exp_ptr[sid] = int'(exp_mem[24]);
+        exp_end[sid] = exp_ptr[sid];
+    endfunction
+
+    function automatic void build_word(int trio, logic [19:0] record);
+        if (built_length[trio] >= BUILT_SPAN - 1 || built_base + 3 * BUILT_SPAN > STIM_DEPTH)
+            fail("bench-built segment does not fit the stimulus memory");
+        stim_mem[built_base + trio * BUILT_SPAN + built_length[trio]] = record;
+        built_length[trio]++;
+    endfunction
+
+    function automatic void build_beat(logic [191:0] beat);
+        if (exp_end[built_stream] >= EXP_DEPTH)
+            fail("bench-built segment does not fit the expected memory");
+        exp_mem[exp_end[built_stream]] = beat;
+        exp_end[built_stream]++;
+    endfunction
+
+    // Packet on the three trios of port 0, all six header copies alike
+    function automatic void build_packet(logic [1:0] vc, logic [5:0] dt, logic [15:0] wc,
+                                         logic [7:0] payload [8]);
+        logic [15:0] header [3];
+        logic [7:0]  data [12];
+        logic [15:0] crc;
+        header[0] = {8'h00, vc, dt};
+        header[1] = wc;
+        crc = 16'hFFFF;
+        crc = crc16(crc, header[0][7:0]);
+        crc = crc16(crc, header[0][15:8]);
+        crc = crc16(crc, header[1][7:0]);
+        crc = crc16(crc, header[1][15:8]);
+        header[2] = crc;
+        for (int t = 0; t < 3; t++)
+            for (int k = 0; k < 6; k++)
+                build_word(t, {3'b100, k == 0, header[k % 3]});
+        if (dt < 6'h10)
+            return;
+
+        // payload, CRC and filler in whole six-byte words
+        crc = 16'hFFFF;
+        for (int i = 0; i < 8; i++) begin
+            data[i] = payload[i];
+            crc = crc16(crc, payload[i]);
+        end
+        data[8]  = crc[7:0];
+        data[9]  = crc[15:8];
+        data[10] = 8'h00;
+        data[11] = 8'h00;
+        for (int j = 0; j < 12; j += 6)
+            for (int t = 0; t < 3; t++)
+                build_word(t, {4'h8, data[j + 2 * t + 1], data[j + 2 * t]});
+    endfunction
+
+    function automatic void build_idle(int cycles);
+        for (int t = 0; t < 3; t++)
+            build_word(t, 20'(cycles));
+    endfunction
+
+    function automatic void build_marker(logic [1:0] vc, bit frame_end, logic [15:0] frame);
+        logic [7:0]   none [8];
+        logic [191:0] beat = '0;
+        none = '{default: 8'h00};
+        build_packet(vc, frame_end ? 6'h01 : 6'h00, frame, none);
+        beat[15:0]    = frame;
+        beat[136]     = !frame_end;
+        beat[137]     = frame_end;
+        beat[142:141] = vc;
+        beat[148:143] = frame_end ? 6'h01 : 6'h00;
+        build_beat(beat);
+    endfunction
+
+    // RAW8 line of 8 pixels, so that every beat is a line's first
+    function automatic void build_short_line(logic [1:0] vc);
+        logic [7:0]   payload [8];
+        logic [191:0] beat = '0;
+        for (int i = 0; i < 8; i++) begin
+            payload[i] = next_pixel();
+            beat[16 * i +: 8] = payload[i];
+        end
+        build_packet(vc, 6'h2A, 16'd8, payload);
+        beat[135:128] = 8'hFF;
+        beat[138]     = 1'b1;
+        beat[139]     = 1'b1;
+        beat[142:141] = vc;
+        beat[148:143] = 6'h2A;
+        build_beat(beat);
+    endfunction
+
+    task automatic build_start();
+        for (int t = 0; t < 3; t++) begin
+            build_word(t, 20'h5_0000);
+            stim_ptr[t]  = built_base + t * BUILT_SPAN;
+            stim_done[t] = 1'b0;
+        end
+        @(posedge clk);
+        seg_base[segment] = cycle + 1;
+        segment++;
+        go_request <= go_request + 1;
+        @(posedge clk);
+    endtask
+
+    task automatic core_reset_pulse();
+        @(negedge clk);
+        rst_n <= 1'b0;
+        @(posedge clk);
+        for (int sid = 0; sid < STREAMS; sid++)
+            in_line[sid] = 1'b0;
+        clear_observed();
+        repeat (8) @(posedge clk);
+        @(negedge clk);
+        rst_n <= 1'b1;
+        repeat (16) @(posedge clk);
+    endtask
+
+    // Frame end during a drain
+    // A frame end that reaches the partition while earlier lines of its VC
+    // are still queued must not hold those lines back. Sixteen lines go
+    // ahead of it, so its line target wraps to zero, which after the core
+    // reset is also the line count of VC 0.
+    localparam int DRAIN_STREAM  = 2;
+    localparam int DRAIN_LINES   = 16;
+    localparam int DRAIN_GAP     = 100;
+    localparam int DRAIN_STALL   = 40;
+    localparam int DRAIN_RELEASE = 237;
+
+    task automatic frame_end_in_drain();
+        longint start;
+        $display("note: frame end of port 0 vc 2 while its lines drain");
+        watchdog = cycle + 20000;
+        core_reset_pulse();
+        build_open(DRAIN_STREAM);
+        build_marker(2'd2, 1'b0, 16'd7);
+        for (int k = 0; k < DRAIN_LINES; k++)
+            build_short_line(2'd2);
+        build_idle(DRAIN_GAP);
+        build_marker(2'd2, 1'b1, 16'd7);
+        build_start();
+
+        // Stall and release of out0
+        // The release is timed so that the frame end reaches the marker
+        // queue while the reader still starts a queued line every cycle.
+        // It must be moved when the front-end latency changes.
+        start = seg_base[segment - 1];
+        while (cycle < start + DRAIN_STALL)
+            @(posedge clk);
+        ready_mode[0] = 4'd0;
+        while (cycle < start + DRAIN_RELEASE)
+            @(posedge clk);
+        ready_mode[0] = 4'd1;
+
+        // back-to-back line beats after the release
+        burst_output = 0;
+        burst_stream = DRAIN_STREAM;
+        burst_end    = exp_end[DRAIN_STREAM] - 1;
+        burst_count  = 0;
+        burst_state  = 1;
+
+        while (!stim_idle_all() || exp_ptr[DRAIN_STREAM] < exp_end[DRAIN_STREAM]) begin
+            @(posedge clk);
+            if (cycle > start + 2000)
+                fail("frame end segment did not drain");
+        end
+        if (burst_state != 0)
+            fail("queued lines never drained");
+    endtask
 
     // ------------------------------------------------------------------------
     // Command sequencer
@@ -1117,6 +1337,11 @@ module csirx_tb;
         // late beats count as extra
         repeat (200) @(posedge clk);
         final_checks();
+        if (test_name == "stall") begin
+            frame_end_in_drain();
+            repeat (200) @(posedge clk);
+            final_checks();
+        end
         figures();
         $display("note: %0d beats checked", beats_checked);
         if (!failed)
