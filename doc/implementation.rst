@@ -203,7 +203,18 @@ and the next spine buffer, and ``BUFx4`` pads bring every pin to within
 tree's root then delays the top's registers until their mean insertion is
 the partition's own routed mean (209.2 ps at SS) behind the pins' mean. The tree
 builder alone put the pins at 440 to 460 ps and the top's registers at 655
-to 732 ps (``runs/top_clock_trial.rst``). The partitions stand on a
+to 732 ps (``runs/top_clock_trial.rst``).
+
+The top's tree clusters its registers by 12 within 20 um, as the
+partition does, and its clock gates by 4 within 40 um. Global routing
+keeps the clock layers for the nets above the leaves and routes the
+leaves on the signal layers, mostly M2 and M3. With clusters of 20
+within 40 um one leaf spanned 124 um, and its far register saw 148 ps of
+slew (``runs/top_closure.rst``). ``ring_clk`` enters at the west edge
+too, 54 um up, and its wire runs up the west channel and east at 146 um
+under the same rule as the ``clk`` trunk. One ``BUFx24`` where it turns
+east drives it to the tree's two branches. Unbuffered, that wire reached the root with 844 ps of
+slew. The partitions stand on a
 0.432 um grid, so that the top's M5 tracks run through the centres of
 their pins; off the grid, the router found no access point for the first
 connected pin of each partition (DRT-0073).

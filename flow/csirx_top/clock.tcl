@@ -10,12 +10,22 @@ set clock_wire_layer M7
 set clock_layers     M5-M7
 
 # Tree
+# Leaf nets are routed on the signal layers (global routing keeps the
+# clock layers for the nets above the leaves). With clusters of 20 sinks
+# within 40 um the tree builder made leaves of up to 124 um, which global
+# routing put on M2 and M3: 148 ps of slew and 47 ps of wire at the far
+# register (gen_output[3].u_skid.in_accept), the launch of the worst path
+# at global routing. Clusters of 12 within 20 um, as in the partition.
+# The clock gates are the tree builder's macro sinks, which it grouped by
+# four within 268 um; they get 40 um.
 set cts_args {
     -buf_list                      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
     -root_buf                      BUFx24_ASAP7_75t_SL
     -sink_clustering_enable
-    -sink_clustering_size          20
-    -sink_clustering_max_diameter  40
+    -sink_clustering_size          12
+    -sink_clustering_max_diameter  20
+    -macro_clustering_size         4
+    -macro_clustering_max_diameter 40
     -distance_between_buffers      60
     -repair_clock_nets
     -dont_use_dummy_load
@@ -35,6 +45,10 @@ set cts_args {
 # the top's registers are block_latency behind the pins' mean: the
 # partition's own mean insertion at SS after routing (209.2 ps,
 # build/csirx_port/final_latency.rpt).
+#
+# ring_clk gets a trunk of its own from its pin on the west edge to its
+# tree's root above the partitions: unbuffered, that wire reached the root
+# with 844 ps of slew on global-route estimates.
 set clock_trunk {
     port            clk
     buffer          BUFx24_ASAP7_75t_SL
@@ -50,6 +64,14 @@ set clock_trunk {
     corner          SS
     tolerance       15
     block_latency   209.2
+    other_trunk     {
+        port        ring_clk
+        buffer      BUFx24_ASAP7_75t_SL
+        pitch       150
+        y           146
+        ndr         clock_trunk
+        ndr_rule    {M6:M7 *2}
+    }
 }
 
 # The partitions' clk pins leave the clock net just before the tree is

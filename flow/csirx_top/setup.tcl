@@ -44,6 +44,10 @@ set scan_exclude {*sync_stage*}
 
 # Routing: share of each layer's tracks held back from global routing
 set route_adjustment 0.25
+# The repair at global routing met setup (+10 ps) on nets that it timed on
+# placement estimates; routed again, its new and changed nets ended the
+# stage at -149 ps. Two more rounds time them on their routes.
+set setup_rounds 2
 
 # Placement
 set place_density 0.55

@@ -20,7 +20,11 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 pin_access
-global_route -congestion_report_file $out_dir/congestion.rpt -congestion_iterations 100
+# A block's setup may add options (global_route_options) and rounds of
+# setup repair after the repaired nets are routed again (setup_rounds).
+if {![info exists global_route_options]} { set global_route_options {} }
+if {![info exists setup_rounds]} { set setup_rounds 0 }
+global_route -congestion_report_file $out_dir/congestion.rpt -congestion_iterations 100 {*}$global_route_options
 
 # The floorplan kept the SRAM pins off the routing cells' edges, for a
 # cell of gcell_size: stop here if global routing used another.
@@ -44,6 +48,18 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percen
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+
+# The repair's new and changed nets were timed on placement estimates
+# until routed again; each round times them on their routes.
+for {set round 1} {$round <= $setup_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    puts "route: setup round $round"
+    report_worst_slack -max
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out_dir/congestion_round$round.rpt
+}
 repair_antennas -iterations 5 -ratio_margin 20
 
 # Hold in each sign-off mode. Their port delays count from a reference

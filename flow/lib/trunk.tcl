@@ -9,7 +9,8 @@
 # removed, and MASTER buffers are placed along an L from the port, up or
 # down to height y and then along it to the root, one every pitch um (the
 # first at the corner). The trunk's nets get the non-default rule NAME,
-# created with RULE as both width and spacing (create_ndr's form).
+# created with RULE as both width and spacing (create_ndr's form). With
+# other_trunk SPEC, another clock's trunk is built first.
 #
 # With block_pin PIN, the hardened blocks' clock pins are left off the
 # tree builder's tree (detach_block_clocks) and get a branch of their own
@@ -19,6 +20,11 @@
 # the blocks' registers (block_latency ps behind the pins, at SS).
 proc build_clock_trunk {spec} {
     array set trunk $spec
+    # Ahead of any timing update: remove_buffers stops with EST-0104 once
+    # this trunk's blocks have been balanced.
+    if {[info exists trunk(other_trunk)]} {
+        build_clock_trunk $trunk(other_trunk)
+    }
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set bterm [$block findBTerm $trunk(port)]
