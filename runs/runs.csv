@@ -22,3 +22,5 @@ top_closure,csirx_top,placed,func,45.3,0.0,36.3,,not routed,109625,aa548ce
 top_closure,csirx_top,cts,flow,-2.7,-4.0,8.3,,not routed,110021,aa548ce
 top_closure,csirx_top,cts,flow,12.8,0.0,7.4,,not routed,,a16dd11
 top_closure,csirx_top,global route,flow,-149.0,-19807.0,-5.2,,not routed,110097,a16dd11
+top_closure,csirx_top,cts,flow,13.9,0.0,7.8,,not routed,109936,3d378fb
+top_closure,csirx_top,global route,flow,-43.4,-344.0,7.6,,not routed,110128,3d378fb

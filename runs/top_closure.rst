@@ -103,9 +103,8 @@ Its report shows two causes, neither repaired by the stage:
 
 - The worst path launches from ``gen_output[3].u_skid.in_accept``, whose
   clock arrives at 706.6 ps with 148 ps of slew, and is captured by
-  ``out3_data_reg[14]`` at 567.6 ps. The output skid's gated clock branch
-  came out 140 ps late on global-route estimates, against a spread of
-  53 ps after the tree on placement estimates.
+  ``out3_data_reg[14]`` at 567.6 ps. The launch is late, not the gated
+  branch (section 4).
 - ``ring_clk`` reaches its tree's root with 844 ps of slew
   (``clkbuf_0_ring_clk/A``). The placement stage removes the wire buffers
   that repair put on both clock nets so that the tree builder buffers the
@@ -117,3 +116,63 @@ Detailed routing of this database had started when this record was
 written; its result, the top's GDS and its whole sign-off run are not in
 this record.
 
+
+4. Leaf clusters, the ring_clk trunk and setup rounds
+=====================================================
+
+Read again from the stored database, the late launch of section 3 is a
+leaf of the register tree. ``clknet_leaf_3_clk_regs`` drives 20
+registers spread over 124 um, from the crossbar's masks at x = 392 um to
+the output skid at x = 516 um, although the tree builder was asked for
+clusters within 40 um. Global routing keeps the clock layers (M5 to M7)
+for the nets above the leaves and routes leaves on the signal layers: of
+the clock nets' 15,700 um, 5,400 um lay on M2 and 3,000 um on M3. The
+leaf's far register saw 148 ps of slew and 47 ps of wire. The clock
+gates, which the tree builder takes as macro sinks, were grouped by four
+within 268 um.
+
+Three changes followed, all in the top's own files:
+
+- Register clusters of 12 within 20 um, as in the partition, and clock
+  gates by 4 within 40 um (``flow/csirx_top/clock.tcl``).
+- A trunk for ``ring_clk``: one ``BUFx24`` where its wire turns east at
+  146 um (``other_trunk`` in ``flow/lib/trunk.tcl``). The first attempt
+  built it after the ``clk`` trunk's balance and stopped in
+  ``remove_buffers`` with EST-0104 (inconsistent parasitics state); it is
+  now built first.
+- Two more rounds of setup repair at global routing after the repaired
+  nets are routed again (``setup_rounds``, ``flow/lib/route.tcl``).
+
+The tree stage took 291 s and ended at setup +13.9 ps, hold +7.8 ps. The
+top's registers stand at 538.1 to 589.6 ps at SS (skew 51.6 ps),
+``ring_clk``'s at 372.0 to 411.7 ps. Global routing took 2,372 s::
+
+  worst slack max -161.82       (first global route)
+  route: setup round 1
+  worst slack max -163.98       (the repair's nets routed again)
+  route: setup round 2
+  worst slack max -42.09
+  setup_wns_ps  -43.4           (end of stage)
+  setup_tns_ps  -344.0
+  hold_wns_ps   7.6
+
+==========================  ================  ================
+Global-routing stage        Section 3         This section
+==========================  ================  ================
+Setup WNS, ``flow`` mode    -149.0 ps         -43.4 ps
+Setup TNS                   -19,807 ps        -344 ps
+Hold WNS                    -5.2 ps           +7.6 ps
+Stage time                  1,705 s           2,372 s
+==========================  ================  ================
+
+The worst path of the stage's report starts at the input ``out1_ready``.
+Its input delay counts from a reference register at 675.1 ps. Read once
+on the same database, the SDC takes ``u_regs.access_rdata[15]`` at
+581.1 ps as the reference, and the path has +52.6 ps on placement
+estimates. The stage reads the SDC once for each mode and once more at
+its end; why that last read kept a later reference was not found.
+Sign-off reads the SDC once for each mode.
+
+A global route with ``-resistance_aware`` was tried on the database of
+the tree stage. It had not finished after 13 minutes, against 131 s
+without it, and was stopped.
