@@ -24,6 +24,12 @@ lef  = "build/csirx_port/abstract/csirx_port.lef"
 gds  = "build/csirx_port/final.gds"
 lib  = { slow = "build/csirx_port/abstract/csirx_port_SS.lib", typical = "build/csirx_port/abstract/csirx_port_TT.lib", fast = "build/csirx_port/abstract/csirx_port_FF.lib" }
 
+# Word access on the ring host port
+[[allow]]
+what   = "unread_input"
+names  = ["ring_req_addr[0]", "ring_req_addr[1]"]
+reason = "byte address of 32-bit registers, whose bits 1:0 are ignored (interface specification, 6.1 Host port)"
+
 # Modes
 [[mode]]
 name = "func"
