@@ -305,4 +305,7 @@ runs/csirx_port_placed.png: $(BUILD)/csirx_port/placed.def
 runs/csirx_top_placed.png: $(BUILD)/csirx_top/placed.def $(BUILD)/csirx_port/abstract/csirx_port.lef
 	$(PYTHON_EXE) scripts/layout_picture.py $< $@ $(PICTURE_LEFS) $(BUILD)/csirx_port/abstract/csirx_port.lef
 
-pictures: runs/csirx_port_placed.png runs/csirx_top_placed.png
+runs/csirx_top_routed.png: $(BUILD)/csirx_top/final.gds
+	$(PYTHON_EXE) scripts/routed_picture.py $< $@ 1600
+
+pictures: runs/csirx_port_placed.png runs/csirx_top_placed.png runs/csirx_top_routed.png
