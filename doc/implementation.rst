@@ -367,18 +367,20 @@ scan       ``scan.tcl``        functional flops to ``SDFH``                   18
 global     ``place.tcl``       global placement, chain stitching, checks      52 s       329 s
 placed     ``resize.tcl``      repair, detailed placement, ``func`` timing    61 s       283 s
 timing     ``timing.tcl``      ``shift`` timing                               25 s       22 s
-cts        ``cts.tcl``         tree, SRAM taps, repair at SS and FF           295 s      1,747 s
-grt        ``route.tcl``       global routing, repair, hold in every mode     579 s      not done
-route      ``detail.tcl``      detailed routing, antennas, fill               5,004 s    not run
-eco        ``route_eco.tcl``   threshold-voltage swaps for hold, setup, slew  302 s      not run
-final      ``final.tcl``       extraction, reports, netlist, DEF              82 s       not run
-gds        ``gds.sh``          KLayout stream-out with the kit's cells        11 s       not run
+cts        ``cts.tcl``         tree, SRAM taps, repair at SS and FF           295 s      291 s
+grt        ``route.tcl``       global routing, repair, hold in every mode     579 s      2,372 s
+route      ``detail.tcl``      detailed routing, antennas, fill               5,004 s    6,393 s
+eco        ``route_eco.tcl``   threshold-voltage swaps for hold, setup, slew  302 s      1,256 s
+final      ``final.tcl``       extraction, reports, netlist, DEF              82 s       131 s
+gds        ``gds.sh``          KLayout stream-out with the kit's cells        11 s       114 s
 abstract   ``abstract.tcl``    LEF, then one Liberty view a corner            133 s
 =========  ==================  =============================================  =========  =========
 
-The ``timing`` times are from an earlier run. The top's tree and
-global-routing stages spend most of their time in setup repair, where
-each timing update at the top takes about 2 s (``runs/top_closure.rst``).
+The ``timing`` times are from an earlier run. The top's global-routing
+stage spends most of its time in hold repair in the ``func`` and
+``shift`` modes, whose clock-network derates make each timing update
+about ten times slower (``runs/top_closure.rst``). The top's ECO stage
+reads both modes at two corners in each of its rounds.
 
 Most of the top's floorplan stage is ``check_power_grid`` on the two
 supply nets of the whole die (251 s of 307 s in an earlier run).

@@ -24,3 +24,5 @@ top_closure,csirx_top,cts,flow,12.8,0.0,7.4,,not routed,,a16dd11
 top_closure,csirx_top,global route,flow,-149.0,-19807.0,-5.2,,not routed,110097,a16dd11
 top_closure,csirx_top,cts,flow,13.9,0.0,7.8,,not routed,109936,3d378fb
 top_closure,csirx_top,global route,flow,-43.4,-344.0,7.6,,not routed,110128,3d378fb
+top_closure,csirx_top,final,flow,-17.9,-67.7,7.9,,0 router violations,110128,3d378fb
+top_closure,csirx_top,signoff,func,-39.6,-422.3,-14.7,,see runs/top_closure.rst,110128,3d378fb

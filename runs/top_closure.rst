@@ -176,3 +176,76 @@ Sign-off reads the SDC once for each mode.
 A global route with ``-resistance_aware`` was tried on the database of
 the tree stage. It had not finished after 13 minutes, against 131 s
 without it, and was stopped.
+
+5. Detailed routing, ECO stage and GDS
+======================================
+
+The database of section 4 was routed without a change to the flow
+(flow at 3d378fb). Detailed routing took 1 h 42 min at 8 threads and
+ended with no violation after seven iterations (12,961 after the first,
+2,324 after the second), 590,436 um of wire and 1,677,109 fillers. The
+stage took 6,393 s in all.
+
+The ECO stage extracted the routed top and read each sign-off mode at SS
+and FF. Its threshold-voltage swaps (797 cells) took it part of the way
+in 1,256 s::
+
+  route_eco: before func  setup   -62.71 ps  hold   -22.73 ps  slew misses 332
+  route_eco: before shift setup   587.61 ps  hold   -20.15 ps  slew misses 332
+  route_eco: after  func  setup   -39.60 ps  hold   -12.75 ps  slew misses 255
+  route_eco: after  shift setup   587.61 ps  hold   -16.85 ps  slew misses 255
+
+The final stage's report in the flow's own mode reads setup -17.9 ps
+(TNS -67.7 ps) and hold +7.9 ps. Its worst slew pin is
+``out0_data_reg[77]/D`` at 584 ps (a weak gate driving a long wire into
+output skid 0), and the hold misses are the trio and scan inputs of
+``u_port4``. The slews need buffers, which a swap cannot give. The top's
+registers stand at 602.2 to 666.0 ps at SS after extraction (mean
+639.6 ps), against 538.1 to 589.6 ps estimated after the tree.
+
+=============================  ==========  ==========  ==========
+Stage (``flow`` mode)          Setup WNS   Setup TNS   Hold WNS
+=============================  ==========  ==========  ==========
+Tree, placement estimates      +13.9 ps    0           +7.8 ps
+Global routing                 -43.4 ps    -344 ps     +7.6 ps
+Final, extracted               -17.9 ps    -67.7 ps    +7.9 ps
+=============================  ==========  ==========  ==========
+
+6. Own checks on the final netlists
+===================================
+
+``make checks CHECK_THREADS=4`` ran on the final netlists and SPEF of
+both levels. Every check passed except flat timing.
+
+===============================  ======  ==============================================
+Check                            Result  Figures
+===============================  ======  ==============================================
+Scan shift, partition            pass    5 chains, 4,644 scan flops
+Scan shift, top                  pass    33 chains, 32,258 scan flops, 287 s
+Four-state reset run, top        pass    620 checks of 27 control outputs, 0 unknown
+Cell audit, top                  pass    26,986 logic instances, SLVT 14.0%
+Routed floorplan check, top      pass    3 top chains (4,394 flops), 6 partitions
+Flat timing                      fail    see below
+===============================  ======  ==============================================
+
+Flat timing read both final netlists and their SPEF in ``sta`` for each
+mode and corner (3 to 4 minutes each).
+
+=====  ======  =========  ==========  ===============  ============
+Mode   Corner  Setup WNS  Hold WNS    ``clk`` latency  ``clk`` skew
+=====  ======  =========  ==========  ===============  ============
+func   SS      -75.8 ps   +24.9 ps    528.6-713.8 ps   114.7 ps
+func   FF      +184.6 ps  -25.3 ps    375.7-529.5 ps   104.0 ps
+shift  SS      +587.6 ps  +21.4 ps    528.6-713.8 ps   114.7 ps
+shift  FF      +739.1 ps  -25.4 ps    375.7-529.5 ps   104.0 ps
+=====  ======  =========  ==========  ===============  ============
+
+The setup TNS in ``func`` at SS is -4,190 ps. The latest ``clk`` sink is
+an SRAM clock pin in ``u_port4`` (713.8 ps), so 590 ps is missed by
+124 ps and 100 ps of skew by 15 ps. The hold misses at FF are the trio
+inputs of ``u_port4``: the input delay counts from the register nearest
+the mean arrival (424.2 ps at FF), and the partition's lane registers
+stand at 515 to 517 ps. In ``shift`` mode 26,623 of the 31,661 sinks get
+no rising clock arrival, because OpenSTA passes no rising edge through a
+clock gate whose test enable is held at 1. Shift-mode flat timing
+therefore covers only the ungated registers, and the check fails on it.
