@@ -249,3 +249,49 @@ stand at 515 to 517 ps. In ``shift`` mode 26,623 of the 31,661 sinks get
 no rising clock arrival, because OpenSTA passes no rising edge through a
 clock gate whose test enable is held at 1. Shift-mode flat timing
 therefore covers only the ungated registers, and the check fails on it.
+
+7. First whole sign-off run of the top
+======================================
+
+``signoff run signoff/csirx_top.toml -j 6 --record`` was started on the
+final database and GDS of section 5 (flow at 3d378fb). It had not ended
+when this record was written, after 80 minutes: DRC had finished about
+130 of its 352 windows, and the routing check its first tiles. The
+checks below had reported by then.
+
+============  ======  ===========================================================
+Check         Result  Figures or failure
+============  ======  ===========================================================
+lock          pass
+size          pass    cells inside ``csirx_port`` are not counted
+design        pass
+structure     fail    ``ring_req_addr[0]`` and ``[1]`` unread, not listed; now
+                      listed under ``[[allow]]`` (word access), and
+                      ``--only structure`` passes (7 of 7)
+equiv         pass
+coverage      pass
+bench         pass    16 of 16 items
+crossings     pass
+rtl           pass
+gatesim       pass    24 of 24 items
+placement     pass
+power         pass    each partition counts with its own run's 34.71 mW
+mutants       pass    4 survivors in the top's draw
+lvs           pass    metal and vias traced to the cells' pins; the kit has
+                      no LVS deck
+electrical    fail    slew over 250 ps on 226 pins at SS, 132 at TT, 168 at FF,
+                      in both modes; worst 584 ps at ``out0_data_reg[77]/D``
+parasitics    pass
+slack         fail    setup -39.6 ps in ``func`` at SS (25 of 9,307 endpoints,
+                      422 ps in all); hold -14.7 ps at FF in ``func`` and
+                      ``shift`` (50 endpoints, 501 ps in all)
+corners       pass
+grid          pass
+============  ======  ===========================================================
+
+Not reported when the record was written: ir, drc, routing, macros,
+sdc, clocks, constrained and exceptions. The top's IR drop is therefore
+not known. The check ``slack`` times the partitions by their Liberty
+views, and its worst setup path (``gen_stream[4].u_skid.slot_ahead[4]``
+to ``out3_data_reg[7]``) is the crossbar path of sections 3 and 4. The
+worst hold paths end at the scan and trio inputs of ``u_port4``.

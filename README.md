@@ -11,71 +11,77 @@ The block targets ASAP7 at 1.1 GHz with only the yield-approved cell list:
 one partition, `csirx_port`, placed six times, and a top level,
 `csirx_top`.
 
-![csirx_top placed: six partitions (orange) and the crossbar in the north strip (blue)](runs/csirx_top_placed.png)
+![csirx_top routed: M2 to M7 of the top's GDS](runs/csirx_top_routed.png)
 
-*The placed top, 874 x 196 um, from run `top_closure` (flow at aa548ce):
-six `csirx_port` partitions in a row along the south edge, the crossbar
-and its skid and output registers in the north strip. The placed
-partition of 134 x 132 um (run `port_closure`) is in
-`runs/csirx_port_placed.png`. Both pictures are drawn by `make pictures`
-(scripts/layout_picture.py).*
+*The routed top, 874 x 196 um, from run `top_closure` (flow at 3d378fb):
+M2 to M7 of its GDS, with the six `csirx_port` partitions in a row along
+the south edge and the crossbar in the north strip. The placed top and
+the placed partition of 134 x 132 um (run `port_closure`) are in
+`runs/csirx_top_placed.png` and `runs/csirx_port_placed.png`. The
+pictures are drawn by `make pictures` (scripts/layout_picture.py,
+scripts/routed_picture.py).*
 
 ## Status
 
 The partition `csirx_port` is signed off: `signoff run` on its final
 database and GDS ended `SIGNOFF PASS` (27 checks passed; run
-`port_closure`, flow at f2d04a0, RTL frozen at 4eb3131, record in
-`runs/port_closure.rst`). The top `csirx_top` is not signed off. It has
-been placed, given its clock tree and globally routed on the routed
-partition's views, with setup and hold still missed; its detailed
-routing, GDS and whole `signoff` run are the open work (see below).
-Partition figures are from `port_closure`, top figures from the run named
-in each row.
+`port_closure`, flow at f2d04a0, RTL frozen at 4eb3131, bench at 5bf1e3b,
+record in `runs/port_closure.rst`). The top `csirx_top` is not signed
+off. It has been routed to GDS on the routed partition's views (run
+`top_closure`, flow at 3d378fb, record in `runs/top_closure.rst`). Its
+first whole `signoff` run had not ended at this commit: of the checks
+that had reported, setup, hold and slew fail (`signoff/pending`), and
+ir, drc, routing, macros, sdc, clocks, constrained and exceptions had not
+reported. Partition figures are from `port_closure`, top
+figures from `top_closure`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner | `port_closure` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner. Top, extracted, `signoff`: setup -39.6 ps (25 endpoints, `func` SS), hold -14.7 ps (50 endpoints at FF). Flat across the hierarchy (`make check-flat-timing`): setup -75.8 ps at SS, hold -25.3 ps at FF | `port_closure`, `top_closure` |
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles, also with three ports contending for one output | bench `test=latency`, `review_cases` |
 | Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `port_closure` |
-| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.4 to 232.5 ps at SS (mean 209.2, skew 47.1): its share missed by 2.5 ps. Top after its tree, parasitics estimated: top registers 546.2 to 599.5 ps at SS (skew 53.3), partitions' clock pins at 366.1 ps on average, so about 543 to 605 ps across the hierarchy: 590 ps missed by about 15 ps. Not yet measured on routed parasitics | `port_closure`, `top_closure` |
+| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.4 to 232.5 ps at SS (mean 209.2, skew 47.1): its share missed by 2.5 ps. Flat across the routed hierarchy: 528.6 to 713.8 ps at SS (latest an SRAM clock pin in `u_port4`), skew 114.7 ps: 590 ps missed by 124 ps, 100 ps by 15 ps | `port_closure`, `top_closure` |
 | Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_closure` |
 | Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
-| Static IR drop | 1% partition, 2% top | partition 0.78% (VDD) and 0.74% (VSS), fed over its pins; top not yet measured | `port_closure` |
-| Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 16.7% of 27,101 logic instances | `port_closure` |
+| Static IR drop | 1% partition, 2% top | partition 0.78% (VDD) and 0.74% (VSS), fed over its pins; top not measured, since the ir check of its whole run had not reported | `port_closure`, `top_closure` |
+| Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 16.7% of 27,101 logic instances; routed top: 0 unapproved, SLVT 14.0% of 26,986 | `port_closure`, `top_closure` |
 | Partition size | about 23,000 cells | 21,933 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,340 | synthesis at 4eb3131 |
 | Top size | about 10,000 cells | 17,083 after synthesis (crossbar marker slots) | synthesis at 4eb3131 |
-| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | bench, coverage, mutants and gate-level simulation pass in the partition's whole run | `port_closure` |
+| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass at both levels in their whole runs; 4 mutants survive in the partition's draw, each explained in `runs/port_closure.rst` | `port_closure`, `top_closure` |
 
 The SRAM has a typical timing view only, which the constraints derate by
 10%.
 
 ### Open items
 
-- The top: global and detailed routing, fill, GDS, its whole `signoff`
-  run and IR drop, the flat timing across the hierarchy, and the own
-  checks on its final netlist. Its tree stage met hold (+8.3 ps) and
-  missed setup by 2.7 ps on placement estimates (run `top_closure`, flow
-  at aa548ce). Its repair passes were slow because of the clock-network
-  derates in the flow's mode (`runs/top_closure.rst`); the top's SDC now
-  derates the clock network only in the sign-off modes. Built again with
-  it, the top's tree stage took 374 s instead of 1,747 s (setup +12.8 ps,
-  hold +7.4 ps), but its global-routing stage ended at setup -149 ps and
-  hold -5.2 ps: the output skid's gated clock branch came out 140 ps late
-  on global-route estimates, and `ring_clk` reaches its tree's root with
-  844 ps of slew because nothing buffers the wire from its pin
-  (`runs/top_closure.rst`). Both are for the next pass at the top's clock.
-- The partition's own insertion delay misses its 230 ps share by 2.5 ps
-  at its latest register (`runs/port_closure.rst`), after three attempts
-  at its tree.
-- Insertion delay across the hierarchy: 590 ps was missed by 49 ps in the
-  three attempts at the top's tree of `runs/top_clock_trial.rst`; with the
-  routed partition of `port_closure` the registers across the hierarchy
-  stand at about 543 to 605 ps after the top's tree (estimated).
+- The top's whole `signoff` run, to its end: ir, drc, routing, macros,
+  sdc, clocks, constrained and exceptions have not yet reported on the
+  routed top.
+- The top's misses in the checks of its whole `signoff` run that have
+  reported (`signoff/pending`, `runs/top_closure.rst`): setup -39.6 ps
+  on crossbar paths into the output registers, hold -14.7 ps at FF on the trio and scan inputs of
+  `u_port4`, and slew over 250 ps on 226 pins at SS (worst 584 ps, weak
+  gates driving long wires into output skid 0). The ECO stage's
+  threshold-voltage swaps took setup from -62.7 to -39.6 ps and the slew
+  misses from 332 to 255; the rest needs buffers and a routing ECO on
+  the routed top, which has not been written.
+- Flat timing across the hierarchy fails (setup -75.8 ps at SS, hold
+  -25.3 ps at FF). In `shift` mode it cannot time the 26,623 registers
+  behind clock gates, because OpenSTA passes no rising edge through a
+  gate whose test enable is held at 1; sign-off times them.
+- Insertion delay across the hierarchy: 590 ps is missed by 124 ps and
+  100 ps of skew by 15 ps on the routed top. The top's registers came out
+  about 65 ps later after extraction than on the tree stage's estimates.
+  The partition's own share of 230 ps is missed by 2.5 ps after three
+  attempts at its tree.
 - `make signoff` has not been run from a clean checkout to the end, so
-  its time is not known. In run `port_closure` the partition's stages took
-  about 2 h 15 min at 8 threads from synthesis to its views (detailed
-  routing 83 min), and its whole `signoff` run 20 min at `-j 6`.
+  its time is not known. In runs `port_closure` and `top_closure` the
+  partition took about 2 h 15 min at 8 threads from synthesis to its
+  views, the top 2 h 56 min from its tree stage to GDS (detailed routing
+  1 h 42 min). The partition's whole `signoff` run takes 17 min at
+  `-j 6`. The top's had not ended after 85 min, with DRC about a third
+  through its windows.
 
 ## Repository
 
