@@ -295,3 +295,16 @@ not known. The check ``slack`` times the partitions by their Liberty
 views, and its worst setup path (``gen_stream[4].u_skid.slot_ahead[4]``
 to ``out3_data_reg[7]``) is the crossbar path of sections 3 and 4. The
 worst hold paths end at the scan and trio inputs of ``u_port4``.
+
+The four mutants that survived in the top's draw, which still want
+better tests:
+
+- ``rtl/csirx_bank.v:30``: ``u_port3.u_line_buffer.u_bank1.ram_write``
+  stuck at 1.
+- ``rtl/csirx_port.v:194``: ``pkt_valid`` stuck at 1 in ``pkt_valid &
+  pkt_start`` (``u_port1.u_line_writer.line_announce``).
+- ``rtl/csirx_stream_skid.v:234``: ``stream_blocked`` stuck at 0 in
+  ``skid_valid ? skid_kept_block : stream_blocked``
+  (``gen_stream[5].u_skid.skid_blocked``).
+- ``rtl/csirx_unpacker.v:264``: ``start && !load_head`` stuck at 1
+  (``u_port1.u_unpacker.next_vc``).
