@@ -255,9 +255,9 @@ therefore covers only the ungated registers, and the check fails on it.
 
 ``signoff run signoff/csirx_top.toml -j 6 --record`` was started on the
 final database and GDS of section 5 (flow at 3d378fb). It had not ended
-when this record was written, after 80 minutes: DRC had finished about
-130 of its 352 windows, and the routing check its first tiles. The
-checks below had reported by then.
+when this record was written, after 2 hours: DRC had finished 263 of its
+352 windows, and the routing check was still in its tiles. The checks
+below had reported by then.
 
 ============  ======  ===========================================================
 Check         Result  Figures or failure
@@ -287,11 +287,17 @@ slack         fail    setup -39.6 ps in ``func`` at SS (25 of 9,307 endpoints,
                       ``shift`` (50 endpoints, 501 ps in all)
 corners       pass
 grid          pass
+macros        pass
+exceptions    pass
+clocks        fail    clock slew at TT over 60 ps on 7 of 4,402 pins in both
+                      modes, worst 96.3 ps at ``u_ring_master.in_data[1]/CLK``
+constrained   pass
+sdc           pass
+ir            fail    2.48% on VDD (17.4 mV at ``u_port5``), 2.95% on VSS
+                      (20.7 mV at ``u_port1``), against 2%
 ============  ======  ===========================================================
 
-Not reported when the record was written: ir, drc, routing, macros,
-sdc, clocks, constrained and exceptions. The top's IR drop is therefore
-not known. The check ``slack`` times the partitions by their Liberty
+Not reported when the record was written: drc and routing. The check ``slack`` times the partitions by their Liberty
 views, and its worst setup path (``gen_stream[4].u_skid.slot_ahead[4]``
 to ``out3_data_reg[7]``) is the crossbar path of sections 3 and 4. The
 worst hold paths end at the scan and trio inputs of ``u_port4``.

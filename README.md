@@ -30,9 +30,8 @@ record in `runs/port_closure.rst`). The top `csirx_top` is not signed
 off. It has been routed to GDS on the routed partition's views (run
 `top_closure`, flow at 3d378fb, record in `runs/top_closure.rst`). Its
 first whole `signoff` run had not ended at this commit: of the checks
-that had reported, setup, hold and slew fail (`signoff/pending`), and
-ir, drc, routing, macros, sdc, clocks, constrained and exceptions had not
-reported. Partition figures are from `port_closure`, top
+that had reported, setup, hold, slew, clock slew and IR drop fail
+(`signoff/pending`), and drc and routing had not reported. Partition figures are from `port_closure`, top
 figures from `top_closure`.
 
 | Target | Specification | Measured | Run |
@@ -44,7 +43,7 @@ figures from `top_closure`.
 | Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.4 to 232.5 ps at SS (mean 209.2, skew 47.1): its share missed by 2.5 ps. Flat across the routed hierarchy: 528.6 to 713.8 ps at SS (latest an SRAM clock pin in `u_port4`), skew 114.7 ps: 590 ps missed by 124 ps, 100 ps by 15 ps | `port_closure`, `top_closure` |
 | Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_closure` |
 | Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
-| Static IR drop | 1% partition, 2% top | partition 0.78% (VDD) and 0.74% (VSS), fed over its pins; top not measured, since the ir check of its whole run had not reported | `port_closure`, `top_closure` |
+| Static IR drop | 1% partition, 2% top | partition 0.78% (VDD) and 0.74% (VSS), fed over its pins; top 2.48% (VDD) and 2.95% (VSS) in its whole run: missed | `port_closure`, `top_closure` |
 | Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 16.7% of 27,101 logic instances; routed top: 0 unapproved, SLVT 14.0% of 26,986 | `port_closure`, `top_closure` |
 | Partition size | about 23,000 cells | 21,933 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,340 | synthesis at 4eb3131 |
 | Top size | about 10,000 cells | 17,083 after synthesis (crossbar marker slots) | synthesis at 4eb3131 |
@@ -55,9 +54,11 @@ The SRAM has a typical timing view only, which the constraints derate by
 
 ### Open items
 
-- The top's whole `signoff` run, to its end: ir, drc, routing, macros,
-  sdc, clocks, constrained and exceptions have not yet reported on the
-  routed top.
+- The top's whole `signoff` run, to its end: drc and routing have not
+  yet reported on the routed top.
+- The top's IR drop: 2.48% on VDD and 2.95% on VSS against 2%, the worst
+  points over partitions 5 and 1; and clock slew at TT over 60 ps on 7
+  `ring_clk` pins (worst 96.3 ps).
 - The top's misses in the checks of its whole `signoff` run that have
   reported (`signoff/pending`, `runs/top_closure.rst`): setup -39.6 ps
   on crossbar paths into the output registers, hold -14.7 ps at FF on the trio and scan inputs of
@@ -80,8 +81,8 @@ The SRAM has a typical timing view only, which the constraints derate by
   partition took about 2 h 15 min at 8 threads from synthesis to its
   views, the top 2 h 56 min from its tree stage to GDS (detailed routing
   1 h 42 min). The partition's whole `signoff` run takes 17 min at
-  `-j 6`. The top's had not ended after 85 min, with DRC about a third
-  through its windows.
+  `-j 6`. The top's had not ended after 2 h, with DRC 263 of its 352
+  windows through.
 
 ## Repository
 
