@@ -302,8 +302,10 @@ views, and its worst setup path (``gen_stream[4].u_skid.slot_ahead[4]``
 to ``out3_data_reg[7]``) is the crossbar path of sections 3 and 4. The
 worst hold paths end at the scan and trio inputs of ``u_port4``.
 
-The four mutants that survived in the top's draw, which still want
-better tests:
+The four mutants that survived in the top's draw were each traced to the
+ports on a copy of the RTL (``runs/top_mutants.rst``). None changes a
+beat, its order or a register value in any bench run, so the bench was
+left as it was:
 
 - ``rtl/csirx_bank.v:30``: ``u_port3.u_line_buffer.u_bank1.ram_write``
   stuck at 1.
