@@ -29,7 +29,7 @@ TOOLS    := $(shell $(YOSYS) -V 2>/dev/null) $(shell openroad -version 2>/dev/nu
 COMMON   := flow/lib/kit.tcl flow/lib/common.tcl
 
 .PHONY: all cells synth-port floorplan-port scan-port global-port place-port abstract-port \
-        cts-port route-port eco-port final-port gds-port cts-top route-top eco-top final-top gds-top \
+        cts-port route-port eco-port final-port gds-port cts-top route-top eco-top fix-top final-top gds-top \
         synth-top floorplan-top scan-top global-top place-top \
         check-floorplan check-floorplan-port check-floorplan-top audit-port audit-top ci-flow clean FORCE
 
@@ -133,7 +133,13 @@ $$($(1)_DIR)/routed_eco.odb: $$($(1)_DIR)/routed_eco.stamp
 	$$(call run-stage,eco-$(2),$$($(1)_DIR)/logs/routed_eco.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_eco.tcl)
 
-$$($(1)_DIR)/final.stamp: $$($(1)_DIR)/routed_eco.odb FORCE
+$$($(1)_DIR)/routed_fix.stamp: $$($(1)_DIR)/routed_eco.odb FORCE
+	@$$(STAMP) update $$@ $$< flow/lib/route_fix.tcl flow/lib/mesh.tcl $(COMMON) $$($(1)_SETUP)
+$$($(1)_DIR)/routed_fix.odb: $$($(1)_DIR)/routed_fix.stamp
+	$$(call run-stage,fix-$(2),$$($(1)_DIR)/logs/routed_fix.log,\
+	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_fix.tcl)
+
+$$($(1)_DIR)/final.stamp: $$($(1)_DIR)/$$($(1)_FINAL_INPUT).odb FORCE
 	@$$(STAMP) update $$@ $$< flow/lib/final.tcl flow/lib/report.tcl $(COMMON) $$($(1)_SETUP)
 $$($(1)_DIR)/final.odb: $$($(1)_DIR)/final.stamp
 	$$(call run-stage,final-$(2),$$($(1)_DIR)/logs/final.log,\
@@ -179,9 +185,16 @@ cts-$(2):       $$($(1)_DIR)/cts.odb
 grt-$(2):       $$($(1)_DIR)/grouted.odb
 route-$(2):     $$($(1)_DIR)/routed.odb
 eco-$(2):       $$($(1)_DIR)/routed_eco.odb
+fix-$(2):       $$($(1)_DIR)/routed_fix.odb
 final-$(2):     $$($(1)_DIR)/final.odb
 gds-$(2):       $$($(1)_DIR)/final.gds
 endef
+
+# The database that the final stage reads: the partition's threshold-voltage
+# swaps, and at the top the repair with buffers and the added mesh straps
+# after them (its setup.tcl names the same input as final_input)
+csirx_port_FINAL_INPUT := routed_eco
+csirx_top_FINAL_INPUT  := routed_fix
 
 # The top's own clock trunk (the partition's clock tree does not read it)
 csirx_top_CTS_EXTRA := flow/lib/trunk.tcl

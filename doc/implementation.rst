@@ -167,6 +167,19 @@ supply pins. The partitions' M6 pins are joined to the M7 straps above
 them. Vias from M6 to M7 use a cut pitch of 0.078 um and vias from M8 to
 M9 one of 0.114 um, which the kit's rules need.
 
+The floorplan's M8 and M9 mesh left a static drop of 2.48% on VDD and
+2.95% on VSS against the 2% limit (whole sign-off run on the routed top
+at commit 3d378fb, ``runs/top_closure.rst``). No signal routes on M8 or
+M9, so the routed-database stage (``route_fix.tcl``) adds two copies of
+every M8 strap, 7.2 um and 14.4 um above it, and of every M9 strap, 7.2 um
+and 14.4 um east of it (``flow/lib/mesh.tcl``), where the copy stays in
+the die and clear of other straps. Each new crossing gets the via arrays
+that the grid generator drew at the old ones. The mesh is then 1.6 um
+straps at a 7.2 um pitch for each rail on both layers. On the 3d378fb
+database, with the same feed points, the drop analysis read 1.67% (VDD)
+and 1.88% (VSS) with one copy at 10.8 um, and 1.42% and 1.64% with the
+two copies.
+
 3. Clocking
 ===========
 
@@ -371,6 +384,8 @@ cts        ``cts.tcl``         tree, SRAM taps, repair at SS and FF           29
 grt        ``route.tcl``       global routing, repair, hold in every mode     579 s      2,372 s
 route      ``detail.tcl``      detailed routing, antennas, fill               5,004 s    6,393 s
 eco        ``route_eco.tcl``   threshold-voltage swaps for hold, setup, slew  302 s      1,256 s
+fix        ``route_fix.tcl``   top only: buffers and sizing, leaf split,
+                               incremental routing, mesh straps               --         (below)
 final      ``final.tcl``       extraction, reports, netlist, DEF              82 s       131 s
 gds        ``gds.sh``          KLayout stream-out with the kit's cells        11 s       114 s
 abstract   ``abstract.tcl``    LEF, then one Liberty view a corner            133 s
@@ -427,6 +442,15 @@ global     Density 0.62 (partition) and 0.55 (top), layers M2 to M6 (partition)
            and M2 to M7 (top), one ``BUFx4`` on each trio input at the top
 placed     ``repair_design``, ``repair_timing -setup`` to a 20 ps margin,
            ``detailed_placement``, ``optimize_mirroring``, regions removed
+fix        Top only. Parasitics of the swap stage's extraction, read before the
+           SDC. A clock leaf whose farthest register lies over 80 um from its
+           driver gets a ``BUFx12f`` for the registers beyond 40 um.
+           ``repair_design`` in both modes (5% margin) and ``repair_timing
+           -setup`` in ``func`` (5 ps) without ``HB*`` cells, ``repair_timing
+           -hold`` in ``func`` (10 ps), a second setup pass. Unchanged cells held
+           while the new and resized ones are legalised, wires taken off every
+           net whose pins changed or moved, incremental global routing, detailed
+           routing, fill, two copies of each M8 and M9 strap
 all        8 threads, Liberty at SS for L, R and SL, the platform's ``setRC.tcl``
            with clock wires on M5, don't-use list applied
 =========  =========================================================================

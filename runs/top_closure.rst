@@ -316,3 +316,34 @@ left as it was:
   (``gen_stream[5].u_skid.skid_blocked``).
 - ``rtl/csirx_unpacker.v:264``: ``start && !load_head`` stuck at 1
   (``u_port1.u_unpacker.next_vc``).
+
+8. Whole sign-off run of the top to its end
+===========================================
+
+The run of section 7 was stopped with the session. A second whole run
+was made on the same final database, GDS and synthesised netlist (flow
+at 3d378fb), copied out of ``build/`` so that the flow could go on
+meanwhile: ``signoff run -j 8`` with a copy of
+``signoff/csirx_top.toml`` whose ``[files]`` named the copies. It ended
+after 8,377 s (2 h 20 min) with the following line::
+
+  SIGNOFF FAIL snap_top (not signed off): 25 passed; failed: ir, slack, clocks, electrical;
+  not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check of section 7 gave the same result and figures, ``structure``
+now passes with the ``[[allow]]`` entry, and the two checks that had not
+reported passed:
+
+============  ======  ===========================================================
+Check         Result  Figures or notes
+============  ======  ===========================================================
+drc           pass    352 of the die's 1,760 windows; 156,242 markers in 19 rules
+                      that stock blocks break too, not judged
+routing       pass    6 of 6 items; non-default-rule nets held to the LEF's
+                      spacing
+levels        pass    the partition's whole run on this GDS and RTL
+goals         pass    2 of 2
+============  ======  ===========================================================
+
+The run's figures were written under the copy's name (``snap_top``), so
+they were not kept in ``runs/signoff.csv``.

@@ -73,3 +73,19 @@ lappend pin_rules out* top [list [expr {$die_width / 2 - 130}] [expr {$die_width
 foreach pattern {clk ring_clk rst_n ring_rst_n scan_en test_mode ring_req_* ring_rsp_*} {
     lappend pin_rules $pattern left {0 70}
 }
+
+# Routed-database repair (flow/lib/route_fix.tcl) and the database that the
+# final stage reads
+set final_input routed_fix
+
+# Supply mesh: the floorplan's M8 and M9 straps, 1.6 um wide at a 21.6 um
+# pitch for each rail, left 2.48% of drop on VDD and 2.95% on VSS against
+# 2% (the whole sign-off run on the routed top at 3d378fb). No signal runs
+# on M8 or M9, so copies of the straps are added on the routed database,
+# each shift in um giving one more strap of each rail in each pitch. On
+# that database the analysis with the same feed points read 1.67% and
+# 1.88% with one more strap (10.8 um), and 1.42% and 1.64% with two.
+set mesh_shifts {7.2 14.4}
+
+set fix_slew_margin 5
+set fix_setup_margin 5

@@ -5,11 +5,11 @@
 
 source flow/lib/common.tcl
 
-read_db $out_dir/routed_eco.odb
+# A block's setup.tcl may name the routed database to finish (final_input)
+if {![info exists final_input]} { set final_input routed_eco }
+read_db $out_dir/$final_input.odb
 read_corner_libraries {SS FF}
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 
 # ============================================================================
 # Views
@@ -30,6 +30,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/final.spef
 foreach corner {SS FF} { read_spef -corner $corner $out_dir/final.spef }
+
+# The constraints are read on the extracted parasitics: the port delays
+# count from the register nearest the mean clock arrival, chosen when they
+# are read.
+read_constraints
+set_propagated_clock [all_clocks]
 
 # ============================================================================
 # Reports

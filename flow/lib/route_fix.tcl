@@ -1,0 +1,226 @@
+# ----------------------------------------------------------------------------
+# route_fix.tcl
+# Buffer and sizing repair on the routed database, with incremental routing
+# ----------------------------------------------------------------------------
+
+# The threshold-voltage swaps of route_eco.tcl move no cell and no wire;
+# what they leave (long nets over the slew limit, hold at ports whose
+# partition pins need more delay than any swap gives, setup paths that a
+# faster cell alone does not mend) needs new and larger cells. This stage
+# repairs in each sign-off mode on the extracted parasitics, legalises the
+# new and resized cells with every other cell held in place, takes the
+# wires off each net whose pins changed or moved, and routes those nets
+# again. A block's setup.tcl may add straps to the supply mesh after it
+# (mesh_shifts, flow/lib/mesh.tcl).
+
+source flow/lib/common.tcl
+source flow/lib/mesh.tcl
+
+read_db $out_dir/routed_eco.odb
+read_corner_libraries {SS FF}
+set ::clock_tree_built 1
+apply_dont_use
+set_parasitics_model
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+
+if {![info exists fix_setup_margin]} { set fix_setup_margin 10 }
+if {![info exists fix_hold_margin]}  { set fix_hold_margin 10 }
+if {![info exists fix_slew_margin]}  { set fix_slew_margin 10 }
+
+# ============================================================================
+# Parasitics and modes
+# ============================================================================
+
+# The swaps changed no wire, so the swap stage's extraction holds. The
+# parasitics are read before the constraints: the port delays count from
+# the register nearest the mean clock arrival, and that register is chosen
+# when the constraints are read, on the parasitics then loaded.
+foreach corner {SS FF} { read_spef -corner $corner $out_dir/eco.spef }
+
+# A later read of the SDC keeps the case analysis of an earlier one
+proc load_mode {mode} {
+    unset_case_analysis [get_ports {scan_en test_mode rst_n ring_rst_n}]
+    set ::SIGNOFF_MODE $mode
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
+proc report_mode {label} {
+    foreach mode {func shift} {
+        load_mode $mode
+        puts [format "route_fix: %-6s %-5s setup %8.2f ps  hold %8.2f ps  slew misses %d" \
+                  $label $mode [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+                  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count]]
+    }
+}
+
+# ============================================================================
+# The database before repair
+# ============================================================================
+
+set block [ord::get_db_block]
+remove_fillers
+
+proc net_signature {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        lappend pins [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] \
+                          {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach term [$net getBTerms] { lappend pins [list PORT [$term getName]] }
+    return [lsort $pins]
+}
+
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before_nets [$net getName] [net_signature $net]
+}
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [[$inst getMaster] getName]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+report_mode before
+global_route -start_incremental
+
+# Clock leaves with far sinks
+# Global routing gives a leaf net the signal layers (M2 and M3), so a leaf
+# whose registers lie far apart reaches its farthest ones with a slow
+# edge (at the top, 96 ps at TT on a ring_clk leaf 121 um long, against
+# 60). Where a leaf's farthest register lies over fix_leaf_reach_um from
+# its driver, the registers beyond fix_leaf_near_um get a buffer of their
+# own at their centroid. Hold repair below sees the new arrivals.
+if {![info exists fix_leaf_reach_um]} { set fix_leaf_reach_um 80 }
+if {![info exists fix_leaf_near_um]}  { set fix_leaf_near_um 40 }
+if {![info exists clock_leaf_buffer]} { set clock_leaf_buffer BUFx12f_ASAP7_75t_SL }
+set leaf_buffer [lindex [get_lib_cells */$clock_leaf_buffer] 0]
+set split 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf 1
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {$term eq $driver} continue
+        set master [[$term getInst] getMaster]
+        if {![$master isSequential] || [$master isBlock]} { set leaf 0; break }
+        lappend sinks $term
+    }
+    if {!$leaf || ![llength $sinks]} continue
+    lassign [$driver getAvgXY] found dx dy
+    set reach 0
+    set far {}
+    foreach term $sinks {
+        lassign [$term getAvgXY] found x y
+        set distance [expr {double(abs($x - $dx) + abs($y - $dy)) / $dbu}]
+        set reach [expr {max($reach, $distance)}]
+        if {$distance > $fix_leaf_near_um} { lappend far $term $x $y }
+    }
+    if {$reach <= $fix_leaf_reach_um} continue
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach {term x y} $far {
+        lappend pins [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        incr sx $x
+        incr sy $y
+    }
+    set count [expr {[llength $far] / 3}]
+    set location [list [expr {double($sx) / $count / $dbu}] [expr {double($sy) / $count / $dbu}]]
+    incr split
+    insert_buffer -buffer_cell $leaf_buffer -load_pins $pins -location $location \
+        -buffer_name fix_leaf_$split -net_name fix_leaf_net_$split
+    puts [format "route_fix: leaf %s reaches %.1f um; %d of %d registers moved to fix_leaf_%d at (%.1f, %.1f)" \
+              [$net getName] $reach $count [llength $sinks] $split {*}$location]
+}
+
+# Hold buffers stay out of slew and setup repair, which otherwise took
+# HB1xp67 as wire buffers on crossbar paths (31 to 40 ps a stage).
+set hold_cells [get_lib_cells */HB*]
+set_dont_use $hold_cells
+foreach mode {func shift} {
+    load_mode $mode
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin $fix_slew_margin -cap_margin $fix_slew_margin
+}
+load_mode func
+puts [format "route_fix: slew repaired, func setup %.2f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+repair_timing -setup -setup_margin $fix_setup_margin -skip_last_gasp
+puts [format "route_fix: setup repaired, func setup %.2f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+unset_dont_use $hold_cells
+
+# Hold is repaired in func mode, and setup once more after it. Run in
+# func and then shift mode, the hold repair put 215 ps of hold buffers on
+# out3_ready ahead of its output clock gate, and func setup fell from -6
+# to -100 ps. The shift-mode hold misses are the scan and trio inputs that
+# func mode times too.
+repair_timing -hold -hold_margin $fix_hold_margin -setup_margin 0 -max_buffer_percent 5
+puts [format "route_fix: hold repaired, func setup %.2f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+set_dont_use $hold_cells
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+unset_dont_use $hold_cells
+report_mode repaired
+load_mode func
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {cap slew} -digits 1
+
+# ============================================================================
+# Placement of new and resized cells
+# ============================================================================
+
+# Every cell that was there before and kept its size is locked while the
+# new and resized ones are legalised around it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]} continue
+    if {[dict get $before_insts $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+set new_cells [expr {[llength [$block getInsts]] - [dict size $before_insts]}]
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# ============================================================================
+# Routing of the changed nets
+# ============================================================================
+
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+puts "route_fix: $new_cells new cells, [expr {[dict size $before_insts] - [llength $locked]}] moved, resized or fixed, $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $out_dir/congestion_fix.rpt
+detailed_route -output_drc $out_dir/route_fix_drc.rpt -droute_end_iter 64 -verbose 1
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $out_dir/route_fix_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# ============================================================================
+# Fill and supply
+# ============================================================================
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+check_supply_pins
+if {[info exists mesh_shifts]} { add_mesh_straps $mesh_shifts }
+write_stage routed_fix
