@@ -347,3 +347,76 @@ goals         pass    2 of 2
 
 The run's figures were written under the copy's name (``snap_top``), so
 they were not kept in ``runs/signoff.csv``.
+
+9. Routed-database repair and mesh straps
+=========================================
+
+The whole run's misses (section 8) need new and larger cells on the
+routed top, and two more straps in each pitch of the M8 and M9 mesh.
+``flow/lib/route_fix.tcl`` does both after the swap stage. It reads the
+swap stage's extraction before the SDC, so that the ports count from the
+same reference register as in sign-off, and its first timing report
+agreed with sign-off: setup -39.60 ps in ``func``, hold -12.75 ps
+(``func``) and -16.85 ps (``shift``), 255 slew misses.
+
+The stage was run four times. Each change below came from the report of
+the run before it.
+
+=====  ======================================================  ====================================
+Run    Repair                                                  Outcome
+=====  ======================================================  ====================================
+1      slew repair in both modes (10% margin), setup repair    setup -92.3 ps on the repair's own
+       (10 ps), hold repair in ``func`` and ``shift`` (10 ps)  estimate; stopped in detailed routing
+2      the same, and buffers after the output skids' clock     the gated branches were already
+       gates to bring them to the ungated registers' mean      within 9 ps of the mean (625.6 to
+                                                               646.4 ps against 634.2 ps); no
+                                                               buffer, code taken out; stopped
+3      slew and setup repair without ``HB*`` cells (5% and     setup -1.03 ps, hold +10.0 ps
+       5 ps), hold repair in ``func`` only, setup again        (``func``) and +5.9 ps (``shift``),
+                                                               46 slew misses, on the estimate;
+                                                               detailed routing stopped with
+                                                               DRT-1231 in its third iteration
+4      as run 3, and on DRT-1231 the wires of every net on     running when this record was
+       the named instances taken off and routed again          written
+=====  ======================================================  ====================================
+
+In run 1 the slew repair took ``HB1xp67`` hold buffers as wire buffers on
+the crossbar paths (31 to 40 ps a stage), and setup went from -39.6 to
+-75.9 ps before the setup repair started. Without ``HB*`` cells the slew
+repair left setup at -39.60 ps, and the setup repair reached -6.3 ps.
+The hold repair in ``shift`` mode, whose period is 10 ns, then put two
+``HB4xp67`` (215 ps) on ``out3_ready`` ahead of its output clock gate,
+and ``func`` setup fell to -100.2 ps. Hold repaired in ``func`` alone
+also mended the ``shift`` misses, which are the same scan and trio
+inputs.
+
+Both ring_clk leaves of more than 80 um were split: 3 of the 6
+registers of ``clknet_4_3__leaf_ring_clk_regs`` (98.8 um) and 4 of the 7
+of ``clknet_4_9__leaf_ring_clk_regs`` (121.3 um) have a ``BUFx12f`` of
+their own at their centroid.
+
+Run 3 added 261 cells and routed 742 nets again. Detailed routing kept
+the other nets' wires but worked through the whole die in every
+iteration (iteration 0: 4,907 violations in about 35 minutes; iteration
+1: 617). In iteration 2, after 1 h 33 min, it stopped on the scan inputs
+of ``u_regs.counter_values[82]`` and ``out0_data_reg[22]``::
+
+  [ERROR DRT-1231] Pin u_regs.counter_values\[82\]/SI does not have access point
+  [ERROR DRT-1231] Pin out0_data_reg\[22\]/SI does not have access point
+
+The stage wrote nothing, so run 4 started again from the swap stage's
+database.
+
+The mesh straps were judged on the whole run's database (3d378fb) before
+they went into the stage. OpenROAD's ``analyze_power_grid``, with the
+kit's layer resistances as sign-off gives them and the same feed points,
+read the following with the straps added by ``flow/lib/mesh.tcl`` (1.6 um
+straps, the same vias as the floorplan's):
+
+=================================  ========  ========
+Mesh on M8 and M9, each rail       VDD       VSS
+=================================  ========  ========
+21.6 um pitch (floorplan)          2.48%     2.95%
+10.8 um pitch (one copy)           1.67%     1.88%
+7.2 um pitch (two copies)          1.42%     1.64%
+=================================  ========  ========

@@ -98,6 +98,20 @@ set warnings [regexp -all -inline -line {^.*(?:Warning|Error).*$} $text]
 if {[llength $warnings]} { stop "$sdc_file gave [llength $warnings] warning(s): [join $warnings {; }]" }
 set_propagated_clock [all_clocks]
 
+# Shift mode: scan_en held at the scan flops only
+# OpenSTA passes no rising edge through a clock gate whose test enable is
+# held at 1, which left the gated registers without a clock. The case
+# analysis of scan_en is therefore moved from the port to the SE pins of
+# the scan flops. The clock gates then see their test enable unknown and
+# pass the clock, as they do with it held at 1.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+    if {![llength $scan_flops]} { stop "no SDFH scan flop found" }
+    set_case_analysis 1 [lmap cell $scan_flops { get_pins [get_full_name $cell]/SE }]
+    say "shift       scan_en held at the SE pins of [llength $scan_flops] scan flops"
+}
+
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 # The SRAM has only a typical view, so it takes 10%, as in the partition.

@@ -207,7 +207,41 @@ foreach net [$block getNets] {
 puts "route_fix: $new_cells new cells, [expr {[dict size $before_insts] - [llength $locked]}] moved, resized or fixed, $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $out_dir/congestion_fix.rpt
-detailed_route -output_drc $out_dir/route_fix_drc.rpt -droute_end_iter 64 -verbose 1
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# net that was not changed (two scan inputs in the first run, in its third
+# iteration). The wires of every net on the named instances are then taken
+# off too, and the nets are routed once more.
+proc route_logged {log} {
+    utl::redirectFileBegin $log
+    set failed [catch {detailed_route -output_drc $::out_dir/route_fix_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    utl::redirectFileEnd
+    puts [exec tail -n 30 $log]
+    if {$failed} { return $message }
+    return ""
+}
+
+set failure [route_logged $out_dir/route_fix_drt.log]
+if {[string match *DRT-1231* $failure]} {
+    set text [read [set handle [open $out_dir/route_fix_drt.log]]]
+    close $handle
+    set cleared 0
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} { error "route_fix: no instance for $pin" }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+    }
+    puts "route_fix: DRT-1231, wires of $cleared more nets taken off, routing again"
+    set failure [route_logged $out_dir/route_fix_drt_retry.log]
+}
+if {$failure ne ""} { error "route_fix: detailed routing failed: $failure" }
 if {[check_antennas]} {
     repair_antennas
     detailed_route -output_drc $out_dir/route_fix_drc.rpt -droute_end_iter 64 -verbose 1
