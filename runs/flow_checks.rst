@@ -71,3 +71,15 @@ audit_cells, partition      2 unapproved types     pass, SLVT 14.3%
 
 Not tried: an SLVT share over 28% (the audit's limit is a plain
 comparison), and a fault in the top's chains.
+
+``scripts/flat_timing.tcl`` holds ``scan_en`` at the SE pins of the scan
+flops in ``shift`` mode, in place of the port (``runs/top_closure.rst``,
+section 6). Run in ``shift`` mode on the two synthesised netlists, which
+hold no scan flop, it stopped with exit code 1::
+
+  flat_timing: FAIL: no SDFH scan flop found
+
+On the final netlists of the 3d378fb top it timed all 31,661 ``clk``
+sinks in ``shift`` mode at SS (none without a clock, against 26,623
+before), with setup +587.6 ps and hold +9.4 ps. It still failed there on
+the insertion delay (713.8 ps) and the skew (114.7 ps).
