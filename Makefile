@@ -29,7 +29,7 @@ TOOLS    := $(shell $(YOSYS) -V 2>/dev/null) $(shell openroad -version 2>/dev/nu
 COMMON   := flow/lib/kit.tcl flow/lib/common.tcl
 
 .PHONY: all cells synth-port floorplan-port scan-port global-port place-port abstract-port \
-        cts-port route-port eco-port final-port gds-port cts-top route-top eco-top fix-top final-top gds-top \
+        cts-port route-port eco-port final-port gds-port cts-top route-top eco-top fix-top fixroute-top final-top gds-top \
         synth-top floorplan-top scan-top global-top place-top \
         check-floorplan check-floorplan-port check-floorplan-top audit-port audit-top ci-flow clean FORCE
 
@@ -133,11 +133,17 @@ $$($(1)_DIR)/routed_eco.odb: $$($(1)_DIR)/routed_eco.stamp
 	$$(call run-stage,eco-$(2),$$($(1)_DIR)/logs/routed_eco.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_eco.tcl)
 
-$$($(1)_DIR)/routed_fix.stamp: $$($(1)_DIR)/routed_eco.odb FORCE
-	@$$(STAMP) update $$@ $$< flow/lib/route_fix.tcl flow/lib/mesh.tcl $(COMMON) $$($(1)_SETUP)
-$$($(1)_DIR)/routed_fix.odb: $$($(1)_DIR)/routed_fix.stamp
-	$$(call run-stage,fix-$(2),$$($(1)_DIR)/logs/routed_fix.log,\
+$$($(1)_DIR)/routed_fix_placed.stamp: $$($(1)_DIR)/routed_eco.odb FORCE
+	@$$(STAMP) update $$@ $$< flow/lib/route_fix.tcl $(COMMON) $$($(1)_SETUP)
+$$($(1)_DIR)/routed_fix_placed.odb: $$($(1)_DIR)/routed_fix_placed.stamp
+	$$(call run-stage,fix-$(2),$$($(1)_DIR)/logs/routed_fix_placed.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_fix.tcl)
+
+$$($(1)_DIR)/routed_fix.stamp: $$($(1)_DIR)/routed_fix_placed.odb FORCE
+	@$$(STAMP) update $$@ $$< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl $(COMMON) $$($(1)_SETUP)
+$$($(1)_DIR)/routed_fix.odb: $$($(1)_DIR)/routed_fix.stamp
+	$$(call run-stage,fixroute-$(2),$$($(1)_DIR)/logs/routed_fix.log,\
+	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_fix_wires.tcl)
 
 $$($(1)_DIR)/final.stamp: $$($(1)_DIR)/$$($(1)_FINAL_INPUT).odb FORCE
 	@$$(STAMP) update $$@ $$< flow/lib/final.tcl flow/lib/report.tcl $(COMMON) $$($(1)_SETUP)
@@ -185,7 +191,8 @@ cts-$(2):       $$($(1)_DIR)/cts.odb
 grt-$(2):       $$($(1)_DIR)/grouted.odb
 route-$(2):     $$($(1)_DIR)/routed.odb
 eco-$(2):       $$($(1)_DIR)/routed_eco.odb
-fix-$(2):       $$($(1)_DIR)/routed_fix.odb
+fix-$(2):       $$($(1)_DIR)/routed_fix_placed.odb
+fixroute-$(2):  $$($(1)_DIR)/routed_fix.odb
 final-$(2):     $$($(1)_DIR)/final.odb
 gds-$(2):       $$($(1)_DIR)/final.gds
 endef

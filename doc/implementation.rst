@@ -178,7 +178,9 @@ that the grid generator drew at the old ones. The mesh is then 1.6 um
 straps at a 7.2 um pitch for each rail on both layers. On the 3d378fb
 database, OpenROAD's drop analysis with the same resistances and feed
 points read 1.67% (VDD) and 1.88% (VSS) with one copy at 10.8 um, and
-1.42% and 1.64% with the two copies (``runs/top_closure.rst``).
+1.42% and 1.64% with the two copies, and sign-off's ``ir`` check on that
+database with the two copies passed at the same figures
+(``runs/top_closure.rst``).
 
 3. Clocking
 ===========

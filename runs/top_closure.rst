@@ -420,3 +420,13 @@ Mesh on M8 and M9, each rail       VDD       VSS
 10.8 um pitch (one copy)           1.67%     1.88%
 7.2 um pitch (two copies)          1.42%     1.64%
 =================================  ========  ========
+
+The first row is the whole run's ``ir`` check. With the two copies
+added to that final database, ``signoff run --only ir -j 4`` (a copy of
+the configuration naming that database) passed::
+
+  PASS  ir           2 of 2 items passed, 1613 s
+
+with 1.42% (9.95 mV) on VDD and 1.64% (11.5 mV) on VSS. The stage adds
+the same copies after its routing, so the top's final database carries
+them once the stage has run.

@@ -89,3 +89,7 @@ set mesh_shifts {7.2 14.4}
 
 set fix_slew_margin 5
 set fix_setup_margin 5
+
+# Detailed routing after the repair stopped with DRT-1231 on the scan
+# inputs of these two flops, so all their nets are routed afresh.
+set fix_clear_instances {u_regs.counter_values\[82\] out0_data_reg\[22\]}

@@ -1,20 +1,17 @@
 # ----------------------------------------------------------------------------
 # route_fix.tcl
-# Buffer and sizing repair on the routed database, with incremental routing
+# Buffer and sizing repair on the routed database
 # ----------------------------------------------------------------------------
 
 # The threshold-voltage swaps of route_eco.tcl move no cell and no wire;
 # what they leave (long nets over the slew limit, hold at ports whose
 # partition pins need more delay than any swap gives, setup paths that a
 # faster cell alone does not mend) needs new and larger cells. This stage
-# repairs in each sign-off mode on the extracted parasitics, legalises the
-# new and resized cells with every other cell held in place, takes the
-# wires off each net whose pins changed or moved, and routes those nets
-# again. A block's setup.tcl may add straps to the supply mesh after it
-# (mesh_shifts, flow/lib/mesh.tcl).
+# repairs on the extracted parasitics, legalises the new and resized cells
+# with every other cell held in place and takes the wires off each net
+# whose pins changed or moved; route_fix_wires.tcl routes them again.
 
 source flow/lib/common.tcl
-source flow/lib/mesh.tcl
 
 read_db $out_dir/routed_eco.odb
 read_corner_libraries {SS FF}
@@ -87,7 +84,6 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 report_mode before
-global_route -start_incremental
 
 # Clock leaves with far sinks
 # Global routing gives a leaf net the signal layers (M2 and M3), so a leaf
@@ -192,7 +188,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # ============================================================================
-# Routing of the changed nets
+# Changed nets
 # ============================================================================
 
 set rerouted 0
@@ -206,55 +202,4 @@ foreach net [$block getNets] {
 }
 puts "route_fix: $new_cells new cells, [expr {[dict size $before_insts] - [llength $locked]}] moved, resized or fixed, $rerouted nets to route again"
 
-global_route -end_incremental -congestion_report_file $out_dir/congestion_fix.rpt
-# The router can stop with DRT-1231 (a pin without an access point) on a
-# net that was not changed (two scan inputs in the first run, in its third
-# iteration). The wires of every net on the named instances are then taken
-# off too, and the nets are routed once more.
-proc route_logged {log} {
-    utl::redirectFileBegin $log
-    set failed [catch {detailed_route -output_drc $::out_dir/route_fix_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    utl::redirectFileEnd
-    puts [exec tail -n 30 $log]
-    if {$failed} { return $message }
-    return ""
-}
-
-set failure [route_logged $out_dir/route_fix_drt.log]
-if {[string match *DRT-1231* $failure]} {
-    set text [read [set handle [open $out_dir/route_fix_drt.log]]]
-    close $handle
-    set cleared 0
-    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} { error "route_fix: no instance for $pin" }
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr cleared
-            }
-        }
-    }
-    puts "route_fix: DRT-1231, wires of $cleared more nets taken off, routing again"
-    set failure [route_logged $out_dir/route_fix_drt_retry.log]
-}
-if {$failure ne ""} { error "route_fix: detailed routing failed: $failure" }
-if {[check_antennas]} {
-    repair_antennas
-    detailed_route -output_drc $out_dir/route_fix_drc.rpt -droute_end_iter 64 -verbose 1
-}
-
-# ============================================================================
-# Fill and supply
-# ============================================================================
-
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-check_supply_pins
-if {[info exists mesh_shifts]} { add_mesh_straps $mesh_shifts }
-write_stage routed_fix
+write_stage routed_fix_placed

@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------------
+# route_fix_wires.tcl
+# Routing of the repaired nets, fill and mesh straps
+# ----------------------------------------------------------------------------
+
+source flow/lib/common.tcl
+source flow/lib/mesh.tcl
+
+read_db $out_dir/routed_fix_placed.odb
+read_corner_libraries {SS FF}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitics_model
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+set block [ord::get_db_block]
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The repair stage took the wires off every changed net; the other nets
+# keep theirs.
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+pin_access
+global_route -congestion_report_file $out_dir/congestion_fix.rpt -congestion_iterations 100
+
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# net that was not changed: in one run on two scan inputs, in its third
+# iteration after 1 h 33 min. The wires of every net on the instances that
+# a block's setup names (fix_clear_instances), or that such a stop names,
+# are taken off as well, and the nets routed once more.
+proc clear_instance_nets {names} {
+    set cleared 0
+    foreach name $names {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} { error "route_fix_wires: no instance $name" }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+proc route_logged {log} {
+    utl::redirectFileBegin $log
+    set failed [catch {detailed_route -output_drc $::out_dir/route_fix_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    utl::redirectFileEnd
+    puts [exec tail -n 30 $log]
+    if {$failed} { return $message }
+    return ""
+}
+
+if {![info exists fix_clear_instances]} { set fix_clear_instances {} }
+puts "route_fix_wires: wires of [clear_instance_nets $fix_clear_instances] nets on [llength $fix_clear_instances] named instances taken off"
+set failure [route_logged $out_dir/route_fix_drt.log]
+if {[string match *DRT-1231* $failure]} {
+    set text [read [set handle [open $out_dir/route_fix_drt.log]]]
+    close $handle
+    set names {}
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend names [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
+    puts "route_fix_wires: DRT-1231 on [join $names {, }]; wires of [clear_instance_nets $names] nets taken off, routing again"
+    set failure [route_logged $out_dir/route_fix_drt_retry.log]
+}
+if {$failure ne ""} { error "route_fix_wires: detailed routing failed: $failure" }
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $out_dir/route_fix_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# ============================================================================
+# Fill and supply
+# ============================================================================
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+check_supply_pins
+if {[info exists mesh_shifts]} { add_mesh_straps $mesh_shifts }
+write_stage routed_fix
