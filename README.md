@@ -27,12 +27,18 @@ The partition `csirx_port` is signed off: `signoff run` on its final
 database and GDS ended `SIGNOFF PASS` (27 checks passed; run
 `port_closure`, flow at f2d04a0, RTL frozen at 4eb3131, bench at 5bf1e3b,
 record in `runs/port_closure.rst`). The top `csirx_top` is not signed
-off. It has been routed to GDS on the routed partition's views (run
-`top_closure`, flow at 3d378fb, record in `runs/top_closure.rst`). Its
-first whole `signoff` run had not ended at this commit: of the checks
-that had reported, setup, hold, slew, clock slew and IR drop fail
-(`signoff/pending`), and drc and routing had not reported. Partition figures are from `port_closure`, top
-figures from `top_closure`.
+off. It has been routed to GDS on the routed partition's views, and its
+whole `signoff` run on that GDS (run `top_closure`, flow at 3d378fb)
+ended `SIGNOFF FAIL` with 25 checks passed, drc and routing among them,
+and four failed: slack, electrical, clocks and ir (`signoff/pending`,
+`runs/top_closure.rst` sections 7 and 8). A routed-database repair for
+those four has been written (`flow/lib/route_fix.tcl`,
+`route_fix_wires.tcl`, `mesh.tcl`). Its mesh straps pass `ir` on the
+3d378fb top; its buffers and leaf split reached setup -1.0 ps and hold
++10.0 ps on the repair's own estimate, but its detailed routing has not
+yet run to the end (section 9), so the flow's top at this commit has no
+final database built with it. Partition figures are from
+`port_closure`, top figures from `top_closure`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,34 +49,31 @@ figures from `top_closure`.
 | Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.4 to 232.5 ps at SS (mean 209.2, skew 47.1): its share missed by 2.5 ps. Flat across the routed hierarchy: 528.6 to 713.8 ps at SS (latest an SRAM clock pin in `u_port4`), skew 114.7 ps: 590 ps missed by 124 ps, 100 ps by 15 ps | `port_closure`, `top_closure` |
 | Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_closure` |
 | Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
-| Static IR drop | 1% partition, 2% top | partition 0.78% (VDD) and 0.74% (VSS), fed over its pins; top 2.48% (VDD) and 2.95% (VSS) in its whole run: missed | `port_closure`, `top_closure` |
+| Static IR drop | 1% partition, 2% top | partition 0.78% (VDD) and 0.74% (VSS), fed over its pins; top 2.48% (VDD) and 2.95% (VSS) in its whole run at 3d378fb: missed. With two more M8 and M9 straps in each pitch on that database, `signoff --only ir`: 1.42% and 1.64%, pass | `port_closure`, `top_closure` |
 | Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 16.7% of 27,101 logic instances; routed top: 0 unapproved, SLVT 14.0% of 26,986 | `port_closure`, `top_closure` |
 | Partition size | about 23,000 cells | 21,933 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,340 | synthesis at 4eb3131 |
 | Top size | about 10,000 cells | 17,083 after synthesis (crossbar marker slots) | synthesis at 4eb3131 |
-| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass at both levels in their whole runs; 4 mutants survive in the partition's draw, each explained in `runs/port_closure.rst` | `port_closure`, `top_closure` |
+| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass at both levels in their whole runs; 4 mutants survive in each level's draw, traced in `runs/port_closure.rst` and `runs/top_mutants.rst` | `port_closure`, `top_closure` |
 
 The SRAM has a typical timing view only, which the constraints derate by
 10%.
 
 ### Open items
 
-- The top's whole `signoff` run, to its end: drc and routing have not
-  yet reported on the routed top.
-- The top's IR drop: 2.48% on VDD and 2.95% on VSS against 2%, the worst
-  points over partitions 5 and 1; and clock slew at TT over 60 ps on 7
-  `ring_clk` pins (worst 96.3 ps).
-- The top's misses in the checks of its whole `signoff` run that have
-  reported (`signoff/pending`, `runs/top_closure.rst`): setup -39.6 ps
-  on crossbar paths into the output registers, hold -14.7 ps at FF on the trio and scan inputs of
-  `u_port4`, and slew over 250 ps on 226 pins at SS (worst 584 ps, weak
-  gates driving long wires into output skid 0). The ECO stage's
-  threshold-voltage swaps took setup from -62.7 to -39.6 ps and the slew
-  misses from 332 to 255; the rest needs buffers and a routing ECO on
-  the routed top, which has not been written.
+- The top's routed-database repair, to its end: the repair stage
+  (`make fix-top`) and then its routing stage (`make fixroute-top`),
+  the final stage, GDS and a whole `signoff` run. Its third run added
+  261 cells and took the wires off 742 nets; detailed routing worked
+  through the whole die in each iteration and stopped after 1 h 33 min
+  with DRT-1231 on the scan inputs of two flops, whose nets the routing
+  stage now clears first. Until then the top's setup (-39.6 ps), hold
+  (-14.7 ps at FF), slew (226 pins at SS, worst 584 ps), clock slew
+  (96.3 ps at TT on a `ring_clk` leaf) and IR drop (2.48% and 2.95%)
+  stand as in the whole run at 3d378fb (`signoff/pending`).
 - Flat timing across the hierarchy fails (setup -75.8 ps at SS, hold
-  -25.3 ps at FF). In `shift` mode it cannot time the 26,623 registers
-  behind clock gates, because OpenSTA passes no rising edge through a
-  gate whose test enable is held at 1; sign-off times them.
+  -25.3 ps at FF, on the 3d378fb netlists). In `shift` mode the script
+  now holds `scan_en` at the scan flops, so that OpenSTA passes the
+  clock through the gates and all 31,661 `clk` sinks are timed.
 - Insertion delay across the hierarchy: 590 ps is missed by 124 ps and
   100 ps of skew by 15 ps on the routed top. The top's registers came out
   about 65 ps later after extraction than on the tree stage's estimates.
@@ -81,8 +84,17 @@ The SRAM has a typical timing view only, which the constraints derate by
   partition took about 2 h 15 min at 8 threads from synthesis to its
   views, the top 2 h 56 min from its tree stage to GDS (detailed routing
   1 h 42 min). The partition's whole `signoff` run takes 17 min at
-  `-j 6`. The top's had not ended after 2 h, with DRC 263 of its 352
-  windows through.
+  `-j 6`, the top's 2 h 20 min at `-j 8` (DRC on 352 windows most of it).
+
+### Noticed
+
+- The unpacker's second line record (`next_*`) was never filled in any
+  bench run or in about 1,800 random line starts, so its logic is not
+  exercised and a mutant drawn there survives (`runs/top_mutants.rst`).
+- A top mutant of the line buffer bank's write enable stays hidden only
+  because the SRAM model returns the old word in a write cycle.
+- `global_route -resistance_aware` had not finished after 13 minutes on
+  the top (131 s without).
 
 ## Repository
 
@@ -117,7 +129,8 @@ placement with its floorplan and cell checks, and `signoff run --early`
 at both levels. `.ci/run` calls it.
 
 Other targets: the stages `synth-`, `floorplan-`, `place-`, `cts-`,
-`grt-`, `route-`, `final-` and `gds-` of `port` and `top`,
+`grt-`, `route-`, `eco-`, `final-` and `gds-` of `port` and `top`, the
+top's `fix-top` and `fixroute-top`,
 `abstract-port`, `check-floorplan-port`, `audit-port`, `make checks` (the
 own checks on the final netlists), `make signoff` (every level to GDS,
 the whole `signoff` of each and the own checks) and `make pictures`.
