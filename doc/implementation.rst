@@ -373,25 +373,27 @@ The stages are listed in the following table, with the times of runs
 shared the machine. The partition's views for the top are written from
 its final database, one corner a session.
 
-=========  ==================  =============================================  =========  =========
-Stage      Script              Work                                           Partition  Top
-=========  ==================  =============================================  =========  =========
-synth      ``synth.tcl``       Yosys, flat, register names kept               95 s       53 s
-floorplan  ``floorplan.tcl``   die, rows, tracks, plan, taps, supply grid     54 s       213 s
-scan       ``scan.tcl``        functional flops to ``SDFH``                   18 s       13 s
-global     ``place.tcl``       global placement, chain stitching, checks      52 s       329 s
-placed     ``resize.tcl``      repair, detailed placement, ``func`` timing    61 s       283 s
-timing     ``timing.tcl``      ``shift`` timing                               25 s       22 s
-cts        ``cts.tcl``         tree, SRAM taps, repair at SS and FF           295 s      291 s
-grt        ``route.tcl``       global routing, repair, hold in every mode     579 s      2,372 s
-route      ``detail.tcl``      detailed routing, antennas, fill               5,004 s    6,393 s
-eco        ``route_eco.tcl``   threshold-voltage swaps for hold, setup, slew  302 s      1,256 s
-fix        ``route_fix.tcl``   top only: buffers and sizing, leaf split,
-                               incremental routing, mesh straps               --         (below)
-final      ``final.tcl``       extraction, reports, netlist, DEF              82 s       131 s
-gds        ``gds.sh``          KLayout stream-out with the kit's cells        11 s       114 s
-abstract   ``abstract.tcl``    LEF, then one Liberty view a corner            133 s
-=========  ==================  =============================================  =========  =========
+=========  ========================  =============================================  =========  =========
+Stage      Script                    Work                                           Partition  Top
+=========  ========================  =============================================  =========  =========
+synth      ``synth.tcl``             Yosys, flat, register names kept               95 s       53 s
+floorplan  ``floorplan.tcl``         die, rows, tracks, plan, taps, supply grid     54 s       213 s
+scan       ``scan.tcl``              functional flops to ``SDFH``                   18 s       13 s
+global     ``place.tcl``             global placement, chain stitching, checks      52 s       329 s
+placed     ``resize.tcl``            repair, detailed placement, ``func`` timing    61 s       283 s
+timing     ``timing.tcl``            ``shift`` timing                               25 s       22 s
+cts        ``cts.tcl``               tree, SRAM taps, repair at SS and FF           295 s      291 s
+grt        ``route.tcl``             global routing, repair, hold in every mode     579 s      2,372 s
+route      ``detail.tcl``            detailed routing, antennas, fill               5,004 s    6,393 s
+eco        ``route_eco.tcl``         threshold-voltage swaps for hold, setup, slew  302 s      1,256 s
+fix        ``route_fix.tcl``         top only: buffers and sizing, leaf split,      --         (run)
+                                     legalisation, changed nets' wires taken off
+fixroute   ``route_fix_wires.tcl``   top only: routing, fill, mesh straps           --         not run
+                                     to the end
+final      ``final.tcl``             extraction, reports, netlist, DEF              82 s       131 s
+gds        ``gds.sh``                KLayout stream-out with the kit's cells        11 s       114 s
+abstract   ``abstract.tcl``          LEF, then one Liberty view a corner            133 s
+=========  ========================  =============================================  =========  =========
 
 The ``timing`` times are from an earlier run. The top's global-routing
 stage spends most of its time in hold repair in the ``func`` and
@@ -451,8 +453,11 @@ fix        Top only. Parasitics of the swap stage's extraction, read before the
            -setup`` in ``func`` (5 ps) without ``HB*`` cells, ``repair_timing
            -hold`` in ``func`` (10 ps), a second setup pass. Unchanged cells held
            while the new and resized ones are legalised, wires taken off every
-           net whose pins changed or moved, incremental global routing, detailed
-           routing, fill, two copies of each M8 and M9 strap
+           net whose pins changed or moved
+fixroute   Top only. Global routing as in ``grt``, the nets of the instances in
+           ``fix_clear_instances`` cleared, detailed routing (on DRT-1231, the
+           named instances' nets cleared and routed once more), fill, two
+           copies of each M8 and M9 strap
 all        8 threads, Liberty at SS for L, R and SL, the platform's ``setRC.tcl``
            with clock wires on M5, don't-use list applied
 =========  =========================================================================
