@@ -386,7 +386,7 @@ cts        ``cts.tcl``               tree, SRAM taps, repair at SS and FF       
 grt        ``route.tcl``             global routing, repair, hold in every mode     579 s      2,372 s
 route      ``detail.tcl``            detailed routing, antennas, fill               5,004 s    6,393 s
 eco        ``route_eco.tcl``         threshold-voltage swaps for hold, setup, slew  302 s      1,256 s
-fix        ``route_fix.tcl``         top only: buffers and sizing, leaf split,      --         (run)
+fix        ``route_fix.tcl``         top only: buffers and sizing, leaf split,      --         789 s
                                      legalisation, changed nets' wires taken off
 fixroute   ``route_fix_wires.tcl``   top only: routing, fill, mesh straps           --         not run
                                      to the end

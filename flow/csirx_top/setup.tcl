@@ -92,4 +92,4 @@ set fix_setup_margin 5
 
 # Detailed routing after the repair stopped with DRT-1231 on the scan
 # inputs of these two flops, so all their nets are routed afresh.
-set fix_clear_instances {u_regs.counter_values\[82\] out0_data_reg\[22\]}
+set fix_clear_instances {u_regs.counter_values\\[82\\] out0_data_reg\\[22\\]}
