@@ -388,8 +388,8 @@ route      ``detail.tcl``            detailed routing, antennas, fill           
 eco        ``route_eco.tcl``         threshold-voltage swaps for hold, setup, slew  302 s      1,256 s
 fix        ``route_fix.tcl``         top only: buffers and sizing, leaf split,      --         789 s
                                      legalisation, changed nets' wires taken off
-fixroute   ``route_fix_wires.tcl``   top only: routing, fill, mesh straps           --         not run
-                                     to the end
+fixroute   ``route_fix_wires.tcl``   top only: routing, fill, mesh straps           --         4,254 s
+                                     (14 threads)
 final      ``final.tcl``             extraction, reports, netlist, DEF              82 s       131 s
 gds        ``gds.sh``                KLayout stream-out with the kit's cells        11 s       114 s
 abstract   ``abstract.tcl``          LEF, then one Liberty view a corner            133 s

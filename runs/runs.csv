@@ -28,3 +28,4 @@ top_closure,csirx_top,final,flow,-17.9,-67.7,7.9,,0 router violations,110128,3d3
 top_closure,csirx_top,signoff,func,-39.6,-422.3,-14.7,,see runs/top_closure.rst,110128,3d378fb
 top_closure,csirx_top,signoff whole,func,-39.6,-422.3,-14.7,,drc pass (352 windows),110128,3d378fb
 top_closure,csirx_top,route_fix estimate,func,-1.0,,10.0,,detailed routing stopped (DRT-1231),,bc8e32b
+top_closure,csirx_top,final after route_fix,flow,-1.9,-1.9,10.5,,0 router violations; 61 slew misses,,5961741

@@ -376,8 +376,11 @@ Run    Repair                                                  Outcome
                                                                46 slew misses, on the estimate;
                                                                detailed routing stopped with
                                                                DRT-1231 in its third iteration
-4      as run 3, and on DRT-1231 the wires of every net on     running when this record was
-       the named instances taken off and routed again          written
+4      as run 3, split into a repair stage and a routing       detailed routing ended with no
+       stage; the nets of the two flops that DRT-1231 named    violation (5,812, 664, 578, 6, 0);
+       cleared before routing                                  final stage, ``flow`` mode at SS:
+                                                               setup -1.9 ps, hold +10.5 ps, 61
+                                                               slew misses
 =====  ======================================================  ====================================
 
 In run 1 the slew repair took ``HB1xp67`` hold buffers as wire buffers on
@@ -405,7 +408,16 @@ of ``u_regs.counter_values[82]`` and ``out0_data_reg[22]``::
   [ERROR DRT-1231] Pin out0_data_reg\[22\]/SI does not have access point
 
 The stage wrote nothing, so run 4 started again from the swap stage's
-database.
+database. Its repair stage (``make fix-top``, 789 s on 8 threads) gave
+the same figures as run 3. Its routing stage (``make fixroute-top``) was
+run on 14 threads, to end before the session did, and took 4,254 s; the
+run at the flow's 8 threads has not been made, and its routing can
+differ. The final stage's report of the repaired top, in the flow's own
+mode at SS on its extraction, reads setup -1.9 ps (TNS -1.9 ps) and
+hold +10.5 ps. Slew still misses on 61 pins, worst 560.8 ps at
+``out0_data_reg[77]/D`` (584 ps before), so the slew repair did not
+reach the worst nets into output skid 0. No ``signoff`` run has been
+made on the repaired top yet.
 
 The mesh straps were judged on the whole run's database (3d378fb) before
 they went into the stage. OpenROAD's ``analyze_power_grid``, with the

@@ -34,11 +34,12 @@ and four failed: slack, electrical, clocks and ir (`signoff/pending`,
 `runs/top_closure.rst` sections 7 and 8). A routed-database repair for
 those four has been written (`flow/lib/route_fix.tcl`,
 `route_fix_wires.tcl`, `mesh.tcl`). Its mesh straps pass `ir` on the
-3d378fb top; its buffers and leaf split reached setup -1.0 ps and hold
-+10.0 ps on the repair's own estimate, but its detailed routing has not
-yet run to the end (section 9), so the flow's top at this commit has no
-final database built with it. Partition figures are from
-`port_closure`, top figures from `top_closure`.
+3d378fb top. The repaired top has been routed with no router violation
+and taken through the final stage (routing on 14 threads): in the flow's
+own mode at SS it reads setup -1.9 ps and hold +10.5 ps, with 61 slew
+misses left (worst 560.8 ps). No `signoff` run has been made on it yet
+(section 9). Partition figures are from `port_closure`, top figures from
+`top_closure`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -60,13 +61,12 @@ The SRAM has a typical timing view only, which the constraints derate by
 
 ### Open items
 
-- The top's routed-database repair, to its end: the repair stage
-  (`make fix-top`) and then its routing stage (`make fixroute-top`),
-  the final stage, GDS and a whole `signoff` run. Its third run added
-  261 cells and took the wires off 742 nets; detailed routing worked
-  through the whole die in each iteration and stopped after 1 h 33 min
-  with DRT-1231 on the scan inputs of two flops, whose nets the routing
-  stage now clears first. Until then the top's setup (-39.6 ps), hold
+- A whole `signoff` run on the repaired top (flow at this commit; its
+  routing stage was run on 14 threads, not the flow's 8). The repair
+  added 261 cells and rerouted 742 nets; in the flow's own mode it reads
+  setup -1.9 ps and hold +10.5 ps at SS, and 61 pins still miss the slew
+  limit (worst 560.8 ps at `out0_data_reg[77]/D`), which the slew repair
+  did not reach. Until that run the top's setup (-39.6 ps), hold
   (-14.7 ps at FF), slew (226 pins at SS, worst 584 ps), clock slew
   (96.3 ps at TT on a `ring_clk` leaf) and IR drop (2.48% and 2.95%)
   stand as in the whole run at 3d378fb (`signoff/pending`).
