@@ -67,7 +67,7 @@ endef
 define block-stages
 $(1)_DIR   := $(BUILD)/$(1)
 $(1)_FILES  = $$(shell $(STAMP) files $(3))
-$(1)_ENV   := BLOCK=$(1) OUTPUT_DIR=$(BUILD)/$(1)
+$(1)_ENV   := BLOCK=$(1) OUTPUT_DIR=$(BUILD)/$(1) FLOW_THREADS=$$($(1)_THREADS)
 $(1)_SETUP := flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc flow/cells/dont_use.txt
 
 $$($(1)_DIR)/synth.stamp: FORCE
@@ -134,7 +134,7 @@ $$($(1)_DIR)/routed_eco.odb: $$($(1)_DIR)/routed_eco.stamp
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_eco.tcl)
 
 $$($(1)_DIR)/routed_fix_placed.stamp: $$($(1)_DIR)/routed_eco.odb FORCE
-	@$$(STAMP) update $$@ $$< flow/lib/route_fix.tcl $(COMMON) $$($(1)_SETUP)
+	@$$(STAMP) update $$@ $$< flow/lib/route_fix.tcl flow/lib/slew_repeaters.tcl $(COMMON) $$($(1)_SETUP)
 $$($(1)_DIR)/routed_fix_placed.odb: $$($(1)_DIR)/routed_fix_placed.stamp
 	$$(call run-stage,fix-$(2),$$($(1)_DIR)/logs/routed_fix_placed.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_fix.tcl)
@@ -200,6 +200,12 @@ endef
 # The database that the final stage reads: the partition's threshold-voltage
 # swaps, and at the top the repair with buffers and the added mesh straps
 # after them (its setup.tcl names the same input as final_input)
+# Threads of each block's OpenROAD stages, fixed so that a run repeats:
+# the partition's signed-off run was made on 8; the top's detailed routing
+# of the whole die is the longest stage of the flow, and it runs alone
+csirx_port_THREADS := 8
+csirx_top_THREADS  := 12
+
 csirx_port_FINAL_INPUT := routed_eco
 csirx_top_FINAL_INPUT  := routed_fix
 

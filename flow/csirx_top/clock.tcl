@@ -46,6 +46,12 @@ set cts_args {
 # partition's own mean insertion at SS after routing (209.2 ps,
 # build/csirx_port/final_latency.rpt).
 #
+# The trunk's last buffer drove the first spine buffer of the east side
+# over 206 um, mostly on M4, and its input edge reached 297 ps at SS in
+# the extracted routed top, over the 250 ps limit (flow at b0f9d54). A
+# side whose first pin lies more than spine_reach um from that buffer
+# gets BUFx24 lead buffers on the way.
+#
 # ring_clk gets a trunk of its own from its pin on the west edge to its
 # tree's root above the partitions: unbuffered, that wire reached the root
 # with 844 ps of slew on global-route estimates.
@@ -59,6 +65,7 @@ set clock_trunk {
     block_pin       clk
     spine_y         158
     spine_buffer    BUFx24_ASAP7_75t_SL
+    spine_reach     120
     pad_buffer      BUFx4_ASAP7_75t_SL
     root_pad_buffer BUFx4_ASAP7_75t_SL
     corner          SS

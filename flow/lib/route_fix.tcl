@@ -138,6 +138,21 @@ foreach net [$block getNets] {
               [$net getName] $reach $count [llength $sinks] $split {*}$location]
 }
 
+# Long nets over the slew or capacitance limit on the extracted
+# parasitics get repeaters by distance (flow/lib/slew_repeaters.tcl)
+# before the sizing repair, which sees them on estimates.
+source flow/lib/slew_repeaters.tcl
+set slew_names {}
+foreach mode {func shift} {
+    load_mode $mode
+    set names [limit_violators $out_dir/fix_limits_$mode.rpt]
+    puts "route_fix: $mode, [llength $names] pins over the slew or capacitance limit"
+    lappend slew_names {*}$names
+}
+set slew_nets [limit_nets [lsort -unique $slew_names]]
+puts "route_fix: [dict size $slew_nets] signal nets get repeaters"
+add_slew_repeaters $slew_nets
+
 # Hold buffers stay out of slew and setup repair, which otherwise took
 # HB1xp67 as wire buffers on crossbar paths (31 to 40 ps a stage).
 set hold_cells [get_lib_cells */HB*]
@@ -186,6 +201,7 @@ set new_cells [expr {[llength [$block getInsts]] - [dict size $before_insts]}]
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+report_repeater_moves
 
 # ============================================================================
 # Changed nets

@@ -153,7 +153,8 @@ proc detach_block_clocks {spec} {
 
 # After the trunk: a spine each way from the trunk's end at x (dbu), at
 # height spine_y, with a buffer above each block's pin that drives the pin
-# and the next spine buffer
+# and the next spine buffer. With spine_reach, lead buffers break a long
+# first span.
 proc build_block_branch {spec input x} {
     array set trunk $spec
     set dbu [[ord::get_db_block] getDefUnits]
@@ -166,17 +167,44 @@ proc build_block_branch {spec input x} {
     }
     set nets {}
     set ::trunk_block_spines {}
+    # With spine_reach UM, a side whose first pin lies farther than that
+    # from the trunk's last buffer gets lead buffers on the way, evenly
+    # spaced at the spine's height
+    set driver [$input getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] dx dy
+    } else {
+        set dx $x
+    }
     foreach side {west east} order {-decreasing -increasing} {
         set previous $input
         set index 0
-        foreach entry [lsort -integer -index 0 $order [set $side]] {
+        set leader ""
+        set entries [lsort -integer -index 0 $order [set $side]]
+        if {[info exists trunk(spine_reach)] && [llength $entries]} {
+            set first [lindex $entries 0 0]
+            set span [expr {abs($first - $dx)}]
+            set leads [expr {int(ceil(double($span) / ($trunk(spine_reach) * $dbu))) - 1}]
+            for {set i 1} {$i <= $leads} {incr i} {
+                set lx [expr {$dx + double($i) / ($leads + 1) * ($first - $dx)}]
+                set previous [trunk_buffer $trunk(spine_buffer) clk_spine_${side}_lead_$i $lx $y $previous]
+                if {$i == 1} { set leader clk_spine_${side}_lead_1 }
+                lappend nets $previous
+            }
+            if {$leads > 0} {
+                puts [format "cts: %d lead buffers on the %s spine, %.1f um from the trunk's last buffer to its first pin" \
+                    $leads $side [expr {double($span) / $dbu}]]
+            }
+        }
+        foreach entry $entries {
             lassign $entry px term
             set previous [trunk_buffer $trunk(spine_buffer) clk_spine_${side}_$index $px $y $previous]
-            if {$index == 0} { lappend ::trunk_block_spines clk_spine_${side}_0 }
+            if {$index == 0 && $leader eq ""} { set leader clk_spine_${side}_0 }
             lappend nets $previous
             $term connect $previous
             incr index
         }
+        if {$leader ne ""} { lappend ::trunk_block_spines $leader }
     }
     return $nets
 }
