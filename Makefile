@@ -134,7 +134,7 @@ $$($(1)_DIR)/routed_eco.odb: $$($(1)_DIR)/routed_eco.stamp
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_eco.tcl)
 
 $$($(1)_DIR)/routed_fix_placed.stamp: $$($(1)_DIR)/routed_eco.odb FORCE
-	@$$(STAMP) update $$@ $$< flow/lib/route_fix.tcl flow/lib/slew_repeaters.tcl $(COMMON) $$($(1)_SETUP)
+	@$$(STAMP) update $$@ $$< flow/lib/route_fix.tcl flow/lib/slew_repeaters.tcl flow/lib/clock_balance.tcl flow/lib/trunk.tcl $(COMMON) $$($(1)_SETUP)
 $$($(1)_DIR)/routed_fix_placed.odb: $$($(1)_DIR)/routed_fix_placed.stamp
 	$$(call run-stage,fix-$(2),$$($(1)_DIR)/logs/routed_fix_placed.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_fix.tcl)

@@ -214,7 +214,11 @@ tree builder makes for the top's own registers. The partitions' clk pins
 are not sinks of that tree. A spine runs each way from the trunk's end at
 158 um, one ``BUFx24`` above each partition's clock pin driving the pin
 and the next spine buffer, and ``BUFx4`` pads bring every pin to within
-15 ps of the latest. A chain of ``BUFx4`` between the trunk's end and the
+15 ps of the latest. A side whose first pin lies more than 120 um from the
+trunk's last buffer gets ``BUFx24`` lead buffers on the way
+(``spine_reach``): unbroken, the east side's first span of 206 um reached
+its spine buffer with 297 ps of slew at SS on the extracted top (flow at
+b0f9d54). A chain of ``BUFx4`` between the trunk's end and the
 tree's root then delays the top's registers until their mean insertion is
 the partition's own routed mean (209.2 ps at SS) behind the pins' mean. The tree
 builder alone put the pins at 440 to 460 ps and the top's registers at 655
@@ -370,7 +374,9 @@ changes, which a stamp of content hashes records for each stage.
 
 The stages are listed in the following table, with the times of runs
 ``port_closure`` and ``top_closure`` on 8 threads, while other runs
-shared the machine. The partition's views for the top are written from
+shared the machine. The top's stages run on 12 threads since 5703b7c
+(``csirx_top_THREADS`` in the ``Makefile``); the partition's stay on 8,
+the count of its signed-off run. The partition's views for the top are written from
 its final database, one corner a session.
 
 =========  ========================  =============================================  =========  =========
@@ -386,8 +392,11 @@ cts        ``cts.tcl``               tree, SRAM taps, repair at SS and FF       
 grt        ``route.tcl``             global routing, repair, hold in every mode     579 s      2,372 s
 route      ``detail.tcl``            detailed routing, antennas, fill               5,004 s    6,393 s
 eco        ``route_eco.tcl``         threshold-voltage swaps for hold, setup, slew  302 s      1,256 s
-fix        ``route_fix.tcl``         top only: buffers and sizing, leaf split,      --         789 s
-                                     legalisation, changed nets' wires taken off
+fix        ``route_fix.tcl``         top only: partition clock pins balanced,       --         789 s
+                                     leaf split, repeaters by distance, buffers
+                                     and sizing, legalisation, changed nets'
+                                     wires taken off (time before the pin
+                                     balance and the repeaters)
 fixroute   ``route_fix_wires.tcl``   top only: routing, fill, mesh straps           --         4,254 s
                                      (14 threads)
 final      ``final.tcl``             extraction, reports, netlist, DEF              82 s       131 s
@@ -447,9 +456,18 @@ global     Density 0.62 (partition) and 0.55 (top), layers M2 to M6 (partition)
 placed     ``repair_design``, ``repair_timing -setup`` to a 20 ps margin,
            ``detailed_placement``, ``optimize_mirroring``, regions removed
 fix        Top only. Parasitics of the swap stage's extraction, read before the
-           SDC. A clock leaf whose farthest register lies over 80 um from its
-           driver gets a ``BUFx12f`` for the registers beyond 40 um.
-           ``repair_design`` in both modes (5% margin) and ``repair_timing
+           SDC. The partitions' ``clk`` pins, measured once at SS and FF, each
+           get ``BUFx4`` pads where they are early at both corners, as many as
+           fit their gap at both without passing the latest pin by over 7.5 ps
+           (``clock_balance.tcl``). A clock leaf whose farthest register lies over 80 um from its
+           driver gets a ``BUFx12f`` for the registers beyond 40 um. Each
+           signal net with a pin over the slew or capacitance limit in
+           either mode (``report_check_types``, a line that does not parse
+           stops the stage) gets repeaters by distance
+           (``slew_repeaters.tcl``): loads over 50 um from the driver get a
+           chain of ``BUFx6f`` (SLVT), one every 50 um on the line to their
+           centroid; a net with every load within 50 um gets one ``BUFx12f``
+           after its driver. ``repair_design`` in both modes (5% margin) and ``repair_timing
            -setup`` in ``func`` (5 ps) without ``HB*`` cells, ``repair_timing
            -hold`` in ``func`` (10 ps), a second setup pass. Unchanged cells held
            while the new and resized ones are legalised, wires taken off every
@@ -458,7 +476,7 @@ fixroute   Top only. Global routing as in ``grt``, the nets of the instances in
            ``fix_clear_instances`` cleared, detailed routing (on DRT-1231, the
            named instances' nets cleared and routed once more), fill, two
            copies of each M8 and M9 strap
-all        8 threads, Liberty at SS for L, R and SL, the platform's ``setRC.tcl``
+all        8 threads (partition) and 12 (top), Liberty at SS for L, R and SL, the platform's ``setRC.tcl``
            with clock wires on M5, don't-use list applied
 =========  =========================================================================
 

@@ -85,6 +85,16 @@ foreach inst [$block getInsts] {
 
 report_mode before
 
+# The hardened blocks' clock pins, balanced again on the extracted
+# parasitics (flow/lib/clock_balance.tcl). Hold and setup repair below
+# see the new arrivals.
+if {[info exists clock_trunk] && [dict exists $clock_trunk block_pin]} {
+    source flow/lib/trunk.tcl
+    source flow/lib/clock_balance.tcl
+    load_mode func
+    balance_block_pins $clock_trunk
+}
+
 # Clock leaves with far sinks
 # Global routing gives a leaf net the signal layers (M2 and M3), so a leaf
 # whose registers lie far apart reaches its farthest ones with a slow
