@@ -218,7 +218,11 @@ and the next spine buffer, and ``BUFx4`` pads bring every pin to within
 trunk's last buffer gets ``BUFx24`` lead buffers on the way
 (``spine_reach``): unbroken, the east side's first span of 206 um reached
 its spine buffer with 297 ps of slew at SS on the extracted top (flow at
-b0f9d54). A chain of ``BUFx4`` between the trunk's end and the
+b0f9d54). Routed, the spines' stages come out slower than estimated,
+the east side more than the west, and the repair stage on the routed
+database pads the pins again from one measurement of their arrivals at
+SS and FF on the extracted parasitics (``clock_balance.tcl``). A chain
+of ``BUFx4`` between the trunk's end and the
 tree's root then delays the top's registers until their mean insertion is
 the partition's own routed mean (209.2 ps at SS) behind the pins' mean. The tree
 builder alone put the pins at 440 to 460 ps and the top's registers at 655

@@ -29,3 +29,7 @@ top_closure,csirx_top,signoff,func,-39.6,-422.3,-14.7,,see runs/top_closure.rst,
 top_closure,csirx_top,signoff whole,func,-39.6,-422.3,-14.7,,drc pass (352 windows),110128,3d378fb
 top_closure,csirx_top,route_fix estimate,func,-1.0,,10.0,,detailed routing stopped (DRT-1231),,bc8e32b
 top_closure,csirx_top,final after route_fix,flow,-1.9,-1.9,10.5,,0 router violations; 61 slew misses,,5961741
+clean_rebuild,csirx_port,final,flow,5.2,0.0,2.8,0,0 router violations,9546,5703b7c
+clean_rebuild,csirx_port,signoff whole,all,5.6,0.0,2.8,,drc pass,9546,5703b7c
+clean_rebuild,csirx_top,cts,flow,12.2,0.0,6.6,,not routed,109944,5703b7c
+clean_rebuild,csirx_top,global route,flow,-20.6,-518.8,3.6,,not routed,110097,5703b7c

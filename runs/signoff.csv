@@ -7,11 +7,11 @@ csirx_port,core_area_um2,17363
 csirx_port,die_area_um2,17688
 csirx_port,excepted_endpoints,282
 csirx_port,exceptions,12
-csirx_port,hold_slack_ns,0.002728
+csirx_port,hold_slack_ns,0.002822
 csirx_port,max_delays_ns,0.909
 csirx_port,period_ns,0.909
-csirx_port,power_mw,34.7118
-csirx_port,setup_slack_ns,0.008375
+csirx_port,power_mw,34.7074
+csirx_port,setup_slack_ns,0.00562
 csirx_port,synth_cells,22340
 csirx_port,timed_endpoints,20296
-csirx_port,wire_length_um,191891
+csirx_port,wire_length_um,191842

@@ -1,0 +1,139 @@
+==========================================================================
+Clean rebuild: both levels from a new checkout on a new machine
+==========================================================================
+
+.. Run clean_rebuild: every stage from an empty build folder, flow at
+   5703b7c and after
+
+The build folder of the earlier runs was lost with its machine. Both
+levels were built again from an empty ``build/`` on a new machine of the
+same kind (15 cores, 48 GiB), with the RTL of 4eb3131 unchanged. The top's
+flow was changed before its stages ran (section 2).
+
+1. Partition
+============
+
+``make -j3 build/csirx_port/final.gds abstract-port`` took 1 h 47 min 52 s
+of wall time from synthesis to the three Liberty views, on 8 threads, with
+``make test`` running beside it for part of the time. Stage times
+(``build/csirx_port/logs/times.txt``)::
+
+  synth-port 93 s          cts-port 180 s         eco-port 318 s
+  floorplan-port 51 s      grt-port 581 s         final-port 100 s
+  scan-port 17 s           timing-port-shift 23 s gds-port 14 s
+  global-port 43 s         route-port 4966 s      abstract-port 9 s
+  place-port 53 s                                 abstract-port-SS/TT/FF 45, 46, 50 s
+
+The result is close to run ``port_closure`` but not the same database,
+although both ran on 8 threads from the same committed inputs: the
+routed partition's figures moved by a few picoseconds. The cause was not
+traced; the earlier machine is gone, so the two could not be compared
+stage by stage.
+
+=================================  ===================  ===================
+Figure                             ``port_closure``     this run
+=================================  ===================  ===================
+``clk`` insertion at SS (routed)   185.4 to 232.5 ps    184.9 to 231.9 ps
+``clk`` mean at SS, skew           209.2 ps, 47.1 ps    209.1 ps, 47.0 ps
+``clk`` insertion at FF            123.2 to 156.7 ps    122.8 to 156.2 ps
+``signoff`` setup, hold            +8.4 ps, +2.7 ps     +5.6 ps, +2.8 ps
+``signoff`` power                  34.71 mW             34.71 mW
+Wire length                        191,891 um           191,842 um
+=================================  ===================  ===================
+
+``signoff run signoff/csirx_port.toml -j 4 --record`` on this database
+and GDS ended in 2,366 s (39 min, beside the top's placement stages)::
+
+  SIGNOFF PASS csirx_port: 27 passed; not applicable: frozen, antenna,
+  rebuilt, levels, goals, faults, record
+
+The partition's own insertion share of 230 ps is missed by 1.9 ps in
+this run (``build/csirx_port/final_latency.rpt``).
+
+2. Top: changes before the rebuild
+==================================
+
+Three changes were made to the top's flow before its stages ran, each
+from a figure of the repaired top of b0f9d54, measured by extraction of
+its routed database before that build was lost:
+
+- The repair stage's sizing repair works on the platform's wire estimate
+  (32 ohm and 0.17 fF a micron); long nets that the router put on M2 to
+  M4 read about 50 ohm and 0.33 fF a micron extracted, and 61 pins stayed
+  over the 250 ps slew limit (worst 560.8 ps, a ``BUFx24`` driving 150 um
+  to ``out0_data_reg[77]/D``). The repair stage now gives each signal net
+  with a pin over the slew or capacitance limit on the extracted
+  parasitics repeaters by distance (``flow/lib/slew_repeaters.tcl``).
+  Tried on the b0f9d54 database as a stage of its own, the rule gave 69
+  repeaters and 3 driver buffers on 37 nets, 109 nets to route again;
+  that stage was not routed. Folded into the repair stage, it needs no
+  second routing of the whole die.
+- The trunk's last buffer drove the east spine's first buffer over
+  206 um, and its input edge read 297 ps at SS. A spine side whose first
+  pin lies over 120 um from the trunk's last buffer now gets ``BUFx24``
+  lead buffers (``spine_reach`` in ``flow/csirx_top/clock.tcl``).
+- The top's OpenROAD stages run on 12 threads (``csirx_top_THREADS``);
+  detailed routing of the whole die is the longest stage.
+
+One more change went in while the top's detailed routing ran, from the
+probe of section 3: the repair stage rebalances the partitions' clock
+pins on the extracted parasitics (``flow/lib/clock_balance.tcl``).
+
+3. Top: stages run
+==================
+
+``make build/csirx_top/final.gds`` from the partition's views (flow at
+5703b7c for the stages up to global routing; the repair stage reads the
+files as they stand when it starts). Stage times on 12 threads, the
+partition's ``signoff`` run beside the placement stages::
+
+  synth-top 60 s           place-top 529 s
+  floorplan-top 296 s      cts-top 461 s
+  scan-top 17 s            grt-top 1936 s
+  global-top 860 s
+
+The tree stage built one lead buffer on the east spine (207.4 um from the
+trunk's last buffer to the first pin), padded the six ``clk`` pins to
+within 14.1 ps of 378.4 ps at SS with 15 ``BUFx4``, and delayed the top's
+tree with 8 more until its registers' mean was 575.4 ps against a target
+of 570.5 ps. Its reports::
+
+  clk   SS registers 4229 latency 556.4 to 595.3 ps mean 575.4 skew 38.9
+  clk   FF registers 4229 latency 377.9 to 409.6 ps mean 391.5 skew 31.8
+  setup +12.2 ps, hold +6.6 ps (flow mode, placement estimates)
+
+Global routing ended at setup -20.6 ps (TNS -518.8 ps) and hold +3.6 ps
+in the flow's mode, against -43.4 ps and +7.6 ps at 3d378fb.
+
+A probe (not a flow stage) read the tree stage's database with placement
+estimates and again after global routing with its estimates, and
+measured the clock's rise at each partition's ``clk`` pin:
+
+=========  ==================  ==================
+Pin        SS place / routed   FF place / routed
+=========  ==================  ==================
+u_port0    357.7 / 364.7 ps    261.1 / 262.2 ps
+u_port1    355.2 / 359.7 ps    252.4 / 251.2 ps
+u_port2    365.1 / 364.6 ps    251.7 / 245.6 ps
+u_port3    366.3 / 395.2 ps    257.6 / 279.0 ps
+u_port4    355.7 / 390.0 ps    258.0 / 284.6 ps
+u_port5    366.0 / 402.1 ps    275.0 / 302.8 ps
+=========  ==================  ==================
+
+The three pins east of the trunk come out 29 to 36 ps later at SS on the
+routed estimates: each stage of the east spine is slower than estimated
+(lead buffer to ``clk_spine_east_0`` 61.7 ps against 41.5 ps), while the
+west spine's stages moved by 1 to 4 ps. At FF the pins spread over
+57.2 ps, more than at SS (42.4 ps), because the pads that balance them at
+SS are cells, whose delay shrinks at FF, and the spines' extra delay is
+wire, which does not. The repair stage's rebalance therefore measures
+both corners on the extracted parasitics and pads only a pin that is
+early at both. A first form of it re-measured after each step. Tried on
+the global-routing stage's database with its estimates, it overshot: in
+five rounds the latest pin went from 408.9 to 464.6 ps, and pins that
+got no pad moved as well. Tried on placement estimates, one threshold
+voltage swap of a pad on ``u_port4`` moved ``u_port5``'s pin by 31.6 ps:
+a change to the netlist drops the parasitics of the nets it touches, and
+a spine net read without its wire. The committed form plans every pad
+from one measurement, and on the tree stage's database (pins balanced on
+placement estimates) it adds none.

@@ -26,19 +26,28 @@ scripts/routed_picture.py).*
 The partition `csirx_port` is signed off: `signoff run` on its final
 database and GDS ended `SIGNOFF PASS` (27 checks passed; run
 `port_closure`, flow at f2d04a0, RTL frozen at 4eb3131, bench at 5bf1e3b,
-record in `runs/port_closure.rst`). The top `csirx_top` is not signed
-off. It has been routed to GDS on the routed partition's views, and its
-whole `signoff` run on that GDS (run `top_closure`, flow at 3d378fb)
-ended `SIGNOFF FAIL` with 25 checks passed, drc and routing among them,
-and four failed: slack, electrical, clocks and ir (`signoff/pending`,
-`runs/top_closure.rst` sections 7 and 8). A routed-database repair for
-those four has been written (`flow/lib/route_fix.tcl`,
-`route_fix_wires.tcl`, `mesh.tcl`). Its mesh straps pass `ir` on the
-3d378fb top. The repaired top has been routed with no router violation
-and taken through the final stage (routing on 14 threads): in the flow's
-own mode at SS it reads setup -1.9 ps and hold +10.5 ps, with 61 slew
-misses left (worst 560.8 ps). No `signoff` run has been made on it yet
-(section 9). Partition figures are from `port_closure`, top figures from
+record in `runs/port_closure.rst`). Built again from a clean checkout on
+a new machine (run `clean_rebuild`, flow at 5703b7c, partition flow
+unchanged since f2d04a0), it passed its whole `signoff` run again
+(27 checks; setup +5.6 ps, hold +2.8 ps; `runs/clean_rebuild.rst`).
+
+The top `csirx_top` is not signed off. Its last whole `signoff` run
+(run `top_closure`, flow at 3d378fb) ended `SIGNOFF FAIL` with 25 checks
+passed, drc and routing among them, and four failed: slack, electrical,
+clocks and ir (`signoff/pending`, `runs/top_closure.rst` sections 7
+and 8). A routed-database repair for those four was written
+(`flow/lib/route_fix.tcl`, `route_fix_wires.tcl`, `mesh.tcl`); its mesh
+straps pass `ir` on the 3d378fb top, and the repaired top of b0f9d54
+read setup -1.9 ps and hold +10.5 ps at SS in the flow's own mode, with
+61 slew misses left (section 9). That build was lost with its machine
+before any `signoff` run on it. The repair stage now also rebalances the
+partitions' clock pins on the extracted parasitics
+(`flow/lib/clock_balance.tcl`) and puts repeaters by distance on the
+nets still over the slew limit (`flow/lib/slew_repeaters.tcl`), and a
+lead buffer breaks the clock spine's long first span. The top is being
+rebuilt with these changes on 12 threads (run `clean_rebuild`, section
+2); it has not reached GDS in this run. Partition figures below are from
+`port_closure` unless `clean_rebuild` is named, top figures from
 `top_closure`.
 
 | Target | Specification | Measured | Run |
@@ -61,30 +70,37 @@ The SRAM has a typical timing view only, which the constraints derate by
 
 ### Open items
 
-- A whole `signoff` run on the repaired top (flow at this commit; its
-  routing stage was run on 14 threads, not the flow's 8). The repair
-  added 261 cells and rerouted 742 nets; in the flow's own mode it reads
-  setup -1.9 ps and hold +10.5 ps at SS, and 61 pins still miss the slew
-  limit (worst 560.8 ps at `out0_data_reg[77]/D`), which the slew repair
-  did not reach. Until that run the top's setup (-39.6 ps), hold
-  (-14.7 ps at FF), slew (226 pins at SS, worst 584 ps), clock slew
-  (96.3 ps at TT on a `ring_clk` leaf) and IR drop (2.48% and 2.95%)
-  stand as in the whole run at 3d378fb (`signoff/pending`).
+- A whole `signoff` run on a repaired top. The repaired top of b0f9d54
+  (261 cells added, 742 nets rerouted; setup -1.9 ps and hold +10.5 ps at
+  SS in the flow's own mode, 61 slew misses left) was lost with its
+  machine before that run. The top is being built again from a clean
+  checkout with the repair stage of this commit (run `clean_rebuild`).
+  Until a run on it, the top's setup (-39.6 ps), hold (-14.7 ps at FF),
+  slew (226 pins at SS, worst 584 ps), clock slew (96.3 ps at TT on a
+  `ring_clk` leaf) and IR drop (2.48% and 2.95%) stand as in the whole
+  run at 3d378fb (`signoff/pending`).
+- The repair stage's new parts (the partitions' clock pins rebalanced
+  on the extracted parasitics, repeaters by distance) and the spine's
+  lead buffer have not yet been through detailed routing and extraction.
 - Flat timing across the hierarchy fails (setup -75.8 ps at SS, hold
   -25.3 ps at FF, on the 3d378fb netlists). In `shift` mode the script
   now holds `scan_en` at the scan flops, so that OpenSTA passes the
   clock through the gates and all 31,661 `clk` sinks are timed.
 - Insertion delay across the hierarchy: 590 ps is missed by 124 ps and
-  100 ps of skew by 15 ps on the routed top. The top's registers came out
-  about 65 ps later after extraction than on the tree stage's estimates.
+  100 ps of skew by 15 ps on the routed top of 3d378fb. The partitions'
+  `clk` pins alone stand at 355 to 366 ps at SS on the rebuilt top's
+  placement estimates, over the top's 340 ps, and spread to 359.7 to
+  402.1 ps on its global-route estimates (`runs/clean_rebuild.rst`).
   The partition's own share of 230 ps is missed by 2.5 ps after three
-  attempts at its tree.
+  attempts at its tree (1.9 ps in its clean rebuild).
 - `make signoff` has not been run from a clean checkout to the end, so
-  its time is not known. In runs `port_closure` and `top_closure` the
-  partition took about 2 h 15 min at 8 threads from synthesis to its
-  views, the top 2 h 56 min from its tree stage to GDS (detailed routing
-  1 h 42 min). The partition's whole `signoff` run takes 17 min at
-  `-j 6`, the top's 2 h 20 min at `-j 8` (DRC on 352 windows most of it).
+  its whole time is not known. In run `clean_rebuild` the partition took
+  1 h 48 min from synthesis to its views on 8 threads and its whole
+  `signoff` 39 min at `-j 4`; the top took 69 min from synthesis to the
+  end of global routing on 12 threads. Its detailed routing took 1 h
+  42 min on 8 threads at 3d378fb, the repair's routing 71 min on 14
+  threads at b0f9d54, and its whole `signoff` 2 h 20 min at `-j 8`.
+  The sum is more than one working session of eight hours.
 
 ### Noticed
 
