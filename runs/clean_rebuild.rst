@@ -83,14 +83,14 @@ pins on the extracted parasitics (``flow/lib/clock_balance.tcl``).
 ==================
 
 ``make build/csirx_top/final.gds`` from the partition's views (flow at
-5703b7c for the stages up to global routing; the repair stage reads the
-files as they stand when it starts). Stage times on 12 threads, the
+5703b7c; the repair stage read the files of 2b59d15, which were committed
+while detailed routing ran and which a stage reads when it starts). Stage times on 12 threads, the
 partition's ``signoff`` run beside the placement stages::
 
-  synth-top 60 s           place-top 529 s
-  floorplan-top 296 s      cts-top 461 s
+  synth-top 60 s           place-top 529 s        eco-top 1279 s
+  floorplan-top 296 s      cts-top 461 s          fix-top 990 s
   scan-top 17 s            grt-top 1936 s
-  global-top 860 s
+  global-top 860 s         route-top 6958 s
 
 The tree stage built one lead buffer on the east spine (207.4 um from the
 trunk's last buffer to the first pin), padded the six ``clk`` pins to
@@ -137,3 +137,63 @@ a change to the netlist drops the parasitics of the nets it touches, and
 a spine net read without its wire. The committed form plans every pad
 from one measurement, and on the tree stage's database (pins balanced on
 placement estimates) it adds none.
+
+Detailed routing (``route-top``) took 6,958 s on 12 threads and ended
+with no violation after seven iterations (13,048 after the first, 2,290
+after the second, 46 after the fourth). At 3d378fb, on 8 threads, the
+first iteration had left 4,907 and the second 617; the cause of the
+difference was not traced.
+
+The swap stage (``eco-top``, 1,279 s) read the extracted routed top::
+
+  before  func   setup -51.63 ps  hold -0.34 ps  slew misses 228
+  after   func   setup -28.32 ps  hold +1.07 ps  slew misses 175
+  after   shift  setup +588.52 ps hold +6.01 ps  slew misses 175
+  1,354 cells swapped
+
+No pin on a clock net was among the 175 over the slew limit, so the
+east spine's lead buffer took its first span off the list.
+
+The repair stage (``fix-top``) measured the partitions' ``clk`` pins on
+the swap stage's extraction and planned one ``BUFx4`` pad on each of the
+three western pins::
+
+  pin      SS (early by)     FF (early by)    pads  expected SS / FF
+  u_port0  340.5 (44.1) ps   252.0 (45.5) ps  1     375.5 / 270.9 ps
+  u_port1  341.7 (42.9) ps   246.2 (51.2) ps  1     376.4 / 264.6 ps
+  u_port2  342.5 (42.2) ps   236.8 (60.6) ps  1     378.8 / 256.6 ps
+  u_port3  372.7 (11.9) ps   269.2 (28.2) ps  0
+  u_port4  378.8 ( 5.8) ps   284.9 (12.6) ps  0
+  u_port5  384.6 ( 0.0) ps   297.4 ( 0.0) ps  0
+
+The plan takes the spread from 44.1 to 11.9 ps at SS and from 60.6 to
+40.8 ps at FF; the measurement after routing is still to be made. The
+stage then split four ``ring_clk`` leaves and gave the 69 signal nets
+with a pin over the slew or capacitance limit 138 repeaters and 2 driver
+buffers (the longest, ``net13137``, 196.9 um to its far load, three
+repeaters).
+
+The repair then read, with the extraction for the nets it did not touch
+and estimates for those it did::
+
+  repaired  func   setup +2.68 ps    hold +10.02 ps  slew misses 10
+  repaired  shift  setup +588.52 ps  hold +10.56 ps  slew misses 10
+  296 new cells, 764 nets to route again; largest move of a repeater
+  in legalisation 63.0 um
+
+The stage took 990 s. Its routing stage
+(``fixroute-top``) was started and had not ended when this record was
+written; the working session ended before it could. The final stage,
+the GDS, the top's whole ``signoff`` run and the own checks on the
+rebuilt top have not been run.
+
+4. Time of a full build
+=======================
+
+From these stage times, a ``make signoff`` from a clean checkout needs
+about 1 h 48 min for the partition, 3 h 43 min for the top from
+synthesis through the repair stage, about 1 h 10 min more for the
+repair's routing (71 min on 14 threads at b0f9d54) and the final and
+GDS stages, and then the two whole ``signoff`` runs (39 min and about
+2 h 20 min) and the own checks: more than one working session of eight
+hours. No run of it from end to end has been made.

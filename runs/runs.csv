@@ -33,3 +33,6 @@ clean_rebuild,csirx_port,final,flow,5.2,0.0,2.8,0,0 router violations,9546,5703b
 clean_rebuild,csirx_port,signoff whole,all,5.6,0.0,2.8,,drc pass,9546,5703b7c
 clean_rebuild,csirx_top,cts,flow,12.2,0.0,6.6,,not routed,109944,5703b7c
 clean_rebuild,csirx_top,global route,flow,-20.6,-518.8,3.6,,not routed,110097,5703b7c
+clean_rebuild,csirx_top,routed before swaps,func,-51.6,,-0.3,,0 router violations; 228 slew misses,,5703b7c
+clean_rebuild,csirx_top,routed after swaps,func,-28.3,,1.1,,0 router violations; 175 slew misses,,5703b7c
+clean_rebuild,csirx_top,route_fix estimate,func,2.7,,10.0,,not routed; 10 slew misses on estimates,,2b59d15

@@ -44,9 +44,15 @@ before any `signoff` run on it. The repair stage now also rebalances the
 partitions' clock pins on the extracted parasitics
 (`flow/lib/clock_balance.tcl`) and puts repeaters by distance on the
 nets still over the slew limit (`flow/lib/slew_repeaters.tcl`), and a
-lead buffer breaks the clock spine's long first span. The top is being
-rebuilt with these changes on 12 threads (run `clean_rebuild`, section
-2); it has not reached GDS in this run. Partition figures below are from
+lead buffer breaks the clock spine's long first span. The top was
+rebuilt with these changes on 12 threads (run `clean_rebuild`, sections
+2 and 3) through detailed routing (no violation), the swap stage
+(extracted: setup -28.3 ps, hold +1.1 ps, 175 slew misses in `func` at
+SS) and the repair stage (three pads on the western partitions' `clk`
+pins, 138 repeaters; on its estimates setup +2.7 ps, hold +10.0 ps,
+10 slew misses). Its routing of the repair had not ended when the
+working session did, so the rebuilt top has no GDS and no `signoff` run
+yet. Partition figures below are from
 `port_closure` unless `clean_rebuild` is named, top figures from
 `top_closure`.
 
@@ -96,11 +102,11 @@ The SRAM has a typical timing view only, which the constraints derate by
 - `make signoff` has not been run from a clean checkout to the end, so
   its whole time is not known. In run `clean_rebuild` the partition took
   1 h 48 min from synthesis to its views on 8 threads and its whole
-  `signoff` 39 min at `-j 4`; the top took 69 min from synthesis to the
-  end of global routing on 12 threads. Its detailed routing took 1 h
-  42 min on 8 threads at 3d378fb, the repair's routing 71 min on 14
-  threads at b0f9d54, and its whole `signoff` 2 h 20 min at `-j 8`.
-  The sum is more than one working session of eight hours.
+  `signoff` 39 min at `-j 4`; the top took 3 h 43 min from synthesis
+  through the repair stage on 12 threads (detailed routing 1 h 56 min).
+  The repair's routing took 71 min on 14 threads at b0f9d54, and the
+  top's whole `signoff` 2 h 20 min at `-j 8`. The sum is more than one
+  working session of eight hours (`runs/clean_rebuild.rst` section 4).
 
 ### Noticed
 
