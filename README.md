@@ -110,6 +110,17 @@ The SRAM has a typical timing view only, which the constraints derate by
 
 ### Noticed
 
+- The rebuilt top's first detailed-routing iteration left 13,048
+  violations against 4,907 at 3d378fb, and routing took 1 h 56 min on 12
+  threads against 1 h 42 min on 8; the cause was not traced
+  (`runs/clean_rebuild.rst`).
+- The partitions' `clk` pins, balanced by cell pads at SS, spread more
+  at FF (60.6 ps against 44.1 ps on the extracted routed top): the pads'
+  delay scales with the corner and the spines' wire delay does not.
+- The partition built again on 8 threads from the same committed inputs
+  on a new machine gave figures a few picoseconds off run
+  `port_closure`; the cause was not traced.
+
 - The unpacker's second line record (`next_*`) was never filled in any
   bench run or in about 1,800 random line starts, so its logic is not
   exercised and a mutant drawn there survives (`runs/top_mutants.rst`).
