@@ -90,6 +90,10 @@ set mesh_shifts {7.2 14.4}
 set fix_slew_margin 5
 set fix_setup_margin 5
 
-# Detailed routing after the repair stopped with DRT-1231 on the scan
-# inputs of these two flops, so all their nets are routed afresh.
-set fix_clear_instances {u_regs.counter_values\\[82\\] out0_data_reg\\[22\\]}
+# Detailed routing after the repair stopped with DRT-1231 (a pin without
+# an access point) on the scan inputs of these flops: the first two at
+# b0f9d54, the other two in run clean_rebuild (SE and SI pins). All their
+# nets are routed afresh.
+set fix_clear_instances {u_regs.counter_values\\[82\\] out0_data_reg\\[22\\]
+                         gen_stream\\[3\\].u_skid.skid_beat\\[75\\]
+                         gen_stream\\[2\\].u_skid.head_beat\\[15\\]}

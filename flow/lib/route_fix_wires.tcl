@@ -27,9 +27,11 @@ global_route -congestion_report_file $out_dir/congestion_fix.rpt -congestion_ite
 
 # The router can stop with DRT-1231 (a pin without an access point) on a
 # net that was not changed: in one run on two scan inputs, in its third
-# iteration after 1 h 33 min. The wires of every net on the instances that
-# a block's setup names (fix_clear_instances), or that such a stop names,
-# are taken off as well, and the nets routed once more.
+# iteration after 1 h 33 min; in another on one in its first iteration
+# and, after the retry, on another in the retry's third. The wires of
+# every net on the instances that a block's setup names
+# (fix_clear_instances), or that such a stop names, are taken off as
+# well, and the nets routed once more, up to fix_route_attempts times.
 proc clear_instance_nets {names} {
     set cleared 0
     foreach name $names {
@@ -57,17 +59,20 @@ proc route_logged {log} {
 }
 
 if {![info exists fix_clear_instances]} { set fix_clear_instances {} }
+if {![info exists fix_route_attempts]}  { set fix_route_attempts 3 }
 puts "route_fix_wires: wires of [clear_instance_nets $fix_clear_instances] nets on [llength $fix_clear_instances] named instances taken off"
+set attempt 1
 set failure [route_logged $out_dir/route_fix_drt.log]
-if {[string match *DRT-1231* $failure]} {
-    set text [read [set handle [open $out_dir/route_fix_drt.log]]]
+while {[string match *DRT-1231* $failure] && $attempt < $fix_route_attempts} {
+    set text [read [set handle [open $out_dir/route_fix_drt[expr {$attempt > 1 ? "_retry$attempt" : ""}].log]]]
     close $handle
     set names {}
     foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
         lappend names [string range $pin 0 [expr {[string last / $pin] - 1}]]
     }
-    puts "route_fix_wires: DRT-1231 on [join $names {, }]; wires of [clear_instance_nets $names] nets taken off, routing again"
-    set failure [route_logged $out_dir/route_fix_drt_retry.log]
+    incr attempt
+    puts "route_fix_wires: DRT-1231 on [join $names {, }]; wires of [clear_instance_nets $names] nets taken off, routing again (attempt $attempt)"
+    set failure [route_logged $out_dir/route_fix_drt_retry$attempt.log]
 }
 if {$failure ne ""} { error "route_fix_wires: detailed routing failed: $failure" }
 if {[check_antennas]} {
