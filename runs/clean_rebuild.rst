@@ -181,19 +181,128 @@ and estimates for those it did::
   296 new cells, 764 nets to route again; largest move of a repeater
   in legalisation 63.0 um
 
-The stage took 990 s. Its routing stage
-(``fixroute-top``) was started and had not ended when this record was
-written; the working session ended before it could. The final stage,
-the GDS, the top's whole ``signoff`` run and the own checks on the
-rebuilt top have not been run.
+The stage took 990 s.
 
-4. Time of a full build
+4. Top: repair routing, final stage and GDS
+===========================================
+
+The repair's routing (``fixroute-top``) was first started in the working
+session that built the stages above and was stopped when that session
+ended. Started again on the same database (flow at 2b59d15), it stopped
+twice on DRT-1231, a pin without an access point, on scan pins of two
+crossbar skid flops that the repair had not touched:
+
+- first attempt: ``gen_stream[3].u_skid.skid_beat[75]/SE``, in the first
+  iteration at 90% (about 23 minutes into detailed routing);
+- the stage's own retry, with that flop's five nets taken off:
+  ``gen_stream[2].u_skid.head_beat[15]/SI``, in the retry's third
+  iteration; the stage failed 1 h 48 min after it had started.
+
+A probe (not a flow stage) ran ``pin_access`` on the repaired database
+and found a preferred access point on every signal pin, the four flops
+that have stopped this stage so far among them; all four are
+``SDFHx1_ASAP7_75t_L`` in ``MX`` orientation. The cause inside the router
+was not found. The stage now takes the wires off both flops' nets up
+front (``fix_clear_instances`` in the top's setup) and retries up to three
+times (bbe75ef); only that stage ran again, the earlier ones' stamps
+being renewed since none of them reads the list. Its one attempt routed
+clean in 5,451 s on 12 threads: 6,419 violations after the first
+iteration, 667 after the second, 0 after the eighth. The mesh added
+196 straps and 8,598 via arrays on M8 and M9. The final stage took 135 s
+and the GDS 38 s.
+
+The final stage's report (flow mode: ``scan_en`` free, so that shift
+paths are timed too; SS and FF on its own extraction)::
+
+  setup -0.6 ps (TNS -0.6 ps), hold -9.3 ps (TNS -9.3 ps)
+  clk       SS  registers 4229  latency 554.1 to 598.1 ps  mean 575.1  skew 44.0
+  clk       FF  registers 4229  latency 379.6 to 415.7 ps  mean 393.5  skew 36.2
+  ring_clk  SS  registers  173  latency 386.5 to 445.1 ps  mean 396.7  skew 58.5
+  ring_clk  FF  registers  173  latency 277.9 to 327.4 ps  mean 287.8  skew 49.5
+  32 pins over the slew limit, worst _26736_/A at 390.7 ps
+
+The one hold miss is a ``ring_clk`` scan-shift path at FF,
+``u_ring_master.in_data[2]`` to ``u_ring_master.timer[1]/SI``, whose
+capture flop is clocked 38.3 ps after the launch flop: the repair stage's
+split of a ``ring_clk`` leaf gave the far registers a buffer of their
+own, and its hold repair, on estimates for the new wires, saw +10.0 ps.
+
+A second probe read the final database with its extraction and measured
+the clock's rise at each partition's ``clk`` pin, against the repair
+stage's plan of section 3::
+
+  pin      SS final (planned)   FF final (planned)
+  u_port0  363.2 (375.5) ps     266.7 (270.9) ps
+  u_port1  364.2 (376.4) ps     260.8 (264.6) ps
+  u_port2  365.3 (378.8) ps     251.6 (256.6) ps
+  u_port3  374.8 (372.7) ps     270.6 (269.2) ps
+  u_port4  380.9 (378.8) ps     286.3 (284.9) ps
+  u_port5  386.7 (384.6) ps     298.8 (297.4) ps
+
+The pins spread over 23.5 ps at SS and 47.2 ps at FF, against 44.1 and
+60.6 ps before the pads and 11.9 and 40.8 ps planned. The padded pins
+came 12.2 to 13.5 ps earlier at SS than planned (3.8 to 5.0 ps at FF),
+the others 1.4 to 2.1 ps later than measured before the repair; why the
+pads gave less than planned was not traced. All six pins stand over the
+top's 340 ps.
+
+5. Top: whole sign-off run and own checks
+=========================================
+
+SIGNOFF_SECTION
+
+The own checks ran on the final netlists and SPEF of both levels, beside
+the ``signoff`` run, on three threads (``make -k audit-final-top
+check-routed-top check-four-state-top check-scan-top check-flat-timing
+CHECK_THREADS=3``; the partition's four likewise, on two threads, while
+the repair's routing ran). Every one passed except flat timing.
+
+===============================  ======  ==============================================
+Check                            Result  Figures
+===============================  ======  ==============================================
+Scan shift, partition            pass    5 chains, 4,644 scan flops, 105 s
+Four-state reset run, partition  pass    537 checks of 8 control outputs, 0 unknown
+Cell audit, partition            pass    27,101 logic instances, SLVT 16.7%
+Routed floorplan check, part.    pass    5 chains (4,644 flops)
+Scan shift, top                  pass    33 chains, 32,258 scan flops, 314 s
+Four-state reset run, top        pass    620 checks of 27 control outputs, 0 unknown
+Cell audit, top                  pass    27,046 logic instances, SLVT 15.6%
+Routed floorplan check, top      pass    3 top chains (4,394 flops), 6 partitions, 64.7%
+Flat timing                      fail    see below
+===============================  ======  ==============================================
+
+Flat timing (``scripts/flat_timing.tcl``, both final netlists and their
+SPEF in ``sta``, 3 to 4 minutes a run)::
+
+  mode   corner  setup WNS   hold WNS   clk latency        clk skew
+  func   SS      -36.4 ps    +2.5 ps    494.8-642.2 ps     79.3 ps
+  func   FF      +192.3 ps   -15.8 ps   343.0-476.2 ps     86.8 ps
+  shift  SS      +589.0 ps   +2.5 ps    494.8-642.2 ps     79.3 ps
+  shift  FF      +736.3 ps   -15.8 ps   343.0-476.2 ps     86.8 ps
+
+Against the 3d378fb top (setup -75.8 ps, hold -25.3 ps, latency up to
+713.8 ps, skew 114.7 ps), every figure moved the right way, and the skew
+across the hierarchy now meets its 100 ps; the insertion delay misses
+590 ps by 52.2 ps, at an SRAM clock pin in ``u_port5``. The worst setup
+path is the reset input ``rst_n`` to ``u_port5``'s reset logic against
+its 909 ps maximum delay (14 buffers across the top, then the
+partition's input buffer); the next are crossbar paths into the output
+registers (-21.8 ps) and from the stream skids into ``u_port4``'s marker
+queue (-20.6 ps). The hold misses at FF are the ``ring_clk`` scan path of
+section 4 (-15.8 ps flat against -9.3 ps in the final stage), a crossbar
+skid scan path (``gen_stream[2].u_skid.route[3]`` to
+``active_route[4]/SI``, -13.6 ps) and, inside ``u_port4``, an SRAM data
+input (-2.5 ps). The two scan paths are timed in ``func`` as well, where
+``scan_en`` is 0.
+
+6. Time of a full build
 =======================
 
 From these stage times, a ``make signoff`` from a clean checkout needs
 about 1 h 48 min for the partition, 3 h 43 min for the top from
-synthesis through the repair stage, about 1 h 10 min more for the
-repair's routing (71 min on 14 threads at b0f9d54) and the final and
-GDS stages, and then the two whole ``signoff`` runs (39 min and about
-2 h 20 min) and the own checks: more than one working session of eight
-hours. No run of it from end to end has been made.
+synthesis through the repair stage, 1 h 31 min for the repair's routing
+when its first attempt routes clean (5,451 s on 12 threads; each
+DRT-1231 stop costs up to another hour), 3 minutes for the final and GDS
+stages, and then the two whole ``signoff`` runs (39 min and SIGNOFF_TIME
+for the top) and the own checks (about 25 minutes on three threads):
+more than one working session of eight hours. No run of it from end to end has been made.

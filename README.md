@@ -13,10 +13,10 @@ one partition, `csirx_port`, placed six times, and a top level,
 
 ![csirx_top routed: M2 to M7 of the top's GDS](runs/csirx_top_routed.png)
 
-*The routed top, 874 x 196 um, from run `top_closure` (flow at 3d378fb):
-M2 to M7 of its GDS, with the six `csirx_port` partitions in a row along
-the south edge and the crossbar in the north strip. The placed top and
-the placed partition of 134 x 132 um (run `port_closure`) are in
+*The routed top, 874 x 196 um, from run `clean_rebuild` (flow at
+bbe75ef): M2 to M7 of its GDS, with the six `csirx_port` partitions in a
+row along the south edge and the crossbar in the north strip. The placed
+top and the placed partition of 134 x 132 um, from the same run, are in
 `runs/csirx_top_placed.png` and `runs/csirx_port_placed.png`. The
 pictures are drawn by `make pictures` (scripts/layout_picture.py,
 scripts/routed_picture.py).*
