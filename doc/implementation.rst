@@ -478,7 +478,8 @@ fix        Top only. Parasitics of the swap stage's extraction, read before the
            net whose pins changed or moved
 fixroute   Top only. Global routing as in ``grt``, the nets of the instances in
            ``fix_clear_instances`` cleared, detailed routing (on DRT-1231, the
-           named instances' nets cleared and routed once more), fill, two
+           named instances' nets cleared and routed again, up to three
+           attempts in all), fill, two
            copies of each M8 and M9 strap
 all        8 threads (partition) and 12 (top), Liberty at SS for L, R and SL, the platform's ``setRC.tcl``
            with clock wires on M5, don't-use list applied

@@ -249,7 +249,37 @@ top's 340 ps.
 5. Top: whole sign-off run and own checks
 =========================================
 
-SIGNOFF_SECTION
+``signoff run signoff/csirx_top.toml -j 12 --record`` on the final
+database and GDS took 1 h 53 min (the own checks below ran beside it)::
+
+  SIGNOFF FAIL csirx_top (not signed off): 25 passed; failed: ir, clocks;
+  open: slack, electrical; not applicable: frozen, antenna, rebuilt,
+  faults, record
+
+ir and clocks failed only on their rows in ``signoff/pending``, which
+stood from the run at 3d378fb: nothing under them failed any more, and
+both rows have been taken out. The static drop read 1.42% on VDD and
+1.66% on VSS (limit 2%), against 2.48% and 2.95% at 3d378fb, and no clock
+pin was over the clock slew limit. drc, lvs, routing, placement, grid,
+power, bench, coverage, mutants and the rest passed.
+
+The two open checks::
+
+  setup func SS   -21.8 ps, 9 of 9,307 endpoints (90.4 ps in all),
+                  gen_stream[3].u_skid.slot_ahead[0]/QN to out0_data_reg[12]/D
+  hold  func/shift TT  -7.8 ps, 2 endpoints
+  hold  func/shift FF  -15.8 ps, 3 endpoints (31.9 ps in all),
+                  u_ring_master.in_data[2]/QN to u_ring_master.timer[1]/SI
+  slew  SS 32 pins, TT 10, FF 8 (each mode); worst _26736_/A at 390.7 ps
+                  (SS), 352.0 ps (TT), 331.3 ps (FF)
+
+Against the run at 3d378fb (setup -39.6 ps on 25 endpoints, hold
+-14.7 ps on 50, slew 226 pins at SS, worst 584 ps) the setup and slew
+misses shrank; the hold misses are now only the three scan-input paths
+of section 4. The final stage's own extraction read the worst setup path
+at -0.6 ps, ``signoff`` at -21.8 ps; the same path reads -21.8 ps in the
+flat timing below. No repair round was run after this ``signoff`` run:
+its routing alone takes one to one and a half hours.
 
 The own checks ran on the final netlists and SPEF of both levels, beside
 the ``signoff`` run, on three threads (``make -k audit-final-top
@@ -303,6 +333,6 @@ about 1 h 48 min for the partition, 3 h 43 min for the top from
 synthesis through the repair stage, 1 h 31 min for the repair's routing
 when its first attempt routes clean (5,451 s on 12 threads; each
 DRT-1231 stop costs up to another hour), 3 minutes for the final and GDS
-stages, and then the two whole ``signoff`` runs (39 min and SIGNOFF_TIME
-for the top) and the own checks (about 25 minutes on three threads):
+stages, and then the two whole ``signoff`` runs (39 min, and 1 h 53 min
+for the top at ``-j 12``) and the own checks (about 25 minutes on three threads):
 more than one working session of eight hours. No run of it from end to end has been made.

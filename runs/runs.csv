@@ -36,3 +36,5 @@ clean_rebuild,csirx_top,global route,flow,-20.6,-518.8,3.6,,not routed,110097,57
 clean_rebuild,csirx_top,routed before swaps,func,-51.6,,-0.3,,0 router violations; 228 slew misses,,5703b7c
 clean_rebuild,csirx_top,routed after swaps,func,-28.3,,1.1,,0 router violations; 175 slew misses,,5703b7c
 clean_rebuild,csirx_top,route_fix estimate,func,2.7,,10.0,,not routed; 10 slew misses on estimates,,2b59d15
+clean_rebuild,csirx_top,final,flow,-0.6,-0.6,-9.3,,0 router violations; 32 slew misses,110134,bbe75ef
+clean_rebuild,csirx_top,signoff whole,func SS / FF,-21.8,,-15.8,,drc pass; 32 slew misses at SS,110134,bbe75ef

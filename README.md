@@ -31,42 +31,35 @@ a new machine (run `clean_rebuild`, flow at 5703b7c, partition flow
 unchanged since f2d04a0), it passed its whole `signoff` run again
 (27 checks; setup +5.6 ps, hold +2.8 ps; `runs/clean_rebuild.rst`).
 
-The top `csirx_top` is not signed off. Its last whole `signoff` run
-(run `top_closure`, flow at 3d378fb) ended `SIGNOFF FAIL` with 25 checks
-passed, drc and routing among them, and four failed: slack, electrical,
-clocks and ir (`signoff/pending`, `runs/top_closure.rst` sections 7
-and 8). A routed-database repair for those four was written
-(`flow/lib/route_fix.tcl`, `route_fix_wires.tcl`, `mesh.tcl`); its mesh
-straps pass `ir` on the 3d378fb top, and the repaired top of b0f9d54
-read setup -1.9 ps and hold +10.5 ps at SS in the flow's own mode, with
-61 slew misses left (section 9). That build was lost with its machine
-before any `signoff` run on it. The repair stage now also rebalances the
-partitions' clock pins on the extracted parasitics
-(`flow/lib/clock_balance.tcl`) and puts repeaters by distance on the
-nets still over the slew limit (`flow/lib/slew_repeaters.tcl`), and a
-lead buffer breaks the clock spine's long first span. The top was
-rebuilt with these changes on 12 threads (run `clean_rebuild`, sections
-2 and 3) through detailed routing (no violation), the swap stage
-(extracted: setup -28.3 ps, hold +1.1 ps, 175 slew misses in `func` at
-SS) and the repair stage (three pads on the western partitions' `clk`
-pins, 138 repeaters; on its estimates setup +2.7 ps, hold +10.0 ps,
-10 slew misses). Its routing of the repair had not ended when the
-working session did, so the rebuilt top has no GDS and no `signoff` run
-yet. Partition figures below are from
-`port_closure` unless `clean_rebuild` is named, top figures from
-`top_closure`.
+The top `csirx_top` is not signed off. It was rebuilt from a clean
+checkout (run `clean_rebuild`, flow at bbe75ef) through the repair stage
+(`flow/lib/route_fix.tcl`: the partitions' `clk` pins rebalanced on the
+extracted parasitics, repeaters by distance, leaf splits), its routing,
+the mesh straps, the final stage and the GDS. Its whole `signoff` run on
+that database ended `SIGNOFF FAIL` with 25 checks passed, drc, routing
+and lvs among them, slack and electrical open, and ir and clocks failed
+only because their rows in `signoff/pending` were stale: both now pass
+(IR drop 1.42% and 1.66%; no clock pin over the clock slew limit), and
+the two rows have been taken out. Setup misses
+by 21.8 ps at SS (9 crossbar endpoints), hold by 15.8 ps at FF on three
+scan-input paths, and 32 pins stand over the slew limit at SS, against
+-39.6 ps, -14.7 ps and 226 pins in the run at 3d378fb (`top_closure`).
+Records:
+`runs/clean_rebuild.rst` sections 3 to 5, `signoff/pending`. Partition
+figures below are from `port_closure` unless `clean_rebuild` is named,
+top figures from `clean_rebuild` unless `top_closure` is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner. Top, extracted, `signoff`: setup -39.6 ps (25 endpoints, `func` SS), hold -14.7 ps (50 endpoints at FF). Flat across the hierarchy (`make check-flat-timing`): setup -75.8 ps at SS, hold -25.3 ps at FF | `port_closure`, `top_closure` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner (`clean_rebuild`: +5.6 ps, +2.8 ps). Top, extracted, `signoff`: setup -21.8 ps (9 endpoints, `func` SS), hold -15.8 ps (3 scan-input endpoints at FF). Flat across the hierarchy (`make check-flat-timing`): setup -36.4 ps at SS, hold -15.8 ps at FF | `port_closure`, `clean_rebuild` |
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles, also with three ports contending for one output | bench `test=latency`, `review_cases` |
 | Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `port_closure` |
-| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.4 to 232.5 ps at SS (mean 209.2, skew 47.1): its share missed by 2.5 ps. Flat across the routed hierarchy: 528.6 to 713.8 ps at SS (latest an SRAM clock pin in `u_port4`), skew 114.7 ps: 590 ps missed by 124 ps, 100 ps by 15 ps | `port_closure`, `top_closure` |
+| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.4 to 232.5 ps at SS (mean 209.2, skew 47.1): its share missed by 2.5 ps (1.9 ps in `clean_rebuild`). Flat across the routed hierarchy: 494.8 to 642.2 ps at SS (latest an SRAM clock pin in `u_port5`), skew 79.3 ps: 590 ps missed by 52.2 ps, 100 ps met. The partitions' `clk` pins stand at 363.2 to 386.7 ps at SS, over the top's 340 ps | `port_closure`, `clean_rebuild` |
 | Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_closure` |
 | Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
-| Static IR drop | 1% partition, 2% top | partition 0.78% (VDD) and 0.74% (VSS), fed over its pins; top 2.48% (VDD) and 2.95% (VSS) in its whole run at 3d378fb: missed. With two more M8 and M9 straps in each pitch on that database, `signoff --only ir`: 1.42% and 1.64%, pass | `port_closure`, `top_closure` |
-| Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 16.7% of 27,101 logic instances; routed top: 0 unapproved, SLVT 14.0% of 26,986 | `port_closure`, `top_closure` |
+| Static IR drop | 1% partition, 2% top | partition 0.78% (VDD) and 0.74% (VSS), fed over its pins; top 1.42% (VDD) and 1.66% (VSS) with the bump feed points of `signoff/csirx_top_bumps.toml` and two more M8 and M9 straps in each pitch (2.48% and 2.95% at 3d378fb without them) | `port_closure`, `clean_rebuild` |
+| Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 16.7% of 27,101 logic instances; routed top: 0 unapproved, SLVT 15.6% of 27,046 | `port_closure`, `clean_rebuild` |
 | Partition size | about 23,000 cells | 21,933 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,340 | synthesis at 4eb3131 |
 | Top size | about 10,000 cells | 17,083 after synthesis (crossbar marker slots) | synthesis at 4eb3131 |
 | Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass at both levels in their whole runs; 4 mutants survive in each level's draw, traced in `runs/port_closure.rst` and `runs/top_mutants.rst` | `port_closure`, `top_closure` |
@@ -76,47 +69,51 @@ The SRAM has a typical timing view only, which the constraints derate by
 
 ### Open items
 
-- A whole `signoff` run on a repaired top. The repaired top of b0f9d54
-  (261 cells added, 742 nets rerouted; setup -1.9 ps and hold +10.5 ps at
-  SS in the flow's own mode, 61 slew misses left) was lost with its
-  machine before that run. The top is being built again from a clean
-  checkout with the repair stage of this commit (run `clean_rebuild`).
-  Until a run on it, the top's setup (-39.6 ps), hold (-14.7 ps at FF),
-  slew (226 pins at SS, worst 584 ps), clock slew (96.3 ps at TT on a
-  `ring_clk` leaf) and IR drop (2.48% and 2.95%) stand as in the whole
-  run at 3d378fb (`signoff/pending`).
-- The repair stage's new parts (the partitions' clock pins rebalanced
-  on the extracted parasitics, repeaters by distance) and the spine's
-  lead buffer have not yet been through detailed routing and extraction.
-- Flat timing across the hierarchy fails (setup -75.8 ps at SS, hold
-  -25.3 ps at FF, on the 3d378fb netlists). In `shift` mode the script
-  now holds `scan_en` at the scan flops, so that OpenSTA passes the
-  clock through the gates and all 31,661 `clk` sinks are timed.
-- Insertion delay across the hierarchy: 590 ps is missed by 124 ps and
-  100 ps of skew by 15 ps on the routed top of 3d378fb. The partitions'
-  `clk` pins alone stand at 355 to 366 ps at SS on the rebuilt top's
-  placement estimates, over the top's 340 ps, and spread to 359.7 to
-  402.1 ps on its global-route estimates (`runs/clean_rebuild.rst`).
-  The partition's own share of 230 ps is missed by 2.5 ps after three
-  attempts at its tree (1.9 ps in its clean rebuild).
+- The top's whole `signoff` run on the rebuilt top (run `clean_rebuild`)
+  leaves slack and electrical open (`signoff/pending`): setup -21.8 ps at
+  SS on 9 crossbar endpoints, hold -15.8 ps at FF on three scan-input paths
+  (one behind a `ring_clk` leaf that the repair stage split), 32 pins
+  over the slew limit at SS (worst 390.7 ps at `_26736_/A`). They need a
+  further scripted repair round on the routed database; each round's
+  routing takes one to one and a half hours, so none was run after the
+  whole `signoff` run.
+- The flow's own extraction at the final stage reads the top's setup
+  about 21 ps better than `signoff` does (-0.6 ps against -21.8 ps on
+  the same path; -17.9 ps against -39.6 ps at 3d378fb), so the repair
+  stage's margins do not cover the difference.
+- Flat timing across the hierarchy fails (setup -36.4 ps at SS on the
+  reset input's maximum delay into `u_port5`, hold -15.8 ps at FF).
+- Insertion delay across the hierarchy: 590 ps is missed by 52.2 ps
+  (642.2 ps at SS); the partitions' `clk` pins stand at 363.2 to 386.7
+  ps, over the top's 340 ps. The partition's own share of 230 ps is
+  missed by 2.5 ps after three attempts at its tree (1.9 ps in its clean
+  rebuild).
 - `make signoff` has not been run from a clean checkout to the end, so
   its whole time is not known. In run `clean_rebuild` the partition took
   1 h 48 min from synthesis to its views on 8 threads and its whole
   `signoff` 39 min at `-j 4`; the top took 3 h 43 min from synthesis
-  through the repair stage on 12 threads (detailed routing 1 h 56 min).
-  The repair's routing took 71 min on 14 threads at b0f9d54, and the
-  top's whole `signoff` 2 h 20 min at `-j 8`. The sum is more than one
-  working session of eight hours (`runs/clean_rebuild.rst` section 4).
+  through the repair stage and 1 h 31 min for the repair's routing on 12
+  threads, and its whole `signoff` 1 h 53 min at `-j 12`. The sum
+  is more than one working session of eight hours
+  (`runs/clean_rebuild.rst` section 6).
 
 ### Noticed
 
+- The repair's routing stopped twice on DRT-1231 (a pin without an
+  access point) on the scan pins of crossbar skid flops that the repair
+  had not touched; `pin_access` found an access point on every pin of
+  the database. All four flops that have stopped it so far are
+  `SDFHx1_ASAP7_75t_L` in `MX` orientation. The stage now clears their
+  nets up front and retries up to three times; the cause in the router
+  was not found (`runs/clean_rebuild.rst` section 4).
+- The three padded `clk` pins came out 12.2 to 13.5 ps earlier at SS
+  than the repair stage planned; the cause was not traced.
+- The flat timing script and `signoff` both time the scan-input hold
+  checks in `func`, where `scan_en` is 0.
 - The rebuilt top's first detailed-routing iteration left 13,048
   violations against 4,907 at 3d378fb, and routing took 1 h 56 min on 12
   threads against 1 h 42 min on 8; the cause was not traced
   (`runs/clean_rebuild.rst`).
-- The partitions' `clk` pins, balanced by cell pads at SS, spread more
-  at FF (60.6 ps against 44.1 ps on the extracted routed top): the pads'
-  delay scales with the corner and the spines' wire delay does not.
 - The partition built again on 8 threads from the same committed inputs
   on a new machine gave figures a few picoseconds off run
   `port_closure`; the cause was not traced.
