@@ -29,7 +29,7 @@ TOOLS    := $(shell $(YOSYS) -V 2>/dev/null) $(shell openroad -version 2>/dev/nu
 COMMON   := flow/lib/kit.tcl flow/lib/common.tcl
 
 .PHONY: all cells synth-port floorplan-port scan-port global-port place-port abstract-port \
-        cts-port route-port eco-port final-port gds-port cts-top route-top eco-top fix-top fixroute-top final-top gds-top \
+        cts-port route-port eco-port final-port gds-port cts-top route-top eco-top fix-top fixroute-top fix2-top fixroute2-top final-top gds-top \
         synth-top floorplan-top scan-top global-top place-top \
         check-floorplan check-floorplan-port check-floorplan-top audit-port audit-top ci-flow clean FORCE
 
@@ -134,7 +134,7 @@ $$($(1)_DIR)/routed_eco.odb: $$($(1)_DIR)/routed_eco.stamp
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_eco.tcl)
 
 $$($(1)_DIR)/routed_fix_placed.stamp: $$($(1)_DIR)/routed_eco.odb FORCE
-	@$$(STAMP) update $$@ $$< flow/lib/route_fix.tcl flow/lib/slew_repeaters.tcl flow/lib/clock_balance.tcl flow/lib/trunk.tcl $(COMMON) $$($(1)_SETUP)
+	@$$(STAMP) update $$@ $$< flow/lib/route_fix.tcl flow/lib/eco_nets.tcl flow/lib/slew_repeaters.tcl flow/lib/clock_balance.tcl flow/lib/trunk.tcl $(COMMON) $$($(1)_SETUP)
 $$($(1)_DIR)/routed_fix_placed.odb: $$($(1)_DIR)/routed_fix_placed.stamp
 	$$(call run-stage,fix-$(2),$$($(1)_DIR)/logs/routed_fix_placed.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_fix.tcl)
@@ -198,8 +198,9 @@ gds-$(2):       $$($(1)_DIR)/final.gds
 endef
 
 # The database that the final stage reads: the partition's threshold-voltage
-# swaps, and at the top the repair with buffers and the added mesh straps
-# after them (its setup.tcl names the same input as final_input)
+# swaps, and at the top the second repair round, timed in the sign-off
+# modes, after the first with its added mesh straps (its setup.tcl names
+# the same input as final_input)
 # Threads of each block's OpenROAD stages, fixed so that a run repeats:
 # the partition's signed-off run was made on 8; the top's detailed routing
 # of the whole die is the longest stage of the flow, and it runs alone
@@ -207,7 +208,7 @@ csirx_port_THREADS := 8
 csirx_top_THREADS  := 12
 
 csirx_port_FINAL_INPUT := routed_eco
-csirx_top_FINAL_INPUT  := routed_fix
+csirx_top_FINAL_INPUT  := routed_fix2
 
 # The top's own clock trunk (the partition's clock tree does not read it)
 csirx_top_CTS_EXTRA := flow/lib/trunk.tcl
@@ -216,6 +217,30 @@ PORT_VIEWS := $(BUILD)/csirx_port/abstract/csirx_port.lef $(foreach c,SS TT FF,$
 
 $(eval $(call block-stages,csirx_port,port,$(PORT_JSON),,,))
 $(eval $(call block-stages,csirx_top,top,$(TOP_JSON),$(PORT_VIEWS),$(BUILD)/csirx_port/final.gds,$(BUILD)/csirx_port/abstract/csirx_port.lef))
+
+# The top's second repair round (flow/lib/route_fix2.tcl), on the
+# extraction of the first round's routed database, and its routing
+$(csirx_top_DIR)/extract_fix.stamp: $(csirx_top_DIR)/routed_fix.odb FORCE
+	@$(STAMP) update $@ $< flow/lib/extract.tcl $(COMMON) $(csirx_top_SETUP)
+$(csirx_top_DIR)/routed_fix.spef: $(csirx_top_DIR)/extract_fix.stamp
+	$(call run-stage,extract-top,$(csirx_top_DIR)/logs/extract_fix.log,\
+	    $(csirx_top_ENV) STAGE=routed_fix $(OPENROAD) flow/lib/extract.tcl)
+
+$(csirx_top_DIR)/routed_fix2_placed.stamp: $(csirx_top_DIR)/routed_fix.odb $(csirx_top_DIR)/routed_fix.spef FORCE
+	@$(STAMP) update $@ $(csirx_top_DIR)/routed_fix.odb $(csirx_top_DIR)/routed_fix.spef flow/lib/route_fix2.tcl \
+	    flow/lib/eco_nets.tcl flow/lib/slew_repeaters.tcl $(COMMON) $(csirx_top_SETUP)
+$(csirx_top_DIR)/routed_fix2_placed.odb: $(csirx_top_DIR)/routed_fix2_placed.stamp
+	$(call run-stage,fix2-top,$(csirx_top_DIR)/logs/routed_fix2_placed.log,\
+	    $(csirx_top_ENV) $(OPENROAD) flow/lib/route_fix2.tcl)
+
+$(csirx_top_DIR)/routed_fix2.stamp: $(csirx_top_DIR)/routed_fix2_placed.odb FORCE
+	@$(STAMP) update $@ $< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl $(COMMON) $(csirx_top_SETUP)
+$(csirx_top_DIR)/routed_fix2.odb: $(csirx_top_DIR)/routed_fix2.stamp
+	$(call run-stage,fixroute2-top,$(csirx_top_DIR)/logs/routed_fix2.log,\
+	    $(csirx_top_ENV) FIX_ROUND=2 $(OPENROAD) flow/lib/route_fix_wires.tcl)
+
+fix2-top:      $(csirx_top_DIR)/routed_fix2_placed.odb
+fixroute2-top: $(csirx_top_DIR)/routed_fix2.odb
 
 # ============================================================================
 # Partition views for the top

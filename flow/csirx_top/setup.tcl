@@ -74,9 +74,10 @@ foreach pattern {clk ring_clk rst_n ring_rst_n scan_en test_mode ring_req_* ring
     lappend pin_rules $pattern left {0 70}
 }
 
-# Routed-database repair (flow/lib/route_fix.tcl) and the database that the
+# Routed-database repair in two rounds (flow/lib/route_fix.tcl, then
+# flow/lib/route_fix2.tcl in the sign-off modes) and the database that the
 # final stage reads
-set final_input routed_fix
+set final_input routed_fix2
 
 # Supply mesh: the floorplan's M8 and M9 straps, 1.6 um wide at a 21.6 um
 # pitch for each rail, left 2.48% of drop on VDD and 2.95% on VSS against

@@ -58,26 +58,8 @@ proc report_mode {label} {
 set block [ord::get_db_block]
 remove_fillers
 
-proc net_signature {net} {
-    set pins {}
-    foreach term [$net getITerms] {
-        set inst [$term getInst]
-        lappend pins [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] \
-                          {*}[$inst getLocation] [$inst getOrient]]
-    }
-    foreach term [$net getBTerms] { lappend pins [list PORT [$term getName]] }
-    return [lsort $pins]
-}
-
-set before_nets [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before_nets [$net getName] [net_signature $net]
-}
-set before_insts [dict create]
-foreach inst [$block getInsts] {
-    dict set before_insts [$inst getName] [[$inst getMaster] getName]
-}
+source flow/lib/eco_nets.tcl
+eco_snapshot
 
 # ============================================================================
 # Repair
@@ -198,34 +180,15 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -f
 
 # Every cell that was there before and kept its size is locked while the
 # new and resized ones are legalised around it.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_insts $name]} continue
-    if {[dict get $before_insts $name] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-set new_cells [expr {[llength [$block getInsts]] - [dict size $before_insts]}]
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+set new_cells [expr {[llength [$block getInsts]] - [dict size $eco_before_insts]}]
+set locked [eco_legalise]
 report_repeater_moves
 
 # ============================================================================
 # Changed nets
 # ============================================================================
 
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_signature $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
-}
-puts "route_fix: $new_cells new cells, [expr {[dict size $before_insts] - [llength $locked]}] moved, resized or fixed, $rerouted nets to route again"
+set rerouted [eco_take_off_wires]
+puts "route_fix: $new_cells new cells, [expr {[dict size $eco_before_insts] - $locked}] moved, resized or fixed, $rerouted nets to route again"
 
 write_stage routed_fix_placed

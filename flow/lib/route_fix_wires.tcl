@@ -6,7 +6,14 @@
 source flow/lib/common.tcl
 source flow/lib/mesh.tcl
 
-read_db $out_dir/routed_fix_placed.odb
+# FIX_ROUND names the repair round whose database is routed: 1 (default)
+# for route_fix.tcl's routed_fix_placed, written as routed_fix; 2 for
+# route_fix2.tcl's routed_fix2_placed, written as routed_fix2.
+set round  [expr {[info exists ::env(FIX_ROUND)] ? $::env(FIX_ROUND) : 1}]
+if {$round ni {1 2}} { error "route_fix_wires: unknown round $round" }
+set suffix [expr {$round == 1 ? "" : $round}]
+
+read_db $out_dir/routed_fix${suffix}_placed.odb
 read_corner_libraries {SS FF}
 set ::clock_tree_built 1
 read_constraints
@@ -23,7 +30,7 @@ set block [ord::get_db_block]
 # keep theirs.
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 pin_access
-global_route -congestion_report_file $out_dir/congestion_fix.rpt -congestion_iterations 100
+global_route -congestion_report_file $out_dir/congestion_fix$suffix.rpt -congestion_iterations 100
 
 # The router can stop with DRT-1231 (a pin without an access point) on a
 # net that was not changed: in one run on two scan inputs, in its third
@@ -32,6 +39,7 @@ global_route -congestion_report_file $out_dir/congestion_fix.rpt -congestion_ite
 # every net on the instances that a block's setup names
 # (fix_clear_instances), or that such a stop names, are taken off as
 # well, and the nets routed once more, up to fix_route_attempts times.
+# The second round reads its list from fix2_clear_instances.
 proc clear_instance_nets {names} {
     set cleared 0
     foreach name $names {
@@ -51,20 +59,22 @@ proc clear_instance_nets {names} {
 
 proc route_logged {log} {
     utl::redirectFileBegin $log
-    set failed [catch {detailed_route -output_drc $::out_dir/route_fix_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $::out_dir/route_fix${::suffix}_drc.rpt -droute_end_iter 64 -verbose 1} message]
     utl::redirectFileEnd
     puts [exec tail -n 30 $log]
     if {$failed} { return $message }
     return ""
 }
 
-if {![info exists fix_clear_instances]} { set fix_clear_instances {} }
-if {![info exists fix_route_attempts]}  { set fix_route_attempts 3 }
-puts "route_fix_wires: wires of [clear_instance_nets $fix_clear_instances] nets on [llength $fix_clear_instances] named instances taken off"
+set clear_list [expr {$round == 1 ? "fix_clear_instances" : "fix${round}_clear_instances"}]
+if {![info exists $clear_list]}        { set $clear_list {} }
+if {![info exists fix_route_attempts]} { set fix_route_attempts 3 }
+set clear_names [set $clear_list]
+puts "route_fix_wires: wires of [clear_instance_nets $clear_names] nets on [llength $clear_names] named instances taken off"
 set attempt 1
-set failure [route_logged $out_dir/route_fix_drt.log]
+set failure [route_logged $out_dir/route_fix${suffix}_drt.log]
 while {[string match *DRT-1231* $failure] && $attempt < $fix_route_attempts} {
-    set text [read [set handle [open $out_dir/route_fix_drt[expr {$attempt > 1 ? "_retry$attempt" : ""}].log]]]
+    set text [read [set handle [open $out_dir/route_fix${suffix}_drt[expr {$attempt > 1 ? "_retry$attempt" : ""}].log]]]
     close $handle
     set names {}
     foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
@@ -72,12 +82,12 @@ while {[string match *DRT-1231* $failure] && $attempt < $fix_route_attempts} {
     }
     incr attempt
     puts "route_fix_wires: DRT-1231 on [join $names {, }]; wires of [clear_instance_nets $names] nets taken off, routing again (attempt $attempt)"
-    set failure [route_logged $out_dir/route_fix_drt_retry$attempt.log]
+    set failure [route_logged $out_dir/route_fix${suffix}_drt_retry$attempt.log]
 }
 if {$failure ne ""} { error "route_fix_wires: detailed routing failed: $failure" }
 if {[check_antennas]} {
     repair_antennas
-    detailed_route -output_drc $out_dir/route_fix_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $out_dir/route_fix${suffix}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 # ============================================================================
@@ -89,5 +99,6 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 global_connect
 check_placement -verbose
 check_supply_pins
-if {[info exists mesh_shifts]} { add_mesh_straps $mesh_shifts }
-write_stage routed_fix
+# The first round adds the straps; the second finds them in its database.
+if {$round == 1 && [info exists mesh_shifts]} { add_mesh_straps $mesh_shifts }
+write_stage routed_fix$suffix
