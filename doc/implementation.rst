@@ -403,6 +403,16 @@ fix        ``route_fix.tcl``         top only: partition clock pins balanced,   
                                      balance and the repeaters)
 fixroute   ``route_fix_wires.tcl``   top only: routing, fill, mesh straps           --         4,254 s
                                      (14 threads)
+extract    ``extract.tcl``           top only: extraction of the first round's      --         47 s
+                                     routed database
+fix2       ``route_fix2.tcl``        top only: second repair round in the           --         515 s
+                                     sign-off modes: reset repeaters, repeaters
+                                     by distance, buffers and sizing, long
+                                     stages driven harder and widened,
+                                     legalisation, changed nets' wires taken off
+fixroute2  ``route_fix_wires.tcl``   top only: routing and fill of the second       --         not done
+                                     round (``FIX_ROUND=2``); stopped unfinished
+                                     after 4 h 14 min (run ``top_fix2``)
 final      ``final.tcl``             extraction, reports, netlist, DEF              82 s       131 s
 gds        ``gds.sh``                KLayout stream-out with the kit's cells        11 s       114 s
 abstract   ``abstract.tcl``          LEF, then one Liberty view a corner            133 s
@@ -431,6 +441,9 @@ Target               Result
 ``place-top``        as ``place-port``, for the top
 ``cts-port``         the tree stage, and likewise ``grt-``, ``route-``,
                      ``eco-``, ``final-`` and ``gds-`` of ``port`` and ``top``
+``fix-top``          the top's first repair round, and likewise ``fixroute-``,
+                     ``fix2-`` and ``fixroute2-top``; ``fix2-top`` extracts the
+                     first round's routed database first
 ``check-floorplan``  ``scripts/check_floorplan.tcl`` on the placed partition
 ``ci-flow``          partition through placement, floorplan check, cell audit
 ``all``              everything above, both levels (the default)
@@ -481,6 +494,20 @@ fixroute   Top only. Global routing as in ``grt``, the nets of the instances in
            named instances' nets cleared and routed again, up to three
            attempts in all), fill, two
            copies of each M8 and M9 strap
+fix2       Top only. The first round's routed database and its extraction, timed
+           in the sign-off modes ``func`` and ``shift`` (the SDC with
+           ``SIGNOFF_MODE`` set: clock derate on) at SS and FF. Every repeater of
+           the ``rst_n`` and ``ring_rst_n`` trees smaller than ``BUFx10`` made
+           ``BUFx10`` in its Vt. Repeaters by distance as in ``fix``,
+           ``repair_design`` in both modes (10% margin), ``repair_timing -setup``
+           (10 ps) without ``HB*`` cells, ``repair_timing -hold`` in ``func``
+           (10 ps, setup margin 10 ps), a second setup pass. After legalisation,
+           each net on a new buffer whose driver lies over 50 um from its farthest
+           load gets the rule ``fix2_wide`` (double width and spacing on M3 to
+           M7), and its driver, if new, ``BUFx12f`` (SLVT); the cells are
+           legalised again and every changed net's wires taken off
+fixroute2  Top only. As ``fixroute`` on the second round's database, with
+           ``fix2_clear_instances`` (none) and no mesh straps added
 all        8 threads (partition) and 12 (top), Liberty at SS for L, R and SL, the platform's ``setRC.tcl``
            with clock wires on M5, don't-use list applied
 =========  =========================================================================

@@ -38,3 +38,6 @@ clean_rebuild,csirx_top,routed after swaps,func,-28.3,,1.1,,0 router violations;
 clean_rebuild,csirx_top,route_fix estimate,func,2.7,,10.0,,not routed; 10 slew misses on estimates,,2b59d15
 clean_rebuild,csirx_top,final,flow,-0.6,-0.6,-9.3,,0 router violations; 32 slew misses,110134,bbe75ef
 clean_rebuild,csirx_top,signoff whole,func SS / FF,-21.8,,-15.8,,drc pass; 32 slew misses at SS,110134,bbe75ef
+top_fix2,csirx_top,route_fix2 before repair,func sign-off mode,-21.8,,-15.8,,32 slew misses (routed_fix extracted),,88973e5
+top_fix2,csirx_top,route_fix2 estimate,func sign-off mode,4.1,,10.0,,not routed; 0 slew misses on estimates,,88973e5
+top_fix2,csirx_top,fixroute2,,,,,,not finished: DRT-1231 in attempts 1 and 2; attempt 3 at 8340 violations after iteration 5 when stopped,,88973e5

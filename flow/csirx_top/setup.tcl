@@ -98,3 +98,9 @@ set fix_setup_margin 5
 set fix_clear_instances {u_regs.counter_values\\[82\\] out0_data_reg\\[22\\]
                          gen_stream\\[3\\].u_skid.skid_beat\\[75\\]
                          gen_stream\\[2\\].u_skid.head_beat\\[15\\]}
+
+# The second round's routing (run top_fix2) stopped on DRT-1231 on these
+# two flops, on a D and an SE pin; their nets are routed afresh in that
+# round.
+set fix2_clear_instances {gen_output\\[2\\].u_skid.skid_beat\\[126\\]
+                          gen_stream\\[4\\].u_skid.head_beat\\[135\\]}

@@ -45,7 +45,17 @@ by 21.8 ps at SS (9 crossbar endpoints), hold by 15.8 ps at FF on three
 scan-input paths, and 32 pins stand over the slew limit at SS, against
 -39.6 ps, -14.7 ps and 226 pins in the run at 3d378fb (`top_closure`).
 Records:
-`runs/clean_rebuild.rst` sections 3 to 5, `signoff/pending`. Partition
+`runs/clean_rebuild.rst` sections 3 to 5, `signoff/pending`.
+
+A second repair round on that routed database (run `top_fix2`, flow at
+88973e5, `flow/lib/route_fix2.tcl`, `runs/top_fix2.rst`) times in the
+sign-off modes, whose clock derate the first round leaves out and which
+explains the 21 ps between the flow's figures and `signoff`'s. On its
+estimates it met setup (+4.1 ps), hold (+10.0 ps) and every slew limit.
+Its routing did not finish: two attempts stopped on DRT-1231, and the
+third had not converged (8,340 violations after its fifth iteration)
+and was stopped, with the session's time running out. The top's figures
+below are still those of `clean_rebuild`. Partition
 figures below are from `port_closure` unless `clean_rebuild` is named,
 top figures from `clean_rebuild` unless `top_closure` is named.
 
@@ -73,14 +83,18 @@ The SRAM has a typical timing view only, which the constraints derate by
   leaves slack and electrical open (`signoff/pending`): setup -21.8 ps at
   SS on 9 crossbar endpoints, hold -15.8 ps at FF on three scan-input paths
   (one behind a `ring_clk` leaf that the repair stage split), 32 pins
-  over the slew limit at SS (worst 390.7 ps at `_26736_/A`). They need a
-  further scripted repair round on the routed database; each round's
-  routing takes one to one and a half hours, so none was run after the
-  whole `signoff` run.
-- The flow's own extraction at the final stage reads the top's setup
-  about 21 ps better than `signoff` does (-0.6 ps against -21.8 ps on
-  the same path; -17.9 ps against -39.6 ps at 3d378fb), so the repair
-  stage's margins do not cover the difference.
+  over the slew limit at SS (worst 390.7 ps at `_26736_/A`). The second
+  repair round (run `top_fix2`) met all three on estimates, but its
+  routing has not been completed: two attempts stopped on DRT-1231 and
+  the third was stopped unconverged after 4 h 14 min in all
+  (`runs/top_fix2.rst`, section 3). Each retry starts from the wires of
+  the failed attempt; a retry from the repaired database, or incremental
+  global routing, is still to be tried.
+- The final stage's figures are read in the flow's mode, without the
+  clock derate of the sign-off modes, and stand about 21 ps better on
+  setup than `signoff`'s (-0.6 ps against -21.8 ps on the same path).
+  The second repair round times in the sign-off modes; the final stage
+  still reports the flow's mode.
 - Flat timing across the hierarchy fails (setup -36.4 ps at SS on the
   reset input's maximum delay into `u_port5`, hold -15.8 ps at FF).
 - Insertion delay across the hierarchy: 590 ps is missed by 52.2 ps
@@ -95,17 +109,26 @@ The SRAM has a typical timing view only, which the constraints derate by
   through the repair stage and 1 h 31 min for the repair's routing on 12
   threads, and its whole `signoff` 1 h 53 min at `-j 12`. The sum
   is more than one working session of eight hours
-  (`runs/clean_rebuild.rst` section 6).
+  (`runs/clean_rebuild.rst` section 6). The second repair round adds
+  9 min of repair and its own routing, which had not finished after
+  4 h 14 min in run `top_fix2`.
 
 ### Noticed
 
 - The repair's routing stopped twice on DRT-1231 (a pin without an
   access point) on the scan pins of crossbar skid flops that the repair
   had not touched; `pin_access` found an access point on every pin of
-  the database. All four flops that have stopped it so far are
-  `SDFHx1_ASAP7_75t_L` in `MX` orientation. The stage now clears their
-  nets up front and retries up to three times; the cause in the router
-  was not found (`runs/clean_rebuild.rst` section 4).
+  the database. All six flops that have stopped it so far (two more in
+  run `top_fix2`, on a `D` and an `SE` pin, each at the start of an
+  attempt's third iteration) are `SDFHx1_ASAP7_75t_L` in `MX`
+  orientation. The stage clears the known ones' nets up front and
+  retries up to three times; the cause in the router was not found
+  (`runs/clean_rebuild.rst` section 4, `runs/top_fix2.rst` section 3).
+- The west channel beside `u_port0` holds no rows, so repeaters meant
+  for the nets that cross it from the south band to the north strip are
+  legalised to either end; the second round gives those stages a
+  double-width rule and a `BUFx12f` driver instead. Its effect after
+  routing is not known yet.
 - The three padded `clk` pins came out 12.2 to 13.5 ps earlier at SS
   than the repair stage planned; the cause was not traced.
 - The flat timing script and `signoff` both time the scan-input hold
