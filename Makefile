@@ -29,7 +29,7 @@ TOOLS    := $(shell $(YOSYS) -V 2>/dev/null) $(shell openroad -version 2>/dev/nu
 COMMON   := flow/lib/kit.tcl flow/lib/common.tcl
 
 .PHONY: all cells synth-port floorplan-port scan-port global-port place-port abstract-port \
-        cts-port route-port eco-port final-port gds-port cts-top route-top eco-top fix-top fixroute-top fix2-top fixroute2-top final-top gds-top \
+        cts-port route-port eco-port final-port gds-port cts-top route-top eco-top fix-top fixroute-top fix2-top fixroute2-top modes-top final-top gds-top \
         synth-top floorplan-top scan-top global-top place-top \
         check-floorplan check-floorplan-port check-floorplan-top audit-port audit-top ci-flow clean FORCE
 
@@ -206,6 +206,9 @@ endef
 # of the whole die is the longest stage of the flow, and it runs alone
 csirx_port_THREADS := 8
 csirx_top_THREADS  := 12
+# The second repair round's routing: its recorded run (top_fix2b) was made
+# on 7 threads, beside another
+csirx_top_FIX2_THREADS := 7
 
 csirx_port_FINAL_INPUT := routed_eco
 csirx_top_FINAL_INPUT  := routed_fix2
@@ -237,10 +240,18 @@ $(csirx_top_DIR)/routed_fix2.stamp: $(csirx_top_DIR)/routed_fix2_placed.odb FORC
 	@$(STAMP) update $@ $< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl $(COMMON) $(csirx_top_SETUP)
 $(csirx_top_DIR)/routed_fix2.odb: $(csirx_top_DIR)/routed_fix2.stamp
 	$(call run-stage,fixroute2-top,$(csirx_top_DIR)/logs/routed_fix2.log,\
-	    $(csirx_top_ENV) FIX_ROUND=2 $(OPENROAD) flow/lib/route_fix_wires.tcl)
+	    $(csirx_top_ENV) FLOW_THREADS=$(csirx_top_FIX2_THREADS) FIX_ROUND=2 $(OPENROAD) flow/lib/route_fix_wires.tcl)
 
 fix2-top:      $(csirx_top_DIR)/routed_fix2_placed.odb
 fixroute2-top: $(csirx_top_DIR)/routed_fix2.odb
+
+# The final top's timing in the sign-off modes (flow/lib/report_modes.tcl)
+$(csirx_top_DIR)/modes.stamp: $(csirx_top_DIR)/final.odb FORCE
+	@$(STAMP) update $@ $< flow/lib/report_modes.tcl flow/lib/report.tcl $(COMMON) $(csirx_top_SETUP)
+$(csirx_top_DIR)/timing_signoff_func.summary: $(csirx_top_DIR)/modes.stamp
+	$(call run-stage,modes-top,$(csirx_top_DIR)/logs/report_modes.log,\
+	    $(csirx_top_ENV) $(OPENROAD) flow/lib/report_modes.tcl)
+modes-top: $(csirx_top_DIR)/timing_signoff_func.summary
 
 # ============================================================================
 # Partition views for the top
@@ -327,7 +338,7 @@ signoff: signoff-port signoff-top checks
 
 checks: $(BUILD)/csirx_top/final.gds
 	$(MAKE) -k check-scan-port check-scan-top check-four-state-port check-four-state-top \
-	    check-flat-timing audit-final-port audit-final-top check-routed-port check-routed-top
+	    check-flat-timing audit-final-port audit-final-top check-routed-port check-routed-top modes-top
 
 signoff-port: $(BUILD)/csirx_port/final.gds
 	$(SIGNOFF) run signoff/csirx_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/csirx_port

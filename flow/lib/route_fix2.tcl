@@ -174,10 +174,22 @@ report_repeater_moves
 # BUFx12f wire buffers at the south end, each driving such a span of
 # 165 um, had left 278 to 296 ps edges at SS. Every net on a new buffer
 # whose driver lies over slew_reach_um from its farthest load is driven by
-# slew_driver (if this round added the driver) and routed under a rule of
-# double width and spacing on M3 to M7, which halves its wire's resistance.
-if {![info exists fix2_wide_rule]} { set fix2_wide_rule {M3:M7 *2} }
-create_ndr -name fix2_wide -width $fix2_wide_rule -spacing $fix2_wide_rule
+# slew_driver (if this round added the driver).
+#
+# Such a net can also be routed under fix2_wide, a rule of double width and
+# spacing (fix2_wide_rule, for example {M3:M7 *2}, which halves the wire's
+# resistance) when it spans over fix2_wide_span_um. The rule is off by
+# default: detailed routing did not converge with it. On the same repaired
+# database and 7 threads, the first iteration ended with 3,906 violations
+# with no net under the rule, 7,618 with the 20 nets over 120 um under it
+# (1,128 rect-only violations on M5 among them) and, on 12 threads, 11,202
+# with all 50 over 50 um (runs top_fix2 and top_fix2b).
+if {![info exists fix2_wide_rule]}    { set fix2_wide_rule "" }
+if {![info exists fix2_wide_span_um]} { set fix2_wide_span_um $slew_reach_um }
+if {$fix2_wide_rule ne ""} {
+    create_ndr -name fix2_wide -width $fix2_wide_rule -spacing $fix2_wide_rule
+}
+set wide_nets 0
 set long_nets [dict create]
 foreach inst [$block getInsts] {
     if {[dict exists $eco_before_insts [$inst getName]]} continue
@@ -207,10 +219,15 @@ foreach {name entry} $long_nets {
         incr upsized
         set master $slew_driver
     }
-    assign_ndr -ndr fix2_wide -net $name
-    puts [format "route_fix2: %s spans %.1f um from %s (%s); wide rule" $name $span [$driver_inst getName] $master]
+    set rule ""
+    if {$fix2_wide_rule ne "" && $span > $fix2_wide_span_um} {
+        assign_ndr -ndr fix2_wide -net $name
+        incr wide_nets
+        set rule "; wide rule"
+    }
+    puts [format "route_fix2: %s spans %.1f um from %s (%s)%s" $name $span [$driver_inst getName] $master $rule]
 }
-puts "route_fix2: [dict size $long_nets] long stages get the wide rule, $upsized of their drivers upsized"
+puts "route_fix2: [dict size $long_nets] long stages, $wide_nets of them with the wide rule, $upsized of their drivers upsized"
 if {$upsized} { eco_legalise }
 set rerouted [eco_take_off_wires]
 puts "route_fix2: $new_cells new cells, [expr {[dict size $eco_before_insts] - $locked}] moved, resized or fixed, $rerouted nets to route again"
