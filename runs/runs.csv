@@ -41,3 +41,6 @@ clean_rebuild,csirx_top,signoff whole,func SS / FF,-21.8,,-15.8,,drc pass; 32 sl
 top_fix2,csirx_top,route_fix2 before repair,func sign-off mode,-21.8,,-15.8,,32 slew misses (routed_fix extracted),,88973e5
 top_fix2,csirx_top,route_fix2 estimate,func sign-off mode,4.1,,10.0,,not routed; 0 slew misses on estimates,,88973e5
 top_fix2,csirx_top,fixroute2,,,,,,not finished: DRT-1231 in attempts 1 and 2; attempt 3 at 8340 violations after iteration 5 when stopped,,88973e5
+top_fix2b,csirx_top,fixroute2,,,,,,0 violations after 5 iterations (no wide rule),,c78e938
+top_fix2b,csirx_top,modes-top,func sign-off mode,-9.3,-32.7,4.9,,3 slew pins,,c78e938
+top_fix2b,csirx_top,signoff whole,func SS / FF,-9.3,-32.7,,,drc pass; hold pass; 3 slew misses at SS,,c78e938
