@@ -47,21 +47,18 @@ scan-input paths, and 32 pins stand over the slew limit at SS, against
 Records:
 `runs/clean_rebuild.rst` sections 3 to 5, `signoff/pending`.
 
-A second repair round on that routed database (run `top_fix2`, flow at
-88973e5, `flow/lib/route_fix2.tcl`, `runs/top_fix2.rst`) times in the
-sign-off modes, whose clock derate the first round leaves out and which
-explains the 21 ps between the flow's figures and `signoff`'s. On its
-estimates it met setup (+4.1 ps), hold (+10.0 ps) and every slew limit.
-Its routing did not finish: two attempts stopped on DRT-1231, and the
-third had not converged (8,340 violations after its fifth iteration)
-and was stopped, with the session's time running out. The top's figures
-below are still those of `clean_rebuild`. Partition
-figures below are from `port_closure` unless `clean_rebuild` is named,
-top figures from `clean_rebuild` unless `top_closure` is named.
+A second repair round on that routed database, timed in the sign-off
+modes (`flow/lib/route_fix2.tcl`), was routed to zero violations once
+its double-width rule was dropped (run `top_fix2b`, flow at c78e938,
+`runs/top_fix2b.rst`). The whole `signoff` run on that final database
+and GDS ended `SIGNOFF OPEN`, not signed off: 27 checks passed, hold
+among them; setup misses by 9.3 ps at SS on 7 crossbar endpoints and 3
+pins stand over the slew limit at SS (worst 297.8 ps). The top figures
+in the table below that name `clean_rebuild` are from before this round.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner (`clean_rebuild`: +5.6 ps, +2.8 ps). Top, extracted, `signoff`: setup -21.8 ps (9 endpoints, `func` SS), hold -15.8 ps (3 scan-input endpoints at FF). Flat across the hierarchy (`make check-flat-timing`): setup -36.4 ps at SS, hold -15.8 ps at FF | `port_closure`, `clean_rebuild` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner (`clean_rebuild`: +5.6 ps, +2.8 ps). Top, extracted, `signoff`: setup -9.3 ps (7 endpoints, `func` SS), hold met. Flat across the hierarchy (`make check-flat-timing`): setup -17.5 ps at SS, hold +1.8 ps at FF | `port_closure`, `clean_rebuild`, `top_fix2b` |
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles, also with three ports contending for one output | bench `test=latency`, `review_cases` |
 | Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `port_closure` |
