@@ -378,7 +378,8 @@ changes, which a stamp of content hashes records for each stage.
 
 The stages are listed in the following table, with the times of runs
 ``port_closure`` and ``top_closure`` on 8 threads, while other runs
-shared the machine. The top's stages run on 12 threads since 5703b7c
+shared the machine, and for ``fix2``, ``fixroute2`` and ``modes`` of run
+``top_fix2b``. The top's stages run on 12 threads since 5703b7c
 (``csirx_top_THREADS`` in the ``Makefile``); the partition's stay on 8,
 the count of its signed-off run. The partition's views for the top are written from
 its final database, one corner a session.
@@ -405,15 +406,18 @@ fixroute   ``route_fix_wires.tcl``   top only: routing, fill, mesh straps       
                                      (14 threads)
 extract    ``extract.tcl``           top only: extraction of the first round's      --         47 s
                                      routed database
-fix2       ``route_fix2.tcl``        top only: second repair round in the           --         515 s
+fix2       ``route_fix2.tcl``        top only: second repair round in the           --         651 s
                                      sign-off modes: reset repeaters, repeaters
                                      by distance, buffers and sizing, long
-                                     stages driven harder and widened,
-                                     legalisation, changed nets' wires taken off
-fixroute2  ``route_fix_wires.tcl``   top only: routing and fill of the second       --         not done
-                                     round (``FIX_ROUND=2``); stopped unfinished
-                                     after 4 h 14 min (run ``top_fix2``)
+                                     stages driven harder, legalisation,
+                                     changed nets' wires taken off
+fixroute2  ``route_fix_wires.tcl``   top only: routing and fill of the second       --         6,332 s
+                                     round (``FIX_ROUND=2``, 7 threads; five
+                                     iterations to 0 violations, run
+                                     ``top_fix2b``)
 final      ``final.tcl``             extraction, reports, netlist, DEF              82 s       131 s
+modes      ``report_modes.tcl``      top only: the final top timed in the           --         208 s
+                                     sign-off modes ``func`` and ``shift``
 gds        ``gds.sh``                KLayout stream-out with the kit's cells        11 s       114 s
 abstract   ``abstract.tcl``          LEF, then one Liberty view a corner            133 s
 =========  ========================  =============================================  =========  =========
@@ -444,6 +448,9 @@ Target               Result
 ``fix-top``          the top's first repair round, and likewise ``fixroute-``,
                      ``fix2-`` and ``fixroute2-top``; ``fix2-top`` extracts the
                      first round's routed database first
+``modes-top``        ``build/csirx_top/timing_signoff_func`` and ``_shift``
+                     (``.summary``, ``.rpt``) and ``signoff_<mode>_drv.rpt``:
+                     the final top in the sign-off modes at SS and FF
 ``check-floorplan``  ``scripts/check_floorplan.tcl`` on the placed partition
 ``ci-flow``          partition through placement, floorplan check, cell audit
 ``all``              everything above, both levels (the default)
@@ -503,11 +510,14 @@ fix2       Top only. The first round's routed database and its extraction, timed
            (10 ps) without ``HB*`` cells, ``repair_timing -hold`` in ``func``
            (10 ps, setup margin 10 ps), a second setup pass. After legalisation,
            each net on a new buffer whose driver lies over 50 um from its farthest
-           load gets the rule ``fix2_wide`` (double width and spacing on M3 to
-           M7), and its driver, if new, ``BUFx12f`` (SLVT); the cells are
-           legalised again and every changed net's wires taken off
+           load gets, if the driver is new, a ``BUFx12f`` (SLVT) driver; the cells
+           are legalised again and every changed net's wires taken off. A rule
+           of double width and spacing for such nets (``fix2_wide_rule``, over
+           ``fix2_wide_span_um``) is off: with it, detailed routing did not
+           converge (runs ``top_fix2`` and ``top_fix2b``)
 fixroute2  Top only. As ``fixroute`` on the second round's database, with
-           ``fix2_clear_instances`` (none) and no mesh straps added
+           ``fix2_clear_instances`` (none), no mesh straps added, 7 threads
+           (``csirx_top_FIX2_THREADS``)
 all        8 threads (partition) and 12 (top), Liberty at SS for L, R and SL, the platform's ``setRC.tcl``
            with clock wires on M5, don't-use list applied
 =========  =========================================================================

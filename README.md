@@ -76,26 +76,25 @@ The SRAM has a typical timing view only, which the constraints derate by
 
 ### Open items
 
-- The top's whole `signoff` run on the rebuilt top (run `clean_rebuild`)
-  leaves slack and electrical open (`signoff/pending`): setup -21.8 ps at
-  SS on 9 crossbar endpoints, hold -15.8 ps at FF on three scan-input paths
-  (one behind a `ring_clk` leaf that the repair stage split), 32 pins
-  over the slew limit at SS (worst 390.7 ps at `_26736_/A`). The second
-  repair round (run `top_fix2`) met all three on estimates, but its
-  routing has not been completed: two attempts stopped on DRT-1231 and
-  the third was stopped unconverged after 4 h 14 min in all
-  (`runs/top_fix2.rst`, section 3). Each retry starts from the wires of
-  the failed attempt; a retry from the repaired database, or incremental
-  global routing, is still to be tried.
-- The final stage's figures are read in the flow's mode, without the
-  clock derate of the sign-off modes, and stand about 21 ps better on
-  setup than `signoff`'s (-0.6 ps against -21.8 ps on the same path).
-  The second repair round times in the sign-off modes; the final stage
-  still reports the flow's mode.
-- Flat timing across the hierarchy fails (setup -36.4 ps at SS on the
-  reset input's maximum delay into `u_port5`, hold -15.8 ps at FF).
-- Insertion delay across the hierarchy: 590 ps is missed by 52.2 ps
-  (642.2 ps at SS); the partitions' `clk` pins stand at 363.2 to 386.7
+- The top's whole `signoff` run on the second repair round's routed top
+  (run `top_fix2b`) leaves slack and electrical open (`signoff/pending`):
+  setup -9.3 ps at SS in `func` on 7 crossbar endpoints (32.7 ps in all;
+  the launching skid flops are clocked about 86 ps after the capturing
+  output registers at SS with the derate, and a `NOR4xp75` drives
+  15.2 fF), and 3 pins over the slew limit at SS, worst 297.8 ps at the
+  input of a west-channel repeater that legalisation placed 36.9 um from
+  where it was planned. The round met setup (+4.1 ps) on the estimates
+  before routing; routing lost 13.4 ps of it.
+- The final stage's own figures are read in the flow's mode, without the
+  clock derate of the sign-off modes; the `modes-top` stage reads the final
+  top in the sign-off modes and gave `signoff`'s figures on the same
+  database (`runs/top_fix2b.rst`).
+- Flat timing across the hierarchy fails: setup -17.5 ps at SS in
+  `func` (579.6 ps in all); hold passes (+1.8 ps at FF), and the reset
+  input into `u_port5` has 90.2 ps to spare (run `top_fix2b`).
+- Insertion delay across the hierarchy: 590 ps is missed by 53.2 ps
+  (643.2 ps at SS in run `top_fix2b`, 642.2 ps in `clean_rebuild`); in
+  `clean_rebuild` the partitions' `clk` pins stand at 363.2 to 386.7
   ps, over the top's 340 ps. The partition's own share of 230 ps is
   missed by 2.5 ps after three attempts at its tree (1.9 ps in its clean
   rebuild).
@@ -107,8 +106,8 @@ The SRAM has a typical timing view only, which the constraints derate by
   threads, and its whole `signoff` 1 h 53 min at `-j 12`. The sum
   is more than one working session of eight hours
   (`runs/clean_rebuild.rst` section 6). The second repair round adds
-  9 min of repair and its own routing, which had not finished after
-  4 h 14 min in run `top_fix2`.
+  11 min of repair and 1 h 46 min of routing on 7 threads, and the
+  `modes-top` report 3.5 min (run `top_fix2b`).
 
 ### Noticed
 
@@ -121,11 +120,13 @@ The SRAM has a typical timing view only, which the constraints derate by
   orientation. The stage clears the known ones' nets up front and
   retries up to three times; the cause in the router was not found
   (`runs/clean_rebuild.rst` section 4, `runs/top_fix2.rst` section 3).
+  The second round's routing without the double-width rule (run
+  `top_fix2b`) met no DRT-1231.
 - The west channel beside `u_port0` holds no rows, so repeaters meant
   for the nets that cross it from the south band to the north strip are
   legalised to either end; the second round gives those stages a
-  double-width rule and a `BUFx12f` driver instead. Its effect after
-  routing is not known yet.
+  `BUFx12f` driver. One such repeater still sees a 297.8 ps edge at SS
+  (run `top_fix2b`).
 - The three padded `clk` pins came out 12.2 to 13.5 ps earlier at SS
   than the repair stage planned; the cause was not traced.
 - The flat timing script and `signoff` both time the scan-input hold
