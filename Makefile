@@ -231,7 +231,7 @@ $(csirx_top_DIR)/routed_fix.spef: $(csirx_top_DIR)/extract_fix.stamp
 
 $(csirx_top_DIR)/routed_fix2_placed.stamp: $(csirx_top_DIR)/routed_fix.odb $(csirx_top_DIR)/routed_fix.spef FORCE
 	@$(STAMP) update $@ $(csirx_top_DIR)/routed_fix.odb $(csirx_top_DIR)/routed_fix.spef flow/lib/route_fix2.tcl \
-	    flow/lib/eco_nets.tcl flow/lib/slew_repeaters.tcl $(COMMON) $(csirx_top_SETUP)
+	    flow/lib/eco_nets.tcl flow/lib/slew_repeaters.tcl flow/lib/useful_skew.tcl $(COMMON) $(csirx_top_SETUP)
 $(csirx_top_DIR)/routed_fix2_placed.odb: $(csirx_top_DIR)/routed_fix2_placed.stamp
 	$(call run-stage,fix2-top,$(csirx_top_DIR)/logs/routed_fix2_placed.log,\
 	    $(csirx_top_ENV) $(OPENROAD) flow/lib/route_fix2.tcl)

@@ -17,7 +17,7 @@
 # clock derate included; on that database this session read -21.81 ps of
 # setup, -15.84 ps of hold and 32 slew pins, the sign-off run's figures),
 # and repairs the few misses there: the reset trees first, then slew,
-# setup and hold. Every unchanged cell is locked while the new and resized
+# setup, later clock edges at the worst capture registers, and hold. Every unchanged cell is locked while the new and resized
 # ones are legalised, and only the changed nets lose their wires;
 # route_fix_wires.tcl (FIX_ROUND=2) routes them again.
 
@@ -144,6 +144,16 @@ load_mode func
 puts [format "route_fix2: slew repaired, func setup %.2f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 repair_timing -setup -setup_margin $fix2_setup_margin -skip_last_gasp
 puts [format "route_fix2: setup repaired, func setup %.2f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+# Later capture edges where sizing ran out (flow/lib/useful_skew.tcl),
+# ahead of hold repair, which sees the new arrivals
+if {![info exists fix2_skew]} { set fix2_skew 1 }
+if {$fix2_skew} {
+    source flow/lib/useful_skew.tcl
+    set skewed [add_capture_skew]
+    load_mode func
+    puts [format "route_fix2: %d skew buffers, func setup %.2f ps" $skewed [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
 unset_dont_use $hold_cells
 
 # Hold in func mode, which times the scan inputs as shift mode does; its
