@@ -122,7 +122,7 @@ $$($(1)_DIR)/grouted.odb: $$($(1)_DIR)/grouted.stamp
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/route.tcl)
 
 $$($(1)_DIR)/routed.stamp: $$($(1)_DIR)/grouted.odb FORCE
-	@$$(STAMP) update $$@ $$< flow/lib/detail.tcl $(COMMON) $$($(1)_SETUP)
+	@$$(STAMP) update $$@ $$< flow/lib/detail.tcl flow/lib/route_check.tcl $(COMMON) $$($(1)_SETUP)
 $$($(1)_DIR)/routed.odb: $$($(1)_DIR)/routed.stamp
 	$$(call run-stage,route-$(2),$$($(1)_DIR)/logs/routed.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/detail.tcl)
@@ -140,7 +140,7 @@ $$($(1)_DIR)/routed_fix_placed.odb: $$($(1)_DIR)/routed_fix_placed.stamp
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_fix.tcl)
 
 $$($(1)_DIR)/routed_fix.stamp: $$($(1)_DIR)/routed_fix_placed.odb FORCE
-	@$$(STAMP) update $$@ $$< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl $(COMMON) $$($(1)_SETUP)
+	@$$(STAMP) update $$@ $$< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $(COMMON) $$($(1)_SETUP)
 $$($(1)_DIR)/routed_fix.odb: $$($(1)_DIR)/routed_fix.stamp
 	$$(call run-stage,fixroute-$(2),$$($(1)_DIR)/logs/routed_fix.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_fix_wires.tcl)
@@ -237,7 +237,7 @@ $(csirx_top_DIR)/routed_fix2_placed.odb: $(csirx_top_DIR)/routed_fix2_placed.sta
 	    $(csirx_top_ENV) $(OPENROAD) flow/lib/route_fix2.tcl)
 
 $(csirx_top_DIR)/routed_fix2.stamp: $(csirx_top_DIR)/routed_fix2_placed.odb FORCE
-	@$(STAMP) update $@ $< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl $(COMMON) $(csirx_top_SETUP)
+	@$(STAMP) update $@ $< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $(COMMON) $(csirx_top_SETUP)
 $(csirx_top_DIR)/routed_fix2.odb: $(csirx_top_DIR)/routed_fix2.stamp
 	$(call run-stage,fixroute2-top,$(csirx_top_DIR)/logs/routed_fix2.log,\
 	    $(csirx_top_ENV) FLOW_THREADS=$(csirx_top_FIX2_THREADS) FIX_ROUND=2 $(OPENROAD) flow/lib/route_fix_wires.tcl)

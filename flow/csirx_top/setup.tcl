@@ -93,11 +93,13 @@ set fix_setup_margin 5
 
 # Detailed routing after the repair stopped with DRT-1231 (a pin without
 # an access point) on the scan inputs of these flops: the first two at
-# b0f9d54, the other two in run clean_rebuild (SE and SI pins). All their
-# nets are routed afresh.
+# b0f9d54, the next two in run clean_rebuild (SE and SI pins), the last
+# in run clean_make (SI pin), whose retry then ended with 635 violations.
+# All their nets are routed afresh.
 set fix_clear_instances {u_regs.counter_values\\[82\\] out0_data_reg\\[22\\]
                          gen_stream\\[3\\].u_skid.skid_beat\\[75\\]
-                         gen_stream\\[2\\].u_skid.head_beat\\[15\\]}
+                         gen_stream\\[2\\].u_skid.head_beat\\[15\\]
+                         u_regs.u_handshake.u_acknowledge_sync.async_in\\[0\\]}
 
 # The second round's routing (run top_fix2) stopped on DRT-1231 on these
 # two flops, on a D and an SE pin; their nets are routed afresh in that

@@ -17,11 +17,15 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 # Detailed routing
 # ============================================================================
 
+source flow/lib/route_check.tcl
+file delete -force $out_dir/route_drc.rpt
 detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 if {[check_antennas]} {
     repair_antennas
+    file delete -force $out_dir/route_drc.rpt
     detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 }
+check_route_report $out_dir/route_drc.rpt
 
 # ============================================================================
 # Fill

@@ -5,6 +5,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/mesh.tcl
+source flow/lib/route_check.tcl
 
 # FIX_ROUND names the repair round whose database is routed: 1 (default)
 # for route_fix.tcl's routed_fix_placed, written as routed_fix; 2 for
@@ -58,6 +59,7 @@ proc clear_instance_nets {names} {
 }
 
 proc route_logged {log} {
+    file delete -force $::out_dir/route_fix${::suffix}_drc.rpt
     utl::redirectFileBegin $log
     set failed [catch {detailed_route -output_drc $::out_dir/route_fix${::suffix}_drc.rpt -droute_end_iter 64 -verbose 1} message]
     utl::redirectFileEnd
@@ -87,8 +89,10 @@ while {[string match *DRT-1231* $failure] && $attempt < $fix_route_attempts} {
 if {$failure ne ""} { error "route_fix_wires: detailed routing failed: $failure" }
 if {[check_antennas]} {
     repair_antennas
+    file delete -force $out_dir/route_fix${suffix}_drc.rpt
     detailed_route -output_drc $out_dir/route_fix${suffix}_drc.rpt -droute_end_iter 64 -verbose 1
 }
+check_route_report $out_dir/route_fix${suffix}_drc.rpt
 
 # ============================================================================
 # Fill and supply
