@@ -44,3 +44,7 @@ top_fix2,csirx_top,fixroute2,,,,,,not finished: DRT-1231 in attempts 1 and 2; at
 top_fix2b,csirx_top,fixroute2,,,,,,0 violations after 5 iterations (no wide rule),,c78e938
 top_fix2b,csirx_top,modes-top,func sign-off mode,-9.3,-32.7,4.9,,3 slew pins,,c78e938
 top_fix2b,csirx_top,signoff whole,func SS / FF,-9.3,-32.7,,,drc pass; hold pass; 3 slew misses at SS,,c78e938
+clean_make,csirx_port,signoff whole,func/shift all corners,8.4,,2.7,,drc pass,,9ef0bc0
+clean_make,csirx_top,route_fix estimate,func,-0.6,,10.0,,751 nets to reroute; 2 slew misses on estimates,,9ef0bc0
+clean_make,csirx_top,fixroute,,,,,,635 violations left after 64 iterations of the retry (DRT-1231 in attempt 1); stage passed them on,,9ef0bc0
+clean_make,csirx_top,route_fix2 estimate,func sign-off mode,10.6,,10.0,,0 slew misses on estimates; 7 skew buffers,,17a5022

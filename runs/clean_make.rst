@@ -1,0 +1,144 @@
+==========================================================================
+Clean make: ``make signoff`` from an empty build folder
+==========================================================================
+
+.. Run clean_make: make -j3 signoff from an empty build folder on a new
+   machine, started with the files of 9ef0bc0; the top's second repair
+   round with the later capture edges of 17a5022
+
+The build folder of the earlier runs was lost with its machine. On a new
+machine of the same kind (15 cores, 48 GiB) ``make -j3 signoff`` was
+started from an empty ``build/`` at 14:45:53 with the files of 9ef0bc0.
+Two files that its later stages read were changed while it ran, each
+before make reached the first stage that reads it (section 3): the
+second repair round (``flow/lib/route_fix2.tcl``,
+``flow/lib/useful_skew.tcl``, 17a5022). The changes of a520d6f (section
+4) came after the stages that they touch had run. ``-j3`` let the top's
+synthesis run beside the partition's stages and the partition's
+``signoff`` beside the top's.
+
+1. Partition
+============
+
+From synthesis to its three Liberty views the partition took 37 min on
+8 threads; its stage times (``build/csirx_port/logs/times.txt``)::
+
+  synth-port 32 s         cts-port 78 s          final-port 47 s
+  floorplan-port 20 s     grt-port 191 s         gds-port 6 s
+  scan-port 6 s           route-port 1591 s      abstract-port 3 s
+  global-port 15 s        eco-port 181 s         abstract-port-SS/TT/FF 19, 21, 19 s
+  place-port 23 s
+
+The machine ran these stages about three times as fast as the one of run
+``clean_rebuild`` (route-port 1,591 s against 4,966 s). The database is
+that of run ``port_closure``, not of run ``clean_rebuild``: ``clk``
+insertion at SS 185.4 to 232.5 ps (mean 209.2 ps, skew 47.1 ps,
+``build/csirx_port/final_latency.rpt``), wire length 191,891 um and
+34.71 mW, as in ``port_closure``.
+
+``signoff run signoff/csirx_port.toml -j 8`` on its final database and
+GDS took 601 s::
+
+  SIGNOFF PASS csirx_port: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, goals, faults
+
+with setup +8.375 ps and hold +2.728 ps, the figures of ``port_closure``.
+
+2. Top: placement to the first repair round
+===========================================
+
+Stage times on 12 threads (``build/csirx_top/logs/times.txt``)::
+
+  synth-top 26 s          cts-top 139 s          fix-top 411 s
+  floorplan-top 128 s     grt-top 1190 s         fixroute-top 2835 s
+  scan-top 7 s            route-top 2210 s       extract-top 23 s
+  global-top 381 s        eco-top 646 s
+  place-top 170 s
+
+Detailed routing (``route-top``) left 13,063 violations after its first
+iteration, against 13,048 in run ``clean_rebuild``, and ended at 0. The
+repair stage (``fix-top``) read setup -50.0 ps and 157 slew pins before
+it and -0.6 ps and 2 slew pins after it, on estimates; 302 new cells and
+751 nets to route again.
+
+The repair's routing (``fixroute-top``) did not end clean. Its first
+attempt left 681 violations after the first iteration (6,419 in run
+``clean_rebuild``) and stopped in the second on DRT-1231 at
+``u_regs.u_handshake.u_acknowledge_sync.async_in[0]/SI``, a flop not on
+the stage's list. The stage took that flop's five nets off and routed
+again; the retry went from 6,465 violations in its first iteration to
+635 and stayed at 635 to its 64th iteration. The stage then added fill
+and the mesh straps and ended without an error, since nothing in it
+read the router's count: 439 metal-spacing, 67 short, 69 end-of-line
+keep-out, 29 cut-spacing and 31 other violations, most of them between
+clock nets and the VDD and VSS rails on M1 and M2
+(``build/csirx_top/route_fix_drc.rpt``). The next stages ran on that
+database.
+
+3. Second repair round with later capture edges
+===============================================
+
+Before make reached the round, ``flow/lib/useful_skew.tcl`` was added to
+it (17a5022): after the setup repair, each flop that captures a path
+under 20 ps in ``func`` gets its clock through a ``BUFx4`` (SLVT) of
+its own where the paths that it launches keep over 40 ps and its D pin's
+hold over 30 ps. Tried first on the tree stage's database with placement
+estimates, it took ``out0_data_reg[14]`` from -6.3 to +14.4 ps of setup
+at SS with its D pin's hold from 33.3 to 18.4 ps at FF (the buffer adds
+21.7 ps at SS and 16.1 ps at FF).
+
+In this run the round (``fix2-top``, 365 s) read the first round's
+database with its 635 violations and its extraction::
+
+  before    func   setup -117.77 ps  hold 7.06 ps   slew misses 17
+  slew repaired    setup  -91.80 ps
+  setup repaired   setup  +10.16 ps
+  7 skew buffers   setup  +10.63 ps   (11 flops under 20 ps, 4 left for
+                                       D-pin hold of 18.9 to 28.0 ps)
+  repaired  func   setup  +10.63 ps  hold 10.00 ps  slew misses 0
+  repaired  shift  setup  584.72 ps  hold  6.97 ps  slew misses 0
+  29 long stages, 26 drivers upsized; 102 new cells, 278 nets to route again
+
+The setup before the round (-117.8 ps, against -21.8 ps on the first
+round's database of run ``clean_rebuild``) was read on the extraction of
+a database with 635 violations, shorts among them.
+
+4. Routing checks
+=================
+
+After this run, both routing scripts stop when the router leaves any
+violation (``flow/lib/route_check.tcl``, a520d6f): the stage deletes the
+router's report before routing and, after it, fails on a missing report
+or on one that lists a violation. Run by hand on the reports of this
+run, it failed on the first round's (``route_check: 635 violations left
+in build/csirx_top/route_fix_drc.rpt``), failed on a missing file, and
+passed on ``route-top``'s empty report. The flop of section 2 joins
+``fix_clear_instances``, whose nets are routed afresh before the first
+attempt. Both changes alter the stamps of the routing stages, so the
+next ``make`` routes the first repair round again, with the check; the
+databases of this run from ``fixroute-top`` on are not what the
+committed flow gives.
+
+5. Second round's routing
+=========================
+
+The round's routing (``fixroute2-top``, 7 threads) went from 2,919
+violations after its first iteration (3,906 in run ``top_fix2b``) to 328,
+259, 2 and 0: the first round's 635 were gone with the die's rerouting.
+The stage then stopped on ``invalid command name "check_route_report"``
+after 55 min, before it wrote its database: ``route_fix_wires.tcl`` had
+been edited while the stage ran (a520d6f), and OpenROAD reads a script
+as it runs it, so the stage saw the new call at its end but not the new
+``source`` line at its start. ``make signoff`` stopped there, 3 h 54 min
+after it had started. The stage was run again on its own
+(``make -o build/csirx_top/routed_fix2_placed.odb
+build/csirx_top/routed_fix2.odb``), with the route check; its first
+iteration again left 2,919 violations.
+
+Before that run, the stamps of the stages that the edits of a520d6f
+touch but do not change were rewritten (the partition's and the top's
+``routed`` stage, whose router reports are empty, and every top stage
+before the first repair round's routing, which read ``fix_clear_instances``
+nowhere), and ``make -s`` on them then ran nothing. The stamps of the
+first round's routing and of every stage after it were left as they
+were, so that the next ``make`` routes that round again.
