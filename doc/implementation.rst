@@ -496,6 +496,9 @@ fix        Top only. Parasitics of the swap stage's extraction, read before the
            -hold`` in ``func`` (10 ps), a second setup pass. Unchanged cells held
            while the new and resized ones are legalised, wires taken off every
            net whose pins changed or moved
+route      Detailed routing to 64 iterations; the stage stops if the router's
+           report lists any violation or is missing (``route_check.tcl``, also
+           in ``fixroute`` and ``fixroute2``)
 fixroute   Top only. Global routing as in ``grt``, the nets of the instances in
            ``fix_clear_instances`` cleared, detailed routing (on DRT-1231, the
            named instances' nets cleared and routed again, up to three
@@ -508,7 +511,11 @@ fix2       Top only. The first round's routed database and its extraction, timed
            ``BUFx10`` in its Vt. Repeaters by distance as in ``fix``,
            ``repair_design`` in both modes (10% margin), ``repair_timing -setup``
            (10 ps) without ``HB*`` cells, ``repair_timing -hold`` in ``func``
-           (10 ps, setup margin 10 ps), a second setup pass. After legalisation,
+           (10 ps, setup margin 10 ps), a second setup pass. Between the setup
+           and hold passes, each flop that captures a path under 20 ps in
+           ``func`` gets its clock through a ``BUFx4`` (SLVT) of its own, one
+           for each clock leaf, where the paths that it launches keep 40 ps
+           and its D pin's hold 30 ps (``useful_skew.tcl``). After legalisation,
            each net on a new buffer whose driver lies over 50 um from its farthest
            load gets, if the driver is new, a ``BUFx12f`` (SLVT) driver; the cells
            are legalised again and every changed net's wires taken off. A rule

@@ -142,3 +142,28 @@ before the first repair round's routing, which read ``fix_clear_instances``
 nowhere), and ``make -s`` on them then ran nothing. The stamps of the
 first round's routing and of every stage after it were left as they
 were, so that the next ``make`` routes that round again.
+
+6. Final stage, sign-off modes and whole sign-off
+=================================================
+
+The final stage (80 s) read, in the flow's own mode, setup +19.1 ps and
+hold +11.2 ps; the GDS took 26 s. ``modes-top`` (112 s) read the same
+database in the sign-off modes::
+
+  signoff_func   setup met (worst +0.01 ps)  hold +5.6 ps  5 slew pins
+  signoff_shift  setup 584.9 ps              hold +5.7 ps  5 slew pins
+
+The worst setup path runs from ``gen_stream[3].u_skid.gen_slot[1].target_q[0]``
+to ``out0_data_reg[4]``: launch clock 691.4 ps, capture clock 601.3 ps
+at SS with 53.5 ps of reconvergence pessimism removed. The round had
+passed over that register for a later edge, its D pin's hold being
+28.0 ps (under 30 ps). Clock latency at the top's own registers
+(``final_latency.rpt``): ``clk`` 594.7 to 661.8 ps at SS (skew 67.0 ps),
+410.8 to 459.3 ps at FF, against 555.1 to 599.1 ps and 380.4 to 416.6 ps
+in run ``top_fix2b``. The partitions' ``clk`` pins had stood at 370.7 to
+414.5 ps at SS before the first round's pads, against 357.7 to 402.1 ps
+in run ``clean_rebuild``. The cause of the later tree was not traced.
+
+The slew pins at SS: ``_26815_/A1`` 287.5 ps, ``slew_rep_118538/A``
+284.3 ps, ``_26788_/A1`` 269.9 ps, ``place14442/A`` 267.8 ps and
+``out0_data_reg[65]/D`` 250.9 ps.

@@ -13,10 +13,10 @@ one partition, `csirx_port`, placed six times, and a top level,
 
 ![csirx_top routed: M2 to M7 of the top's GDS](runs/csirx_top_routed.png)
 
-*The routed top, 874 x 196 um, from run `clean_rebuild` (flow at
-bbe75ef): M2 to M7 of its GDS, with the six `csirx_port` partitions in a
+*The routed top, 874 x 196 um, from run `clean_make` (second repair
+round of 17a5022): M2 to M7 of its GDS, with the six `csirx_port` partitions in a
 row along the south edge and the crossbar in the north strip. The placed
-top and the placed partition of 134 x 132 um, from the same run, are in
+top and the placed partition of 134 x 132 um, from run `clean_rebuild`, are in
 `runs/csirx_top_placed.png` and `runs/csirx_port_placed.png`. The
 pictures are drawn by `make pictures` (scripts/layout_picture.py,
 scripts/routed_picture.py).*
@@ -56,17 +56,32 @@ among them; setup misses by 9.3 ps at SS on 7 crossbar endpoints and 3
 pins stand over the slew limit at SS (worst 297.8 ps). The top figures
 in the table below that name `clean_rebuild` are from before this round.
 
+Both levels were built once more from an empty build folder on a new
+machine with `make signoff` (run `clean_make`, started with the files of
+9ef0bc0, the second repair round of 17a5022; `runs/clean_make.rst`). The
+partition came out as the database of `port_closure` and passed its
+whole `signoff` again (`SIGNOFF PASS`, 28 checks, setup +8.4 ps, hold
++2.7 ps). On the top, the second repair round now also gives the worst
+crossbar output registers a later clock edge (`flow/lib/useful_skew.tcl`).
+Its whole `signoff` run met setup and hold at every corner and mode, for
+the first time at this level; 5 pins stand over the slew limit at SS
+(worst 287.5 ps). The first repair round's routing in that run had left
+635 violations without stopping the stage (the routing stages now stop on
+any, a520d6f), which the second round's routing cleared; the committed
+flow will route that round again, so this top is not what the committed
+files give.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner (`clean_rebuild`: +5.6 ps, +2.8 ps). Top, extracted, `signoff`: setup -9.3 ps (7 endpoints, `func` SS), hold met. Flat across the hierarchy (`make check-flat-timing`): setup -17.5 ps at SS, hold +1.8 ps at FF | `port_closure`, `clean_rebuild`, `top_fix2b` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner (`clean_rebuild`: +5.6 ps, +2.8 ps). Top, extracted, `signoff`: setup and hold met in `clean_make` (setup +0.01 ps in `func` at SS, hold +5.6 ps, from `modes-top` on the same database), -9.3 ps in `top_fix2b`. Flat across the hierarchy (`make check-flat-timing`): setup -45.9 ps at SS, hold -10.2 ps at FF in `clean_make` (-17.5 ps and +1.8 ps in `top_fix2b`) | `port_closure`, `clean_rebuild`, `top_fix2b`, `clean_make` |
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles, also with three ports contending for one output | bench `test=latency`, `review_cases` |
 | Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `port_closure` |
-| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.4 to 232.5 ps at SS (mean 209.2, skew 47.1): its share missed by 2.5 ps (1.9 ps in `clean_rebuild`). Flat across the routed hierarchy: 494.8 to 642.2 ps at SS (latest an SRAM clock pin in `u_port5`), skew 79.3 ps: 590 ps missed by 52.2 ps, 100 ps met. The partitions' `clk` pins stand at 363.2 to 386.7 ps at SS, over the top's 340 ps | `port_closure`, `clean_rebuild` |
+| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.4 to 232.5 ps at SS (mean 209.2, skew 47.1): its share missed by 2.5 ps (1.9 ps in `clean_rebuild`). Flat across the routed hierarchy: 494.8 to 642.2 ps at SS (latest an SRAM clock pin in `u_port5`), skew 79.3 ps: 590 ps missed by 52.2 ps, 100 ps met; in `clean_make` 522.3 to 706.8 ps (latest `out2_data_reg[6]`), skew 113.0 ps: both missed. The partitions' `clk` pins stand at 363.2 to 386.7 ps at SS, over the top's 340 ps (370.7 to 414.5 ps before the pads in `clean_make`) | `port_closure`, `clean_rebuild`, `clean_make` |
 | Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_closure` |
 | Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
 | Static IR drop | 1% partition, 2% top | partition 0.78% (VDD) and 0.74% (VSS), fed over its pins; top 1.42% (VDD) and 1.66% (VSS) with the bump feed points of `signoff/csirx_top_bumps.toml` and two more M8 and M9 straps in each pitch (2.48% and 2.95% at 3d378fb without them) | `port_closure`, `clean_rebuild` |
-| Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 16.7% of 27,101 logic instances; routed top: 0 unapproved, SLVT 15.6% of 27,046 | `port_closure`, `clean_rebuild` |
+| Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 16.7% of 27,101 logic instances; routed top: 0 unapproved, SLVT 15.6% of 27,046 (14.5% of 27,300 in `clean_make`) | `port_closure`, `clean_rebuild`, `clean_make` |
 | Partition size | about 23,000 cells | 21,933 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,340 | synthesis at 4eb3131 |
 | Top size | about 10,000 cells | 17,083 after synthesis (crossbar marker slots) | synthesis at 4eb3131 |
 | Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass at both levels in their whole runs; 4 mutants survive in each level's draw, traced in `runs/port_closure.rst` and `runs/top_mutants.rst` | `port_closure`, `top_closure` |
@@ -76,38 +91,50 @@ The SRAM has a typical timing view only, which the constraints derate by
 
 ### Open items
 
-- The top's whole `signoff` run on the second repair round's routed top
-  (run `top_fix2b`) leaves slack and electrical open (`signoff/pending`):
-  setup -9.3 ps at SS in `func` on 7 crossbar endpoints (32.7 ps in all;
-  the launching skid flops are clocked about 86 ps after the capturing
-  output registers at SS with the derate, and a `NOR4xp75` drives
-  15.2 fF), and 3 pins over the slew limit at SS, worst 297.8 ps at the
-  input of a west-channel repeater that legalisation placed 36.9 um from
-  where it was planned. The round met setup (+4.1 ps) on the estimates
-  before routing; routing lost 13.4 ps of it.
+- The top's slew: in run `clean_make` its whole `signoff` run leaves
+  electrical open with 5 pins over the 250 ps limit at SS, 4 at TT and 3
+  at FF (worst `_26815_/A1` 287.5 ps, then `slew_rep_118538/A` 284.3 ps);
+  setup and hold pass, setup by 0.01 ps on
+  `gen_stream[3].u_skid.gen_slot[1].target_q[0]` to `out0_data_reg[4]`
+  (launch clock 691.4 ps, capture 601.3 ps at SS), a register that the
+  later capture edge passed over for its D-pin hold (28.0 ps against
+  30 ps). In run `top_fix2b` setup had missed by 9.3 ps and 3 pins had
+  stood over the slew limit.
+- The first repair round's routing in run `clean_make` ended with 635
+  violations (clock nets against the supply rails on M1 and M2) after a
+  DRT-1231 stop and a retry; the stage has since been made to fail on
+  any violation, and the flop joins the list whose nets are cleared first.
+  Whether the round then routes clean is not known until the next build.
 - The final stage's own figures are read in the flow's mode, without the
   clock derate of the sign-off modes; the `modes-top` stage reads the final
   top in the sign-off modes and gave `signoff`'s figures on the same
   database (`runs/top_fix2b.rst`).
-- Flat timing across the hierarchy fails: setup -17.5 ps at SS in
-  `func` (579.6 ps in all); hold passes (+1.8 ps at FF), and the reset
-  input into `u_port5` has 90.2 ps to spare (run `top_fix2b`).
+- Flat timing across the hierarchy fails: in run `clean_make` setup
+  -45.9 ps at SS in `func` (5,729 ps in all; from the crossbar's
+  `gen_stream[5].u_skid.marker_ready[0]` into `u_port5`'s marker queue),
+  hold -10.2 ps at FF (trio inputs into `u_port4`'s deskew), `clk`
+  insertion 706.8 ps and skew 113.0 ps at SS. The top's registers were
+  clocked at 594.7 to 661.8 ps at SS there, against 555.1 to 599.1 ps
+  in run `top_fix2b` (setup -17.5 ps, hold +1.8 ps); the cause was not
+  traced.
 - Insertion delay across the hierarchy: 590 ps is missed by 53.2 ps
   (643.2 ps at SS in run `top_fix2b`, 642.2 ps in `clean_rebuild`); in
   `clean_rebuild` the partitions' `clk` pins stand at 363.2 to 386.7
   ps, over the top's 340 ps. The partition's own share of 230 ps is
   missed by 2.5 ps after three attempts at its tree (1.9 ps in its clean
   rebuild).
-- `make signoff` has not been run from a clean checkout to the end, so
-  its whole time is not known. In run `clean_rebuild` the partition took
-  1 h 48 min from synthesis to its views on 8 threads and its whole
-  `signoff` 39 min at `-j 4`; the top took 3 h 43 min from synthesis
-  through the repair stage and 1 h 31 min for the repair's routing on 12
-  threads, and its whole `signoff` 1 h 53 min at `-j 12`. The sum
-  is more than one working session of eight hours
-  (`runs/clean_rebuild.rst` section 6). The second repair round adds
-  11 min of repair and 1 h 46 min of routing on 7 threads, and the
-  `modes-top` report 3.5 min (run `top_fix2b`).
+- `make signoff` has not run from a clean checkout to its end in one go.
+  In run `clean_make` (`make -j3 signoff` from an empty build folder, on
+  a machine about three times as fast as that of run `clean_rebuild`) it
+  stopped after 3 h 54 min in the top's second-round routing, on a script
+  edited while that stage ran; the rest was run stage by stage. Its
+  stages took 37.5 min for the partition (to its views, 8 threads) and
+  3 h 5 min for the top from its floorplan to its GDS (12 threads, the
+  second round's routing 7), 3 h 42.5 min in series; the partition's
+  whole `signoff` took 10 min at `-j 8` beside the top's stages, and the
+  top's SIGNOFF_MIN at `-j 8` (`runs/clean_make.rst`, section 6). A full
+  `make signoff` on this machine therefore takes about SIGNOFF_TOTAL,
+  not yet measured as one run.
 
 ### Noticed
 
@@ -137,7 +164,13 @@ The SRAM has a typical timing view only, which the constraints derate by
   (`runs/clean_rebuild.rst`).
 - The partition built again on 8 threads from the same committed inputs
   on a new machine gave figures a few picoseconds off run
-  `port_closure`; the cause was not traced.
+  `port_closure`; the cause was not traced. Built once more on another
+  new machine (run `clean_make`), it gave `port_closure`'s figures
+  exactly.
+- OpenROAD reads a stage script as it runs it: an edit of
+  `route_fix_wires.tcl` while the stage ran made it fail at its end, after
+  55 min of routing, on a call whose `source` line it had already passed
+  (run `clean_make`).
 
 - The unpacker's second line record (`next_*`) was never filled in any
   bench run or in about 1,800 random line starts, so its logic is not
