@@ -167,3 +167,46 @@ in run ``clean_rebuild``. The cause of the later tree was not traced.
 The slew pins at SS: ``_26815_/A1`` 287.5 ps, ``slew_rep_118538/A``
 284.3 ps, ``_26788_/A1`` 269.9 ps, ``place14442/A`` 267.8 ps and
 ``out0_data_reg[65]/D`` 250.9 ps.
+
+``signoff run signoff/csirx_top.toml -j 8 --record`` on the final
+database and GDS took 53 min 44 s::
+
+  SIGNOFF FAIL csirx_top (not signed off): 27 passed; failed: slack;
+  open: electrical; not applicable: frozen, antenna, rebuilt, faults,
+  record
+
+- slack: every item passed (setup +0.009 ps in ``func`` at SS, hold
+  +5.625 ps); the check failed only because the ``csirx_top:slack`` row
+  of ``signoff/pending`` no longer named a miss. The row has been taken
+  out.
+- electrical: 5 pins over 250 ps at SS, 4 at TT, 3 at FF in each mode,
+  worst ``_26815_/A1`` 287.5 ps at SS.
+- drc, lvs, routing, ir, clocks and the rest passed.
+
+7. Own checks
+=============
+
+``make -k CHECK_THREADS=2 modes-top check-flat-timing audit-final-top
+check-routed-top check-scan-top check-four-state-top`` beside the
+sign-off run:
+
+- flat timing fails: ``func`` SS setup -45.9 ps (5,729.4 ps in all), the
+  crossbar's ``gen_stream[5].u_skid.marker_ready[0]`` into ``u_port5``'s
+  marker queue; ``clk`` 522.3 to 706.8 ps at SS (latest
+  ``out2_data_reg[6]``), skew 113.0 ps; FF hold -10.2 ps in ``func`` and
+  -10.1 ps in ``shift`` (trio inputs into ``u_port4``'s deskew).
+- cell audit of the final top: pass, 27,300 logic instances, SLVT 14.5%.
+- routed floorplan check of the top: pass.
+- scan shift of the top: pass, 32,258 scan flops on 33 chains, 180 s.
+- four-state run of the top: pass, 67 s.
+
+8. Time of a full build
+=======================
+
+The stages took 2,252 s for the partition (to its views) and 11,098 s
+for the top from its floorplan to its GDS: 3 h 42.5 min in series, with
+the top's synthesis beside the partition. With the top's whole
+``signoff`` (54 min; the partition's ran beside the top's stages), a
+``make signoff`` on this machine kind takes about 4 h 40 min, if its
+first repair round routes clean on its first attempt. It was not run as
+one ``make`` from end to end (section 5).

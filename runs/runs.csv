@@ -48,3 +48,6 @@ clean_make,csirx_port,signoff whole,func/shift all corners,8.4,,2.7,,drc pass,,9
 clean_make,csirx_top,route_fix estimate,func,-0.6,,10.0,,751 nets to reroute; 2 slew misses on estimates,,9ef0bc0
 clean_make,csirx_top,fixroute,,,,,,635 violations left after 64 iterations of the retry (DRT-1231 in attempt 1); stage passed them on,,9ef0bc0
 clean_make,csirx_top,route_fix2 estimate,func sign-off mode,10.6,,10.0,,0 slew misses on estimates; 7 skew buffers,,17a5022
+clean_make,csirx_top,fixroute2,,,,,,0 violations after 5 iterations (the first round's 635 cleared),,a520d6f
+clean_make,csirx_top,modes-top,func sign-off mode,0.0,0.0,5.6,,5 slew pins,,a520d6f
+clean_make,csirx_top,signoff whole,func SS / FF,0.0,0.0,5.6,,drc pass; setup +0.009 ps; 5 slew misses at SS,,a520d6f

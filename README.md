@@ -63,8 +63,10 @@ partition came out as the database of `port_closure` and passed its
 whole `signoff` again (`SIGNOFF PASS`, 28 checks, setup +8.4 ps, hold
 +2.7 ps). On the top, the second repair round now also gives the worst
 crossbar output registers a later clock edge (`flow/lib/useful_skew.tcl`).
-Its whole `signoff` run met setup and hold at every corner and mode, for
-the first time at this level; 5 pins stand over the slew limit at SS
+Its whole `signoff` run met setup (by 0.009 ps) and hold (+5.6 ps) at
+every corner and mode, for the first time at this level, and ended
+`SIGNOFF FAIL` (27 passed) only on the stale `csirx_top:slack` row, since
+taken out, with electrical open: 5 pins stand over the slew limit at SS
 (worst 287.5 ps). The first repair round's routing in that run had left
 635 violations without stopping the stage (the routing stages now stop on
 any, a520d6f), which the second round's routing cleared; the committed
@@ -73,7 +75,7 @@ files give.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner (`clean_rebuild`: +5.6 ps, +2.8 ps). Top, extracted, `signoff`: setup and hold met in `clean_make` (setup +0.01 ps in `func` at SS, hold +5.6 ps, from `modes-top` on the same database), -9.3 ps in `top_fix2b`. Flat across the hierarchy (`make check-flat-timing`): setup -45.9 ps at SS, hold -10.2 ps at FF in `clean_make` (-17.5 ps and +1.8 ps in `top_fix2b`) | `port_closure`, `clean_rebuild`, `top_fix2b`, `clean_make` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner (`clean_rebuild`: +5.6 ps, +2.8 ps). Top, extracted, `signoff`: setup and hold met in `clean_make` (setup +0.009 ps in `func` at SS, hold +5.6 ps), -9.3 ps in `top_fix2b`. Flat across the hierarchy (`make check-flat-timing`): setup -45.9 ps at SS, hold -10.2 ps at FF in `clean_make` (-17.5 ps and +1.8 ps in `top_fix2b`) | `port_closure`, `clean_rebuild`, `top_fix2b`, `clean_make` |
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles, also with three ports contending for one output | bench `test=latency`, `review_cases` |
 | Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `port_closure` |
@@ -94,7 +96,7 @@ The SRAM has a typical timing view only, which the constraints derate by
 - The top's slew: in run `clean_make` its whole `signoff` run leaves
   electrical open with 5 pins over the 250 ps limit at SS, 4 at TT and 3
   at FF (worst `_26815_/A1` 287.5 ps, then `slew_rep_118538/A` 284.3 ps);
-  setup and hold pass, setup by 0.01 ps on
+  setup and hold pass, setup by 0.009 ps on
   `gen_stream[3].u_skid.gen_slot[1].target_q[0]` to `out0_data_reg[4]`
   (launch clock 691.4 ps, capture 601.3 ps at SS), a register that the
   later capture edge passed over for its D-pin hold (28.0 ps against
@@ -132,8 +134,8 @@ The SRAM has a typical timing view only, which the constraints derate by
   3 h 5 min for the top from its floorplan to its GDS (12 threads, the
   second round's routing 7), 3 h 42.5 min in series; the partition's
   whole `signoff` took 10 min at `-j 8` beside the top's stages, and the
-  top's SIGNOFF_MIN at `-j 8` (`runs/clean_make.rst`, section 6). A full
-  `make signoff` on this machine therefore takes about SIGNOFF_TOTAL,
+  top's 54 min at `-j 8` (`runs/clean_make.rst`, section 6). A full
+  `make signoff` on this machine therefore takes about 4 h 40 min,
   not yet measured as one run.
 
 ### Noticed
