@@ -29,7 +29,7 @@ TOOLS    := $(shell $(YOSYS) -V 2>/dev/null) $(shell openroad -version 2>/dev/nu
 COMMON   := flow/lib/kit.tcl flow/lib/common.tcl
 
 .PHONY: all cells synth-port floorplan-port scan-port global-port place-port abstract-port \
-        cts-port route-port eco-port final-port gds-port cts-top route-top eco-top fix-top fixroute-top fix2-top fixroute2-top modes-top final-top gds-top \
+        cts-port route-port eco-port final-port gds-port cts-top route-top eco-top fix-top fixroute-top fix2-top fixroute2-top fix3-top fixroute3-top modes-top final-top gds-top \
         synth-top floorplan-top scan-top global-top place-top \
         check-floorplan check-floorplan-port check-floorplan-top audit-port audit-top ci-flow clean FORCE
 
@@ -198,20 +198,21 @@ gds-$(2):       $$($(1)_DIR)/final.gds
 endef
 
 # The database that the final stage reads: the partition's threshold-voltage
-# swaps, and at the top the second repair round, timed in the sign-off
-# modes, after the first with its added mesh straps (its setup.tcl names
-# the same input as final_input)
+# swaps, and at the top the slew round, after the second repair round,
+# timed in the sign-off modes, and the first with its added mesh straps
+# (its setup.tcl names the same input as final_input)
 # Threads of each block's OpenROAD stages, fixed so that a run repeats:
 # the partition's signed-off run was made on 8; the top's detailed routing
 # of the whole die is the longest stage of the flow, and it runs alone
 csirx_port_THREADS := 8
 csirx_top_THREADS  := 12
-# The second repair round's routing: its recorded run (top_fix2b) was made
-# on 7 threads, beside another
-csirx_top_FIX2_THREADS := 7
+# The later repair rounds' routing: run top_fix2b made the second round's
+# on 7 threads, beside another run; since run west_rows they run alone, on
+# the top's 12
+csirx_top_FIX2_THREADS := 12
 
 csirx_port_FINAL_INPUT := routed_eco
-csirx_top_FINAL_INPUT  := routed_fix2
+csirx_top_FINAL_INPUT  := routed_fix3
 
 # The top's own clock trunk (the partition's clock tree does not read it)
 csirx_top_CTS_EXTRA := flow/lib/trunk.tcl
@@ -231,7 +232,7 @@ $(csirx_top_DIR)/routed_fix.spef: $(csirx_top_DIR)/extract_fix.stamp
 
 $(csirx_top_DIR)/routed_fix2_placed.stamp: $(csirx_top_DIR)/routed_fix.odb $(csirx_top_DIR)/routed_fix.spef FORCE
 	@$(STAMP) update $@ $(csirx_top_DIR)/routed_fix.odb $(csirx_top_DIR)/routed_fix.spef flow/lib/route_fix2.tcl \
-	    flow/lib/eco_nets.tcl flow/lib/slew_repeaters.tcl flow/lib/useful_skew.tcl $(COMMON) $(csirx_top_SETUP)
+	    flow/lib/eco_nets.tcl flow/lib/slew_repeaters.tcl flow/lib/useful_skew.tcl flow/lib/modes.tcl $(COMMON) $(csirx_top_SETUP)
 $(csirx_top_DIR)/routed_fix2_placed.odb: $(csirx_top_DIR)/routed_fix2_placed.stamp
 	$(call run-stage,fix2-top,$(csirx_top_DIR)/logs/routed_fix2_placed.log,\
 	    $(csirx_top_ENV) $(OPENROAD) flow/lib/route_fix2.tcl)
@@ -244,6 +245,30 @@ $(csirx_top_DIR)/routed_fix2.odb: $(csirx_top_DIR)/routed_fix2.stamp
 
 fix2-top:      $(csirx_top_DIR)/routed_fix2_placed.odb
 fixroute2-top: $(csirx_top_DIR)/routed_fix2.odb
+
+# The top's slew round (flow/lib/route_fix3.tcl) on the second round's
+# extracted routing, and its routing, on the second round's threads
+$(csirx_top_DIR)/extract_fix2.stamp: $(csirx_top_DIR)/routed_fix2.odb FORCE
+	@$(STAMP) update $@ $< flow/lib/extract.tcl $(COMMON) $(csirx_top_SETUP)
+$(csirx_top_DIR)/routed_fix2.spef: $(csirx_top_DIR)/extract_fix2.stamp
+	$(call run-stage,extract2-top,$(csirx_top_DIR)/logs/extract_fix2.log,\
+	    $(csirx_top_ENV) STAGE=routed_fix2 $(OPENROAD) flow/lib/extract.tcl)
+
+$(csirx_top_DIR)/routed_fix3_placed.stamp: $(csirx_top_DIR)/routed_fix2.odb $(csirx_top_DIR)/routed_fix2.spef FORCE
+	@$(STAMP) update $@ $(csirx_top_DIR)/routed_fix2.odb $(csirx_top_DIR)/routed_fix2.spef flow/lib/route_fix3.tcl \
+	    flow/lib/eco_nets.tcl flow/lib/slew_repeaters.tcl flow/lib/modes.tcl $(COMMON) $(csirx_top_SETUP)
+$(csirx_top_DIR)/routed_fix3_placed.odb: $(csirx_top_DIR)/routed_fix3_placed.stamp
+	$(call run-stage,fix3-top,$(csirx_top_DIR)/logs/routed_fix3_placed.log,\
+	    $(csirx_top_ENV) $(OPENROAD) flow/lib/route_fix3.tcl)
+
+$(csirx_top_DIR)/routed_fix3.stamp: $(csirx_top_DIR)/routed_fix3_placed.odb FORCE
+	@$(STAMP) update $@ $< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $(COMMON) $(csirx_top_SETUP)
+$(csirx_top_DIR)/routed_fix3.odb: $(csirx_top_DIR)/routed_fix3.stamp
+	$(call run-stage,fixroute3-top,$(csirx_top_DIR)/logs/routed_fix3.log,\
+	    $(csirx_top_ENV) FLOW_THREADS=$(csirx_top_FIX2_THREADS) FIX_ROUND=3 $(OPENROAD) flow/lib/route_fix_wires.tcl)
+
+fix3-top:      $(csirx_top_DIR)/routed_fix3_placed.odb
+fixroute3-top: $(csirx_top_DIR)/routed_fix3.odb
 
 # The final top's timing in the sign-off modes (flow/lib/report_modes.tcl)
 $(csirx_top_DIR)/modes.stamp: $(csirx_top_DIR)/final.odb FORCE

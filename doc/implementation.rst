@@ -116,7 +116,13 @@ within the kit's 30 um.
 ``csirx_top`` is a 874.0 x 196.0 um block (4.5:1). Six partitions of
 134 um with seven 10 um channels give the width. The height is the 8 um
 south band, the partition's 132.0 um and the 56 um north strip. The
-channels carry routing only and have no rows.
+west channel has rows up to the halo of ``u_port0`` (8.9 um), for the
+repeaters of the 89 nets that cross it from the pins at the southwest
+corner to the strip and the partitions' north edges; the other channels
+carry routing only and have no rows. Without rows in the west channel
+those repeaters were legalised to either end of it, and stages of 135 to
+166 um across it left three pins over the slew limit in run
+``clean_make``.
 
 2.2 Placement
 -------------
@@ -415,6 +421,14 @@ fixroute2  ``route_fix_wires.tcl``   top only: routing and fill of the second   
                                      round (``FIX_ROUND=2``, 7 threads; five
                                      iterations to 0 violations, run
                                      ``top_fix2b``)
+extract2   ``extract.tcl``           top only: extraction of the second round's     --         --
+                                     routed database
+fix3       ``route_fix3.tcl``        top only: slew round in the sign-off modes:    --         --
+                                     repeaters by distance on nets over 240 ps,
+                                     setup and hold under 5 ps, legalisation,
+                                     changed nets' wires taken off
+fixroute3  ``route_fix_wires.tcl``   top only: routing and fill of the slew round   --         --
+                                     (``FIX_ROUND=3``, 7 threads)
 final      ``final.tcl``             extraction, reports, netlist, DEF              82 s       131 s
 modes      ``report_modes.tcl``      top only: the final top timed in the           --         208 s
                                      sign-off modes ``func`` and ``shift``
@@ -498,7 +512,7 @@ fix        Top only. Parasitics of the swap stage's extraction, read before the
            net whose pins changed or moved
 route      Detailed routing to 64 iterations; the stage stops if the router's
            report lists any violation or is missing (``route_check.tcl``, also
-           in ``fixroute`` and ``fixroute2``)
+           in ``fixroute``, ``fixroute2`` and ``fixroute3``)
 fixroute   Top only. Global routing as in ``grt``, the nets of the instances in
            ``fix_clear_instances`` cleared, detailed routing (on DRT-1231, the
            named instances' nets cleared and routed again, up to three
@@ -525,6 +539,16 @@ fix2       Top only. The first round's routed database and its extraction, timed
 fixroute2  Top only. As ``fixroute`` on the second round's database, with
            ``fix2_clear_instances`` (none), no mesh straps added, 7 threads
            (``csirx_top_FIX2_THREADS``)
+fix3       Top only. The second round's routed database and its extraction,
+           timed in the sign-off modes at SS and FF. Each pin over 240 ps of
+           slew (``fix3_slew_limit``, against the specification's 250 ps) or
+           over its capacitance limit in either mode puts its net under the
+           repeaters by distance of ``fix``; then ``repair_timing -setup``
+           (5 ps) without ``HB*`` cells and ``repair_timing -hold`` in ``func``
+           (5 ps, setup margin 5 ps). Legalisation and wires taken off as in
+           ``fix2``
+fixroute3  Top only. As ``fixroute2`` on the slew round's database
+           (``fix3_clear_instances``, none)
 all        8 threads (partition) and 12 (top), Liberty at SS for L, R and SL, the platform's ``setRC.tcl``
            with clock wires on M5, don't-use list applied
 =========  =========================================================================

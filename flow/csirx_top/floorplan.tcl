@@ -34,14 +34,34 @@ foreach inst $partitions {
     incr index
 }
 
-# Rows only in the band and the strip: the channels carry routing alone.
+# Rows in the band, the strip and the west channel; the other channels
+# carry routing alone. Every pin of the southwest corner (the ring's host
+# port, both resets, scan_en and test_mode) has its loads in the strip or
+# at the partitions' north edges, so 89 nets cross the west channel. With
+# no rows there, their repeaters were legalised to either end of it, and
+# their stages of 135 to 166 um left three of the five pins over the slew
+# limit in the whole sign-off run of run clean_make (287.5 ps at SS on
+# _26815_/A1). The channel's rows end at the first partition's halo.
 set strip_y [expr {$band_height + $partition_height}]
+lassign [[lindex $partitions 0] getLocation] west_end
+set west_end [expr {$west_end - round($macro_halo_x * $dbu)}]
+set west_rows 0
 foreach row [$db_block getRows] {
     set box [$row getBBox]
     set y0 [expr {double([$box yMin]) / $dbu}]
     set y1 [expr {double([$box yMax]) / $dbu}]
-    if {$y1 > $band_height && $y0 < $strip_y} { odb::dbRow_destroy $row }
+    if {$y1 <= $band_height || $y0 >= $strip_y} continue
+    set site   [$row getSite]
+    set orient [$row getOrient]
+    set name   [$row getName]
+    lassign [$row getOrigin] row_x row_y
+    odb::dbRow_destroy $row
+    set sites [expr {($west_end - $row_x) / [$site getWidth]}]
+    if {$sites < 1} { error "floorplan: no room for rows in the west channel" }
+    odb::dbRow_create $db_block ${name}_west $site $row_x $row_y $orient HORIZONTAL $sites [$site getWidth]
+    incr west_rows
 }
+puts "floorplan: $west_rows rows in the west channel, up to [expr {double($west_end) / $dbu}] um"
 
 # ============================================================================
 # Stream skid regions

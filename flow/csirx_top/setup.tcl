@@ -74,10 +74,11 @@ foreach pattern {clk ring_clk rst_n ring_rst_n scan_en test_mode ring_req_* ring
     lappend pin_rules $pattern left {0 70}
 }
 
-# Routed-database repair in two rounds (flow/lib/route_fix.tcl, then
-# flow/lib/route_fix2.tcl in the sign-off modes) and the database that the
-# final stage reads
-set final_input routed_fix2
+# Routed-database repair in three rounds (flow/lib/route_fix.tcl, then
+# flow/lib/route_fix2.tcl in the sign-off modes, then the slew round
+# flow/lib/route_fix3.tcl on the second round's extracted routing) and the
+# database that the final stage reads
+set final_input routed_fix3
 
 # Supply mesh: the floorplan's M8 and M9 straps, 1.6 um wide at a 21.6 um
 # pitch for each rail, left 2.48% of drop on VDD and 2.95% on VSS against
@@ -93,13 +94,15 @@ set fix_setup_margin 5
 
 # Detailed routing after the repair stopped with DRT-1231 (a pin without
 # an access point) on the scan inputs of these flops: the first two at
-# b0f9d54, the next two in run clean_rebuild (SE and SI pins), the last
-# in run clean_make (SI pin), whose retry then ended with 635 violations.
-# All their nets are routed afresh.
+# b0f9d54, the next two in run clean_rebuild (SE and SI pins), the fifth
+# in run clean_make (SI pin), whose retry then ended with 635 violations,
+# and the last in run west_rows (SI pin; its retry ended with 567). All
+# their nets are routed afresh.
 set fix_clear_instances {u_regs.counter_values\\[82\\] out0_data_reg\\[22\\]
                          gen_stream\\[3\\].u_skid.skid_beat\\[75\\]
                          gen_stream\\[2\\].u_skid.head_beat\\[15\\]
-                         u_regs.u_handshake.u_acknowledge_sync.async_in\\[0\\]}
+                         u_regs.u_handshake.u_acknowledge_sync.async_in\\[0\\]
+                         gen_stream\\[2\\].u_skid.head_beat\\[57\\]}
 
 # The second round's routing (run top_fix2) stopped on DRT-1231 on these
 # two flops, on a D and an SE pin; their nets are routed afresh in that

@@ -24,6 +24,7 @@
 source flow/lib/common.tcl
 source flow/lib/eco_nets.tcl
 source flow/lib/slew_repeaters.tcl
+source flow/lib/modes.tcl
 
 read_db $out_dir/routed_fix.odb
 read_corner_libraries {SS FF}
@@ -43,27 +44,10 @@ if {![info exists fix2_reset_buffer_drive]} { set fix2_reset_buffer_drive x10 }
 
 foreach corner {SS FF} { read_spef -corner $corner $out_dir/routed_fix.spef }
 
-# A later read of the SDC keeps the case analysis of an earlier one
-proc load_mode {mode} {
-    unset_case_analysis [get_ports {scan_en test_mode rst_n ring_rst_n}]
-    set ::SIGNOFF_MODE $mode
-    read_constraints
-    set_propagated_clock [all_clocks]
-}
-
-proc report_mode {label} {
-    foreach mode {func shift} {
-        load_mode $mode
-        puts [format "route_fix2: %-8s %-5s setup %8.2f ps  hold %8.2f ps  slew misses %d" \
-                  $label $mode [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-                  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count]]
-    }
-}
-
 set block [ord::get_db_block]
 remove_fillers
 eco_snapshot
-report_mode before
+report_mode route_fix2 before
 
 # ============================================================================
 # Reset trees
@@ -163,7 +147,7 @@ puts [format "route_fix2: hold repaired, func setup %.2f ps" [sta::time_sta_ui [
 set_dont_use $hold_cells
 repair_timing -setup -setup_margin $fix2_setup_margin -skip_last_gasp
 unset_dont_use $hold_cells
-report_mode repaired
+report_mode route_fix2 repaired
 load_mode func
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {cap slew} -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {cap slew} -digits 1
@@ -177,9 +161,10 @@ set locked [eco_legalise]
 report_repeater_moves
 
 # Stages that legalisation left long
-# The channels beside the partitions, between the south band and the
-# north strip, hold no rows. In this round's first run the repeaters meant
-# for the west channel were legalised 37 to 54 um away, to either end, and
+# The channels between the partitions hold no rows, and until the west
+# channel got rows (flow/csirx_top/floorplan.tcl) neither did it. In this
+# round's first run the repeaters meant for the west channel were
+# legalised 37 to 54 um away, to either end, and
 # their stages still spanned the channel (up to 137 um); the first round's
 # BUFx12f wire buffers at the south end, each driving such a span of
 # 165 um, had left 278 to 296 ps edges at SS. Every net on a new buffer

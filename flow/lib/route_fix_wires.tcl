@@ -9,9 +9,10 @@ source flow/lib/route_check.tcl
 
 # FIX_ROUND names the repair round whose database is routed: 1 (default)
 # for route_fix.tcl's routed_fix_placed, written as routed_fix; 2 for
-# route_fix2.tcl's routed_fix2_placed, written as routed_fix2.
+# route_fix2.tcl's routed_fix2_placed, written as routed_fix2; 3 for
+# route_fix3.tcl's routed_fix3_placed, written as routed_fix3.
 set round  [expr {[info exists ::env(FIX_ROUND)] ? $::env(FIX_ROUND) : 1}]
-if {$round ni {1 2}} { error "route_fix_wires: unknown round $round" }
+if {$round ni {1 2 3}} { error "route_fix_wires: unknown round $round" }
 set suffix [expr {$round == 1 ? "" : $round}]
 
 read_db $out_dir/routed_fix${suffix}_placed.odb
@@ -40,7 +41,8 @@ global_route -congestion_report_file $out_dir/congestion_fix$suffix.rpt -congest
 # every net on the instances that a block's setup names
 # (fix_clear_instances), or that such a stop names, are taken off as
 # well, and the nets routed once more, up to fix_route_attempts times.
-# The second round reads its list from fix2_clear_instances.
+# The later rounds read their lists from fix2_clear_instances and
+# fix3_clear_instances.
 proc clear_instance_nets {names} {
     set cleared 0
     foreach name $names {

@@ -216,7 +216,9 @@ at both levels. `.ci/run` calls it.
 
 Other targets: the stages `synth-`, `floorplan-`, `place-`, `cts-`,
 `grt-`, `route-`, `eco-`, `final-` and `gds-` of `port` and `top`, the
-top's `fix-top` and `fixroute-top`,
+top's repair rounds on the routed database (`fix-top`, `fixroute-top`,
+`fix2-top`, `fixroute2-top`, `fix3-top`, `fixroute3-top`) and its timing
+in the sign-off modes (`modes-top`),
 `abstract-port`, `check-floorplan-port`, `audit-port`, `make checks` (the
 own checks on the final netlists), `make signoff` (every level to GDS,
 the whole `signoff` of each and the own checks) and `make pictures`.
