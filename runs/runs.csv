@@ -51,3 +51,15 @@ clean_make,csirx_top,route_fix2 estimate,func sign-off mode,10.6,,10.0,,0 slew m
 clean_make,csirx_top,fixroute2,,,,,,0 violations after 5 iterations (the first round's 635 cleared),,a520d6f
 clean_make,csirx_top,modes-top,func sign-off mode,0.0,0.0,5.6,,5 slew pins,,a520d6f
 clean_make,csirx_top,signoff whole,func SS / FF,0.0,0.0,5.6,,drc pass; setup +0.009 ps; 5 slew misses at SS,,a520d6f
+fixroute_rerun,csirx_top,fixroute,,,,,,0 violations after 5 iterations; no DRT-1231; route check passed,,affb81b
+fixroute_rerun,csirx_top,route_fix2 estimate,func sign-off mode,10.6,,10.1,,0 slew misses on estimates; 7 skew buffers,,affb81b
+fixroute_rerun,csirx_top,fixroute2,,,,,,0 violations after 5 iterations,,affb81b
+fixroute_rerun,csirx_top,modes-top,func sign-off mode,-0.9,-0.9,5.6,,5 slew pins (worst 287.5 ps),,affb81b
+west_rows,csirx_top,global_route,flow,-115.0,-309.8,0.8,,,,31d4e06
+west_rows,csirx_top,route_fix estimate,func,5.3,,10.0,,604 nets to reroute; 5 slew misses on estimates; largest repeater move 1.3 um,,31d4e06
+west_rows,csirx_top,fixroute,,,,,,attempt 1: DRT-1231 then 567 violations and the route check stopped the stage; attempt 2 (flop on the clear list): 0 after 5 iterations,,31d4e06
+west_rows,csirx_top,route_fix2 estimate,func sign-off mode,10.1,,10.0,,77 slew misses before; 0 on estimates; 21 skew buffers,,31d4e06
+west_rows,csirx_top,fixroute2,,,,,,0 violations after 5 iterations,,31d4e06
+west_rows,csirx_top,route_fix3 input,func sign-off mode,8.7,,2.5,,56 slew pins (67 over 240 ps) on 3 nets,,31d4e06
+west_rows,csirx_top,fixroute3,,,,,,0 violations after 4 iterations,,31d4e06
+west_rows,csirx_top,modes-top,func sign-off mode,8.6,0.0,7.3,,65 slew pins all on net12637 (worst 286.5 ps),,31d4e06

@@ -15,7 +15,8 @@
 # _26815_/A1), finds the pins
 # over fix3_slew_limit ps (a little under the specification's 250 ps, for
 # the difference that a new route makes) in the sign-off modes func and
-# shift, and gives their nets repeaters by distance (slew_repeaters.tcl);
+# shift, and gives their nets buffers at their loads' clusters or
+# repeaters by distance (slew_repeaters.tcl);
 # then it repairs setup and hold where they have less than the round's
 # margins. Unchanged cells are locked while the new and resized ones are
 # legalised, and only the changed nets lose their wires;
@@ -51,8 +52,68 @@ foreach mode {func shift} {
     lappend names {*}$found
 }
 set nets [limit_nets [lsort -unique $names]]
-puts "route_fix3: [dict size $nets] signal nets get repeaters"
-add_slew_repeaters $nets
+
+# A net whose loads all lie within slew_reach_um of its driver is slow
+# through its wire, not its driver: in run west_rows the one left over the
+# limit after this round's first version, net12637, reached 105 loads
+# within 29 um, and a BUFx12f after its driver (a 52 ps edge at its
+# output) still gave them 286 ps at SS, through 7.4 kohm of M2 to M4 in
+# all. Such a net's loads are binned in squares of fix3_cluster_um; each
+# bin whose centroid lies farther than that from the driver gets a
+# slew_driver at its centroid, driving the bin's loads. Nets with a load
+# out of reach get repeaters by distance (slew_repeaters.tcl).
+if {![info exists fix3_cluster_um]} { set fix3_cluster_um 10.0 }
+proc add_cluster_buffers {name dbnet} {
+    set driver [$dbnet getFirstOutput]
+    if {$driver eq "NULL"} { return -1 }
+    lassign [slew_term_xy $driver] dx dy
+    set bins [dict create]
+    foreach term [$dbnet getITerms] {
+        if {$term eq $driver || ![$term isInputSignal]} continue
+        lassign [slew_term_xy $term] x y
+        if {abs($x - $dx) + abs($y - $dy) > $::slew_reach_um} { return -1 }
+        set key [list [expr {int(floor($x / $::fix3_cluster_um))}] [expr {int(floor($y / $::fix3_cluster_um))}]]
+        dict lappend bins $key [list $term $x $y]
+    }
+    set added 0
+    foreach key [dict keys $bins] {
+        set members [dict get $bins $key]
+        set sx 0
+        set sy 0
+        foreach member $members {
+            lassign $member term x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set cx [expr {$sx / [llength $members]}]
+        set cy [expr {$sy / [llength $members]}]
+        if {abs($cx - $dx) + abs($cy - $dy) <= $::fix3_cluster_um} continue
+        set pins [lmap member $members {
+            set term [lindex $member 0]
+            get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+        }]
+        incr ::fix3_clusters
+        insert_buffer -buffer_cell $::slew_driver -load_pins $pins -location [list $cx $cy] \
+            -buffer_name fix3_cluster_$::fix3_clusters -net_name fix3_cluster_net_$::fix3_clusters
+        incr added
+        puts [format "route_fix3: %s, %d loads at (%.1f, %.1f) get a %s" $name [llength $members] $cx $cy $::slew_driver]
+    }
+    return $added
+}
+set fix3_clusters 0
+set far_nets [dict create]
+foreach {name dbnet} $nets {
+    set added [add_cluster_buffers $name $dbnet]
+    if {$added < 0} {
+        dict set far_nets $name $dbnet
+    } elseif {$added == 0} {
+        # Every bin within reach of the driver: one strong buffer after it,
+        # as slew_repeaters.tcl does
+        dict set far_nets $name $dbnet
+    }
+}
+puts "route_fix3: [dict size $nets] signal nets, $fix3_clusters cluster buffers; [dict size $far_nets] nets get repeaters"
+add_slew_repeaters $far_nets
 
 # Setup and hold where the routed second round left less than the round's
 # margins, as in the second round: sizing and buffering for setup with the
