@@ -421,14 +421,17 @@ fixroute2  ``route_fix_wires.tcl``   top only: routing and fill of the second   
                                      round (``FIX_ROUND=2``, 7 threads; five
                                      iterations to 0 violations, run
                                      ``top_fix2b``)
-extract2   ``extract.tcl``           top only: extraction of the second round's     --         --
+extract2   ``extract.tcl``           top only: extraction of the second round's     --         20 s
                                      routed database
-fix3       ``route_fix3.tcl``        top only: slew round in the sign-off modes:    --         --
-                                     repeaters by distance on nets over 240 ps,
-                                     setup and hold under 5 ps, legalisation,
-                                     changed nets' wires taken off
-fixroute3  ``route_fix_wires.tcl``   top only: routing and fill of the slew round   --         --
-                                     (``FIX_ROUND=3``, 7 threads)
+fix3       ``route_fix3.tcl``        top only: slew round in the sign-off modes:    --         181 s
+                                     buffers at load clusters or repeaters by
+                                     distance on nets over 240 ps, setup and
+                                     hold under 5 ps, legalisation, changed
+                                     nets' wires taken off
+fixroute3  ``route_fix_wires.tcl``   top only: routing and fill of the slew round   --         1,410 s
+                                     (``FIX_ROUND=3``, 12 threads; four
+                                     iterations to 0 violations, run
+                                     ``west_rows``)
 final      ``final.tcl``             extraction, reports, netlist, DEF              82 s       131 s
 modes      ``report_modes.tcl``      top only: the final top timed in the           --         208 s
                                      sign-off modes ``func`` and ``shift``
@@ -537,13 +540,17 @@ fix2       Top only. The first round's routed database and its extraction, timed
            ``fix2_wide_span_um``) is off: with it, detailed routing did not
            converge (runs ``top_fix2`` and ``top_fix2b``)
 fixroute2  Top only. As ``fixroute`` on the second round's database, with
-           ``fix2_clear_instances`` (none), no mesh straps added, 7 threads
-           (``csirx_top_FIX2_THREADS``)
+           ``fix2_clear_instances``, no mesh straps added, 12 threads
+           (``csirx_top_FIX2_THREADS``; 7 in run ``top_fix2b``)
 fix3       Top only. The second round's routed database and its extraction,
            timed in the sign-off modes at SS and FF. Each pin over 240 ps of
            slew (``fix3_slew_limit``, against the specification's 250 ps) or
-           over its capacitance limit in either mode puts its net under the
-           repeaters by distance of ``fix``; then ``repair_timing -setup``
+           over its capacitance limit in either mode puts its net under
+           repair: where every load lies within 50 um of the driver, the
+           loads are binned in 10 um squares (``fix3_cluster_um``) and each
+           bin whose centroid lies over 10 um from the driver gets a
+           ``BUFx12f`` (SLVT) at that centroid driving its loads; other nets
+           get the repeaters by distance of ``fix``; then ``repair_timing -setup``
            (5 ps) without ``HB*`` cells and ``repair_timing -hold`` in ``func``
            (5 ps, setup margin 5 ps). Legalisation and wires taken off as in
            ``fix2``
