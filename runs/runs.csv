@@ -63,3 +63,6 @@ west_rows,csirx_top,fixroute2,,,,,,0 violations after 5 iterations,,31d4e06
 west_rows,csirx_top,route_fix3 input,func sign-off mode,8.7,,2.5,,56 slew pins (67 over 240 ps) on 3 nets,,31d4e06
 west_rows,csirx_top,fixroute3,,,,,,0 violations after 4 iterations,,31d4e06
 west_rows,csirx_top,modes-top,func sign-off mode,8.6,0.0,7.3,,65 slew pins all on net12637 (worst 286.5 ps),,31d4e06
+west_rows,csirx_top,signoff whole,func SS / FF,8.6,0.0,9.4,,levels fail (no partition run in the folder); 28 passed,,5ca1c29
+west_rows,csirx_port,signoff whole,func/shift all corners,8.4,,2.7,,SIGNOFF PASS 28 passed (clean_make's partition in the same folder),,9ef0bc0
+west_rows,csirx_top,signoff whole rerun,func SS / FF,8.6,0.0,9.4,,SIGNOFF PASS 29 passed; IR 1.45% VDD 1.75% VSS with the partitions' power,,5ca1c29

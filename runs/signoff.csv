@@ -26,7 +26,7 @@ csirx_top,exceptions,12
 csirx_top,hold_slack_ns,0.00944
 csirx_top,max_delays_ns,0.909
 csirx_top,period_ns,0.909
-csirx_top,power_mw,17.228
+csirx_top,power_mw,225.499
 csirx_top,setup_slack_ns,0.008591
 csirx_top,synth_cells,17077
 csirx_top,timed_endpoints,19962

@@ -243,5 +243,27 @@ of section 4 and its GDS, took 54 min::
   crossings and the rest passed.
 - levels failed: ``csirx_port: no run of its own has judged this GDS``.
   The build folder is a copy of run ``clean_make``'s partition, whose
-  partition run was not in it. A partition run in that folder was started
-  after this one; the top's run was not repeated.
+  partition run was not in it.
+
+``signoff run signoff/csirx_port.toml -j 8`` was then run in the same
+build folder on the same partition files and ended ``SIGNOFF PASS
+csirx_port: 28 passed`` (setup +8.375 ps at SS, hold +2.728 ps at FF,
+IR 0.78% and 0.74%, ``build/signoff/csirx_port/report.json``).
+
+The top's whole run was made again after it, on unchanged files (``make
+-s build/csirx_top/final.gds`` ran nothing), with ``signoff run
+signoff/csirx_top.toml -j 8 --record``; it took 56 min 43 s::
+
+  SIGNOFF PASS csirx_top: 29 passed; not applicable: frozen, antenna,
+  rebuilt, faults, record
+
+- levels: ``build/signoff/csirx_port/report.json says PASS``.
+- slack: setup +8.591 ps in ``func`` at SS
+  (``gen_stream[5].u_skid.slot_ahead[2]`` to ``out0_data_reg[15]``), hold
+  +9.44 ps at FF, as in the first run.
+- power: 225.5 mW on the workload at TT, now with the six partitions'
+  208.3 mW (17.2 mW in the first run, without them).
+- ir: 1.4481% on VDD and 1.7451% on VSS (at most 2%), higher than the
+  first run's 1.348% and 1.619% with the partitions' power counted.
+- clocks: port skew 32.2 ps against 45.45 ps; clock slew 32.9 ps.
+- all levels together: 140,205 cells (``all_levels_cells``).

@@ -32,21 +32,23 @@ a new machine (run `clean_rebuild`, flow at 5703b7c, partition flow
 unchanged since f2d04a0), it passed its whole `signoff` run again
 (27 checks; setup +5.6 ps, hold +2.8 ps; `runs/clean_rebuild.rst`).
 
-The top `csirx_top` was rebuilt from its synthesis with rows in the west
-channel and a third repair round on the routed database, the slew round
-(run `west_rows`, flow at 5ca1c29, on the partition of run `clean_make`;
-`runs/west_rows.rst`). In the sign-off modes its final database meets
-setup by 8.6 ps and hold by 7.3 ps, with no pin over the slew limit.
-Its whole `signoff` run on that final database and GDS (54 min at
-`-j 8`) ended `SIGNOFF FAIL`, not signed off, with 28 checks passed,
-slack (setup +8.6 ps, hold +9.4 ps at FF), electrical (no slew pin), drc, lvs,
-routing, ir and clocks among them, and one failed: levels, since no
-partition `signoff` run had judged the partition's GDS in that build
-folder (a copy of run `clean_make`'s partition; that run's partition
-`signoff` passed on the same files). The check needs the partition's run
-and the top's run in one build folder; the top's whole run was not made
-again after it. A partition run in that folder was started at the end
-of the session and its result is not recorded here.
+The top `csirx_top` is signed off: `signoff run` on its final database
+and GDS ended `SIGNOFF PASS csirx_top: 29 passed` (run `west_rows`, flow
+at 5ca1c29, on the partition of run `clean_make`; record in
+`runs/west_rows.rst` section 5). The top was rebuilt from its synthesis
+with rows in the west channel and a third repair round on the routed
+database, the slew round. Its whole run met setup by 8.6 ps in `func` at
+SS and hold by 9.4 ps at FF, with no pin over the slew limit, and IR drop
+of 1.45% (VDD) and 1.75% (VSS) with the six partitions' 208.3 mW counted
+(225.5 mW in all on the workload at TT). The first whole run of that
+top (54 min at `-j 8`) failed only levels, since no partition run had
+judged the partition's GDS in that build folder. The partition's whole
+run in the same folder then passed (28 checks), and the top's whole run,
+made again on the same files, passed (56 min 43 s at `-j 8`).
+
+The sign-off of the top times each partition through its Liberty view.
+The project's own flat timing across both netlists still fails on that
+top (setup -11.1 ps, hold -8.9 ps at FF; see Open items).
 
 Earlier runs of the top, each with its record in `runs/`:
 
@@ -67,14 +69,14 @@ Earlier runs of the top, each with its record in `runs/`:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner (`clean_rebuild`: +5.6 ps, +2.8 ps). Top, extracted: whole `signoff` in `west_rows` passed slack (setup +8.6 ps in `func` at SS, hold +9.4 ps at FF) (setup +0.009 ps and hold +5.6 ps in `clean_make`'s whole `signoff`). Flat across the hierarchy (`make check-flat-timing`): setup -11.1 ps at SS, hold -1.6 ps at SS and -8.9 ps at FF in `west_rows` (-45.9 ps, -10.2 ps at FF in `clean_make`) | `port_closure`, `clean_rebuild`, `clean_make`, `west_rows` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner (`clean_rebuild`: +5.6 ps, +2.8 ps). Top, extracted: whole `signoff` in `west_rows` passed (setup +8.6 ps in `func` at SS, hold +9.4 ps at FF; `SIGNOFF PASS`) (setup +0.009 ps and hold +5.6 ps in `clean_make`'s whole `signoff`). Flat across the hierarchy (`make check-flat-timing`): setup -11.1 ps at SS, hold -1.6 ps at SS and -8.9 ps at FF in `west_rows` (-45.9 ps, -10.2 ps at FF in `clean_make`) | `port_closure`, `clean_rebuild`, `clean_make`, `west_rows` |
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles, also with three ports contending for one output | bench `test=latency`, `review_cases` |
 | Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `port_closure` |
 | Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.4 to 232.5 ps at SS (mean 209.2, skew 47.1): its share missed by 2.5 ps (1.9 ps in `clean_rebuild`). Flat across the routed hierarchy in `west_rows`: 484.9 to 652.4 ps at SS (latest `gen_output[3].u_skid.skid_beat[100]`), skew 100.3 ps: 590 ps missed by 62.4 ps, 100 ps by 0.3 ps (706.8 ps and 113.0 ps in `clean_make`). The top's own registers: 539.5 to 608.8 ps at SS. The tree stage put the partitions' `clk` pins within 14.9 ps of 380.4 ps at SS (placement estimates), over the top's 340 ps | `port_closure`, `clean_rebuild`, `west_rows` |
 | Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_closure` |
 | Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
-| Static IR drop | 1% partition, 2% top | partition 0.78% (VDD) and 0.74% (VSS), fed over its pins; top 1.35% (VDD) and 1.62% (VSS) in `west_rows`' whole `signoff` with the bump feed points of `signoff/csirx_top_bumps.toml` and two more M8 and M9 straps in each pitch (2.48% and 2.95% at 3d378fb without them) | `port_closure`, `west_rows` |
+| Static IR drop | 1% partition, 2% top | partition 0.78% (VDD) and 0.74% (VSS), fed over its pins; top 1.45% (VDD) and 1.75% (VSS) in `west_rows`' whole `signoff`, with the partitions' power (1.35% and 1.62% in its first run without it), with the bump feed points of `signoff/csirx_top_bumps.toml` and two more M8 and M9 straps in each pitch (2.48% and 2.95% at 3d378fb without them) | `port_closure`, `west_rows` |
 | Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 16.7% of 27,101 logic instances; routed top: 0 unapproved, SLVT 12.5% of 27,034 (14.5% of 27,300 in `clean_make`) | `port_closure`, `west_rows` |
 | Partition size | about 23,000 cells | 21,933 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,340 | synthesis at 4eb3131 |
 | Top size | about 10,000 cells | 17,083 after synthesis (crossbar marker slots) | synthesis at 4eb3131 |
@@ -85,10 +87,6 @@ The SRAM has a typical timing view only, which the constraints derate by
 
 ### Open items
 
-- The top is not signed off: its whole `signoff` run in `west_rows`
-  failed only levels (no partition run judged in its build folder; see
-  Status). A whole `make signoff` run, which makes both in one folder,
-  is the next step.
 - A retry of the repair rounds' routing after a DRT-1231 stop does not
   converge: in runs `clean_make` and `west_rows` the retry in the same
   session stayed at 635 and 567 violations (metal spacing on M1 and M2).
