@@ -63,6 +63,17 @@ define run-stage
 	echo "$(1) $$((SECONDS - start)) s" | tee -a $(dir $(2))times.txt
 endef
 
+# route-sessions: access file, command. The repair rounds' routing
+# (flow/lib/route_fix_wires.tcl) ends a session with exit code 3 when the
+# router stops on DRT-1231, after listing the stopping instances in the
+# access file; the command runs again, up to four sessions, each clearing
+# the wires of the instances listed so far. The file is deleted first.
+define route-sessions
+rm -f $(1); for session in 1 2 3 4; do $(2); code=$$?; if [ $$code -ne 3 ]; then exit $$code; fi; \
+	echo "[route-sessions] session $$session stopped on DRT-1231: $$(tr '\n' ' ' < $(1))"; done; \
+	echo "[route-sessions] four sessions stopped on DRT-1231"; exit 1
+endef
+
 # block-stages: name, short name, design JSON, extra floorplan inputs
 define block-stages
 $(1)_DIR   := $(BUILD)/$(1)
@@ -143,7 +154,7 @@ $$($(1)_DIR)/routed_fix.stamp: $$($(1)_DIR)/routed_fix_placed.odb FORCE
 	@$$(STAMP) update $$@ $$< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $(COMMON) $$($(1)_SETUP)
 $$($(1)_DIR)/routed_fix.odb: $$($(1)_DIR)/routed_fix.stamp
 	$$(call run-stage,fixroute-$(2),$$($(1)_DIR)/logs/routed_fix.log,\
-	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_fix_wires.tcl)
+	    $$(call route-sessions,$$($(1)_DIR)/route_fix_access.txt,$$($(1)_ENV) $(OPENROAD) flow/lib/route_fix_wires.tcl))
 
 $$($(1)_DIR)/final.stamp: $$($(1)_DIR)/$$($(1)_FINAL_INPUT).odb FORCE
 	@$$(STAMP) update $$@ $$< flow/lib/final.tcl flow/lib/report.tcl $(COMMON) $$($(1)_SETUP)
@@ -241,7 +252,7 @@ $(csirx_top_DIR)/routed_fix2.stamp: $(csirx_top_DIR)/routed_fix2_placed.odb FORC
 	@$(STAMP) update $@ $< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $(COMMON) $(csirx_top_SETUP)
 $(csirx_top_DIR)/routed_fix2.odb: $(csirx_top_DIR)/routed_fix2.stamp
 	$(call run-stage,fixroute2-top,$(csirx_top_DIR)/logs/routed_fix2.log,\
-	    $(csirx_top_ENV) FLOW_THREADS=$(csirx_top_FIX2_THREADS) FIX_ROUND=2 $(OPENROAD) flow/lib/route_fix_wires.tcl)
+	    $(call route-sessions,$(csirx_top_DIR)/route_fix2_access.txt,$(csirx_top_ENV) FLOW_THREADS=$(csirx_top_FIX2_THREADS) FIX_ROUND=2 $(OPENROAD) flow/lib/route_fix_wires.tcl))
 
 fix2-top:      $(csirx_top_DIR)/routed_fix2_placed.odb
 fixroute2-top: $(csirx_top_DIR)/routed_fix2.odb
@@ -265,7 +276,7 @@ $(csirx_top_DIR)/routed_fix3.stamp: $(csirx_top_DIR)/routed_fix3_placed.odb FORC
 	@$(STAMP) update $@ $< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $(COMMON) $(csirx_top_SETUP)
 $(csirx_top_DIR)/routed_fix3.odb: $(csirx_top_DIR)/routed_fix3.stamp
 	$(call run-stage,fixroute3-top,$(csirx_top_DIR)/logs/routed_fix3.log,\
-	    $(csirx_top_ENV) FLOW_THREADS=$(csirx_top_FIX2_THREADS) FIX_ROUND=3 $(OPENROAD) flow/lib/route_fix_wires.tcl)
+	    $(call route-sessions,$(csirx_top_DIR)/route_fix3_access.txt,$(csirx_top_ENV) FLOW_THREADS=$(csirx_top_FIX2_THREADS) FIX_ROUND=3 $(OPENROAD) flow/lib/route_fix_wires.tcl))
 
 fix3-top:      $(csirx_top_DIR)/routed_fix3_placed.odb
 fixroute3-top: $(csirx_top_DIR)/routed_fix3.odb

@@ -39,10 +39,15 @@ global_route -congestion_report_file $out_dir/congestion_fix$suffix.rpt -congest
 # iteration after 1 h 33 min; in another on one in its first iteration
 # and, after the retry, on another in the retry's third. The wires of
 # every net on the instances that a block's setup names
-# (fix_clear_instances), or that such a stop names, are taken off as
-# well, and the nets routed once more, up to fix_route_attempts times.
-# The later rounds read their lists from fix2_clear_instances and
-# fix3_clear_instances.
+# (fix_clear_instances; fix2_clear_instances and fix3_clear_instances for
+# the later rounds) are taken off as well. A retry in the same session,
+# with the wires of the stopping pin's instance taken off, did not
+# converge (635 and 567 violations in runs clean_make and west_rows),
+# while a new session with that instance on the list routed clean. So a
+# stop names its instances in route_fixN_access.txt and ends the session
+# with exit code 3; the stage's recipe runs it again, and each session
+# clears the instances of that file too. The recipe deletes the file
+# before the stage's first session.
 proc clear_instance_nets {names} {
     set cleared 0
     foreach name $names {
@@ -71,22 +76,31 @@ proc route_logged {log} {
 }
 
 set clear_list [expr {$round == 1 ? "fix_clear_instances" : "fix${round}_clear_instances"}]
-if {![info exists $clear_list]}        { set $clear_list {} }
-if {![info exists fix_route_attempts]} { set fix_route_attempts 3 }
+if {![info exists $clear_list]} { set $clear_list {} }
 set clear_names [set $clear_list]
+set access_file $out_dir/route_fix${suffix}_access.txt
+if {[file exists $access_file]} {
+    set handle [open $access_file]
+    set found [split [string trim [read $handle]] "\n"]
+    close $handle
+    puts "route_fix_wires: [llength $found] instances from earlier stops of this stage: [join $found {, }]"
+    lappend clear_names {*}$found
+}
 puts "route_fix_wires: wires of [clear_instance_nets $clear_names] nets on [llength $clear_names] named instances taken off"
-set attempt 1
 set failure [route_logged $out_dir/route_fix${suffix}_drt.log]
-while {[string match *DRT-1231* $failure] && $attempt < $fix_route_attempts} {
-    set text [read [set handle [open $out_dir/route_fix${suffix}_drt[expr {$attempt > 1 ? "_retry$attempt" : ""}].log]]]
+if {[string match *DRT-1231* $failure]} {
+    set text [read [set handle [open $out_dir/route_fix${suffix}_drt.log]]]
     close $handle
     set names {}
     foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        lappend names [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        lappend names [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     }
-    incr attempt
-    puts "route_fix_wires: DRT-1231 on [join $names {, }]; wires of [clear_instance_nets $names] nets taken off, routing again (attempt $attempt)"
-    set failure [route_logged $out_dir/route_fix${suffix}_drt_retry$attempt.log]
+    if {![llength $names]} { error "route_fix_wires: DRT-1231 without a pin name in the log: $failure" }
+    set handle [open $access_file a]
+    foreach name $names { puts $handle $name }
+    close $handle
+    puts "route_fix_wires: DRT-1231 on [join $names {, }]; listed in $access_file for the next session"
+    exit 3
 }
 if {$failure ne ""} { error "route_fix_wires: detailed routing failed: $failure" }
 if {[check_antennas]} {
