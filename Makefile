@@ -329,6 +329,8 @@ FORCE:
 SIGNOFF ?= signoff
 PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_JOBS ?= 8
+# --record writes a whole run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: test test-model test-bench test-early pictures
 
@@ -377,10 +379,10 @@ checks: $(BUILD)/csirx_top/final.gds
 	    check-flat-timing audit-final-port audit-final-top check-routed-port check-routed-top modes-top
 
 signoff-port: $(BUILD)/csirx_port/final.gds
-	$(SIGNOFF) run signoff/csirx_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/csirx_port
+	$(SIGNOFF) run signoff/csirx_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/csirx_port
 
 signoff-top: $(BUILD)/csirx_top/final.gds
-	$(SIGNOFF) run signoff/csirx_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/csirx_top
+	$(SIGNOFF) run signoff/csirx_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/csirx_top
 
 # The top's supply bump feed points for the IR analysis (committed)
 .PHONY: bumps
