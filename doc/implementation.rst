@@ -370,6 +370,49 @@ clock for ``check_setup``, the same 909 ps bound and no hold check. In
 ``shift`` mode the tester holds them released, and they are set by case
 analysis like ``scan_en`` and ``test_mode``.
 
+4.6 Partition timing views
+--------------------------
+
+The top times each partition through its Liberty view, one view a
+corner, each written in an OpenROAD session of its own with only that
+corner's libraries loaded (``flow/lib/abstract.tcl``). The views are
+written in the flow's mode, which keeps the scan arcs, from the routed
+partition and its extraction, with no driving cell on ``clk`` and
+``ring_clk``: ``write_timing_model`` would add that cell's delay to
+every arc. The data inputs keep their ``BUFx4`` driver, which sets their
+slew. In a probe of one buffer and one flop at FF, timed in ``sta`` and
+not kept, OpenSTA added 0.39 ps at the port for such a driver of an
+input that drives one buffer, as each of the partition's inputs does
+after ``buffer_ports``; the view's arcs therefore hold little of that
+driver's delay, which the top times again on its own driver.
+
+``write_timing_model`` leaves out the SDC's timing derates: the setup
+and hold constraints of an input come from the nominal delays of the
+partition's data path and clock tree. The top applies its own 5% derates
+to the view's delay arcs (clock to output) but not to its constraint
+arcs, so those views made the top's timing of the partitions' inputs
+optimistic. On the partition of run ``clean_make``, timing the partition
+alone without its derates gave the views' values to within 0.01 ps, and
+with its derates gave, for example, a hold constraint of 82.0 ps on
+``trio1_data[3]`` at FF against 71.9 ps in the view, and a setup
+constraint of 319.2 ps on ``stream_marker_ready[1]`` at SS against
+287.9 ps.
+
+The views are therefore corrected after ``write_timing_model``. Each
+constrained input gets one more input delay, from the falling edge of
+each related clock at its ideal time, of +2 ns for setup and -2 ns for
+hold, so that it is that input's worst path in both checks. The input's
+worst slack at the port is read for each data edge with the derates and
+again without them, and the difference is added to each of the view's
+setup or hold values of that input and edge. The step writes
+``csirx_port_CORNER.derate.rpt`` beside each view with every value
+before and after, and fails on a constraint arc that is a table rather
+than a scalar, on a slack that is not a finite number, and when the
+number of values changed differs from the number of arcs. On the routed
+partition of run ``clean_make`` it changed 298 values in each view; the
+largest changes were 31.3 ps (setup) and 22.9 ps (hold) at SS, 23.3 ps
+and 17.2 ps at TT, and 19.3 ps and 14.3 ps at FF.
+
 5. Flow
 =======
 

@@ -1,0 +1,75 @@
+==========================================================================
+Make signoff: both levels from an empty build folder, views with OCV
+==========================================================================
+
+.. Run make_signoff: make -j2 signoff SIGNOFF_FLAGS=--record from an
+   empty build folder on a new machine, with the files of 446dd6a
+   (partition views with the partition's derates, c0b6074; the repair
+   rounds' routing in new sessions after a DRT-1231 stop, 8cd7dcb)
+
+The build folder of runs ``west_rows`` and ``views_ocv`` was lost with
+their machine. On a new machine of the same kind (15 cores, 48 GiB,
+``Intel(R) Xeon(R) Processor @ 2.00GHz``) ``make -j2 signoff
+SIGNOFF_FLAGS=--record`` was started at 05:50:39 UTC from a clean
+checkout of 446dd6a with ``build/`` pointed at an empty folder. No file
+that a stage reads was changed while it ran. ``-j2`` lets the top's
+synthesis run beside the partition's stages, and the partition's
+``signoff`` beside the top's stages.
+
+1. Partition
+============
+
+From synthesis to its three Liberty views the partition took 92 min on
+8 threads, against 37 min in run ``clean_make`` on another machine of
+the kind; its stage times (``build/csirx_port/logs/times.txt``)::
+
+  synth-port 75 s         cts-port 207 s         final-port 79 s
+  floorplan-port 46 s     grt-port 506 s         gds-port 9 s
+  scan-port 12 s          route-port 4299 s      abstract-port 5 s
+  global-port 38 s        eco-port 138 s         abstract-port-SS/TT/FF 31, 32, 39 s
+  place-port 45 s
+
+Each stage but ``eco-port`` took 2.0 to 2.7 times as long as in run
+``clean_make``. Detailed routing ended with 0 violations.
+
+The view stage changed 298 constraint values in each view
+(``build/csirx_port/logs/abstract_CORNER.log``):
+
+======  =====================  =====================
+Corner  Largest setup change   Largest hold change
+======  =====================  =====================
+SS      30.924 ps              22.656 ps
+TT      23.479 ps              16.895 ps
+FF      19.505 ps              13.912 ps
+======  =====================  =====================
+
+These differ from run ``views_ocv``'s by up to 0.39 ps: the partition
+built here is not the same as run ``clean_make``'s (its setup slack
+below is 6.0 ps against 8.4 ps). Builds of the partition on 8 threads
+from the same files have differed between machines before
+(``runs/clean_rebuild.rst``); the cause was not traced.
+
+The partition's whole run (``signoff run signoff/csirx_port.toml -j 8
+--record``, beside the top's floorplan and placement stages) took
+18 min 5 s::
+
+  SIGNOFF PASS csirx_port: 27 passed; not applicable: frozen, antenna,
+  rebuilt, levels, goals, faults, record
+
+- slack: 39 of 39 items passed; setup +6.011 ps in ``func`` at SS, hold
+  +2.077 ps at FF (``build/signoff/csirx_port/report.json``).
+- clocks: insertion delay 209.1 ps (mean), skew 48.9 ps, port skew
+  23.8 ps.
+- ir: 0.783% on VDD (5.48 mV) and 0.739% on VSS, at most 1%.
+- power: 34.71 mW on the workload at TT; 22,340 cells after synthesis,
+  27,102 placed.
+- bench, coverage, mutants, gatesim, equiv, drc, lvs and the rest passed.
+
+2. Top
+======
+
+The top's stages on 12 threads, on the views of section 1
+(``build/csirx_top/logs/times.txt``)::
+
+  synth-top 68 s        floorplan-top 261 s   scan-top 15 s
+  global-top 565 s

@@ -48,7 +48,15 @@ made again on the same files, passed (56 min 43 s at `-j 8`).
 
 The sign-off of the top times each partition through its Liberty view.
 The project's own flat timing across both netlists still fails on that
-top (setup -11.1 ps, hold -8.9 ps at FF; see Open items).
+top (setup -11.1 ps, hold -8.9 ps at FF; see Open items). After run
+`west_rows` the views were found to carry nominal input constraints:
+`write_timing_model` leaves out the partition's 5% derates, and the
+top's derates do not act on a view's constraint arcs. The `west_rows`
+pass is therefore optimistic on the partitions' inputs, by up to 31.3 ps
+for setup and 22.9 ps for hold at SS and 19.3 ps and 14.3 ps at FF
+(`runs/views_ocv.rst`). From c0b6074 the views carry the derates; the
+top has not yet been built and signed off on them (run `make_signoff`,
+`runs/make_signoff.rst`).
 
 Earlier runs of the top, each with its record in `runs/`:
 
