@@ -95,17 +95,24 @@ The SRAM has a typical timing view only, which the constraints derate by
 
 ### Open items
 
-- A retry of the repair rounds' routing after a DRT-1231 stop does not
-  converge: in runs `clean_make` and `west_rows` the retry in the same
-  session stayed at 635 and 567 violations (metal spacing on M1 and M2).
-  The route check now stops the stage there; each flop that stops the
-  router is put on its round's list by hand (six on the first round's,
-  two on the second's), and the
-  stamps of the stages before, which do not read that list, rewritten.
+- A retry of the repair rounds' routing after a DRT-1231 stop, in the
+  same session, did not converge: in runs `clean_make` and `west_rows` it
+  stayed at 635 and 567 violations (metal spacing on M1 and M2), and in
+  run `views_ocv` it stopped again on another flop. From 8cd7dcb the stop
+  lists its instances in the round's access file and ends the session,
+  and the stage's recipe starts a new session that clears them (up to
+  four); that path has not yet been taken in a run. The flops on each
+  round's list in `flow/csirx_top/setup.tcl` (six on the first round's,
+  two on the second's) stay there.
 - The final stage's own figures are read in the flow's mode, without the
   clock derate of the sign-off modes; the `modes-top` stage reads the final
   top in the sign-off modes and gave `signoff`'s figures on the same
   database (`runs/top_fix2b.rst`, `runs/west_rows.rst`).
+- The top is not yet signed off on partition views with the partition's
+  derates in their input constraints (c0b6074); its pass in run
+  `west_rows` was made on views with nominal constraints, up to 31.3 ps
+  optimistic for setup and 22.9 ps for hold at SS (`runs/views_ocv.rst`).
+  Run `make_signoff` builds it on the corrected views.
 - Flat timing across the hierarchy fails (run `west_rows`): setup
   -11.1 ps at SS in `func` (177.9 ps in all; the crossbar's
   `gen_stream[5].u_skid.marker_ready[1]` into `u_port5`'s marker queue),
@@ -118,14 +125,15 @@ The SRAM has a typical timing view only, which the constraints derate by
   over the top's 340 ps. The partition's own share of 230 ps is missed by
   2.5 ps after three attempts at its tree (1.9 ps in its clean rebuild).
 - `make signoff` has not run from a clean checkout to its end in one go.
-  Its stages take about 3 h 34 min in series on this machine kind: the
-  partition's 37.5 min to its views (run `clean_make`, 8 threads) and the
-  top's 2 h 56 min from synthesis to GDS (run `west_rows`, 12 threads,
-  without its failed first attempt at the first round's routing); the
-  partition's whole `signoff` took 10 min at `-j 8` beside the top's
-  stages and the top's about 54 min at `-j 8`. A full
-  `make signoff` therefore takes about 4 h 30 min, not yet measured as
-  one run.
+  Its stages took about 3 h 34 min in series on one machine of this
+  kind: the partition's 37.5 min to its views (run `clean_make`, 8
+  threads) and the top's 2 h 56 min from synthesis to GDS (run
+  `west_rows`, 12 threads); the partition's whole `signoff` took 10 min
+  at `-j 8` beside the top's stages and the top's about 54 min, about
+  4 h 30 min in all. On the machine of run `make_signoff`, of the same
+  kind, the partition took 92 min to its views and its whole `signoff`
+  18 min, and the stages ran 2.0 to 2.7 times as long, so the whole run
+  there is longer than a session (`runs/make_signoff.rst`).
 
 ### Noticed
 
