@@ -71,5 +71,15 @@ The partition's whole run (``signoff run signoff/csirx_port.toml -j 8
 The top's stages on 12 threads, on the views of section 1
 (``build/csirx_top/logs/times.txt``)::
 
-  synth-top 68 s        floorplan-top 261 s   scan-top 15 s
-  global-top 565 s
+  synth-top 68 s        global-top 565 s      cts-top 293 s
+  floorplan-top 261 s   place-top 333 s       grt-top 2016 s
+  scan-top 15 s
+
+- Global routing, in the flow's mode (``timing_global_route.summary``):
+  setup -22.0 ps (494.6 ps in all), hold +7.8 ps, against -23.5 ps in
+  run ``views_ocv`` and -115.0 ps in run ``west_rows`` (nominal views).
+  Its worst path is the crossbar's ``gen_stream[5].u_skid.marker_ready[0]``
+  into ``u_port5`` (arrival 973.2 ps, required 951.2 ps): the kind of
+  path on which flat timing of run ``west_rows`` failed
+  (``marker_ready[1]`` into ``u_port5``'s marker queue) while that run's
+  top, on the nominal views, passed.
