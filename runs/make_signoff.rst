@@ -73,7 +73,7 @@ The top's stages on 12 threads, on the views of section 1
 
   synth-top 68 s        global-top 565 s      cts-top 293 s
   floorplan-top 261 s   place-top 333 s       grt-top 2016 s
-  scan-top 15 s         route-top 5333 s
+  scan-top 15 s         route-top 5333 s      eco-top 1735 s
 
 - Global routing, in the flow's mode (``timing_global_route.summary``):
   setup -22.0 ps (494.6 ps in all), hold +7.8 ps, against -23.5 ps in
@@ -84,5 +84,8 @@ The top's stages on 12 threads, on the views of section 1
   (``marker_ready[1]`` into ``u_port5``'s marker queue) while that run's
   top, on the nominal views, passed.
 - Detailed routing: 0 violations after eight iterations (14,041 after
-  the first), and
-  it took 2.07 times run ``views_ocv``'s 2,572 s.
+  the first), in 2.07 times run ``views_ocv``'s 2,572 s.
+- Routed ECO (``logs/routed_eco.log``, sign-off modes at SS and FF):
+  before it, setup -43.10 ps in ``func``, hold -35.04 ps, 180 pins over
+  the slew limit; after its threshold-voltage swaps setup -16.39 ps,
+  hold -35.04 ps, 157 slew pins.
