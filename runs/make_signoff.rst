@@ -74,6 +74,7 @@ The top's stages on 12 threads, on the views of section 1
   synth-top 68 s        global-top 565 s      cts-top 293 s
   floorplan-top 261 s   place-top 333 s       grt-top 2016 s
   scan-top 15 s         route-top 5333 s      eco-top 1735 s
+                                              fix-top 579 s
 
 - Global routing, in the flow's mode (``timing_global_route.summary``):
   setup -22.0 ps (494.6 ps in all), hold +7.8 ps, against -23.5 ps in
@@ -89,3 +90,12 @@ The top's stages on 12 threads, on the views of section 1
   before it, setup -43.10 ps in ``func``, hold -35.04 ps, 180 pins over
   the slew limit; after its threshold-voltage swaps setup -16.39 ps,
   hold -35.04 ps, 157 slew pins.
+- First repair round (``fix-top``, ``logs/routed_fix_placed.log``), in
+  ``func`` on the routed wires and placement estimates for its own
+  cells: 67 slew repeaters and 2 driver buffers (setup then -21.50 ps),
+  setup repair to -5.17 ps, hold repair; at its end setup +5.88 ps, hold
+  +10.00 ps, no pin over the slew limit (``shift``: setup 493.37 ps, hold
+  +10.00 ps). 370 new cells, 5,532 moved, resized or fixed, 762 nets to
+  route again. Run ``views_ocv``'s first round had ended at setup
+  +0.91 ps and 2 slew pins.
+
