@@ -66,3 +66,8 @@ west_rows,csirx_top,modes-top,func sign-off mode,8.6,0.0,7.3,,65 slew pins all o
 west_rows,csirx_top,signoff whole,func SS / FF,8.6,0.0,9.4,,levels fail (no partition run in the folder); 28 passed,,5ca1c29
 west_rows,csirx_port,signoff whole,func/shift all corners,8.4,,2.7,,SIGNOFF PASS 28 passed (clean_make's partition in the same folder),,9ef0bc0
 west_rows,csirx_top,signoff whole rerun,func SS / FF,8.6,0.0,9.4,,SIGNOFF PASS 29 passed; IR 1.45% VDD 1.75% VSS with the partitions' power,,5ca1c29
+make_signoff,csirx_port,signoff whole,func/shift all corners,6.0,,2.1,,SIGNOFF PASS 27 passed; IR 0.78% VDD 0.74% VSS; 18 min 5 s,,446dd6a
+make_signoff,csirx_top,global_route,flow,-22.0,-494.6,7.8,2 gcells over by one track,,,446dd6a
+make_signoff,csirx_top,route,,,,,,0 violations after 8 iterations (14041 after the first),,446dd6a
+make_signoff,csirx_top,route_eco,func sign-off mode,-16.4,,-35.0,,157 slew misses after (180 before),,446dd6a
+make_signoff,csirx_top,route_fix estimate,func,5.9,,10.0,,762 nets to reroute; 0 slew misses on estimates; 67 slew repeaters,,446dd6a
