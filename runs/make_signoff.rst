@@ -99,3 +99,25 @@ The top's stages on 12 threads, on the views of section 1
   route again. Run ``views_ocv``'s first round had ended at setup
   +0.91 ps and 2 slew pins.
 
+- The first round's routing (``fixroute-top``) cleared the wires of 29
+  nets on the six instances of the round's list and routed for 46 min
+  before it stopped on DRT-1231 on the ``SI`` pin of
+  ``out0_data_reg[65]``. The session listed the flop in
+  ``route_fix_access.txt`` and ended with exit code 3, as meant; the
+  second session then failed at once (``no instance
+  out0_data_reg[65]``): the script had taken the backslashes out of the
+  name that the router printed (``out0_data_reg\[65\]``), while the
+  database's name keeps them, as the names on the round's list do. The
+  make run ended there with exit code 2, 5 h 37 min (20,212 s) after
+  its start. The name is now kept as printed; that fix has not yet run.
+
+3. State at the end of the session
+==================================
+
+The build folder holds every stage of both levels up to the top's first
+repair round (``routed_fix_placed.odb``) and the partition's whole
+``signoff``. The top's first round's routing, the second and slew
+rounds, the final stage, GDS, the top's whole ``signoff`` and the own
+checks have not run on the corrected views, so the top is not signed
+off on them. ``make signoff`` was not timed to its end: on this
+machine its stages up to the stop took 5 h 37 min.

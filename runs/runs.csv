@@ -71,3 +71,4 @@ make_signoff,csirx_top,global_route,flow,-22.0,-494.6,7.8,2 gcells over by one t
 make_signoff,csirx_top,route,,,,,,0 violations after 8 iterations (14041 after the first),,446dd6a
 make_signoff,csirx_top,route_eco,func sign-off mode,-16.4,,-35.0,,157 slew misses after (180 before),,446dd6a
 make_signoff,csirx_top,route_fix estimate,func,5.9,,10.0,,762 nets to reroute; 0 slew misses on estimates; 67 slew repeaters,,446dd6a
+make_signoff,csirx_top,fixroute,,,,,,session 1: DRT-1231 on out0_data_reg[65]/SI after 46 min; session 2 failed on the unescaped name; run ended,,446dd6a

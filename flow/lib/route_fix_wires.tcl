@@ -93,7 +93,8 @@ if {[string match *DRT-1231* $failure]} {
     close $handle
     set names {}
     foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        lappend names [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        # the log gives the database's name, brackets escaped as in findInst
+        lappend names [string range $pin 0 [expr {[string last / $pin] - 1}]]
     }
     if {![llength $names]} { error "route_fix_wires: DRT-1231 without a pin name in the log: $failure" }
     set handle [open $access_file a]

@@ -31,6 +31,10 @@ record in `runs/port_closure.rst`). Built again from a clean checkout on
 a new machine (run `clean_rebuild`, flow at 5703b7c, partition flow
 unchanged since f2d04a0), it passed its whole `signoff` run again
 (27 checks; setup +5.6 ps, hold +2.8 ps; `runs/clean_rebuild.rst`).
+Built once more from an empty build folder on another new machine, with
+the views' correction below (run `make_signoff`, 446dd6a), it passed
+again (`SIGNOFF PASS csirx_port: 27 passed`; setup +6.0 ps, hold
++2.1 ps, IR 0.78% and 0.74%; `runs/make_signoff.rst` section 1).
 
 The top `csirx_top` is signed off: `signoff run` on its final database
 and GDS ended `SIGNOFF PASS csirx_top: 29 passed` (run `west_rows`, flow
@@ -55,8 +59,12 @@ top's derates do not act on a view's constraint arcs. The `west_rows`
 pass is therefore optimistic on the partitions' inputs, by up to 31.3 ps
 for setup and 22.9 ps for hold at SS and 19.3 ps and 14.3 ps at FF
 (`runs/views_ocv.rst`). From c0b6074 the views carry the derates; the
-top has not yet been built and signed off on them (run `make_signoff`,
-`runs/make_signoff.rst`).
+top has not yet been built and signed off on them. In run
+`make_signoff` (`runs/make_signoff.rst`) the top on the corrected views
+reached its first repair round (setup +5.9 ps and hold +10.0 ps in
+`func` on placement estimates, after -22.0 ps at global routing); that
+round's routing stopped on DRT-1231 and its new session failed on the
+flop's name, which the script had unescaped (mended, not yet run).
 
 Earlier runs of the top, each with its record in `runs/`:
 
@@ -77,7 +85,7 @@ Earlier runs of the top, each with its record in `runs/`:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner (`clean_rebuild`: +5.6 ps, +2.8 ps). Top, extracted: whole `signoff` in `west_rows` passed (setup +8.6 ps in `func` at SS, hold +9.4 ps at FF; `SIGNOFF PASS`) (setup +0.009 ps and hold +5.6 ps in `clean_make`'s whole `signoff`). Flat across the hierarchy (`make check-flat-timing`): setup -11.1 ps at SS, hold -1.6 ps at SS and -8.9 ps at FF in `west_rows` (-45.9 ps, -10.2 ps at FF in `clean_make`) | `port_closure`, `clean_rebuild`, `clean_make`, `west_rows` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner (`clean_rebuild`: +5.6 ps, +2.8 ps; `make_signoff`: +6.0 ps, +2.1 ps). Top, extracted: whole `signoff` in `west_rows` passed (setup +8.6 ps in `func` at SS, hold +9.4 ps at FF; `SIGNOFF PASS`) (setup +0.009 ps and hold +5.6 ps in `clean_make`'s whole `signoff`). Flat across the hierarchy (`make check-flat-timing`): setup -11.1 ps at SS, hold -1.6 ps at SS and -8.9 ps at FF in `west_rows` (-45.9 ps, -10.2 ps at FF in `clean_make`) | `port_closure`, `clean_rebuild`, `clean_make`, `west_rows`, `make_signoff` |
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles, also with three ports contending for one output | bench `test=latency`, `review_cases` |
 | Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `port_closure` |
@@ -101,7 +109,9 @@ The SRAM has a typical timing view only, which the constraints derate by
   run `views_ocv` it stopped again on another flop. From 8cd7dcb the stop
   lists its instances in the round's access file and ends the session,
   and the stage's recipe starts a new session that clears them (up to
-  four); that path has not yet been taken in a run. The flops on each
+  four). In run `make_signoff` the first session stopped and listed the
+  flop as meant, but the next failed on the name, which the script had
+  unescaped; the mended script has not yet run. The flops on each
   round's list in `flow/csirx_top/setup.tcl` (six on the first round's,
   two on the second's) stay there.
 - The final stage's own figures are read in the flow's mode, without the
