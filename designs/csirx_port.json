@@ -72,6 +72,7 @@
       "+test=crc",
       "+test=skew",
       "+test=trio_stop",
+      "+test=deskew",
       "+test=filter",
       "+test=stall",
       "+test=registers",

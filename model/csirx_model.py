@@ -36,6 +36,11 @@ COUNTER_MAX = 0xFFFF
 # Syncs of one packet on the three trios lie within this many cycles
 SYNC_WINDOW = 24
 
+# A trio with no good header copy of its own takes the packet's length from
+# the vote this many cycles after the sixth merged word. Its words past the
+# end until then would still be stored, so the model refuses them.
+LENGTH_DELAY = 2
+
 # A route write lands in the core within this many cycles of its issue
 ROUTE_WRITE_WINDOW = 400
 ROUTE_WRITE_LEAD = 50
@@ -125,6 +130,25 @@ def packet_words(dt, wc):
     if not is_long(dt):
         return HEADER_WORDS
     return HEADER_WORDS + -(-(wc + 2) // 6)
+
+
+def own_length(trio):
+    """Words of a trio's packet by its own good header copy, else None.
+
+    trio holds the (cycle, data) of the trio's words from its sync on.
+    Copy A is taken when both copies are good.
+    """
+    data = [value for _, value in trio[:HEADER_WORDS]]
+    for copy in (data[0:3], data[3:6]):
+        if len(copy) == 3 and header_crc(copy[0], copy[1]) == copy[2]:
+            return packet_words(copy[0] & 0x3F, copy[1])
+    return None
+
+
+def stored(trio, length, cycle):
+    """Words of a trio's packet held up to a cycle, none past its length."""
+    count = sum(1 for when, _ in trio if when <= cycle)
+    return count if length is None else min(count, length)
 
 
 # ----------------------------------------------------------------------------
@@ -430,54 +454,141 @@ class PortModel:
                 if split:
                     split[-1].append((cycle, data))
             packets.append(split)
-        if len({len(p) for p in packets}) == 1:
-            groups = [[packets[t][k] for t in range(3)]
-                      for k in range(len(packets[0]))]
-        else:
-            groups = self.group(packets)
 
-        for k, words in enumerate(groups):
-            following = None
-            if k + 1 < len(groups):
-                following = min(w[0][0] for w in groups[k + 1] if w)
-            self.packet(words, following, items, check_timing)
+        # Packets of the three trios are matched by their sync cycles. A
+        # trio that missed a packet's sync gets no words for it: its words
+        # up to its next sync trail its previous packet and are discarded.
+        index = [0, 0, 0]
+        while True:
+            heads = [packets[t][index[t]] if index[t] < len(packets[t])
+                     else None for t in range(3)]
+            starts = [head[0][0] for head in heads if head]
+            if not starts:
+                break
+            lead = min(starts)
+            member = [head is not None and head[0][0] <= lead + SYNC_WINDOW
+                      for head in heads]
+            words = [heads[t] if member[t] else [] for t in range(3)]
+
+            if not all(member):
+                for t in range(3):
+                    index[t] += member[t]
+                following = [packets[t][index[t]][0][0] for t in range(3)
+                             if index[t] < len(packets[t])]
+                self.packet(words, min(following, default=None), None,
+                            items, check_timing)
+                continue
+
+            nexts = [packets[t][index[t] + 1][0][0]
+                     if index[t] + 1 < len(packets[t]) else None
+                     for t in range(3)]
+            cut = self.cut_before_merge(words, nexts, check_timing)
+            if cut:
+                for t in cut:
+                    index[t] += 1
+                continue
+            dropped = self.packet(words, None, nexts, items, check_timing)
+            for t in range(3):
+                index[t] += 2 if t in dropped else 1
         return items
 
-    def group(self, packets):
-        """Packets of the three trios matched by their sync cycles.
+    def cut_before_merge(self, words, nexts, check_timing):
+        """Trios whose packet is cut before the merge starts.
 
-        A trio that missed a packet's sync gets no words for it: its words
-        up to its next sync trail its previous packet and are discarded.
+        The merge starts once every trio holds a sync word. A sync that
+        cuts a trio's packet before then aborts it once, drops its words on
+        that trio and leaves the other trios' words in place. Returns the
+        cut trios.
         """
-        index = [0, 0, 0]
-        groups = []
-        while any(index[t] < len(packets[t]) for t in range(3)):
-            lead = min(packets[t][index[t]][0][0] for t in range(3)
-                       if index[t] < len(packets[t]))
-            words = []
-            for t in range(3):
-                if index[t] < len(packets[t]) and \
-                        packets[t][index[t]][0][0] <= lead + SYNC_WINDOW:
-                    words.append(packets[t][index[t]])
-                    index[t] += 1
-                else:
-                    words.append([])
-            groups.append(words)
-        return groups
+        merge = max(trio[0][0] for trio in words)
+        early = [t for t in range(3)
+                 if nexts[t] is not None and nexts[t] <= merge]
+        if not early:
+            return []
+        lengths = [own_length(trio) for trio in words]
+        cycle = min(nexts[t] for t in early)
+        cut = [t for t in early
+               if len(words[t]) < (lengths[t] or HEADER_WORDS)]
+        if cut != early or any(nexts[t] != cycle for t in early):
+            # The merge would take a trio's stale words, or the cuts come
+            # apart, and the order of the packets is then not fixed.
+            raise AmbiguousStimulus(
+                f"port {self.number}: trio packets out of step at cycle "
+                f"{cycle} before the merge at {merge}")
 
-    def packet(self, words, following, items, check_timing):
+        # skew before the cut
+        for when in sorted({c for trio in words for c, _ in trio
+                            if c < cycle}):
+            held = [stored(words[t], lengths[t], when) for t in range(3)]
+            if max(held) - min(held) > SKEW_LIMIT:
+                raise AmbiguousStimulus(
+                    f"port {self.number}: skew at cycle {when} ahead of "
+                    f"the cut at {cycle}")
+
+        self.bump("abort")
+        self.sticky |= STATUS_ABORT
+        self.set_lost(range(4), cycle, check_timing)
+        return cut
+
+    def trio_cut(self, trio, own, total, header_cycle, cycle):
+        """Whether a sync at a cycle comes before the trio's last word."""
+        length = own
+        if length is None:
+            if total is None:
+                length = HEADER_WORDS
+            elif cycle > header_cycle + LENGTH_DELAY:
+                length = total
+            else:
+                raise AmbiguousStimulus(
+                    f"port {self.number}: sync at cycle {cycle} while its "
+                    f"trio takes the length from the vote")
+        return len(trio) < length
+
+    def packet(self, words, following, nexts, items, check_timing):
+        """Deskew, vote and decode of one merged packet.
+
+        nexts gives each trio's next sync when every trio started the
+        packet. Otherwise following gives the first next sync, which closes
+        the packet if it is still open. Returns the trios whose next packet
+        is lost with this one.
+        """
         first_cycle = min(w[0][0] for w in words if w)
-        cycles = sorted({c for trio in words for c, _ in trio})
+        synced = nexts is not None
+        if not synced:
+            nexts = [None] * 3
+        own = [own_length(trio) for trio in words]
+        cycles = sorted({c for trio in words for c, _ in trio} |
+                        {n for n in nexts if n is not None})
 
         header = None
         total = None
         abort_cycle = None
         merged_at_abort = 0
         header_cycle = None
+        cut = []
         for cycle in cycles:
-            delivered = [sum(1 for c, _ in trio if c <= cycle) for trio in words]
-            if total is not None:
-                delivered = [min(d, total) for d in delivered]
+            # syncs of the next packets
+            arriving = [t for t in range(3) if nexts[t] == cycle]
+            if arriving:
+                cut = [t for t in arriving
+                       if self.trio_cut(words[t], own[t], total,
+                                        header_cycle, cycle)]
+                if not cut:
+                    # The specification does not say whether a sync counts
+                    # against the packet's end on its own trio or on the
+                    # latest one.
+                    raise AmbiguousStimulus(
+                        f"port {self.number}: next sync at {cycle} before "
+                        f"every trio ended the packet that started at "
+                        f"{first_cycle}")
+                abort_cycle = cycle
+                merged_at_abort = min(
+                    stored(words[t], own[t] or total, cycle - 1)
+                    for t in range(3))
+                break
+
+            delivered = [stored(words[t], own[t] or total, cycle)
+                         for t in range(3)]
             if header is None and min(delivered) >= HEADER_WORDS:
                 header_cycle = cycle
                 copies = []
@@ -489,31 +600,41 @@ class PortModel:
                     break
                 data_id, vcx, wc = header
                 total = packet_words(data_id & 0x3F, wc)
+                for t in range(3):
+                    if own[t] is None and stored(
+                            words[t], None,
+                            cycle + LENGTH_DELAY) > total:
+                        raise AmbiguousStimulus(
+                            f"port {self.number}: trio {t} words past the "
+                            f"end near the vote at cycle {cycle}")
                 delivered = [min(d, total) for d in delivered]
             if max(delivered) - min(delivered) > SKEW_LIMIT:
                 abort_cycle = cycle
                 merged_at_abort = min(delivered)
                 break
+            if total is not None and min(delivered) >= total:
+                break
 
-        # Words past the packet's length on a trio are discarded, so only
-        # the words up to its end are held against the next sync.
-        if total is None:
-            last_seen = max(w[-1][0] for w in words if w)
-        else:
-            last_seen = max(w[min(len(w), total) - 1][0] for w in words if w)
-        if following is not None and following <= last_seen:
-            # The specification does not say whether a sync counts against
-            # the packet's end on its own trio or on the latest one.
-            raise AmbiguousStimulus(
-                f"port {self.number}: next sync at {following} before every "
-                f"trio ended the packet that started at {first_cycle}")
+        if not synced:
+            # Words past the packet's length on a trio are discarded, so
+            # only the words up to its end are held against the next sync.
+            if total is None:
+                last_seen = max(w[-1][0] for w in words if w)
+            else:
+                last_seen = max(w[min(len(w), total) - 1][0]
+                                for w in words if w)
+            if following is not None and following <= last_seen:
+                raise AmbiguousStimulus(
+                    f"port {self.number}: next sync at {following} before "
+                    f"every trio ended the packet that started at "
+                    f"{first_cycle}")
 
         if header is None and header_cycle is not None:
             # header error
             self.bump("header_err")
             self.sticky |= STATUS_HEADER_ERR
             self.set_lost(range(4), header_cycle, check_timing)
-            return
+            return ()
 
         if abort_cycle is None:
             complete = total is not None and \
@@ -528,13 +649,33 @@ class PortModel:
                 if total is not None:
                     merged_at_abort = min(merged_at_abort, total)
 
+        # A trio whose words were all held before the merge started, and
+        # whose next sync cuts the packet, loses its next packet as well.
+        # That packet's start cannot be told from the cut packet's own.
+        dropped = ()
+        if cut:
+            merge = max(trio[0][0] for trio in words)
+            waited = tuple(t for t in cut if words[t][-1][0] < merge)
+            if waited and len(waited) != len(cut):
+                raise AmbiguousStimulus(
+                    f"port {self.number}: trios cut the packet at cycle "
+                    f"{abort_cycle} in different ways")
+            dropped = waited
+
         if abort_cycle is not None:
             self.bump("abort")
             self.sticky |= STATUS_ABORT
             if header is None:
                 self.set_lost(range(4), abort_cycle, check_timing)
-                return
+                return dropped
 
+        self.decode(words, header, total, first_cycle, abort_cycle,
+                    merged_at_abort, items)
+        return dropped
+
+    def decode(self, words, header, total, first_cycle, abort_cycle,
+               merged_at_abort, items):
+        """Items of a packet with an accepted header."""
         data_id, vcx, wc = header
         vc = (vcx << 2) | (data_id >> 6)
         dt = data_id & 0x3F

@@ -11,7 +11,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from csirx_model import (  # noqa: E402
-    DT_FE, DT_FS, DT_RAW8, DT_RAW10, DT_RAW12, DT_RAW14, DT_YUV422, FORMATS,
+    DT_FE, DT_FS, DT_LE, DT_LS, DT_RAW8, DT_RAW10, DT_RAW12, DT_RAW14,
+    DT_YUV422, FORMATS, SKEW_LIMIT,
     PORT_COUNTERS, REG_CNT_ABORT, REG_CNT_CRC_ERR, REG_CNT_FRAMES,
     REG_CNT_HEADER_ERR, REG_CNT_LINE_OVERFLOW, REG_CNT_LINES,
     REG_CNT_MARKER_DROP, REG_CNT_PACKETS, REG_CNT_SHORT_DROP,
@@ -270,6 +271,26 @@ class Case:
                                  value))
             if sent:
                 end = max(end, sent[-1][0] + 1)
+        return end
+
+    def send_at(self, port, packet, cycles):
+        """Place a packet's words at given cycles, one list per trio.
+
+        Cycles past a trio's packet words carry random words without sync.
+        Returns the cycle after the last word.
+        """
+        words = packet.trio_words()
+        end = 0
+        for t in range(3):
+            extra = max(0, len(cycles[t]) - len(words[t]))
+            data = words[t] + [self.rng.getrandbits(16) for _ in range(extra)]
+            timeline = self.timeline[port][t]
+            for i, (cycle, value) in enumerate(zip(cycles[t], data)):
+                assert not timeline or cycle > timeline[-1][0], \
+                    f"port {port} trio {t}: overlap at cycle {cycle}"
+                timeline.append((cycle, int(i == 0), value))
+            if cycles[t]:
+                end = max(end, cycles[t][-1] + 1)
         return end
 
     def line(self, port, dt, count, start, vc=0, rate=FULL, **kwargs):
@@ -1109,6 +1130,197 @@ def run_trio_stop():
     return c
 
 
+def run_deskew():
+    c = Case("deskew", 13)
+    c.ready([READY_HIGH] * 4)
+
+    # cut starts, leftover words, failing copies
+    c.go()
+    for port, cut in enumerate(((1,), (0,), (2,), (0, 1))):
+        cut_before_start(c, port, 10 + 3 * port, cut)
+    leftover_words(c, 4, 22)
+    copy_fault(c, 5, 25, 0, 0, 0x20)
+    c.finish()
+    for port in range(4):
+        model = c.top.ports[port]
+        assert model.count["abort"] == 1 and model.count["packets"] == 3
+        assert model.count["lines"] == 2 and model.count["frames"] == 1
+        assert model.lost == [False, True, True, False]
+    assert c.top.ports[4].count["abort"] == 1
+    assert c.top.ports[4].count["lines"] == 3
+    assert c.top.ports[5].count["abort"] == 0
+    assert c.top.ports[5].count["lines"] == 2
+    deskew_counters(c)
+
+    # stray sync words ahead of late packets, WC faults
+    c.go()
+    for port in range(5):
+        cut_ahead(c, port, 10 + 3 * port, port + 1)
+    t = copy_fault(c, 5, 25, 1, 1, 0x100)
+    copy_fault(c, 5, t + 40, 2, 1, 0x100)
+    c.finish()
+    for port in range(5):
+        model = c.top.ports[port]
+        assert model.count["abort"] == 1 and model.count["packets"] == 8
+        assert model.count["frames"] == 1 and model.count["lines"] == 3
+    assert c.top.ports[5].count["abort"] == 0
+    assert c.top.ports[5].count["lines"] == 4
+    deskew_counters(c)
+
+    # words after the end on a leading trio
+    c.go()
+    both = {0: (1, 0x01), 1: (1, 0x08)}
+    t = trailing_words(c, 0, 10, 1, both)
+    c.line(0, DT_RAW12, 42, t + 40, vc=3)
+    t = trailing_words(c, 1, 13, 1, both, rate=GSYM6)
+    c.line(1, DT_RAW12, 42, t + 40, vc=3)
+    for port, copy in ((2, 0), (3, 1)):
+        t = 16 + 3 * port
+        for extra in range(1, 7):
+            dt = DT_FS if extra % 2 else DT_FE
+            t = trailing_words(c, port, t, extra, {copy: (1, 0x04)},
+                               packet=Packet(dt=dt, wc=extra, vc=2))
+            t += 12
+    t = trailing_words(c, 4, 22, 6, {0: (1, 0x02)})
+    c.line(4, DT_RAW12, 42, t + 40, vc=3)
+    t = trailing_words(c, 5, 25, 6, both, rate=GSYM6)
+    c.line(5, DT_RAW12, 42, t + 40, vc=3)
+    c.finish()
+    for port in range(6):
+        model = c.top.ports[port]
+        assert model.count["abort"] == 0 and model.count["header_err"] == 0
+    deskew_counters(c)
+    return c
+
+
+DESKEW_COUNTERS = (REG_CNT_ABORT, REG_CNT_HEADER_ERR, REG_CNT_PACKETS,
+                   REG_CNT_LINES, REG_CNT_FRAMES, REG_CNT_SHORT_DROP)
+
+
+def deskew_counters(c):
+    """Counters and status of every port, then cleared."""
+    for node in range(1, 7):
+        for addr in DESKEW_COUNTERS + (REG_STATUS,):
+            c.ring(node, addr)
+        for addr in DESKEW_COUNTERS:
+            c.ring(node, addr, True, 0)
+        c.ring(node, REG_STATUS, True, STATUS_STICKY)
+
+
+def cut_before_start(c, port, t, cut):
+    """A line's first word on the cut trios only, then aligned packets.
+
+    The next sync on the cut trios aborts the line, which loses only its
+    own words. The frame start and both lines arrive.
+    """
+    stray = line_packet(DT_RAW12, c.pixels(DT_RAW12, 20), vc=0)
+    c.send(port, stray, t, stop={u: int(u in cut) for u in range(3)})
+    c.marker(port, DT_FS, 18, t + 11, vc=3)
+    c.line(port, DT_RAW12, 60, t + 27, vc=3)
+    return c.line(port, DT_RAW12, 60, t + 59, vc=0)
+
+
+def cut_ahead(c, port, t, delay):
+    """A stray sync word on trio 0, then packets that reach trio 0 late.
+
+    The first packet after the stray word starts on trios 1 and 2 before
+    trio 0, so it is lost with the stray one. Six short packets and three
+    lines follow with the same skew, and all but the first arrive.
+    """
+    stray = line_packet(DT_RAW12, c.pixels(DT_RAW12, 20), vc=0)
+    c.send(port, stray, t, stop={0: 1, 1: 0, 2: 0})
+    skew = (delay, 0, 0)
+    frame = 20 + delay
+    t += 11
+    for dt, value in ((DT_FS, frame), (DT_FE, frame), (DT_FS, frame + 1),
+                      (DT_LS, 1), (DT_LE, 1), (DT_FE, frame + 1)):
+        c.send(port, Packet(dt=dt, wc=value, vc=1), t, skew=skew)
+        t += 12
+    for vc in (0, 2, 3):
+        c.line(port, DT_RAW12, 60, t, vc=vc, skew=skew)
+        t += 32
+    return t
+
+
+def leftover_words(c, port, t):
+    """A line cut after one more word on trio 2, then a line 9 words skewed.
+
+    The cut line's extra word on trio 2 must not count against the next
+    line, which starts 7 and 9 words later on trios 1 and 0.
+    """
+    cut = line_packet(DT_RAW12, c.pixels(DT_RAW12, 194), vc=3)
+    c.send(port, cut, t, stop={0: 12, 1: 12, 2: 13})
+    skewed = line_packet(DT_RAW12, c.pixels(DT_RAW12, 16), vc=0)
+    c.send(port, skewed, t + 16, skew=(9, 7, 0))
+    return c.line(port, DT_RAW12, 16, t + 39, vc=1)
+
+
+def flip_copy(packet, index, word, mask):
+    """Header copy with a bit flipped and its PH CRC left as it was."""
+    copy = packet.header()
+    copy[word] ^= mask
+    packet.copies[index] = copy
+
+
+def copy_fault(c, port, t, trio, word, mask):
+    """A 200-pixel line whose header copies both fail on one trio.
+
+    The other trios' copies are good, so the line arrives whole.
+    """
+    line = line_packet(DT_RAW12, c.pixels(DT_RAW12, 200), vc=1)
+    for copy in (0, 1):
+        flip_copy(line, 2 * trio + copy, word, mask)
+    t = c.send(port, line, t)
+    return c.line(port, DT_RAW12, 32, t + 20, vc=1)
+
+
+def lagging_slots(c, start, length, extra, rate=None):
+    """Word cycles of a packet that trio 0 leads by 8 and 9 words.
+
+    Trio 0 sends extra words after its end. The slots have random gaps,
+    or follow rate. Trio 2 pauses for a cycle where trio 0 would hold ten
+    words if the extra words were kept.
+    """
+    count = length + extra + SKEW_LIMIT + 2
+    if rate is None:
+        slot = [start]
+        for _ in range(count - 1):
+            slot.append(slot[-1] + 1 + c.rng.choice((0, 0, 0, 1, 2)))
+    else:
+        slot = slots(start, count, rate, c.rng.randrange(rate[0]))
+    cycles = [slot[:length + extra], slot[8:8 + length], slot[9:9 + length]]
+    pause = max(SKEW_LIMIT, length)
+    if pause < length + extra:
+        cycles[2] = [when + int(when >= slot[pause]) for when in cycles[2]]
+    return cycles
+
+
+def counted_skew(cycles):
+    """Largest skew of three trios' word cycles with every word counted."""
+    skew = 0
+    for when in sorted({w for trio in cycles for w in trio}):
+        held = [sum(1 for w in trio if w <= when) for trio in cycles]
+        skew = max(skew, max(held) - min(held))
+    return skew
+
+
+def trailing_words(c, port, t, extra, faults, rate=None, packet=None):
+    """A packet with extra words after its end on trio 0, which leads.
+
+    faults maps a copy of trio 0 to (word, mask) of a flipped bit. The
+    default packet is a 42-pixel RAW12 line on VC3.
+    """
+    if packet is None:
+        packet = line_packet(DT_RAW12, c.pixels(DT_RAW12, 42), vc=3)
+    for copy, (word, mask) in faults.items():
+        flip_copy(packet, copy, word, mask)
+    length = len(packet.trio_words()[0])
+    cycles = lagging_slots(c, t, length, extra, rate)
+    if length + extra > max(SKEW_LIMIT, length):
+        assert counted_skew(cycles) > SKEW_LIMIT
+    return c.send_at(port, packet, cycles)
+
+
 def run_filter():
     c = Case("filter", 8)
     c.ready([READY_HIGH] * 4)
@@ -1885,6 +2097,7 @@ RUNS = {
     "crc": run_crc,
     "skew": run_skew,
     "trio_stop": run_trio_stop,
+    "deskew": run_deskew,
     "filter": run_filter,
     "stall": run_stall,
     "registers": run_registers,

@@ -5,8 +5,8 @@
 import pytest
 
 from csirx_model import (
-    DT_FE, DT_FS, DT_RAW8, DT_RAW10, DT_RAW12, DT_RAW14, DT_YUV422, FORMATS,
-    PORT_ID, REG_CNT_ABORT, REG_CNT_CRC_ERR, REG_CNT_HEADER_ERR,
+    DT_FE, DT_FS, DT_LS, DT_RAW8, DT_RAW10, DT_RAW12, DT_RAW14, DT_YUV422,
+    FORMATS, PORT_ID, REG_CNT_ABORT, REG_CNT_CRC_ERR, REG_CNT_HEADER_ERR,
     REG_CNT_LINE_OVERFLOW, REG_CNT_PACKETS, REG_CNT_SHORT_DROP,
     REG_CNT_TYPE_DROP, REG_CNT_VC_DROP, REG_DT_ENABLE, REG_PORT_ID,
     REG_STATUS, TOP_ID, AmbiguousStimulus, Packet, PortModel, TopModel,
@@ -477,3 +477,181 @@ def test_short_packet_with_missed_sync_aborts_at_next_sync():
                                                   ("line", True)]
     assert port.read(REG_CNT_ABORT)[0] == 1 and port.lost == [True, True,
                                                               False, True]
+
+
+# ----------------------------------------------------------------------------
+# Cuts, lengths and words after the end
+# ----------------------------------------------------------------------------
+
+def placed(packet, cycles):
+    """Trio words of one packet at given cycles, extra cycles carrying
+    words after the end."""
+    words = packet.trio_words()
+    trios = []
+    for t in range(3):
+        data = words[t] + [0x5A5A] * (len(cycles[t]) - len(words[t]))
+        trios.append([(cycle, int(i == 0), word)
+                      for i, (cycle, word) in enumerate(zip(cycles[t], data))])
+    return trios
+
+
+def flipped(packet, index, word, mask):
+    copy = packet.header()
+    copy[word] ^= mask
+    packet.copies[index] = copy
+    return packet
+
+
+def stray_word(trios, start=0):
+    """First word of a RAW12 line on the given trios only."""
+    words = line_packet(DT_RAW12, list(range(20))).trio_words()
+    return [[(start, 1, words[t][0])] if t in trios else [] for t in range(3)]
+
+
+def kinds(items):
+    return [(i.kind, i.vc, i.error) for i in items]
+
+
+@pytest.mark.parametrize("cut", [(1,), (0,), (2,), (0, 1)])
+def test_cut_before_the_merge_loses_only_the_cut_packet(cut):
+    port = PortModel(0)
+    pixels = list(range(60))
+    items = port.run(join(stray_word(cut),
+                          timeline(Packet(dt=DT_FS, wc=18, vc=3), 11),
+                          timeline(line_packet(DT_RAW12, pixels, vc=3), 27),
+                          timeline(line_packet(DT_RAW12, pixels, vc=0), 59)))
+    assert kinds(items) == [("fs", 3, False), ("line", 3, True),
+                            ("line", 0, True)]
+    assert items[1].pixels == pixels and items[2].pixels == pixels
+    assert port.count["abort"] == 1 and port.count["header_err"] == 0
+    assert port.lost == [False, True, True, False]
+
+
+def test_cuts_at_different_cycles_are_refused():
+    port = PortModel(0)
+    marker = Packet(dt=DT_FS, wc=1).trio_words()
+    late = [[(11 + i, int(i == 0), w) for i, w in enumerate(marker[0])],
+            [(13 + i, int(i == 0), w) for i, w in enumerate(marker[1])],
+            [(13 + i, int(i == 0), w) for i, w in enumerate(marker[2])]]
+    with pytest.raises(AmbiguousStimulus):
+        port.run(join(stray_word((0, 1)), late))
+
+
+@pytest.mark.parametrize("delay", range(1, 6))
+def test_next_packet_ahead_of_the_cut_trio_is_lost_with_it(delay):
+    port = PortModel(0)
+    skew = (delay, 0, 0)
+    pixels = list(range(60))
+    items = port.run(join(
+        stray_word((0,)),
+        timeline(Packet(dt=DT_FS, wc=4, vc=1), 11, skew),
+        timeline(Packet(dt=DT_FE, wc=4, vc=1), 23, skew),
+        timeline(Packet(dt=DT_LS, wc=1, vc=1), 35, skew),
+        timeline(line_packet(DT_RAW12, pixels, vc=1), 47, skew),
+        timeline(line_packet(DT_RAW12, pixels, vc=2), 79, skew)))
+    assert kinds(items) == [("fe", 1, True), ("line", 1, False),
+                            ("line", 2, True)]
+    assert port.count["abort"] == 1 and port.count["packets"] == 4
+    assert port.count["short_drop"] == 1
+
+
+def test_leading_trio_cut_in_the_header_loses_its_next_packet():
+    # Trio 0's words of the packet all came before the merge started, so
+    # its cut cannot be told from a stray word's.
+    port = PortModel(0)
+    first = Packet(dt=DT_FS, wc=1).trio_words()
+    second = Packet(dt=DT_FS, wc=2).trio_words()[0]
+    trios = [[(i, int(i == 0), w) for i, w in enumerate(first[0][:3])] +
+             [(9 + i, int(i == 0), w) for i, w in enumerate(second)],
+             [(6 + i, int(i == 0), w) for i, w in enumerate(first[1])],
+             [(6 + i, int(i == 0), w) for i, w in enumerate(first[2])]]
+    pixels = list(range(30))
+    items = port.run(join(trios, timeline(line_packet(DT_RAW8, pixels), 40)))
+    assert kinds(items) == [("line", 0, True)]
+    assert items[0].pixels == pixels
+    assert port.count["abort"] == 1 and port.count["packets"] == 1
+
+
+def test_words_of_an_aborted_packet_add_no_skew_to_the_next():
+    port = PortModel(0)
+    cut = line_packet(DT_RAW12, [i & 0xFFF for i in range(194)], vc=3)
+    skewed = list(range(16))
+    items = port.run(join(
+        timeline(cut, stop={0: 12, 1: 12, 2: 13}),
+        timeline(line_packet(DT_RAW12, skewed), 16, skew=(9, 7, 0)),
+        timeline(line_packet(DT_RAW12, skewed, vc=1), 39)))
+    assert kinds(items) == [("line", 3, True), ("line", 0, False),
+                            ("line", 1, False)]
+    assert items[0].prefix and items[1].pixels == skewed
+    assert port.count["abort"] == 1
+
+
+@pytest.mark.parametrize("trio, word, mask", [(0, 0, 0x20), (1, 1, 0x100),
+                                              (2, 1, 0x100)])
+def test_copies_failing_on_one_trio_do_not_set_its_length(trio, word, mask):
+    port = PortModel(0)
+    pixels = list(range(200))
+    line = line_packet(DT_RAW12, pixels, vc=1)
+    for copy in (0, 1):
+        flipped(line, 2 * trio + copy, word, mask)
+    items = port.run(timeline(line))
+    assert kinds(items) == [("line", 1, False)] and items[0].pixels == pixels
+    assert port.count["abort"] == 0
+
+
+def lagging(length, extra, pause=None):
+    """Trio 0 at one word a cycle, trios 1 and 2 8 and 9 words behind.
+
+    Trio 2 waits a cycle at pause, where trio 0 sends words after its end.
+    """
+    cycles = [list(range(length + extra)), list(range(8, 8 + length)),
+              list(range(9, 9 + length))]
+    if pause is not None:
+        cycles[2] = [c + int(c >= pause) for c in cycles[2]]
+    return cycles
+
+
+def test_words_after_the_end_without_a_good_copy_add_no_skew():
+    port = PortModel(0)
+    pixels = list(range(42))
+    line = line_packet(DT_RAW12, pixels, vc=3)
+    flipped(line, 0, 1, 0x01)
+    flipped(line, 1, 1, 0x08)
+    items = port.run(placed(line, lagging(17, 1, pause=17)))
+    assert kinds(items) == [("line", 3, False)] and items[0].pixels == pixels
+    assert port.count["abort"] == 0
+
+
+@pytest.mark.parametrize("copy, aborted", [(0, False), (1, False),
+                                           (None, True)])
+def test_own_good_copy_ends_the_trio_before_the_vote(copy, aborted):
+    # With no good copy of its own, trio 0 stores every word up to the
+    # vote, and ten of them are held while trio 2 is still empty.
+    port = PortModel(0)
+    marker = Packet(dt=DT_FE, wc=6, vc=2)
+    for index in ((0, 1) if copy is None else (copy,)):
+        flipped(marker, index, 1, 0x04)
+    items = port.run(placed(marker, lagging(6, 6, pause=9)))
+    assert port.count["abort"] == int(aborted)
+    assert kinds(items) == ([] if aborted else [("fe", 2, False)])
+
+
+def test_words_past_the_end_near_the_vote_are_refused():
+    port = PortModel(0)
+    line = line_packet(DT_RAW8, list(range(12)))
+    flipped(line, 0, 1, 0x01)
+    flipped(line, 1, 1, 0x02)
+    # 10 words per trio; trio 0's word after the end comes a cycle after
+    # the lagging trio's sixth word
+    cycles = [list(range(11)), list(range(4, 14)), list(range(4, 14))]
+    with pytest.raises(AmbiguousStimulus):
+        port.run(placed(line, cycles))
+
+
+def test_sync_after_its_trio_ended_an_open_packet_is_refused():
+    port = PortModel(0)
+    pixels = list(range(48))
+    first = timeline(line_packet(DT_RAW8, pixels), skew=(0, 0, 5))
+    second = timeline(line_packet(DT_RAW8, pixels), 16, skew=(0, 5, 5))
+    with pytest.raises(AmbiguousStimulus):
+        port.run(join(first, second))

@@ -12,6 +12,7 @@ module csirx_deskew (
     input  wire        word_enable,
     input  wire        payload_open,
     input  wire        payload_last,
+    input  wire [15:0] packet_wc,
     output reg         merge_valid,
     output reg  [2:0]  merge_index,
     output reg         merge_abort,
@@ -28,6 +29,7 @@ module csirx_deskew (
     wire [2:0]  held_empty;
     wire [2:0]  held_over;
     wire [2:0]  overflow;
+    wire [2:0]  cut;
 
     // Packet state
     // While the sixth header word sits in the merge register the vote is
@@ -45,24 +47,29 @@ module csirx_deskew (
     wire flush        = ~word_enable;
 
     // Abort rules
+    // The skew rule before a merge waits out the cycle in which a packet
+    // closes, because the lanes drop the closed packet's words in it.
     wire any_sync      = |(head_present & head_sync);
     wire any_overflow  = |overflow;
-    wire start_present = idle & (|head_start);
+    wire any_cut       = |cut;
+    wire start_present = idle & ~in_packet & (|head_start);
     wire rules_apply   = open | start_present;
     wire skew          = (|held_empty) & (|held_over);
     wire sync_abort    = open & ~vote & any_sync;
-    wire abort         = sync_abort | (rules_apply & (flush | skew | any_overflow));
+    wire abort         = sync_abort | any_cut | (rules_apply & (flush | skew | any_overflow));
 
     // Merge decision
     // A skew or sync abort always leaves a lane without a mergeable head, so
-    // only overflow and flush need blocking here.
-    wire merge_start = (idle | vote) & (&head_start) & ~any_overflow & ~flush;
-    wire merge_word  = open & (&head_present) & ~any_sync & ~any_overflow & ~flush;
+    // only overflow, flush and a cut need blocking here.
+    wire merge_start = (idle | vote) & (&head_start) & ~any_overflow & ~flush & ~any_cut;
+    wire merge_word  = open & (&head_present) & ~any_sync & ~any_overflow & ~flush & ~any_cut;
     wire merge_pop   = merge_start | merge_word;
 
-    // An abort before the first merge leaves the aborted packet's sync words
-    // in the buffers, and those must go as well.
-    wire drop_arm = abort & idle;
+    // Buffer clean-up
+    // close ends the open packet in every lane. front_abort drops the
+    // buffered packet that a skew or overflow before the merge aborted.
+    wire close       = in_packet & (idle | abort) & ~merge_start;
+    wire front_abort = start_present & (skew | any_overflow) & ~flush;
 
     // Trio lanes
     genvar trio;
@@ -76,17 +83,21 @@ module csirx_deskew (
                 .in_sync       (word_sync[trio]),
                 .in_data       (word_data[16*trio +: 16]),
                 .flush         (flush),
-                .packet_active (in_packet),
                 .idle          (idle),
+                .merge_start   (merge_start),
                 .merge_pop     (merge_pop),
-                .drop_arm      (drop_arm),
+                .close         (close),
+                .front_abort   (front_abort),
+                .header_open   (payload_open),
+                .header_wc     (packet_wc),
                 .head_present  (head_present[trio]),
                 .head_sync     (head_sync[trio]),
                 .head_data     (head_data[16*trio +: 16]),
                 .head_start    (head_start[trio]),
                 .held_empty    (held_empty[trio]),
                 .held_over     (held_over[trio]),
-                .overflow      (overflow[trio])
+                .overflow      (overflow[trio]),
+                .cut           (cut[trio])
             );
         end
     endgenerate

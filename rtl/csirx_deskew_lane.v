@@ -10,46 +10,88 @@ module csirx_deskew_lane (
     input  wire        in_sync,
     input  wire [15:0] in_data,
     input  wire        flush,
-    input  wire        packet_active,
     input  wire        idle,
+    input  wire        merge_start,
     input  wire        merge_pop,
-    input  wire        drop_arm,
+    input  wire        close,
+    input  wire        front_abort,
+    input  wire        header_open,
+    input  wire [15:0] header_wc,
     output wire        head_present,
     output wire        head_sync,
     output wire [15:0] head_data,
     output wire        head_start,
     output wire        held_empty,
     output wire        held_over,
-    output wire        overflow
+    output wire        overflow,
+    output wire        cut
 );
 
     reg  [15:0]      write_select;
     reg  [15:0]      read_select;
     reg  [4:0]       occupancy;
     reg  [4:0]       sync_count;
-    reg              drop_sync;
+    reg              store_open;
+    reg              quiet;
+    reg  [15:0]      oldest_select;
+    reg  [15:0]      latest_select;
+    reg  [4:0]       from_oldest;
+    reg  [4:0]       from_latest;
     reg  [2:0]       header_words;
     reg              payload_seen;
     reg  [16:0]      payload_bytes;
     reg              length_reached;
+    reg              shared_open;
+    reg              shared_reached;
     reg  [15:0]      first_id;
     reg  [15:0]      first_wc;
-    reg              copies_agree;
+    reg              copy_a_good;
+    reg              copy_b_good;
     wire [16*17-1:0] entries;
 
+    // Length of the lane's packet
+    // The length comes from a copy of the lane's own with a good PH CRC, or
+    // else from the accepted header once the vote has opened a long packet,
+    // and only while the lane still stores that packet.
+    wire header_done = (header_words == 3'd6);
+    wire own_good    = copy_a_good | copy_b_good;
+    wire own_short   = (first_id[5:4] == 2'b00);
+    wire in_open     = (sync_count == 5'd0);
+    wire shared      = ~own_good & shared_open & in_open;
+    wire known       = header_done & (own_good | shared);
+    wire complete    = header_done & ((own_good & (own_short | length_reached)) |
+                                      (shared & shared_reached));
+
     // Word acceptance
-    // After a sync word the lane takes words until its share of the packet
-    // is complete. The length comes from the lane's own two header copies
-    // when they agree, so trailing words are dropped at the input and never
-    // count towards the skew. A lane without a sync word buffered belongs to
-    // the open packet and stops with it.
-    wire first_short = (first_id[5:4] == 2'b00);
-    wire complete    = copies_agree & (header_words == 3'd6) & (first_short | length_reached);
-    wire accept      = ~complete & ((sync_count != 5'd0) | packet_active);
-    wire candidate   = in_valid & (in_sync | accept);
-    wire empty       = (occupancy == 5'd0);
-    wire full        = occupancy[4];
-    wire store       = candidate & ~full;
+    // A lane stores from a sync word up to the end of its share, so words
+    // after the end never reach the buffer. A sync word before that end cuts
+    // the packet: before the merge when the packet is the one buffered, or
+    // the open packet when no later sync word is buffered. A lane whose
+    // words of the open packet were all held before the merge started, and
+    // which has delivered nothing since, cannot tell its cut from the next
+    // packet's start on the other trios, so it drops that packet too.
+    wire accept    = store_open & ~complete;
+    wire cut_armed = store_open & ~complete & (~header_done | known) &
+                     (idle ? (sync_count == 5'd1) : in_open);
+    assign cut     = in_valid & in_sync & cut_armed;
+    wire drop_new  = cut & ~idle & quiet;
+    wire candidate = in_valid & (in_sync | accept) & ~drop_new;
+    wire empty     = (occupancy == 5'd0);
+    wire full      = occupancy[4];
+
+    // Buffer clean-up
+    // On a close or an abort a lane keeps words from a held sync word on,
+    // in the same cycle, so that no left-over word counts as skew. clear
+    // empties the lane and keeps only an arriving sync word.
+    wire clear       = (close & in_open) | (front_abort & (sync_count <= 5'd1)) | (cut & idle);
+    wire keep_oldest = close & ~in_open;
+    wire keep_latest = front_abort & (sync_count > 5'd1);
+
+    // store loads the entry, the header count and the copies without
+    // waiting for the clean-up, which depends on the other lanes. A word
+    // that clear drops leaves them as don't-care, since store_open falls.
+    wire store = candidate & ~full;
+    wire kept  = store & ~(clear & ~in_sync);
 
     // Lane head, bypassing an empty buffer
     // The pointers are one-hot, so the head read is an AND-OR of the
@@ -71,7 +113,7 @@ module csirx_deskew_lane (
     assign head_present = ~empty | candidate;
     assign head_sync    = empty ? in_sync : stored[16];
     assign head_data    = empty ? in_data : stored[15:0];
-    assign head_start   = head_present & head_sync & ~drop_sync;
+    assign head_start   = head_present & head_sync;
 
     // Skew and overflow conditions
     assign held_empty = empty & ~candidate;
@@ -79,10 +121,8 @@ module csirx_deskew_lane (
     assign overflow   = full & candidate;
 
     // Pop and write
-    wire discard = idle & head_present & (~head_sync | drop_sync);
-    wire pop     = merge_pop | discard;
-    wire take    = pop & ~empty;
-    wire write   = store & ~(pop & empty);
+    wire take  = merge_pop & ~empty;
+    wire write = kept & ~(merge_pop & empty & ~clear);
 
     // Counter steps are formed ahead so the late pop only selects them.
     wire [4:0] occupancy_up    = occupancy + 5'd1;
@@ -94,37 +134,86 @@ module csirx_deskew_lane (
 
     always @(posedge clk) begin
         if (!rst_n || flush) begin
-            write_select <= 16'd1;
-            read_select  <= 16'd1;
-            occupancy    <= 5'd0;
-            sync_count   <= 5'd0;
-            drop_sync    <= 1'b0;
+            write_select  <= 16'd1;
+            read_select   <= 16'd1;
+            occupancy     <= 5'd0;
+            sync_count    <= 5'd0;
+            store_open    <= 1'b0;
+            oldest_select <= 16'd1;
+            latest_select <= 16'd1;
+            from_oldest   <= 5'd0;
+            from_latest   <= 5'd0;
         end else begin
             if (write) begin
                 write_select <= {write_select[14:0], write_select[15]};
             end
-            if (take) begin
-                read_select <= {read_select[14:0], read_select[15]};
-            end
-            if (write && !take) begin
-                occupancy <= occupancy_up;
-            end else if (take && !write) begin
-                occupancy <= occupancy_down;
-            end
-            if (sync_in && !sync_out) begin
-                sync_count <= sync_count_up;
-            end else if (sync_out && !sync_in) begin
-                sync_count <= sync_count_down;
+
+            if (clear || (store && in_sync)) begin
+                store_open <= store & in_sync;
             end
 
-            // The clear wins. A lane that discards its dropped sync word has
-            // no part in an abort of the same cycle, and a flag left set
-            // would cost it the next packet's sync word.
-            if (discard && head_sync) begin
-                drop_sync <= 1'b0;
-            end else if (drop_arm && sync_count != 5'd0) begin
-                drop_sync <= 1'b1;
+            if (sync_in) begin
+                latest_select <= write_select;
+                from_latest   <= 5'd1;
+            end else if (write) begin
+                from_latest   <= from_latest + 5'd1;
             end
+
+            // Read side and counts
+            if (clear) begin
+                read_select   <= write_select;
+                occupancy     <= {4'd0, sync_in};
+                sync_count    <= {4'd0, sync_in};
+                oldest_select <= write_select;
+                from_oldest   <= {4'd0, sync_in};
+            end else if (keep_latest) begin
+                read_select   <= latest_select;
+                occupancy     <= from_latest + {4'd0, write};
+                sync_count    <= 5'd1 + {4'd0, sync_in};
+                oldest_select <= latest_select;
+                from_oldest   <= from_latest + {4'd0, write};
+            end else begin
+                if (keep_oldest) begin
+                    read_select <= oldest_select;
+                    occupancy   <= from_oldest + {4'd0, write};
+                end else begin
+                    if (take) begin
+                        read_select <= {read_select[14:0], read_select[15]};
+                    end
+                    if (write && !take) begin
+                        occupancy <= occupancy_up;
+                    end else if (take && !write) begin
+                        occupancy <= occupancy_down;
+                    end
+                end
+
+                if (sync_in && !sync_out) begin
+                    sync_count <= sync_count_up;
+                end else if (sync_out && !sync_in) begin
+                    sync_count <= sync_count_down;
+                end
+
+                if (sync_in && (in_open || (sync_count == 5'd1 && sync_out))) begin
+                    oldest_select <= write_select;
+                    from_oldest   <= 5'd1;
+                end else if (sync_out && sync_count > 5'd1) begin
+                    oldest_select <= latest_select;
+                    from_oldest   <= from_latest + {4'd0, write};
+                end else if (write) begin
+                    from_oldest   <= from_oldest + 5'd1;
+                end
+            end
+        end
+    end
+
+    // Merge wait
+    always @(posedge clk) begin
+        if (!rst_n || flush) begin
+            quiet <= 1'b0;
+        end else if (merge_start) begin
+            quiet <= ~empty & ~store;
+        end else if (store) begin
+            quiet <= 1'b0;
         end
     end
 
@@ -181,9 +270,13 @@ module csirx_deskew_lane (
         end
     end
 
-    // The compare is formed from registers and the late store only selects.
-    wire wc_small     = (first_wc <= 16'd4);
-    wire step_reached = ({1'b0, payload_bytes} + 18'd6 >= {2'b00, first_wc});
+    // The compares are formed from registers and the late store only selects.
+    wire        payload_store  = store & ~in_sync & header_done;
+    wire        wc_small       = (first_wc <= 16'd4);
+    wire        step_reached   = ({1'b0, payload_bytes} + 18'd6 >= {2'b00, first_wc});
+    wire [17:0] shared_step    = payload_seen ? {1'b0, payload_bytes} + 18'd6 : 18'd4;
+    wire        shared_now     = payload_seen & ({1'b0, payload_bytes} >= {2'b00, header_wc});
+    wire        shared_stepped = (shared_step >= {2'b00, header_wc});
 
     always @(posedge clk) begin
         if (!rst_n || flush) begin
@@ -191,10 +284,13 @@ module csirx_deskew_lane (
             payload_seen   <= 1'b0;
             payload_bytes  <= 17'd0;
             length_reached <= 1'b0;
+            shared_open    <= 1'b0;
+            shared_reached <= 1'b0;
         end else begin
             header_words   <= header_words_next;
             payload_seen   <= payload_seen_next;
             payload_bytes  <= payload_bytes_next;
+            shared_open    <= header_open;
             if (store) begin
                 if (in_sync || header_words != 3'd6) begin
                     length_reached <= 1'b0;
@@ -204,15 +300,31 @@ module csirx_deskew_lane (
                     length_reached <= step_reached;
                 end
             end
+            if (store && in_sync) begin
+                shared_reached <= 1'b0;
+            end else begin
+                shared_reached <= payload_store ? shared_stepped : shared_now;
+            end
         end
     end
 
     // Lane header copies
-    // Words 0 and 1 are kept and compared with words 3 and 4. The CRC is
-    // left to the header check, and a lane whose copies differ keeps taking
-    // words until the merge closes the packet.
-    wire id_load = store & in_sync;
-    wire wc_load = store & ~in_sync & (header_words == 3'd1);
+    // Copy A (words 0 to 2) is kept when its PH CRC matches, else copy B
+    // (words 3 to 5) is loaded over it and checked in turn.
+    wire [31:0] copy_bits = {first_wc, first_id};
+    reg  [15:0] copy_crc;
+    integer     crc_bit;
+
+    always @(*) begin
+        copy_crc = 16'hFFFF;
+        for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin
+            copy_crc = (copy_crc >> 1) ^ ({16{copy_crc[0] ^ copy_bits[crc_bit]}} & 16'h8408);
+        end
+    end
+
+    wire word_store = store & ~in_sync;
+    wire id_load    = store & (in_sync | (header_words == 3'd3 & ~copy_a_good));
+    wire wc_load    = word_store & ((header_words == 3'd1) | (header_words == 3'd4 & ~copy_a_good));
     wire id_clk;
     wire wc_clk;
 
@@ -242,15 +354,15 @@ module csirx_deskew_lane (
 
     always @(posedge clk) begin
         if (!rst_n || flush) begin
-            copies_agree <= 1'b0;
-        end else if (store) begin
-            if (in_sync) begin
-                copies_agree <= 1'b0;
-            end else if (header_words == 3'd3) begin
-                copies_agree <= (in_data == first_id);
-            end else if (header_words == 3'd4) begin
-                copies_agree <= copies_agree & (in_data == first_wc);
-            end
+            copy_a_good <= 1'b0;
+            copy_b_good <= 1'b0;
+        end else if (store && in_sync) begin
+            copy_a_good <= 1'b0;
+            copy_b_good <= 1'b0;
+        end else if (word_store && header_words == 3'd2) begin
+            copy_a_good <= (copy_crc == in_data);
+        end else if (word_store && header_words == 3'd5 && !copy_a_good) begin
+            copy_b_good <= (copy_crc == in_data);
         end
     end
 

@@ -85,6 +85,7 @@ module csirx_front_end (
         .word_enable        (word_enable),
         .payload_open       (payload_open),
         .payload_last       (payload_last),
+        .packet_wc          (pkt_wc),
         .merge_valid        (merge_valid),
         .merge_index        (merge_index),
         .merge_abort        (merge_abort),
