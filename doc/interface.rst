@@ -40,7 +40,8 @@ ring_rst_n    --         Ring reset, active low, asynchronous assertion
 Each reset is synchronized to its own clock in every partition and in the
 top. Both resets may be asserted and released independently and in any
 order. A reset is released two to three cycles of its clock after its pin
-rises.
+rises. The first trio word that can be taken after the core reset is the
+one sampled on the third or fourth ``clk`` edge after ``rst_n`` rises.
 
 The block has two modes. In the functional mode (``func``) ``scan_en`` and
 ``test_mode`` are 0. In the scan shift mode (``shift``) both are 1 and both
@@ -61,6 +62,7 @@ While the synchronized core reset is asserted:
 * a ring access addressed to a core register of that level is answered with
   ``error`` set, and the registers are not changed.
 
+Every register of section 7, the ID registers included, is a core register.
 After the core reset ends, each trio is ignored up to its next word with
 ``sync`` set. The ring keeps forwarding frames during a core reset.
 
@@ -89,7 +91,8 @@ Port            Dir    Width      Description
 ==============  =====  =========  ============================================
 trio<T>_data    in     16         One C-PHY word, sampled when valid is 1
 trio<T>_valid   in     1          Word valid on this cycle
-trio<T>_sync    in     1          Word is the first word after a sync word
+trio<T>_sync    in     1          Word is the first word after a sync word,
+                                  ignored while valid is 0
 ==============  =====  =========  ============================================
 
 The trios cannot be stalled and the block never applies back-pressure to
@@ -135,29 +138,57 @@ every trio. A short packet (DT 00h to 0Fh) has no payload and ends after
 its header.
 
 Words that follow the end of a packet on a trio before its next ``sync``
-are discarded.
+are discarded. A trio knows where its packet ends from the first of its two
+header copies that is good (section 3.5) or, when neither is good, from the
+accepted header. Words after that end are never stored, so they never count
+toward the skew or the buffer limit of section 3.4. Until the header is
+decided, a trio without a good copy of its own stores every word. A packet
+without any good copy can therefore end as an abort instead of a header
+error, and both set the lost flag of every virtual channel.
 
 3.4 Deskew and abort
 --------------------
 
-Each trio has a 16-word elastic buffer that is written from a word with
-``sync`` onwards. Words of the three trios are merged when all three
-buffers hold a word. A skew of up to 9 words between the trios is absorbed
-without loss.
+Each trio has a 16-word elastic buffer, which stores the trio's words of a
+packet from its word with ``sync`` on (section 3.3). The merge of a packet
+starts when the head of every buffer is a word with ``sync``, and these
+three words are merged as the packet's first word. Each later word is
+merged when all three buffers hold a word. A skew of up to 9 words between
+the trios is absorbed without loss.
 
-An open packet is aborted when:
+A packet is open from its first word on any trio. An open packet is
+aborted when:
 
 * a buffer is full and its trio delivers another word,
-* a word with ``sync`` arrives on any trio before the open packet's last
-  word,
-* one buffer is empty while another holds more than 9 words.
+* a word with ``sync`` arrives on a trio that has delivered a word of the
+  open packet, before that trio's last word of it,
+* one buffer is empty while another holds more than 9 words,
+* PORT_CTRL.enable is cleared.
 
-After an abort every buffer discards words up to its trio's next ``sync``
-word. An aborted line is closed at the stream with ``line_end`` and
-``error`` set on its last beat (a beat with no pixels when none had been
-stored). An abort during a header sets the lost flag of every virtual
-channel, because its virtual channel is not known. Each aborted packet
-increments the abort counter.
+In the second case the packet is cut, and the sync word that aborts it is
+the first word of the next packet. A trio without a good header copy of its
+own knows its last word only once the header is decided. Until then only a
+word with ``sync`` among its first six words cuts the packet.
+
+After an abort every buffer discards the aborted packet's words, both those
+it holds and those its trio delivers up to its next word with ``sync``.
+Words of the next packet that a buffer already holds are kept. A trio whose
+words of a cut packet were all held before the merge started, and which
+delivers no word after that up to the sync word that cuts the packet, also
+discards its next packet up to its following word with ``sync``. When the
+next packet's sync reaches every trio without a word of the cut packet
+before any trio with one, that packet is lost with it; later packets are
+not. A trio that leads the others with held words and delivers nothing
+more until a sync word inside the merged header is handled the same way,
+so its next packet is lost as well.
+
+An aborted line is closed at the stream with ``line_end`` and ``error`` set
+on its last beat (a beat with no pixels when none had been stored). An
+abort during a header sets the lost flag of every virtual channel, because
+its virtual channel is not known. An abort after the sixth merged header
+word is an abort in the payload, because the header is decided while that
+word is in the merge register. Each aborted packet increments the abort
+counter once.
 
 3.5 Header check and vote
 -------------------------
@@ -210,7 +241,9 @@ A line carries floor(WC / bytes) x pixels pixels, at most 8,192. The bytes
 of an incomplete last group are discarded and the line's last beat has
 ``error`` set. The payload CRC is computed over the WC payload bytes and
 compared with the two CRC bytes. A mismatch sets ``error`` on the line's
-last beat and increments the CRC error counter.
+last beat and increments the CRC error counter. The payload CRC of a long
+packet dropped for a VC above 3 or for a disabled or unsupported type is
+also checked, and a mismatch is counted.
 
 4. Line buffer and stream ordering
 ==================================
@@ -218,10 +251,12 @@ last beat and increments the CRC error counter.
 Pixels are stored in the line buffer, 1,024 words of 8 pixels (8,192
 pixels), shared by all virtual channels in arrival order. Each line starts
 on a new word. A line becomes readable when its last word is written and
-its descriptor is placed in the line queue (8 entries). Frame markers go
-to a separate marker queue (10 entries). With the crossbar's marker slot,
-up to 11 markers of one virtual channel can wait behind a stalled output
-before one is dropped.
+its descriptor is placed in the line queue (8 entries). With the stream
+stalled, up to 14 lines of one beat, 8 in the line queue and 6 in the line
+reader, wait before one is dropped. Frame markers go to a separate marker
+queue (10 entries). With the crossbar's marker slot and the output's skid
+buffer, up to 13 markers of one virtual channel wait behind a stalled
+output at the top's pins, and the 14th is dropped.
 
 Losses are flagged, not corrected:
 
@@ -380,7 +415,8 @@ ring_req_addr    in     12     Byte address, bits 1:0 ignored
 ring_req_wdata   in     32     Write data
 ring_rsp_valid   out    1      Response present
 ring_rsp_ready   in     1      Host accepts the response
-ring_rsp_rdata   out    32     Read data; write data for a write
+ring_rsp_rdata   out    32     Read data, write data for a write, 0 after a
+                               failed read
 ring_rsp_error   out    1      Access failed
 ===============  =====  =====  ==================================================
 
@@ -414,11 +450,12 @@ The master sends a request with hop count = ``ring_req_node``, done = 0,
 and a tag bit that it inverts for every request. A node that receives a
 frame with done = 0 and hop count 0 removes it from the ring, performs the
 access and sends the response frame with done = 1 and hop count 0. The
-response carries the read data of a successful read, and the request's
-data bytes otherwise. A node forwards every other frame two cycles later
-(input and output register), decreasing the hop count when done is 0.
-The master discards a returning frame whose tag is not that of its
-outstanding request, and every frame that arrives while no request is
+response keeps bytes 1 and 2 of the request, with done set and error as
+the outcome. It carries the read data of a successful read, and the
+request's data bytes otherwise. A node forwards every other frame two
+cycles later (input and output register), decreasing the hop count when
+done is 0. The master discards a returning frame whose tag is not that of
+its outstanding request, and every frame that arrives while no request is
 outstanding. A frame that arrives at a node while that node waits for its
 access or sends its response is discarded, and the master then times out.
 This only happens after a time-out. The access itself crosses into the
@@ -428,10 +465,11 @@ reset or a core reset alone never performs an access or replays one.
 7. Registers
 ============
 
-All registers are 32 bits. Counters are 16-bit and saturating unless stated
-otherwise, read as bits 15:0, and cleared by a write of any value. A
-counter increment in the cycle of that write is lost. A status bit that is
-set in the cycle of its write-1-to-clear stays set.
+All registers are 32 bits. Reserved bits read 0. Counters are 16-bit and
+saturating unless stated otherwise, read as bits 15:0, and cleared by a
+write of any value. A counter increment in the cycle of that write is
+lost. A status bit that is set in the cycle of its write-1-to-clear stays
+set.
 
 7.1 Partition registers (nodes 1 to 6)
 --------------------------------------
@@ -490,4 +528,5 @@ At reset every virtual channel of port P is enabled and routed to output
 P mod 4, so ports 4 and 5 share outputs 0 and 1 with ports 0 and 1.
 A write to ROUTE_P takes effect for a (port, VC) pair at that pair's next
 frame start (section 5.2), so it never splits a line or a frame. A read
-returns the value written. OUT_LINES_N and OUT_FRAMES_N wrap at 2^32.
+returns the defined bits written. OUT_LINES_N and OUT_FRAMES_N wrap at
+2^32.

@@ -236,10 +236,9 @@ either domain alone never performs, replays or misreports an access:
 A simpler scheme that resets both toggles to 0 was tried in unit
 simulation and failed: a short core reset could end before the ring side
 saw it and caused a double access, and a stale acknowledge completed later
-requests with a wrong status. Register accesses work at any ratio of the
-two clocks, and the bench also runs some at a 400 MHz ``clk``. The
-ordering margins of the reset rules need ``clk`` at least four times
-faster than ``ring_clk``. At 1.1 GHz and 200 MHz the ratio is 5.5.
+requests with a wrong status. Register accesses and the reset rules need
+``clk`` at least four times faster than ``ring_clk``. At 1.1 GHz and
+200 MHz the ratio is 5.5.
 
 Full scan uses one chain set per clock domain: four ``clk`` chains and one
 ``ring_clk`` chain in each partition, two ``clk`` chains and one

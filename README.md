@@ -24,8 +24,14 @@ scripts/routed_picture.py).*
 
 ## Status
 
-The partition `csirx_port` is signed off: `signoff run` on its final
-database and GDS ended `SIGNOFF PASS` (27 checks passed; run
+Cervantite-CSIRX is not signed off. The design is signed off only when
+one `make signoff` run from a clean checkout passes at every level, and
+no such run has yet gone to its end. The top has not been signed off on
+the corrected partition views, and the deskew RTL has changed since both
+levels were laid out (see Open items).
+
+The partition `csirx_port` passed its whole `signoff`: `signoff run` on
+its final database and GDS ended `SIGNOFF PASS` (27 checks passed; run
 `port_closure`, flow at f2d04a0, RTL frozen at 4eb3131, bench at 5bf1e3b,
 record in `runs/port_closure.rst`). Built again from a clean checkout on
 a new machine (run `clean_rebuild`, flow at 5703b7c, partition flow
@@ -36,14 +42,16 @@ the views' correction below (run `make_signoff`, 446dd6a), it passed
 again (`SIGNOFF PASS csirx_port: 27 passed`; setup +6.0 ps, hold
 +2.1 ps, IR 0.78% and 0.74%; `runs/make_signoff.rst` section 1).
 
-The top `csirx_top` is signed off: `signoff run` on its final database
-and GDS ended `SIGNOFF PASS csirx_top: 29 passed` (run `west_rows`, flow
-at 5ca1c29, on the partition of run `clean_make`; record in
-`runs/west_rows.rst` section 5). The top was rebuilt from its synthesis
-with rows in the west channel and a third repair round on the routed
-database, the slew round. Its whole run met setup by 8.6 ps in `func` at
-SS and hold by 9.4 ps at FF, with no pin over the slew limit, and IR drop
-of 1.45% (VDD) and 1.75% (VSS) with the six partitions' 208.3 mW counted
+The top `csirx_top` is not signed off. Its last whole `signoff`, in run
+`west_rows` (flow at 5ca1c29, on the partition of run `clean_make`;
+record in `runs/west_rows.rst` section 5), ended
+`SIGNOFF PASS csirx_top: 29 passed`, but it timed the partitions through
+views that were up to 31.3 ps optimistic against its setup margin of
+8.6 ps (below). The top was rebuilt from its synthesis with rows in the
+west channel and a third repair round on the routed database, the slew
+round. Its whole run met setup by 8.6 ps in `func` at SS and hold by
+9.4 ps at FF, with no pin over the slew limit, and IR drop of 1.45%
+(VDD) and 1.75% (VSS) with the six partitions' 208.3 mW counted
 (225.5 mW in all on the workload at TT). The first whole run of that
 top (54 min at `-j 8`) failed only levels, since no partition run had
 judged the partition's GDS in that build folder. The partition's whole
@@ -58,8 +66,8 @@ top (setup -11.1 ps, hold -8.9 ps at FF; see Open items). After run
 top's derates do not act on a view's constraint arcs. The `west_rows`
 pass is therefore optimistic on the partitions' inputs, by up to 31.3 ps
 for setup and 22.9 ps for hold at SS and 19.3 ps and 14.3 ps at FF
-(`runs/views_ocv.rst`). From c0b6074 the views carry the derates; the
-top has not yet been built and signed off on them. In run
+(`runs/views_ocv.rst`). From c0b6074 the views carry the derates, and the
+top has not yet been signed off on them. In run
 `make_signoff` (`runs/make_signoff.rst`) the top on the corrected views
 reached its first repair round (setup +5.9 ps and hold +10.0 ps in
 `func` on placement estimates, after -22.0 ps at global routing); that
@@ -85,9 +93,9 @@ Earlier runs of the top, each with its record in `runs/`:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner (`clean_rebuild`: +5.6 ps, +2.8 ps; `make_signoff`: +6.0 ps, +2.1 ps). Top, extracted: whole `signoff` in `west_rows` passed (setup +8.6 ps in `func` at SS, hold +9.4 ps at FF; `SIGNOFF PASS`) (setup +0.009 ps and hold +5.6 ps in `clean_make`'s whole `signoff`). Flat across the hierarchy (`make check-flat-timing`): setup -11.1 ps at SS, hold -1.6 ps at SS and -8.9 ps at FF in `west_rows` (-45.9 ps, -10.2 ps at FF in `clean_make`) | `port_closure`, `clean_rebuild`, `clean_make`, `west_rows`, `make_signoff` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner (`clean_rebuild`: +5.6 ps, +2.8 ps; `make_signoff`: +6.0 ps, +2.1 ps). Top, extracted, not signed off. Its whole `signoff` gave setup +8.6 ps in `func` at SS and hold +9.4 ps at FF in `west_rows`, on partition views up to 31.3 ps optimistic for setup (`views_ocv`), and setup +0.009 ps and hold +5.6 ps in `clean_make`. Flat across the hierarchy (`make check-flat-timing`): setup -11.1 ps at SS, hold -1.6 ps at SS and -8.9 ps at FF in `west_rows` (-45.9 ps, -10.2 ps at FF in `clean_make`) | `port_closure`, `clean_rebuild`, `clean_make`, `west_rows`, `views_ocv`, `make_signoff` |
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
-| Frame-start latency | 24 cycles | 23 cycles, also with three ports contending for one output | bench `test=latency`, `review_cases` |
+| Frame-start latency | 24 cycles | 23 cycles is the largest the bench measured, also with three ports contending for one output. It is not the worst case: no bench run combines three ports presenting frame starts to one output at once with 8 words of skew at 7 words in 9 cycles and another virtual channel's data on that output, where the latency is higher and has not been measured | bench `test=latency`, `review_cases` |
 | Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `port_closure` |
 | Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.4 to 232.5 ps at SS (mean 209.2, skew 47.1): its share missed by 2.5 ps (1.9 ps in `clean_rebuild`). Flat across the routed hierarchy in `west_rows`: 484.9 to 652.4 ps at SS (latest `gen_output[3].u_skid.skid_beat[100]`), skew 100.3 ps: 590 ps missed by 62.4 ps, 100 ps by 0.3 ps (706.8 ps and 113.0 ps in `clean_make`). The top's own registers: 539.5 to 608.8 ps at SS. The tree stage put the partitions' `clk` pins within 14.9 ps of 380.4 ps at SS (placement estimates), over the top's 340 ps | `port_closure`, `clean_rebuild`, `west_rows` |
 | Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_closure` |
@@ -103,6 +111,15 @@ The SRAM has a typical timing view only, which the constraints derate by
 
 ### Open items
 
+- The deskew (`rtl/csirx_deskew.v`, `rtl/csirx_deskew_lane.v`) has
+  changed since the RTL freeze at 4eb3131, for four cases of legal trio
+  input in which it lost or cut good packets: a packet cut before it has
+  started on every trio, words of an aborted packet left in one buffer,
+  header copies that fail their PH CRC, and words after a packet's end
+  on a trio without a good header copy of its own (interface
+  specification sections 3.3 and 3.4). Neither level has been laid out
+  on the new RTL, and both must be built and signed off again on it.
+  Every figure of a run in this README comes from the RTL at 4eb3131.
 - A retry of the repair rounds' routing after a DRT-1231 stop, in the
   same session, did not converge: in runs `clean_make` and `west_rows` it
   stayed at 635 and 567 violations (metal spacing on M1 and M2), and in
@@ -122,7 +139,8 @@ The SRAM has a typical timing view only, which the constraints derate by
   derates in their input constraints (c0b6074); its pass in run
   `west_rows` was made on views with nominal constraints, up to 31.3 ps
   optimistic for setup and 22.9 ps for hold at SS (`runs/views_ocv.rst`).
-  Run `make_signoff` builds it on the corrected views.
+  Run `make_signoff` took it on the corrected views to its first repair
+  round.
 - Flat timing across the hierarchy fails (run `west_rows`): setup
   -11.1 ps at SS in `func` (177.9 ps in all; the crossbar's
   `gen_stream[5].u_skid.marker_ready[1]` into `u_port5`'s marker queue),
