@@ -28,9 +28,9 @@ TOOLS    := $(shell $(YOSYS) -V 2>/dev/null) $(shell openroad -version 2>/dev/nu
 
 COMMON   := flow/lib/kit.tcl flow/lib/common.tcl
 
-.PHONY: all cells synth-port floorplan-port scan-port global-port place-port abstract-port \
+.PHONY: all cells synth-port floorplan-port scan-port global-port place-port abstract-port sdc-port \
         cts-port route-port eco-port final-port gds-port cts-top route-top eco-top fix-top fixroute-top fix2-top fixroute2-top fix3-top fixroute3-top modes-top final-top gds-top \
-        synth-top floorplan-top scan-top global-top place-top \
+        synth-top floorplan-top scan-top global-top place-top abstract-top sdc-top views \
         check-floorplan check-floorplan-port check-floorplan-top audit-port audit-top ci-flow clean FORCE
 
 all: cells place-port abstract-port check-floorplan-port audit-port place-top check-floorplan-top audit-top
@@ -290,23 +290,48 @@ $(csirx_top_DIR)/timing_signoff_func.summary: $(csirx_top_DIR)/modes.stamp
 modes-top: $(csirx_top_DIR)/timing_signoff_func.summary
 
 # ============================================================================
-# Partition views for the top
+# Hand-off views
 # ============================================================================
 
-CORNERS := SS TT FF
+# block-views: name, short name, corners, extra inputs. The abstract LEF,
+# one Liberty view a corner, each in a session of its own, and the SDC of
+# each sign-off mode. Each SDC is then read by sta with only the netlist
+# and Liberty, at SS and at FF (scripts/check_sdc.tcl).
+MODES := func shift
+STA   ?= sta -no_init -exit
 
-$(BUILD)/csirx_port/abstract.stamp: $(BUILD)/csirx_port/final.odb FORCE
-	@$(STAMP) update $@ $< flow/lib/abstract.tcl $(COMMON) $(csirx_port_SETUP)
+define block-views
+$$($(1)_DIR)/abstract.stamp: $$($(1)_DIR)/final.odb $(4) FORCE
+	@$(STAMP) update $$@ $$< $$($(1)_DIR)/final.spef $(4) flow/lib/abstract.tcl $(COMMON) $$($(1)_SETUP)
 
-$(BUILD)/csirx_port/abstract/csirx_port.lef: $(BUILD)/csirx_port/abstract.stamp
-	$(call run-stage,abstract-port,$(BUILD)/csirx_port/logs/abstract_lef.log,\
-	    BLOCK=csirx_port OUTPUT_DIR=$(BUILD)/csirx_port VIEW=lef $(OPENROAD) flow/lib/abstract.tcl)
+$$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract.stamp
+	$$(call run-stage,abstract-$(2),$$($(1)_DIR)/logs/abstract_lef.log,\
+	    $$($(1)_ENV) VIEW=lef $(OPENROAD) flow/lib/abstract.tcl)
 
-$(BUILD)/csirx_port/abstract/csirx_port_%.lib: $(BUILD)/csirx_port/abstract.stamp
-	$(call run-stage,abstract-port-$*,$(BUILD)/csirx_port/logs/abstract_$*.log,\
-	    BLOCK=csirx_port OUTPUT_DIR=$(BUILD)/csirx_port VIEW=$* $(OPENROAD) flow/lib/abstract.tcl)
+$$($(1)_DIR)/abstract/$(1)_%.lib: $$($(1)_DIR)/abstract.stamp
+	$$(call run-stage,abstract-$(2)-$$*,$$($(1)_DIR)/logs/abstract_$$*.log,\
+	    $$($(1)_ENV) VIEW=$$* $(OPENROAD) flow/lib/abstract.tcl)
 
-abstract-port: $(BUILD)/csirx_port/abstract/csirx_port.lef $(foreach c,$(CORNERS),$(BUILD)/csirx_port/abstract/csirx_port_$(c).lib)
+$$($(1)_DIR)/sdc.stamp: $$($(1)_DIR)/final.odb $(4) FORCE
+	@$(STAMP) update $$@ $$< $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.v $(4) flow/lib/abstract.tcl \
+	    scripts/check_sdc.tcl /opt/signoff/sdc.tcl $(COMMON) $$($(1)_SETUP)
+
+$$($(1)_DIR)/abstract/$(1)_%.sdc: $$($(1)_DIR)/sdc.stamp
+	$$(call run-stage,sdc-$(2)-$$*,$$($(1)_DIR)/logs/sdc_$$*.log,\
+	    $$($(1)_ENV) VIEW=$$* $(OPENROAD) flow/lib/abstract.tcl && \
+	    for corner in SS FF; do \
+	        BLOCK=$(1) CORNER=$$$$corner SDC=$$@ NETLIST=$$($(1)_DIR)/final.v \
+	            REPORT=$$($(1)_DIR)/checks/sdc_$$*_$$$$corner.rpt $(STA) scripts/check_sdc.tcl || exit 1; \
+	    done)
+
+abstract-$(2): $$($(1)_DIR)/abstract/$(1).lef $(foreach corner,$(3),$$($(1)_DIR)/abstract/$(1)_$(corner).lib)
+sdc-$(2):      $(foreach mode,$(MODES),$$($(1)_DIR)/abstract/$(1)_$(mode).sdc)
+endef
+
+$(eval $(call block-views,csirx_port,port,SS TT FF,))
+$(eval $(call block-views,csirx_top,top,SS FF,$(PORT_VIEWS)))
+
+views: abstract-port sdc-port abstract-top sdc-top
 
 # ============================================================================
 # Checks
@@ -372,7 +397,7 @@ test-early: $(BUILD)/csirx_port/placed.odb $(BUILD)/csirx_top/synth.v
 
 include flow/checks.mk
 
-signoff: signoff-port signoff-top checks
+signoff: signoff-port signoff-top checks views
 
 checks: $(BUILD)/csirx_top/final.gds
 	$(MAKE) -k check-scan-port check-scan-top check-four-state-port check-four-state-top \

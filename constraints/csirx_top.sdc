@@ -16,6 +16,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 if {$mode ni {func shift flow}} {
     error "csirx_top.sdc: unknown mode '$mode'"
 }
+set views [expr {[info exists ::CSIRX_VIEWS] && $::CSIRX_VIEWS}]
 
 source /opt/signoff/sdc.tcl
 
@@ -65,11 +66,11 @@ set_timing_derate -data -late  1.05 -cell_delay
 set_timing_derate -data -early 0.95 -net_delay
 set_timing_derate -data -late  1.05 -net_delay
 
-# The clock network is derated in the sign-off modes only. With early and
-# late clock delays apart, the timer removes the trunk's reconvergence
-# pessimism on every update, and each update of the flow's repair at the
-# top took 2 s instead of 0.2 s.
-if {$mode ne "flow"} {
+# The clock network is derated in the sign-off modes and the timing views
+# only. With early and late clock delays apart, the timer removes the
+# trunk's reconvergence pessimism on every update, and each update of the
+# flow's repair at the top took 2 s instead of 0.2 s.
+if {$mode ne "flow" || $views} {
     set_timing_derate -clock -early 0.95 -cell_delay
     set_timing_derate -clock -late  1.05 -cell_delay
     set_timing_derate -clock -early 0.95 -net_delay
@@ -84,7 +85,11 @@ set clock_ports [get_ports {clk ring_clk}]
 set data_inputs [all_inputs -no_clocks]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $clock_ports
+# Timing views are written without a driver on the clocks, which
+# write_timing_model would otherwise add to every arc.
+if {!$views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $clock_ports
+}
 set_load 10 [all_outputs]
 
 set_max_transition 250 [current_design]

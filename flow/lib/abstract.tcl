@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------------
 # abstract.tcl
-# Abstract LEF and timing views of the routed block
+# Hand-off views of the routed block
 # ----------------------------------------------------------------------------
 
-# VIEW is lef, or a corner (SS, TT, FF). Each corner is written in a
-# session of its own: with several corners loaded, every view would get the
-# slow corner's clock-to-output.
+# VIEW is lef, a corner (SS, TT, FF) or a sign-off mode (func, shift).
+# Each corner is written in a session of its own: with several corners
+# loaded, every view would get the slow corner's clock-to-output.
 
 source flow/lib/common.tcl
 
@@ -145,6 +145,17 @@ read_db $out_dir/final.odb
 
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+} elseif {$view in {func shift}} {
+    # The sign-off mode read on the extraction at both corners, as the
+    # final and modes stages read it. The written SDC names the reference
+    # pin of each port delay, so it needs none of sdc.tcl's procedures.
+    read_corner_libraries {SS FF}
+    set ::clock_tree_built 1
+    foreach corner {SS FF} { read_spef -corner $corner $out_dir/final.spef }
+    set ::SIGNOFF_MODE $view
+    read_constraints
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $views_dir/${design}_$view.sdc
 } else {
     read_libraries $view
 
