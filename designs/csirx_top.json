@@ -72,7 +72,6 @@
       "+test=crc",
       "+test=skew",
       "+test=trio_stop",
-      "+test=deskew",
       "+test=filter",
       "+test=stall",
       "+test=registers",

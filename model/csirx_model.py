@@ -574,13 +574,8 @@ class PortModel:
                        if self.trio_cut(words[t], own[t], total,
                                         header_cycle, cycle)]
                 if not cut:
-                    # The specification does not say whether a sync counts
-                    # against the packet's end on its own trio or on the
-                    # latest one.
-                    raise AmbiguousStimulus(
-                        f"port {self.number}: next sync at {cycle} before "
-                        f"every trio ended the packet that started at "
-                        f"{first_cycle}")
+                    # A trio past its own last word waits with the sync.
+                    continue
                 abort_cycle = cycle
                 merged_at_abort = min(
                     stored(words[t], own[t] or total, cycle - 1)

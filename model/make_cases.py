@@ -1127,12 +1127,13 @@ def run_trio_stop():
         return c.send(port, packet, start, rate=GSYM6 if port % 2 else FULL,
                       unsynced=(2,))
     lost_header(c, (1, 4), faulty, "abort", STATUS_ABORT)
+    deskew_counters(c)
+    deskew_segments(c)
     return c
 
 
-def run_deskew():
-    c = Case("deskew", 13)
-    c.ready([READY_HIGH] * 4)
+def deskew_segments(c):
+    """Cut packets, left-over words and failing header copies."""
 
     # cut starts, leftover words, failing copies
     c.go()
@@ -1155,7 +1156,7 @@ def run_deskew():
     # stray sync words ahead of late packets, WC faults
     c.go()
     for port in range(5):
-        cut_ahead(c, port, 10 + 3 * port, port + 1)
+        cut_ahead(c, port, 10 + 3 * port, port + 1, port % 3)
     t = copy_fault(c, 5, 25, 1, 1, 0x100)
     copy_fault(c, 5, t + 40, 2, 1, 0x100)
     c.finish()
@@ -1190,7 +1191,16 @@ def run_deskew():
         model = c.top.ports[port]
         assert model.count["abort"] == 0 and model.count["header_err"] == 0
     deskew_counters(c)
-    return c
+
+    # the next line's sync right after the end on a trio without a good copy
+    c.go()
+    for port in range(3):
+        back_to_back(c, port, 10 + 3 * port, port)
+    c.finish()
+    for port in range(3):
+        model = c.top.ports[port]
+        assert model.count["abort"] == 0 and model.count["lines"] == 2
+    deskew_counters(c)
 
 
 DESKEW_COUNTERS = (REG_CNT_ABORT, REG_CNT_HEADER_ERR, REG_CNT_PACKETS,
@@ -1220,16 +1230,17 @@ def cut_before_start(c, port, t, cut):
     return c.line(port, DT_RAW12, 60, t + 59, vc=0)
 
 
-def cut_ahead(c, port, t, delay):
-    """A stray sync word on trio 0, then packets that reach trio 0 late.
+def cut_ahead(c, port, t, delay, trio):
+    """A stray sync word on one trio, then packets that reach it late.
 
-    The first packet after the stray word starts on trios 1 and 2 before
-    trio 0, so it is lost with the stray one. Six short packets and three
-    lines follow with the same skew, and all but the first arrive.
+    The first packet after the stray word starts on the other trios
+    before this one, so it is lost with the stray one. Six short packets
+    and three lines follow with the same skew, and all but the first
+    arrive.
     """
     stray = line_packet(DT_RAW12, c.pixels(DT_RAW12, 20), vc=0)
-    c.send(port, stray, t, stop={0: 1, 1: 0, 2: 0})
-    skew = (delay, 0, 0)
+    c.send(port, stray, t, stop={u: int(u == trio) for u in range(3)})
+    skew = tuple(delay if u == trio else 0 for u in range(3))
     frame = 20 + delay
     t += 11
     for dt, value in ((DT_FS, frame), (DT_FE, frame), (DT_FS, frame + 1),
@@ -1272,6 +1283,24 @@ def copy_fault(c, port, t, trio, word, mask):
         flip_copy(line, 2 * trio + copy, word, mask)
     t = c.send(port, line, t)
     return c.line(port, DT_RAW12, 32, t + 20, vc=1)
+
+
+def back_to_back(c, port, t, trio):
+    """Two lines back to back, the first with both copies failing on trio.
+
+    The trio leads by two words, so its second sync arrives while the first
+    line is still open. It has taken the line's length from the accepted
+    header by then, so that sync is no cut.
+    """
+    skew = [2, 2, 2]
+    skew[trio] = 0
+    first = line_packet(DT_RAW12, c.pixels(DT_RAW12, 60), vc=2)
+    flip_copy(first, 2 * trio, 1, 0x01)
+    flip_copy(first, 2 * trio + 1, 1, 0x02)
+    c.send(port, first, t, skew=tuple(skew))
+    second = line_packet(DT_RAW12, c.pixels(DT_RAW12, 60), vc=2)
+    return c.send(port, second, t + len(first.trio_words()[trio]),
+                  skew=tuple(skew))
 
 
 def lagging_slots(c, start, length, extra, rate=None):
@@ -2097,7 +2126,6 @@ RUNS = {
     "crc": run_crc,
     "skew": run_skew,
     "trio_stop": run_trio_stop,
-    "deskew": run_deskew,
     "filter": run_filter,
     "stall": run_stall,
     "registers": run_registers,

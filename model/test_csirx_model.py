@@ -648,10 +648,12 @@ def test_words_past_the_end_near_the_vote_are_refused():
         port.run(placed(line, cycles))
 
 
-def test_sync_after_its_trio_ended_an_open_packet_is_refused():
+def test_sync_after_its_trio_ended_an_open_packet_waits():
     port = PortModel(0)
     pixels = list(range(48))
     first = timeline(line_packet(DT_RAW8, pixels), skew=(0, 0, 5))
     second = timeline(line_packet(DT_RAW8, pixels), 16, skew=(0, 5, 5))
-    with pytest.raises(AmbiguousStimulus):
-        port.run(join(first, second))
+    items = port.run(join(first, second))
+    assert [item.pixels for item in items] == [pixels, pixels]
+    assert not any(item.error for item in items)
+    assert port.count["abort"] == 0

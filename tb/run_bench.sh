@@ -19,8 +19,8 @@ cd "$root"
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(workload latency formats header crc skew trio_stop deskew filter
-           stall registers core_reset ring_reset)
+    tests=(workload latency formats header crc skew trio_stop filter stall
+           registers core_reset ring_reset)
 fi
 
 # Run-time models of the kit macro and clock gate
