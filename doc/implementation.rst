@@ -275,8 +275,10 @@ shift  10,000 ps    10,000 ps         1             1                1 (released
 flow   909 ps       5,000 ps          free          0                asynchronous, 909 ps bound
 =====  ===========  ================  ============  ===============  ============================
 
-Partition timing views are written with ``CSIRX_VIEWS`` set to 1, which
-leaves the driving cell off the clock ports.
+Timing views of both levels are written with ``CSIRX_VIEWS`` set to 1,
+which leaves the driving cell off the clock ports. At the top it also
+turns on the clock-network derate in the flow's mode, so that the view
+carries the 5% of the sign-off modes.
 
 4.2 Common settings
 -------------------
@@ -370,8 +372,8 @@ clock for ``check_setup``, the same 909 ps bound and no hold check. In
 ``shift`` mode the tester holds them released, and they are set by case
 analysis like ``scan_en`` and ``test_mode``.
 
-4.6 Partition timing views
---------------------------
+4.6 Timing views
+----------------
 
 The top times each partition through its Liberty view, one view a
 corner, each written in an OpenROAD session of its own with only that
@@ -412,6 +414,20 @@ number of values changed differs from the number of arcs. On the routed
 partition of run ``clean_make`` it changed 298 values in each view; the
 largest changes were 31.3 ps (setup) and 22.9 ps (hold) at SS, 23.3 ps
 and 17.2 ps at TT, and 19.3 ps and 14.3 ps at FF.
+
+The top's views for the SoC are written the same way, at SS and FF, with
+the partitions timed through their own views. Each level's SDC of
+``func`` and ``shift`` is written by ``write_sdc`` after the mode is read
+on the extracted database, so it names the reference pin of every port
+delay and needs none of the flow's procedures.
+``scripts/check_sdc.tcl`` reads each written SDC in a plain ``sta``
+session with only the netlist and one corner's Liberty, at SS and FF, and
+fails on any warning or error while linking or reading, and on a session
+without a clock or a timed path. In ``shift`` plain OpenSTA passes no
+clock through the clock gates, so ``check_setup`` there lists the same
+unclocked endpoints as the project's SDC in OpenROAD. The written SDC
+carries no ``set_units``: its values are in ps and fF, the units of the
+kit's Liberty.
 
 5. Flow
 =======
@@ -480,6 +496,8 @@ modes      ``report_modes.tcl``      top only: the final top timed in the       
                                      sign-off modes ``func`` and ``shift``
 gds        ``gds.sh``                KLayout stream-out with the kit's cells        11 s       114 s
 abstract   ``abstract.tcl``          LEF, then one Liberty view a corner            133 s
+sdc        ``abstract.tcl``,         each mode's SDC, then its check in ``sta`` at  --         --
+           ``check_sdc.tcl``         SS and FF
 =========  ========================  =============================================  =========  =========
 
 The ``timing`` times are from an earlier run. The top's global-routing
@@ -501,6 +519,11 @@ Target               Result
 ``floorplan-port``   ``build/csirx_port/floorplan.odb``
 ``place-port``       ``placed.odb``, ``timing_func.rpt``, ``timing_shift.rpt``
 ``abstract-port``    ``build/csirx_port/abstract``: LEF, Liberty at SS, TT, FF
+``abstract-top``     ``build/csirx_top/abstract``: LEF, Liberty at SS, FF
+``sdc-port``         ``build/csirx_port/abstract``: ``csirx_port_func.sdc`` and
+                     ``_shift.sdc``, each checked in ``sta``; likewise
+                     ``sdc-top``
+``views``            the four targets above, which ``signoff`` builds
 ``synth-top``        ``build/csirx_top/synth.v``
 ``place-top``        as ``place-port``, for the top
 ``cts-port``         the tree stage, and likewise ``grt-``, ``route-``,
