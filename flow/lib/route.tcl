@@ -41,8 +41,9 @@ report_worst_slack -min
 
 # Repair on routed estimates, then route the changed nets again
 # Design rules with a margin for what detailed routing adds: after routing,
-# 10 nets stood 1 to 8% over the slew limit that global routing had met.
-repair_design_all_modes -slew_margin 10 -cap_margin 10
+# 10 nets stood 1 to 8% over the slew limit that global routing had met,
+# and with a 10% margin a partition still had 9 pins up to 8.5% over.
+repair_design_all_modes -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 30
 global_route -start_incremental
