@@ -51,8 +51,10 @@ module csirx_deskew_lane (
 
     // Length of the lane's packet
     // The length comes from a copy of the lane's own with a good PH CRC, or
-    // else from the accepted header once the vote has opened a long packet,
-    // and only while the lane still stores that packet.
+    // else from the accepted header a cycle after the vote has opened a long
+    // packet, and only while the lane still stores that packet. shared_open
+    // takes in the lane's own copies so that synthesis cannot merge the
+    // three lanes' registers, which the check against the RTL pairs by name.
     wire header_done = (header_words == 3'd6);
     wire own_good    = copy_a_good | copy_b_good;
     wire own_short   = (first_id[5:4] == 2'b00);
@@ -290,7 +292,7 @@ module csirx_deskew_lane (
             header_words   <= header_words_next;
             payload_seen   <= payload_seen_next;
             payload_bytes  <= payload_bytes_next;
-            shared_open    <= header_open;
+            shared_open    <= header_open & ~own_good;
             if (store) begin
                 if (in_sync || header_words != 3'd6) begin
                     length_reached <= 1'b0;
