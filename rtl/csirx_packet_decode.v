@@ -40,7 +40,7 @@ module csirx_packet_decode (
     output reg         event_packet,
     output reg         event_header_error,
     output reg         event_crc_error,
-    output reg         event_abort,
+    output wire        event_abort,
     output reg         event_vc_drop,
     output reg         event_type_drop,
     output reg         event_short_drop
@@ -270,6 +270,10 @@ module csirx_packet_decode (
         end
     end
 
+    // The abort event is the first stage of end_aborted, which registers
+    // the same signal.
+    assign event_abort = end_aborted[0];
+
     wire crc_mismatch = (crc_value != crc_received);
     wire end_checked  = end_valid[2] & ~end_aborted[2];
 
@@ -338,7 +342,6 @@ module csirx_packet_decode (
             event_packet       <= 1'b0;
             event_header_error <= 1'b0;
             event_crc_error    <= 1'b0;
-            event_abort        <= 1'b0;
             event_vc_drop      <= 1'b0;
             event_type_drop    <= 1'b0;
             event_short_drop   <= 1'b0;
@@ -348,7 +351,6 @@ module csirx_packet_decode (
             event_packet       <= accepted;
             event_header_error <= header_done & ~header_accept;
             event_crc_error    <= end_checked & crc_mismatch;
-            event_abort        <= packet_abort;
             event_vc_drop      <= accepted & ~vc_supported;
             event_type_drop    <= accepted & vc_supported & ~dt_short & ~type_ok;
             event_short_drop   <= accepted & vc_supported & dt_short & ~dt_frame_start & ~dt_frame_end;
