@@ -111,15 +111,18 @@ The SRAM has a typical timing view only, which the constraints derate by
 
 ### Open items
 
-- The deskew (`rtl/csirx_deskew.v`, `rtl/csirx_deskew_lane.v`) has
-  changed since the RTL freeze at 4eb3131, for four cases of legal trio
-  input in which it lost or cut good packets: a packet cut before it has
-  started on every trio, words of an aborted packet left in one buffer,
-  header copies that fail their PH CRC, and words after a packet's end
-  on a trio without a good header copy of its own (interface
-  specification sections 3.3 and 3.4). Neither level has been laid out
-  on the new RTL, and both must be built and signed off again on it.
-  Every figure of a run in this README comes from the RTL at 4eb3131.
+- The hand-off views of both levels (abstract LEF, Liberty at SS and FF
+  for the top and SS, TT and FF for the partition, with the derated
+  constraint arcs, and the written SDC of `func` and `shift`, each read
+  back by `scripts/check_sdc.tcl` in a plain `sta` session) are built by
+  `make signoff` (`make views`). The top's have only been written from
+  placed databases, not from a routed and extracted top. The written
+  SDC carries no `set_units`; its values are in ps and fF.
+- A trio that leads the others with held words and then delivers nothing
+  until a sync word inside the merged header is treated as a stray word,
+  so its next packet is lost as well (interface specification section
+  3.4). The deskew cannot tell that case from a stray word ahead of a
+  late packet.
 - A retry of the repair rounds' routing after a DRT-1231 stop, in the
   same session, did not converge: in runs `clean_make` and `west_rows` it
   stayed at 635 and 567 violations (metal spacing on M1 and M2), and in
@@ -164,6 +167,13 @@ The SRAM has a typical timing view only, which the constraints derate by
   there is longer than a session (`runs/make_signoff.rst`).
 
 ### Noticed
+
+- The partition's sign-off `rtl` check pairs the netlist's registers
+  with the RTL's. Two RTL registers of one signal that synthesis merges
+  into one flop passed it before the deskew repair, and failed it after
+  (`event_abort` and `end_aborted[0]`, 25 registers downstream). Tying
+  off the lanes' clean-up logic made it pass again; why that logic
+  decides it was not traced (`runs/deskew_rebuild.rst` section 4).
 
 - The repair's routing stopped twice on DRT-1231 (a pin without an
   access point) on the scan pins of crossbar skid flops that the repair
@@ -258,7 +268,9 @@ Other targets: the stages `synth-`, `floorplan-`, `place-`, `cts-`,
 top's repair rounds on the routed database (`fix-top`, `fixroute-top`,
 `fix2-top`, `fixroute2-top`, `fix3-top`, `fixroute3-top`) and its timing
 in the sign-off modes (`modes-top`),
-`abstract-port`, `check-floorplan-port`, `audit-port`, `make checks` (the
-own checks on the final netlists), `make signoff` (every level to GDS,
-the whole `signoff` of each and the own checks) and `make pictures`.
+the hand-off views (`abstract-port`, `abstract-top`, `sdc-port`,
+`sdc-top`, all four as `views`), `check-floorplan-port`, `audit-port`,
+`make checks` (the own checks on the final netlists), `make signoff`
+(every level to GDS, the whole `signoff` of each, the own checks and the
+views) and `make pictures`.
 `build/` holds all outputs.
