@@ -153,3 +153,58 @@ pair is the one it could no longer resolve once the lanes' clean-up was
 in the design. Why the clean-up decides it was not traced. The decode
 now uses ``end_aborted[0]`` as its abort event (727a2d6), so the netlist
 has one register for each of the RTL's, and the check passes.
+
+5. Partition, fourth build: signed off
+======================================
+
+``make -k -j2 signoff SIGNOFF_FLAGS=--record`` at 727a2d6 from the
+partition's synthesis on, in the same build folder (the top's synthesis
+ran beside it). Stage times on 8 threads::
+
+  synth-port 37 s         cts-port 100 s         final-port 44 s
+  floorplan-port 24 s     grt-port 278 s         abstract-port-SS 24 s
+  scan-port 9 s           route-port 1684 s      abstract-port-TT 24 s
+  global-port 17 s        eco-port 196 s         abstract-port-FF 24 s
+  place-port 25 s         sdc-port-func 52 s     sdc-port-shift 46 s
+
+Global routing read setup +3.7 ps; detailed routing ended with 0
+violations and the final stage read setup +15.0 ps and hold +7.4 ps in
+the flow's mode. The view stage changed 298 constraint values in each
+view, by at most 30.2 ps (setup) and 20.0 ps (hold) at SS, 21.8 ps and
+14.9 ps at TT and 15.5 ps and 12.2 ps at FF, and both written SDCs passed
+their ``sta`` check at SS and FF. The partition's whole run (``-j 8``,
+beside the top's stages)::
+
+  SIGNOFF PASS csirx_port: 27 passed; not applicable: frozen, antenna,
+  rebuilt, levels, goals, faults, record
+
+============================  ===============================================
+Check                         Figure
+============================  ===============================================
+slack                         setup +15.038 ps (``func``, SS,
+                              ``stream_marker_valid`` to
+                              ``stream_marker_error``), hold +7.398 ps (FF,
+                              scan input of the marker queue)
+electrical                    0 pins over; worst slew 238.4 ps at SS
+ir                            0.803% (VDD), 0.715% (VSS)
+rtl                           7 of 7 items
+gatesim, mutants              pass; survivors 5, 98, 100 and 103 as in
+                              section 1
+coverage                      lines 96.8%, branches 97.5%
+power                         35.05 mW on ``test=workload`` at TT
+size                          22,167 cells; 23,929 after synthesis
+clocks                        port skew 27.9 ps at SS (at most 45.45 ps)
+============================  ===============================================
+
+The tree after routing spans 185.9 to 239.8 ps at SS (mean 211.9 ps,
+skew 53.9 ps, ``build/csirx_port/final_latency.rpt``), so the
+partition's 230 ps share of the insertion delay is missed by 9.8 ps
+(2.5 ps in run ``port_closure``).
+
+Coverage shows three branches of the lane's clean-up that no bench run
+reaches: keeping the words from the oldest held sync word when a packet
+closes or aborts while a lane already holds the next packet's sync word
+(``keep_oldest``), keeping them from the latest one after a skew abort
+before the merge (``keep_latest``), and moving the oldest pointer when
+the oldest of two held sync words leaves. Mutant 98 lies in the last.
+These paths are therefore not verified by the bench.

@@ -72,3 +72,8 @@ make_signoff,csirx_top,route,,,,,,0 violations after 8 iterations (14041 after t
 make_signoff,csirx_top,route_eco,func sign-off mode,-16.4,,-35.0,,157 slew misses after (180 before),,446dd6a
 make_signoff,csirx_top,route_fix estimate,func,5.9,,10.0,,762 nets to reroute; 0 slew misses on estimates; 67 slew repeaters,,446dd6a
 make_signoff,csirx_top,fixroute,,,,,,session 1: DRT-1231 on out0_data_reg[65]/SI after 46 min; session 2 failed on the unescaped name; run ended,,446dd6a
+deskew_rebuild,csirx_port,signoff whole,func/shift all corners,20.4,,2.7,,FAIL electrical: 3 slew pins at SS (271.2 ps) and 6 at FF; routing stage slew margin 10%,,c711ec0
+deskew_rebuild,csirx_port,signoff whole,func/shift all corners,20.4,,2.7,,FAIL rtl: 1008 registers (lanes' shared_open merged by synthesis); electrical pass,,f12d796
+deskew_rebuild,csirx_port,global_route,flow,3.7,0.0,,,,,727a2d6
+deskew_rebuild,csirx_port,final,flow,15.0,0.0,7.4,,0 route violations,,727a2d6
+deskew_rebuild,csirx_port,signoff whole,func/shift all corners,15.0,,7.4,,SIGNOFF PASS 27 passed; IR 0.80% VDD 0.72% VSS; 35.05 mW,,727a2d6

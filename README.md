@@ -26,53 +26,40 @@ scripts/routed_picture.py).*
 
 Cervantite-CSIRX is not signed off. The design is signed off only when
 one `make signoff` run from a clean checkout passes at every level, and
-no such run has yet gone to its end. The top has not been signed off on
-the corrected partition views, and the deskew RTL has changed since both
-levels were laid out (see Open items).
+no such run has yet gone to its end.
 
-The partition `csirx_port` passed its whole `signoff`: `signoff run` on
-its final database and GDS ended `SIGNOFF PASS` (27 checks passed; run
-`port_closure`, flow at f2d04a0, RTL frozen at 4eb3131, bench at 5bf1e3b,
-record in `runs/port_closure.rst`). Built again from a clean checkout on
-a new machine (run `clean_rebuild`, flow at 5703b7c, partition flow
-unchanged since f2d04a0), it passed its whole `signoff` run again
-(27 checks; setup +5.6 ps, hold +2.8 ps; `runs/clean_rebuild.rst`).
-Built once more from an empty build folder on another new machine, with
-the views' correction below (run `make_signoff`, 446dd6a), it passed
-again (`SIGNOFF PASS csirx_port: 27 passed`; setup +6.0 ps, hold
-+2.1 ps, IR 0.78% and 0.74%; `runs/make_signoff.rst` section 1).
+The deskew was repaired for four cases of legal trio input in which it
+lost or cut good packets (2e0e461, bench e6151f2, interface
+specification sections 3.3 and 3.4), and two registers were changed so
+that synthesis keeps one flop for each register of the RTL (3a06bda,
+727a2d6). Both levels are being built again on this RTL in run
+`deskew_rebuild` (`runs/deskew_rebuild.rst`), with `make -k -j2 signoff
+SIGNOFF_FLAGS=--record` at 727a2d6, in a build folder that was empty
+when the run's first build began.
 
-The top `csirx_top` is not signed off. Its last whole `signoff`, in run
-`west_rows` (flow at 5ca1c29, on the partition of run `clean_make`;
-record in `runs/west_rows.rst` section 5), ended
-`SIGNOFF PASS csirx_top: 29 passed`, but it timed the partitions through
-views that were up to 31.3 ps optimistic against its setup margin of
-8.6 ps (below). The top was rebuilt from its synthesis with rows in the
-west channel and a third repair round on the routed database, the slew
-round. Its whole run met setup by 8.6 ps in `func` at SS and hold by
-9.4 ps at FF, with no pin over the slew limit, and IR drop of 1.45%
-(VDD) and 1.75% (VSS) with the six partitions' 208.3 mW counted
-(225.5 mW in all on the workload at TT). The first whole run of that
-top (54 min at `-j 8`) failed only levels, since no partition run had
-judged the partition's GDS in that build folder. The partition's whole
-run in the same folder then passed (28 checks), and the top's whole run,
-made again on the same files, passed (56 min 43 s at `-j 8`).
+On this RTL the partition `csirx_port` is signed off: its whole
+`signoff` run ended `SIGNOFF PASS csirx_port: 27 passed` (setup
++15.0 ps in `func` at SS, hold +7.4 ps at FF, IR drop 0.80% (VDD) and
+0.72% (VSS), 35.05 mW on the workload at TT, 22,167 cells; run
+`deskew_rebuild` at 727a2d6, section 5 of its record). Its views for the
+top, and its written SDC of each mode, were built from that database.
 
-The sign-off of the top times each partition through its Liberty view.
-The project's own flat timing across both netlists still fails on that
-top (setup -11.1 ps, hold -8.9 ps at FF; see Open items). After run
-`west_rows` the views were found to carry nominal input constraints:
-`write_timing_model` leaves out the partition's 5% derates, and the
-top's derates do not act on a view's constraint arcs. The `west_rows`
-pass is therefore optimistic on the partitions' inputs, by up to 31.3 ps
-for setup and 22.9 ps for hold at SS and 19.3 ps and 14.3 ps at FF
-(`runs/views_ocv.rst`). From c0b6074 the views carry the derates, and the
-top has not yet been signed off on them. In run
-`make_signoff` (`runs/make_signoff.rst`) the top on the corrected views
-reached its first repair round (setup +5.9 ps and hold +10.0 ps in
-`func` on placement estimates, after -22.0 ps at global routing); that
-round's routing stopped on DRT-1231 and its new session failed on the
-flop's name, which the script had unescaped (mended, not yet run).
+The top `csirx_top` has not been signed off on this RTL. Its build on
+the new partition views was started in the same run; the stage it
+reached is given in section 6 of the run's record.
+
+Every other figure in this README comes from runs on the RTL before the
+repair (frozen at 4eb3131). On that RTL the partition passed its whole
+`signoff` in runs `port_closure` (f2d04a0), `clean_rebuild` (5703b7c)
+and `make_signoff` (446dd6a, setup +6.0 ps, hold +2.1 ps). The top's
+last whole `signoff`, in run `west_rows` (flow at 5ca1c29), ended
+`SIGNOFF PASS csirx_top: 29 passed` with setup +8.6 ps, but it timed the
+partitions through views that were up to 31.3 ps optimistic for setup
+and 22.9 ps for hold at SS (`write_timing_model` left out the
+partition's 5% derates; `runs/views_ocv.rst`), so it does not count.
+The views carry the derates from c0b6074. The project's own flat timing
+across both netlists failed on that top (setup -11.1 ps, hold -8.9 ps
+at FF; see Open items).
 
 Earlier runs of the top, each with its record in `runs/`:
 
@@ -80,31 +67,29 @@ Earlier runs of the top, each with its record in `runs/`:
   `signoff` failed with setup -21.8 ps, hold -15.8 ps and 32 slew pins.
 - `top_fix2b` (c78e938): the second repair round, timed in the sign-off
   modes; whole `signoff` open with setup -9.3 ps and 3 slew pins.
-- `clean_make` (9ef0bc0 and 17a5022, `make signoff` from an empty build
-  folder on a new machine): later capture edges at the worst crossbar
-  registers; whole `signoff` met setup (+0.009 ps) and hold (+5.6 ps),
-  electrical open with 5 slew pins (worst 287.5 ps); its first round's
-  routing had left 635 violations that the stage passed on.
-- `fixroute_rerun` (affb81b): that top from the first round's routing
-  on, with the route check; routed clean, but setup missed by 0.87 ps and
-  the same 5 slew pins stood (sign-off modes; no whole `signoff` run).
-- `west_rows` before the slew round's change (31d4e06): 65 slew pins, all
-  on one net of 105 loads (section 3 of its record).
+- `clean_make` (9ef0bc0 and 17a5022): whole `signoff` met setup
+  (+0.009 ps) and hold (+5.6 ps), electrical open with 5 slew pins.
+- `west_rows` (5ca1c29): rows in the west channel and a third repair
+  round, the slew round; the pass above, with IR drop of 1.45% (VDD) and
+  1.75% (VSS) and the six partitions' 208.3 mW counted.
+- `make_signoff` (446dd6a): the top on the corrected views reached its
+  first repair round (setup +5.9 ps and hold +10.0 ps in `func` on
+  placement estimates), whose routing stopped on DRT-1231.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, `signoff`: setup +8.4 ps, hold +2.7 ps over `func` and `shift` at every corner (`clean_rebuild`: +5.6 ps, +2.8 ps; `make_signoff`: +6.0 ps, +2.1 ps). Top, extracted, not signed off. Its whole `signoff` gave setup +8.6 ps in `func` at SS and hold +9.4 ps at FF in `west_rows`, on partition views up to 31.3 ps optimistic for setup (`views_ocv`), and setup +0.009 ps and hold +5.6 ps in `clean_make`. Flat across the hierarchy (`make check-flat-timing`): setup -11.1 ps at SS, hold -1.6 ps at SS and -8.9 ps at FF in `west_rows` (-45.9 ps, -10.2 ps at FF in `clean_make`) | `port_closure`, `clean_rebuild`, `clean_make`, `west_rows`, `views_ocv`, `make_signoff` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition on the repaired RTL, extracted, `signoff`: setup +15.0 ps, hold +7.4 ps over `func` and `shift` at every corner (`deskew_rebuild`). Before the repair: +8.4 ps, +2.7 ps (`port_closure`), +5.6 ps, +2.8 ps (`clean_rebuild`), +6.0 ps, +2.1 ps (`make_signoff`). Top, before the repair, extracted, not signed off. Its whole `signoff` gave setup +8.6 ps in `func` at SS and hold +9.4 ps at FF in `west_rows`, on partition views up to 31.3 ps optimistic for setup (`views_ocv`), and setup +0.009 ps and hold +5.6 ps in `clean_make`. Flat across the hierarchy (`make check-flat-timing`): setup -11.1 ps at SS, hold -1.6 ps at SS and -8.9 ps at FF in `west_rows` (-45.9 ps, -10.2 ps at FF in `clean_make`) | `deskew_rebuild`, `port_closure`, `clean_rebuild`, `clean_make`, `west_rows`, `views_ocv`, `make_signoff` |
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles is the largest the bench measured, also with three ports contending for one output. It is not the worst case: no bench run combines three ports presenting frame starts to one output at once with 8 words of skew at 7 words in 9 cycles and another virtual channel's data on that output, where the latency is higher and has not been measured | bench `test=latency`, `review_cases` |
 | Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `port_closure` |
-| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.4 to 232.5 ps at SS (mean 209.2, skew 47.1): its share missed by 2.5 ps (1.9 ps in `clean_rebuild`). Flat across the routed hierarchy in `west_rows`: 484.9 to 652.4 ps at SS (latest `gen_output[3].u_skid.skid_beat[100]`), skew 100.3 ps: 590 ps missed by 62.4 ps, 100 ps by 0.3 ps (706.8 ps and 113.0 ps in `clean_make`). The top's own registers: 539.5 to 608.8 ps at SS. The tree stage put the partitions' `clk` pins within 14.9 ps of 380.4 ps at SS (placement estimates), over the top's 340 ps | `port_closure`, `clean_rebuild`, `west_rows` |
+| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.9 to 239.8 ps at SS (mean 211.9, skew 53.9): its share missed by 9.8 ps (`deskew_rebuild`; 2.5 ps in `port_closure`, 1.9 ps in `clean_rebuild`). Flat across the routed hierarchy in `west_rows`: 484.9 to 652.4 ps at SS (latest `gen_output[3].u_skid.skid_beat[100]`), skew 100.3 ps: 590 ps missed by 62.4 ps, 100 ps by 0.3 ps (706.8 ps and 113.0 ps in `clean_make`). The top's own registers: 539.5 to 608.8 ps at SS. The tree stage put the partitions' `clk` pins within 14.9 ps of 380.4 ps at SS (placement estimates), over the top's 340 ps | `deskew_rebuild`, `port_closure`, `clean_rebuild`, `west_rows` |
 | Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_closure` |
 | Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
-| Static IR drop | 1% partition, 2% top | partition 0.78% (VDD) and 0.74% (VSS), fed over its pins; top 1.45% (VDD) and 1.75% (VSS) in `west_rows`' whole `signoff`, with the partitions' power (1.35% and 1.62% in its first run without it), with the bump feed points of `signoff/csirx_top_bumps.toml` and two more M8 and M9 straps in each pitch (2.48% and 2.95% at 3d378fb without them) | `port_closure`, `west_rows` |
+| Static IR drop | 1% partition, 2% top | partition 0.80% (VDD) and 0.72% (VSS), fed over its pins (`deskew_rebuild`); top 1.45% (VDD) and 1.75% (VSS) in `west_rows`' whole `signoff`, with the partitions' power (1.35% and 1.62% in its first run without it), with the bump feed points of `signoff/csirx_top_bumps.toml` and two more M8 and M9 straps in each pitch (2.48% and 2.95% at 3d378fb without them) | `port_closure`, `west_rows` |
 | Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 16.7% of 27,101 logic instances; routed top: 0 unapproved, SLVT 12.5% of 27,034 (14.5% of 27,300 in `clean_make`) | `port_closure`, `west_rows` |
-| Partition size | about 23,000 cells | 21,933 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,340 | synthesis at 4eb3131 |
+| Partition size | about 23,000 cells | 23,929 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,167, buffers and ties aside | `deskew_rebuild` |
 | Top size | about 10,000 cells | 17,083 after synthesis (crossbar marker slots) | synthesis at 4eb3131 |
-| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass at both levels in their whole runs; 4 mutants survive in each level's draw, traced in `runs/port_closure.rst` and `runs/top_mutants.rst` | `port_closure`, `top_closure` |
+| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass at both levels (`make test-bench` at e6151f2, the partition's whole run in `deskew_rebuild`); partition coverage 96.8% of lines, 97.5% of branches; 4 mutants survive in each level's draw, traced in `runs/deskew_rebuild.rst`, `runs/port_closure.rst` and `runs/top_mutants.rst`. Three clean-up branches of the deskew lane are reached by no bench run | `deskew_rebuild`, `port_closure`, `top_closure` |
 
 The SRAM has a typical timing view only, which the constraints derate by
 10%.
