@@ -1202,6 +1202,16 @@ def deskew_segments(c):
         assert model.count["abort"] == 0 and model.count["lines"] == 2
     deskew_counters(c)
 
+    # an abort while the leading trio holds the next line's sync
+    c.go()
+    for port in range(3):
+        held_next_at_abort(c, port, 10 + 3 * port, port, (port + 2) % 3)
+    c.finish()
+    for port in range(3):
+        model = c.top.ports[port]
+        assert model.count["abort"] == 1 and model.count["lines"] == 2
+    deskew_counters(c)
+
 
 DESKEW_COUNTERS = (REG_CNT_ABORT, REG_CNT_HEADER_ERR, REG_CNT_PACKETS,
                    REG_CNT_LINES, REG_CNT_FRAMES, REG_CNT_SHORT_DROP)
@@ -1301,6 +1311,26 @@ def back_to_back(c, port, t, trio):
     second = line_packet(DT_RAW12, c.pixels(DT_RAW12, 60), vc=2)
     return c.send(port, second, t + len(first.trio_words()[trio]),
                   skew=tuple(skew))
+
+
+def held_next_at_abort(c, port, t, lead, cut):
+    """A line cut on one trio while the leading trio holds the next sync.
+
+    The leading trio is three words ahead and has stored the next line's
+    sync and two of its words when the cut trio's early sync aborts the
+    line. Its words of the aborted line left in the buffer must go, so
+    that the next line arrives whole.
+    """
+    skew = [3, 3, 3]
+    skew[lead] = 0
+    first = line_packet(DT_RAW8, c.pixels(DT_RAW8, 60), vc=1)
+    length = len(first.trio_words()[lead])
+    c.send(port, first, t, skew=tuple(skew), stop={cut: length - 2})
+    start = [3, 3, 3]
+    start[lead] = 0
+    start[cut] = 2
+    second = line_packet(DT_RAW8, c.pixels(DT_RAW8, 60), vc=1)
+    return c.send(port, second, t + length, skew=tuple(start))
 
 
 def lagging_slots(c, start, length, extra, rate=None):
