@@ -207,4 +207,9 @@ closes or aborts while a lane already holds the next packet's sync word
 (``keep_oldest``), keeping them from the latest one after a skew abort
 before the merge (``keep_latest``), and moving the oldest pointer when
 the oldest of two held sync words leaves. Mutant 98 lies in the last.
-These paths are therefore not verified by the bench.
+A segment added to ``trio_stop`` afterwards (31636fc) aborts a line
+while the leading trio holds the next line's sync and two of its words.
+It passes on the design and fails with ``keep_oldest`` tied off
+("missing beats on port 0 vc 1"). The other two paths are not verified
+by the bench. The partition's whole run above used the bench at
+727a2d6, without that segment.

@@ -89,7 +89,7 @@ Earlier runs of the top, each with its record in `runs/`:
 | Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 16.7% of 27,101 logic instances; routed top: 0 unapproved, SLVT 12.5% of 27,034 (14.5% of 27,300 in `clean_make`) | `port_closure`, `west_rows` |
 | Partition size | about 23,000 cells | 23,929 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,167, buffers and ties aside | `deskew_rebuild` |
 | Top size | about 10,000 cells | 17,083 after synthesis (crossbar marker slots) | synthesis at 4eb3131 |
-| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass at both levels (`make test-bench` at e6151f2, the partition's whole run in `deskew_rebuild`); partition coverage 96.8% of lines, 97.5% of branches; 4 mutants survive in each level's draw, traced in `runs/deskew_rebuild.rst`, `runs/port_closure.rst` and `runs/top_mutants.rst`. Three clean-up branches of the deskew lane are reached by no bench run | `deskew_rebuild`, `port_closure`, `top_closure` |
+| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass at both levels (`make test-bench` at e6151f2, the partition's whole run in `deskew_rebuild`); partition coverage 96.8% of lines, 97.5% of branches; 4 mutants survive in each level's draw, traced in `runs/deskew_rebuild.rst`, `runs/port_closure.rst` and `runs/top_mutants.rst`. Two clean-up branches of the deskew lane (`keep_latest` and the second held sync pointer) are reached by no bench run | `deskew_rebuild`, `port_closure`, `top_closure` |
 
 The SRAM has a typical timing view only, which the constraints derate by
 10%.
