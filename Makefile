@@ -80,6 +80,9 @@ $(1)_DIR   := $(BUILD)/$(1)
 $(1)_FILES  = $$(shell $(STAMP) files $(3))
 $(1)_ENV   := BLOCK=$(1) OUTPUT_DIR=$(BUILD)/$(1) FLOW_THREADS=$$($(1)_THREADS)
 $(1)_SETUP := flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc flow/cells/dont_use.txt
+# The top's stages time the partitions through their views, so each stage
+# after the floorplan is redone when a view changes.
+$(1)_STAGE := $$($(1)_SETUP) $(4)
 
 $$($(1)_DIR)/synth.stamp: FORCE
 	@$(STAMP) files $(3) > /dev/null
@@ -96,68 +99,68 @@ $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.stamp
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/floorplan.tcl)
 
 $$($(1)_DIR)/scan.stamp: $$($(1)_DIR)/floorplan.odb FORCE
-	@$(STAMP) update $$@ $$< flow/lib/scan.tcl flow/lib/dft.tcl $(COMMON) $$($(1)_SETUP)
+	@$(STAMP) update $$@ $$< flow/lib/scan.tcl flow/lib/dft.tcl $(COMMON) $$($(1)_STAGE)
 $$($(1)_DIR)/scan.odb: $$($(1)_DIR)/scan.stamp
 	$$(call run-stage,scan-$(2),$$($(1)_DIR)/logs/scan.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/scan.tcl)
 
 $$($(1)_DIR)/global.stamp: $$($(1)_DIR)/scan.odb FORCE
-	@$(STAMP) update $$@ $$< flow/lib/place.tcl flow/lib/dft.tcl flow/$(1)/clock.tcl $(COMMON) $$($(1)_SETUP)
+	@$(STAMP) update $$@ $$< flow/lib/place.tcl flow/lib/dft.tcl flow/$(1)/clock.tcl $(COMMON) $$($(1)_STAGE)
 $$($(1)_DIR)/global.odb: $$($(1)_DIR)/global.stamp
 	$$(call run-stage,global-$(2),$$($(1)_DIR)/logs/global.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/place.tcl)
 
 $$($(1)_DIR)/placed.stamp: $$($(1)_DIR)/global.odb FORCE
 	@$(STAMP) update $$@ $$< flow/lib/resize.tcl flow/lib/report.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl \
-	    $(COMMON) $$($(1)_SETUP)
+	    $(COMMON) $$($(1)_STAGE)
 $$($(1)_DIR)/placed.odb: $$($(1)_DIR)/placed.stamp
 	$$(call run-stage,place-$(2),$$($(1)_DIR)/logs/placed.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/resize.tcl)
 
 $$($(1)_DIR)/timing.stamp: $$($(1)_DIR)/placed.odb FORCE
-	@$(STAMP) update $$@ $$< flow/lib/timing.tcl flow/lib/report.tcl $(COMMON) $$($(1)_SETUP)
+	@$(STAMP) update $$@ $$< flow/lib/timing.tcl flow/lib/report.tcl $(COMMON) $$($(1)_STAGE)
 $$($(1)_DIR)/timing_%.rpt: $$($(1)_DIR)/timing.stamp
 	$$(call run-stage,timing-$(2)-$$*,$$($(1)_DIR)/logs/timing_$$*.log,\
 	    $$($(1)_ENV) MODE=$$* $(OPENROAD) flow/lib/timing.tcl)
 
 $$($(1)_DIR)/cts.stamp: $$($(1)_DIR)/placed.odb FORCE
-	@$$(STAMP) update $$@ $$< flow/lib/cts.tcl $$($(1)_CTS_EXTRA) flow/$(1)/eco.tcl $(COMMON) $$($(1)_SETUP)
+	@$$(STAMP) update $$@ $$< flow/lib/cts.tcl $$($(1)_CTS_EXTRA) flow/$(1)/eco.tcl $(COMMON) $$($(1)_STAGE)
 $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.stamp
 	$$(call run-stage,cts-$(2),$$($(1)_DIR)/logs/cts.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/cts.tcl)
 
 $$($(1)_DIR)/grouted.stamp: $$($(1)_DIR)/cts.odb FORCE
-	@$$(STAMP) update $$@ $$< flow/lib/route.tcl flow/lib/report.tcl $(COMMON) $$($(1)_SETUP)
+	@$$(STAMP) update $$@ $$< flow/lib/route.tcl flow/lib/report.tcl $(COMMON) $$($(1)_STAGE)
 $$($(1)_DIR)/grouted.odb: $$($(1)_DIR)/grouted.stamp
 	$$(call run-stage,grt-$(2),$$($(1)_DIR)/logs/grouted.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/route.tcl)
 
 $$($(1)_DIR)/routed.stamp: $$($(1)_DIR)/grouted.odb FORCE
-	@$$(STAMP) update $$@ $$< flow/lib/detail.tcl flow/lib/route_check.tcl $(COMMON) $$($(1)_SETUP)
+	@$$(STAMP) update $$@ $$< flow/lib/detail.tcl flow/lib/route_check.tcl $(COMMON) $$($(1)_STAGE)
 $$($(1)_DIR)/routed.odb: $$($(1)_DIR)/routed.stamp
 	$$(call run-stage,route-$(2),$$($(1)_DIR)/logs/routed.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/detail.tcl)
 
 $$($(1)_DIR)/routed_eco.stamp: $$($(1)_DIR)/routed.odb FORCE
-	@$$(STAMP) update $$@ $$< flow/lib/route_eco.tcl $(COMMON) $$($(1)_SETUP)
+	@$$(STAMP) update $$@ $$< flow/lib/route_eco.tcl $(COMMON) $$($(1)_STAGE)
 $$($(1)_DIR)/routed_eco.odb: $$($(1)_DIR)/routed_eco.stamp
 	$$(call run-stage,eco-$(2),$$($(1)_DIR)/logs/routed_eco.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_eco.tcl)
 
 $$($(1)_DIR)/routed_fix_placed.stamp: $$($(1)_DIR)/routed_eco.odb FORCE
-	@$$(STAMP) update $$@ $$< flow/lib/route_fix.tcl flow/lib/eco_nets.tcl flow/lib/slew_repeaters.tcl flow/lib/clock_balance.tcl flow/lib/trunk.tcl $(COMMON) $$($(1)_SETUP)
+	@$$(STAMP) update $$@ $$< flow/lib/route_fix.tcl flow/lib/eco_nets.tcl flow/lib/slew_repeaters.tcl flow/lib/clock_balance.tcl flow/lib/trunk.tcl $(COMMON) $$($(1)_STAGE)
 $$($(1)_DIR)/routed_fix_placed.odb: $$($(1)_DIR)/routed_fix_placed.stamp
 	$$(call run-stage,fix-$(2),$$($(1)_DIR)/logs/routed_fix_placed.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_fix.tcl)
 
 $$($(1)_DIR)/routed_fix.stamp: $$($(1)_DIR)/routed_fix_placed.odb FORCE
-	@$$(STAMP) update $$@ $$< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $(COMMON) $$($(1)_SETUP)
+	@$$(STAMP) update $$@ $$< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $(COMMON) $$($(1)_STAGE)
 $$($(1)_DIR)/routed_fix.odb: $$($(1)_DIR)/routed_fix.stamp
 	$$(call run-stage,fixroute-$(2),$$($(1)_DIR)/logs/routed_fix.log,\
 	    $$(call route-sessions,$$($(1)_DIR)/route_fix_access.txt,$$($(1)_ENV) $(OPENROAD) flow/lib/route_fix_wires.tcl))
 
 $$($(1)_DIR)/final.stamp: $$($(1)_DIR)/$$($(1)_FINAL_INPUT).odb FORCE
-	@$$(STAMP) update $$@ $$< flow/lib/final.tcl flow/lib/report.tcl $(COMMON) $$($(1)_SETUP)
+	@$$(STAMP) update $$@ $$< flow/lib/final.tcl flow/lib/report.tcl $(COMMON) $$($(1)_STAGE)
 $$($(1)_DIR)/final.odb: $$($(1)_DIR)/final.stamp
 	$$(call run-stage,final-$(2),$$($(1)_DIR)/logs/final.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/final.tcl)
@@ -236,20 +239,20 @@ $(eval $(call block-stages,csirx_top,top,$(TOP_JSON),$(PORT_VIEWS),$(BUILD)/csir
 # The top's second repair round (flow/lib/route_fix2.tcl), on the
 # extraction of the first round's routed database, and its routing
 $(csirx_top_DIR)/extract_fix.stamp: $(csirx_top_DIR)/routed_fix.odb FORCE
-	@$(STAMP) update $@ $< flow/lib/extract.tcl $(COMMON) $(csirx_top_SETUP)
+	@$(STAMP) update $@ $< flow/lib/extract.tcl $(COMMON) $(csirx_top_STAGE)
 $(csirx_top_DIR)/routed_fix.spef: $(csirx_top_DIR)/extract_fix.stamp
 	$(call run-stage,extract-top,$(csirx_top_DIR)/logs/extract_fix.log,\
 	    $(csirx_top_ENV) STAGE=routed_fix $(OPENROAD) flow/lib/extract.tcl)
 
 $(csirx_top_DIR)/routed_fix2_placed.stamp: $(csirx_top_DIR)/routed_fix.odb $(csirx_top_DIR)/routed_fix.spef FORCE
 	@$(STAMP) update $@ $(csirx_top_DIR)/routed_fix.odb $(csirx_top_DIR)/routed_fix.spef flow/lib/route_fix2.tcl \
-	    flow/lib/eco_nets.tcl flow/lib/slew_repeaters.tcl flow/lib/useful_skew.tcl flow/lib/modes.tcl $(COMMON) $(csirx_top_SETUP)
+	    flow/lib/eco_nets.tcl flow/lib/slew_repeaters.tcl flow/lib/useful_skew.tcl flow/lib/modes.tcl $(COMMON) $(csirx_top_STAGE)
 $(csirx_top_DIR)/routed_fix2_placed.odb: $(csirx_top_DIR)/routed_fix2_placed.stamp
 	$(call run-stage,fix2-top,$(csirx_top_DIR)/logs/routed_fix2_placed.log,\
 	    $(csirx_top_ENV) $(OPENROAD) flow/lib/route_fix2.tcl)
 
 $(csirx_top_DIR)/routed_fix2.stamp: $(csirx_top_DIR)/routed_fix2_placed.odb FORCE
-	@$(STAMP) update $@ $< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $(COMMON) $(csirx_top_SETUP)
+	@$(STAMP) update $@ $< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $(COMMON) $(csirx_top_STAGE)
 $(csirx_top_DIR)/routed_fix2.odb: $(csirx_top_DIR)/routed_fix2.stamp
 	$(call run-stage,fixroute2-top,$(csirx_top_DIR)/logs/routed_fix2.log,\
 	    $(call route-sessions,$(csirx_top_DIR)/route_fix2_access.txt,$(csirx_top_ENV) FLOW_THREADS=$(csirx_top_FIX2_THREADS) FIX_ROUND=2 $(OPENROAD) flow/lib/route_fix_wires.tcl))
@@ -260,20 +263,20 @@ fixroute2-top: $(csirx_top_DIR)/routed_fix2.odb
 # The top's slew round (flow/lib/route_fix3.tcl) on the second round's
 # extracted routing, and its routing, on the second round's threads
 $(csirx_top_DIR)/extract_fix2.stamp: $(csirx_top_DIR)/routed_fix2.odb FORCE
-	@$(STAMP) update $@ $< flow/lib/extract.tcl $(COMMON) $(csirx_top_SETUP)
+	@$(STAMP) update $@ $< flow/lib/extract.tcl $(COMMON) $(csirx_top_STAGE)
 $(csirx_top_DIR)/routed_fix2.spef: $(csirx_top_DIR)/extract_fix2.stamp
 	$(call run-stage,extract2-top,$(csirx_top_DIR)/logs/extract_fix2.log,\
 	    $(csirx_top_ENV) STAGE=routed_fix2 $(OPENROAD) flow/lib/extract.tcl)
 
 $(csirx_top_DIR)/routed_fix3_placed.stamp: $(csirx_top_DIR)/routed_fix2.odb $(csirx_top_DIR)/routed_fix2.spef FORCE
 	@$(STAMP) update $@ $(csirx_top_DIR)/routed_fix2.odb $(csirx_top_DIR)/routed_fix2.spef flow/lib/route_fix3.tcl \
-	    flow/lib/eco_nets.tcl flow/lib/slew_repeaters.tcl flow/lib/modes.tcl $(COMMON) $(csirx_top_SETUP)
+	    flow/lib/eco_nets.tcl flow/lib/slew_repeaters.tcl flow/lib/modes.tcl $(COMMON) $(csirx_top_STAGE)
 $(csirx_top_DIR)/routed_fix3_placed.odb: $(csirx_top_DIR)/routed_fix3_placed.stamp
 	$(call run-stage,fix3-top,$(csirx_top_DIR)/logs/routed_fix3_placed.log,\
 	    $(csirx_top_ENV) $(OPENROAD) flow/lib/route_fix3.tcl)
 
 $(csirx_top_DIR)/routed_fix3.stamp: $(csirx_top_DIR)/routed_fix3_placed.odb FORCE
-	@$(STAMP) update $@ $< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $(COMMON) $(csirx_top_SETUP)
+	@$(STAMP) update $@ $< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $(COMMON) $(csirx_top_STAGE)
 $(csirx_top_DIR)/routed_fix3.odb: $(csirx_top_DIR)/routed_fix3.stamp
 	$(call run-stage,fixroute3-top,$(csirx_top_DIR)/logs/routed_fix3.log,\
 	    $(call route-sessions,$(csirx_top_DIR)/route_fix3_access.txt,$(csirx_top_ENV) FLOW_THREADS=$(csirx_top_FIX2_THREADS) FIX_ROUND=3 $(OPENROAD) flow/lib/route_fix_wires.tcl))
@@ -283,7 +286,7 @@ fixroute3-top: $(csirx_top_DIR)/routed_fix3.odb
 
 # The final top's timing in the sign-off modes (flow/lib/report_modes.tcl)
 $(csirx_top_DIR)/modes.stamp: $(csirx_top_DIR)/final.odb FORCE
-	@$(STAMP) update $@ $< flow/lib/report_modes.tcl flow/lib/report.tcl $(COMMON) $(csirx_top_SETUP)
+	@$(STAMP) update $@ $< flow/lib/report_modes.tcl flow/lib/report.tcl $(COMMON) $(csirx_top_STAGE)
 $(csirx_top_DIR)/timing_signoff_func.summary: $(csirx_top_DIR)/modes.stamp
 	$(call run-stage,modes-top,$(csirx_top_DIR)/logs/report_modes.log,\
 	    $(csirx_top_ENV) $(OPENROAD) flow/lib/report_modes.tcl)
@@ -302,7 +305,7 @@ STA   ?= sta -no_init -exit
 
 define block-views
 $$($(1)_DIR)/abstract.stamp: $$($(1)_DIR)/final.odb $(4) FORCE
-	@$(STAMP) update $$@ $$< $$($(1)_DIR)/final.spef $(4) flow/lib/abstract.tcl $(COMMON) $$($(1)_SETUP)
+	@$(STAMP) update $$@ $$< $$($(1)_DIR)/final.spef $(4) flow/lib/abstract.tcl $(COMMON) $$($(1)_STAGE)
 
 $$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract.stamp
 	$$(call run-stage,abstract-$(2),$$($(1)_DIR)/logs/abstract_lef.log,\
@@ -314,7 +317,7 @@ $$($(1)_DIR)/abstract/$(1)_%.lib: $$($(1)_DIR)/abstract.stamp
 
 $$($(1)_DIR)/sdc.stamp: $$($(1)_DIR)/final.odb $(4) FORCE
 	@$(STAMP) update $$@ $$< $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.v $(4) flow/lib/abstract.tcl \
-	    scripts/check_sdc.tcl /opt/signoff/sdc.tcl $(COMMON) $$($(1)_SETUP)
+	    scripts/check_sdc.tcl /opt/signoff/sdc.tcl $(COMMON) $$($(1)_STAGE)
 
 $$($(1)_DIR)/abstract/$(1)_%.sdc: $$($(1)_DIR)/sdc.stamp
 	$$(call run-stage,sdc-$(2)-$$*,$$($(1)_DIR)/logs/sdc_$$*.log,\

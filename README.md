@@ -141,15 +141,13 @@ The SRAM has a typical timing view only, which the constraints derate by
   over the top's 340 ps. The partition's own share of 230 ps is missed by
   2.5 ps after three attempts at its tree (1.9 ps in its clean rebuild).
 - `make signoff` has not run from a clean checkout to its end in one go.
-  Its stages took about 3 h 34 min in series on one machine of this
-  kind: the partition's 37.5 min to its views (run `clean_make`, 8
-  threads) and the top's 2 h 56 min from synthesis to GDS (run
-  `west_rows`, 12 threads); the partition's whole `signoff` took 10 min
-  at `-j 8` beside the top's stages and the top's about 54 min, about
-  4 h 30 min in all. On the machine of run `make_signoff`, of the same
-  kind, the partition took 92 min to its views and its whole `signoff`
-  18 min, and the stages ran 2.0 to 2.7 times as long, so the whole run
-  there is longer than a session (`runs/make_signoff.rst`).
+  On the machine of run `deskew_rebuild` (15 cores, `AMD EPYC`) the
+  partition took 52 min from synthesis to its views and written SDCs,
+  and its whole `signoff` about 10 min beside the top's stages. The top
+  took 33 min from synthesis through global routing; its later stages
+  had not been timed on this RTL when the run's record was written. On
+  earlier machines of the kind the top's stages took 2 h 56 min (run
+  `west_rows`, 12 threads) and its whole `signoff` about 54 min.
 
 ### Noticed
 
