@@ -213,3 +213,21 @@ It passes on the design and fails with ``keep_oldest`` tied off
 ("missing beats on port 0 vc 1"). The other two paths are not verified
 by the bench. The partition's whole run above used the bench at
 727a2d6, without that segment.
+
+6. Top
+======
+
+The top's stages ran in the same ``make`` beside the partition's whole
+run. Its synthesis (26 s), floorplan (138 s), clock tree (138 s) and
+global routing (987 s) ran on the partition of section 5. Its global
+placement (440 s) and placement (158 s) had run on the views of the
+third partition build (3a06bda), and make kept them: the floorplan came
+out byte-identical and no later stamp held the views. The Makefile now
+redoes every top stage after the floorplan when a view changes
+(8e8a4d0), so a clean run does not reproduce this top.
+
+Global routing read setup -87.8 ps (TNS -335.0 ps) and hold +7.6 ps in
+the flow's mode, the worst path ``out3_ready`` into
+``gen_output[3].u_skid``'s clock gate through two hold buffers, the same
+kind of path as in run ``west_rows`` (-115.0 ps at this stage there,
+which its repair rounds closed).

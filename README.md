@@ -142,10 +142,11 @@ The SRAM has a typical timing view only, which the constraints derate by
   2.5 ps after three attempts at its tree (1.9 ps in its clean rebuild).
 - `make signoff` has not run from a clean checkout to its end in one go.
   On the machine of run `deskew_rebuild` (15 cores, `AMD EPYC`) the
-  partition took 52 min from synthesis to its views and written SDCs,
-  and its whole `signoff` about 10 min beside the top's stages. The top
-  took 33 min from synthesis through global routing; its later stages
-  had not been timed on this RTL when the run's record was written. On
+  partition's stages took 43 min from synthesis to its views and
+  written SDCs, and its whole `signoff` about 10 min beside the top's
+  stages. The top's stages took 32 min from synthesis through global
+  routing; its later stages had not been timed on this RTL when the
+  run's record was written. On
   earlier machines of the kind the top's stages took 2 h 56 min (run
   `west_rows`, 12 threads) and its whole `signoff` about 54 min.
 
