@@ -32,7 +32,7 @@ The deskew was repaired for four cases of legal trio input in which it
 lost or cut good packets (2e0e461, bench e6151f2, interface
 specification sections 3.3 and 3.4), and two registers were changed so
 that synthesis keeps one flop for each register of the RTL (3a06bda,
-727a2d6). Both levels are being built again on this RTL in run
+727a2d6). Both levels were built again on this RTL in run
 `deskew_rebuild` (`runs/deskew_rebuild.rst`), with `make -k -j2 signoff
 SIGNOFF_FLAGS=--record` at 727a2d6, in a build folder that was empty
 when the run's first build began.
@@ -48,7 +48,7 @@ The top `csirx_top` has not been signed off on this RTL. Its build on
 the new partition views was started in the same run; the stage it
 reached is given in section 6 of the run's record.
 
-Every other figure in this README comes from runs on the RTL before the
+Figures that name any other run come from runs on the RTL before the
 repair (frozen at 4eb3131). On that RTL the partition passed its whole
 `signoff` in runs `port_closure` (f2d04a0), `clean_rebuild` (5703b7c)
 and `make_signoff` (446dd6a, setup +6.0 ps, hold +2.1 ps). The top's
