@@ -231,3 +231,28 @@ the flow's mode, the worst path ``out3_ready`` into
 ``gen_output[3].u_skid``'s clock gate through two hold buffers, the same
 kind of path as in run ``west_rows`` (-115.0 ps at this stage there,
 which its repair rounds closed).
+
+Detailed routing took 2,581 s on 12 threads to 0 violations (13,381
+after the first iteration, 8 iterations). The routed ECO (1,161 s) read
+``func`` setup -78.0 ps, hold -20.8 ps and 73 slew misses before, and
+-28.3 ps, -19.5 ps and 63 after its 1,008 swaps. The first repair round
+(``fix-top``, 364 s) moved 5,541 cells and added 218, with 15 slew
+repeaters on 6 nets, and read ``func`` setup +5.11 ps, hold +10.03 ps and
+``shift`` hold +7.00 ps with no slew miss, on placement estimates for the
+552 nets that it left to route again. That round's routing
+(``fixroute-top``) was running when the session that made this run
+ended, so the later rounds, the final top, its views and its whole
+``signoff`` were not reached, and the top is not signed off on this RTL.
+
+7. Not run or not checked
+=========================
+
+- The top past its first repair round (above), and with it the
+  DRT-1231 new-session path of the repair rounds' routing.
+- The project's own checks (``make checks``: scan, four-state, flat
+  timing, cell audits, route checks, sign-off modes) on this RTL.
+- The top's hand-off views from a routed top.
+- Two clean-up branches of the deskew lane, which no bench run reaches
+  (section 5).
+- ``.ci/run`` in a clean clone with an empty HOME passed at fc5633e
+  (27 min 36 s, beside the top's stages).

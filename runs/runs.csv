@@ -77,3 +77,7 @@ deskew_rebuild,csirx_port,signoff whole,func/shift all corners,20.4,,2.7,,FAIL r
 deskew_rebuild,csirx_port,global_route,flow,3.7,0.0,,,,,727a2d6
 deskew_rebuild,csirx_port,final,flow,15.0,0.0,7.4,,0 route violations,,727a2d6
 deskew_rebuild,csirx_port,signoff whole,func/shift all corners,15.0,,7.4,,SIGNOFF PASS 27 passed; IR 0.80% VDD 0.72% VSS; 35.05 mW,,727a2d6
+deskew_rebuild,csirx_top,global_route,flow,-87.8,-335.0,7.6,,,,727a2d6 (placement on the 3a06bda partition's views)
+deskew_rebuild,csirx_top,route,,,,,,0 violations after 8 iterations (13381 after the first); 2581 s,,727a2d6
+deskew_rebuild,csirx_top,route_eco,func sign-off mode,-28.3,,-19.5,,63 slew misses after (73 before; -78.0 ps and -20.8 ps before),,727a2d6
+deskew_rebuild,csirx_top,route_fix estimate,func,5.11,,10.03,,552 nets to reroute; 0 slew misses on estimates; 15 slew repeaters,,727a2d6

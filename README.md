@@ -44,9 +44,14 @@ On this RTL the partition `csirx_port` is signed off: its whole
 `deskew_rebuild` at 727a2d6, section 5 of its record). Its views for the
 top, and its written SDC of each mode, were built from that database.
 
-The top `csirx_top` has not been signed off on this RTL. Its build on
-the new partition views was started in the same run; the stage it
-reached is given in section 6 of the run's record.
+The top `csirx_top` has not been signed off on this RTL. In the same
+run it reached its first repair round on the new partition views
+(setup +5.11 ps and hold +10.03 ps in `func` on placement estimates,
+after -87.8 ps at global routing and -28.3 ps after the routed ECO); the
+session ended during that round's routing (section 6 of the run's
+record). Its global placement and placement had run on the views of an
+earlier partition build of the same run, which make kept; from 8e8a4d0
+every top stage after the floorplan follows the views.
 
 Figures that name any other run come from runs on the RTL before the
 repair (frozen at 4eb3131). On that RTL the partition passed its whole
