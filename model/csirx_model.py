@@ -459,6 +459,7 @@ class PortModel:
         # trio that missed a packet's sync gets no words for it: its words
         # up to its next sync trail its previous packet and are discarded.
         index = [0, 0, 0]
+        floor = None
         while True:
             heads = [packets[t][index[t]] if index[t] < len(packets[t])
                      else None for t in range(3)]
@@ -482,6 +483,11 @@ class PortModel:
             nexts = [packets[t][index[t] + 1][0][0]
                      if index[t] + 1 < len(packets[t]) else None
                      for t in range(3)]
+            front = self.front_abort(packets, index, nexts, floor,
+                                     check_timing)
+            if front is not None:
+                floor = front + 1
+                continue
             cut = self.cut_before_merge(words, nexts, check_timing)
             if cut:
                 for t in cut:
@@ -492,6 +498,55 @@ class PortModel:
                 index[t] += 2 if t in dropped else 1
         return items
 
+    def front_abort(self, packets, index, nexts, floor, check_timing):
+        """A skew abort before the merge, counting every held word.
+
+        Until every trio holds a sync word, a trio's buffer holds its words
+        from its first held sync on, of that packet and of the packets
+        after it, each up to its own length when its own copy gives one.
+        When one trio holds none while another holds more than the skew
+        limit, the held packets are aborted: a trio holding two or more
+        syncs keeps its words from the latest, the others keep none. A sync
+        arriving in that cycle is kept. The abort comes only ahead of an
+        early sync that cuts a trio's packet. Moves index past the dropped
+        packets and returns the abort cycle, else None.
+        """
+        heads = [packets[t][index[t]] for t in range(3)]
+        merge = max(head[0][0] for head in heads)
+        early = [nexts[t] for t in range(3)
+                 if nexts[t] is not None and nexts[t] <= merge
+                 and not (own_length(heads[t]) is not None
+                          and len(heads[t]) >= own_length(heads[t]))]
+        end = min([merge] + early)
+        start = min(head[0][0] for head in heads)
+        if floor is not None:
+            start = max(start, floor)
+
+        def held(t, when):
+            count = 0
+            for packet in packets[t][index[t]:]:
+                if packet[0][0] > when:
+                    break
+                count += stored(packet, own_length(packet), when)
+            return count
+
+        for when in range(start, end):
+            counts = [held(t, when) for t in range(3)]
+            if min(counts) == 0 and max(counts) > SKEW_LIMIT:
+                break
+        else:
+            return None
+
+        self.bump("abort")
+        self.sticky |= STATUS_ABORT
+        self.set_lost(range(4), when, check_timing)
+        for t in range(3):
+            syncs = [packet[0][0] for packet in packets[t][index[t]:]
+                     if packet[0][0] < when]
+            index[t] += max(len(syncs) - 1, 0) if len(syncs) > 1 else \
+                len(syncs)
+        return when
+
     def cut_before_merge(self, words, nexts, check_timing):
         """Trios whose packet is cut before the merge starts.
 
@@ -501,11 +556,15 @@ class PortModel:
         cut trios.
         """
         merge = max(trio[0][0] for trio in words)
+        lengths = [own_length(trio) for trio in words]
+        # A trio that has delivered the whole packet by its own good copy
+        # holds the next sync behind it: no cut.
         early = [t for t in range(3)
-                 if nexts[t] is not None and nexts[t] <= merge]
+                 if nexts[t] is not None and nexts[t] <= merge
+                 and not (lengths[t] is not None
+                          and len(words[t]) >= lengths[t])]
         if not early:
             return []
-        lengths = [own_length(trio) for trio in words]
         cycle = min(nexts[t] for t in early)
         cut = [t for t in early
                if len(words[t]) < (lengths[t] or HEADER_WORDS)]

@@ -1212,6 +1212,27 @@ def deskew_segments(c):
         assert model.count["abort"] == 1 and model.count["lines"] == 2
     deskew_counters(c)
 
+    # a leading trio that holds the next packet's sync at each merge start
+    c.go()
+    for port in range(6):
+        lead_over_short(c, port, 10 + 3 * port, port % 3, 7 + port % 2)
+    c.finish()
+    for port in range(6):
+        model = c.top.ports[port]
+        assert model.count["abort"] == 0 and model.count["header_err"] == 0
+        assert model.count["packets"] == 10 and model.count["lines"] == 3
+    deskew_counters(c)
+
+    # a skew abort while two trios hold a short packet and the next sync
+    c.go()
+    for port in range(3):
+        held_two_starts(c, port, 10 + 3 * port, port)
+    c.finish()
+    for port in range(3):
+        model = c.top.ports[port]
+        assert model.count["abort"] == 1 and model.count["lines"] == 2
+    deskew_counters(c)
+
 
 DESKEW_COUNTERS = (REG_CNT_ABORT, REG_CNT_HEADER_ERR, REG_CNT_PACKETS,
                    REG_CNT_LINES, REG_CNT_FRAMES, REG_CNT_SHORT_DROP)
@@ -1331,6 +1352,50 @@ def held_next_at_abort(c, port, t, lead, cut):
     start[cut] = 2
     second = line_packet(DT_RAW8, c.pixels(DT_RAW8, 60), vc=1)
     return c.send(port, second, t + length, skew=tuple(start))
+
+
+def lead_over_short(c, port, t, trio, lead):
+    """Short packets and lines in pairs, trio leading by lead, then by 9.
+
+    With a lead of 7 or 8 words the trio has delivered a whole short packet
+    and the next packet's sync when the others deliver the first packet's
+    sync, so its buffer holds two packet starts at the merge start. It
+    sends the second packet of each pair right after the first, which the
+    others send 9 words behind it, so the first packet closes while the
+    trio holds the second one's start. Every packet arrives.
+    """
+    packets = [Packet(dt=dt, wc=value, vc=2)
+               for dt, value in ((DT_FS, 30 + lead), (DT_LS, 1), (DT_LE, 1),
+                                 (DT_LS, 2), (DT_LE, 2), (DT_FE, 30 + lead))]
+    packets += [line_packet(DT_RAW12, c.pixels(DT_RAW12, 24), vc=vc)
+                for vc in (0, 1, 3)]
+    packets.append(Packet(dt=DT_FS, wc=31 + lead, vc=3))
+    for first, second in zip(packets[0::2], packets[1::2]):
+        skew = tuple(0 if u == trio else lead for u in range(3))
+        c.send(port, first, t, skew=skew)
+        t += len(first.trio_words()[trio])
+        skew = tuple(0 if u == trio else SKEW_LIMIT for u in range(3))
+        t = c.send(port, second, t, skew=skew) + 4
+    return t
+
+
+def held_two_starts(c, port, t, missing):
+    """A short packet without its sync on one trio, then a line it lags.
+
+    The missing trio sends a line start's words without the sync, and the
+    next line 5 words behind the other trios, which send it right after
+    the line start. When they hold the line start, the line's sync and two
+    more words while the missing trio holds none, the skew rule aborts the
+    line start. Each of them keeps its words from the line's sync on, so
+    that the line arrives whole, with the error of the lost packet.
+    """
+    start = Packet(dt=DT_LS, wc=3, vc=2)
+    c.send(port, start, t, unsynced=(missing,))
+    t += len(start.trio_words()[0])
+    skew = tuple(5 if u == missing else 0 for u in range(3))
+    line = line_packet(DT_RAW12, c.pixels(DT_RAW12, 40), vc=2)
+    t = c.send(port, line, t, skew=skew)
+    return c.line(port, DT_RAW12, 24, t + 20, vc=2)
 
 
 def lagging_slots(c, start, length, extra, rate=None):

@@ -243,10 +243,12 @@ def test_lost_flag_needs_queued_lines_read():
 @pytest.mark.parametrize("lag, aborted", [(8, False), (9, False),
                                           (10, True), (14, True)])
 def test_skew_limit(lag, aborted):
+    # Above the limit the late trio's 15 words are held alone after the
+    # abort, and reach the limit in their turn: a second abort.
     port = PortModel(0)
     packet = line_packet(DT_RAW8, list(range(48)))
     items = port.run(timeline(packet, skew=(0, lag, 0)))
-    assert port.read(REG_CNT_ABORT)[0] == int(aborted)
+    assert port.read(REG_CNT_ABORT)[0] == 2 * int(aborted)
     if aborted:
         assert items == [] and port.lost == [True] * 4
     else:
@@ -626,12 +628,16 @@ def test_words_after_the_end_without_a_good_copy_add_no_skew():
                                            (None, True)])
 def test_own_good_copy_ends_the_trio_before_the_vote(copy, aborted):
     # With no good copy of its own, trio 0 stores every word up to the
-    # vote, and ten of them are held while trio 2 is still empty.
+    # vote, and ten of them are held while trio 2 is still empty. In the
+    # aborted case trio 2 sends nothing, so that no word of it is left.
     port = PortModel(0)
     marker = Packet(dt=DT_FE, wc=6, vc=2)
     for index in ((0, 1) if copy is None else (copy,)):
         flipped(marker, index, 1, 0x04)
-    items = port.run(placed(marker, lagging(6, 6, pause=9)))
+    cycles = lagging(6, 6, pause=9)
+    if aborted:
+        cycles[2] = []
+    items = port.run(placed(marker, cycles))
     assert port.count["abort"] == int(aborted)
     assert kinds(items) == ([] if aborted else [("fe", 2, False)])
 
@@ -657,3 +663,32 @@ def test_sync_after_its_trio_ended_an_open_packet_waits():
     assert [item.pixels for item in items] == [pixels, pixels]
     assert not any(item.error for item in items)
     assert port.count["abort"] == 0
+
+
+@pytest.mark.parametrize("lead", [6, 7, 8, 9])
+def test_a_trio_a_whole_short_packet_ahead_holds_the_next_sync(lead):
+    # Trio 0 ends the frame start and starts the line before the others
+    # start the frame start: its next sync is no cut.
+    port = PortModel(0)
+    pixels = list(range(24))
+    skew = (0, lead, lead)
+    items = port.run(join(timeline(Packet(dt=DT_FS, wc=4, vc=1), 0, skew),
+                          timeline(line_packet(DT_RAW12, pixels, vc=1), 6,
+                                   skew)))
+    assert kinds(items) == [("fs", 1, False), ("line", 1, False)]
+    assert items[1].pixels == pixels and port.count["abort"] == 0
+
+
+def test_a_skew_abort_before_the_merge_keeps_the_latest_held_sync():
+    # Trio 2 misses the line start's sync and sends the line 5 words late.
+    # Trios 0 and 1 hold the line start, the line's sync and two more
+    # words while trio 2 holds none, so the line start is aborted, and
+    # they keep the line from its sync on.
+    port = PortModel(0)
+    pixels = list(range(40))
+    start = timeline(Packet(dt=DT_LS, wc=3, vc=2))
+    start[2] = [(cycle, 0, word) for cycle, _, word in start[2]]
+    items = port.run(join(start, timeline(line_packet(DT_RAW12, pixels, vc=2),
+                                          6, (0, 0, 5))))
+    assert port.count["abort"] == 1
+    assert kinds(items) == [("line", 2, True)] and items[0].pixels == pixels
