@@ -182,6 +182,15 @@ not. A trio that leads the others with held words and delivers nothing
 more until a sync word inside the merged header is handled the same way,
 so its next packet is lost as well.
 
+The trios can also fall a packet out of step, when one trio misses a
+packet's sync word, or delivers the words of a packet that the skew rule
+aborted before the merge only after that abort (possible with up to 9
+words of skew when a leading trio has no good header copy of its own,
+section 3.3). The next packet of the other trios is then merged with that
+trio's previous one, and each following packet is lost as a header error,
+up to and including the first of 10 or more words per trio, whose words
+then held alone on one trio end in a skew abort. Later packets arrive.
+
 An aborted line is closed at the stream with ``line_end`` and ``error`` set
 on its last beat (a beat with no pixels when none had been stored). An
 abort during a header sets the lost flag of every virtual channel, because

@@ -233,10 +233,7 @@ either domain alone never performs, replays or misreports an access:
   it.
 * An acknowledge with no request outstanding is ignored.
 
-A simpler scheme that resets both toggles to 0 was tried in unit
-simulation and failed: a short core reset could end before the ring side
-saw it and caused a double access, and a stale acknowledge completed later
-requests with a wrong status. Register accesses and the reset rules need
+Register accesses and the reset rules need
 ``clk`` at least four times faster than ``ring_clk``. At 1.1 GHz and
 200 MHz the ratio is 5.5.
 
