@@ -124,9 +124,18 @@ if {![info exists fix3_hold_margin]}  { set fix3_hold_margin 5 }
 set hold_cells [get_lib_cells */HB*]
 set_dont_use $hold_cells
 load_mode func
+# Inside an incremental global routing: in run deskew_top the first move
+# of the setup repair on this database crashed OpenROAD in the global
+# router's database callback (signal 11 in GlobalRouter::getPinGridPositions
+# from an UnbufferMove, and with buffer removal skipped in
+# GlobalRouter::addDirtyNet from a swapMaster), whose routes the database
+# had but the session had not loaded. route_fix_wires.tcl routes the
+# changed nets globally again.
+global_route -start_incremental
 repair_timing -setup -setup_margin $fix3_setup_margin -skip_last_gasp
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $fix3_hold_margin -setup_margin $fix3_setup_margin -max_buffer_percent 1
+global_route -end_incremental -congestion_report_file $out_dir/congestion_fix3_repair.rpt
 
 report_mode route_fix3 repaired
 set new_cells [expr {[llength [$block getInsts]] - [dict size $eco_before_insts]}]
