@@ -81,3 +81,12 @@ deskew_rebuild,csirx_top,global_route,flow,-87.8,-335.0,7.6,,,,727a2d6 (placemen
 deskew_rebuild,csirx_top,route,,,,,,0 violations after 8 iterations (13381 after the first); 2581 s,,727a2d6
 deskew_rebuild,csirx_top,route_eco,func sign-off mode,-28.3,,-19.5,,63 slew misses after (73 before; -78.0 ps and -20.8 ps before),,727a2d6
 deskew_rebuild,csirx_top,route_fix estimate,func,5.11,,10.03,,552 nets to reroute; 0 slew misses on estimates; 15 slew repeaters,,727a2d6
+deskew_top,csirx_port,signoff whole,func/shift all corners,15.0,,7.4,,SIGNOFF PASS 27 passed on the bench of 0e3ac19; coverage 98.0% lines 98.1% branches,,0e3ac19
+deskew_top,csirx_top,global_route,flow,-22.3,-477.7,6.0,2 gcells 1 over,,,0e3ac19
+deskew_top,csirx_top,route,,,,,,0 violations; 2596 s,,0e3ac19
+deskew_top,csirx_top,route_eco,func sign-off mode,-24.04,,-5.63,,165 slew misses after (184 before; -54.28 ps and -13.93 ps before),,0e3ac19
+deskew_top,csirx_top,route_fix extracted,func,-16.35,,-13.54,,11 slew misses; after the first round's routing,,0e3ac19
+deskew_top,csirx_top,route_fix3 extracted,func,-30.13,,9.10,,0 slew misses; after the second round's routing (two sessions on DRT-1231),,f219e0b
+deskew_top,csirx_top,final,func sign-off mode,4.8,0.0,9.1,,modes-top; flow mode +26.8 and +12.5,,f219e0b
+deskew_top,csirx_top,signoff whole,func/shift all corners,4.79,,9.10,,SIGNOFF FAIL drc: 2 M6.W.3 markers; IR 1.44% VDD 1.67% VSS; 227.47 mW,,f219e0b
+deskew_top,csirx_top,flat timing,func SS / FF,-3.7,-4.3,-48.1,,FAIL; clk 640.7 ps at SS; skew 81.6 ps,,f219e0b

@@ -13,147 +13,114 @@ one partition, `csirx_port`, placed six times, and a top level,
 
 ![csirx_top routed: M2 to M7 of the top's GDS](runs/csirx_top_routed.png)
 
-*The routed top, 874 x 196 um, from run `west_rows` (flow at 5ca1c29):
-M2 to M7 of its GDS, with the six `csirx_port` partitions in a row along
-the south edge, the crossbar in the north strip and rows in the west
-channel. The placed
-top and the placed partition of 134 x 132 um, from run `clean_rebuild`, are in
-`runs/csirx_top_placed.png` and `runs/csirx_port_placed.png`. The
-pictures are drawn by `make pictures` (scripts/layout_picture.py,
-scripts/routed_picture.py).*
+*The routed top, 874 x 196 um, from run `deskew_top` (RTL 727a2d6, flow
+f219e0b): M2 to M7 of its GDS, with the six `csirx_port` partitions in a
+row along the south edge, the crossbar in the north strip and rows in
+the west channel. The placed top and the placed partition of 134 x
+132 um, from the same build, are in `runs/csirx_top_placed.png` and
+`runs/csirx_port_placed.png`. The pictures are drawn by `make pictures`
+(scripts/layout_picture.py, scripts/routed_picture.py).*
 
 ## Status
 
-Cervantite-CSIRX is not signed off. The design is signed off only when
-one `make signoff` run from a clean checkout passes at every level, and
-no such run has yet gone to its end.
+Cervantite-CSIRX is not signed off. By the requirements the design is
+signed off when one `make signoff` run from a clean checkout gives
+`SIGNOFF PASS` at every level and the project's own checks pass. No such
+single run has been made, and the project's flat timing check fails
+(below).
 
-The deskew was repaired for four cases of legal trio input in which it
-lost or cut good packets (2e0e461, bench e6151f2, interface
-specification sections 3.3 and 3.4), and two registers were changed so
-that synthesis keeps one flop for each register of the RTL (3a06bda,
-727a2d6). Both levels were built again on this RTL in run
-`deskew_rebuild` (`runs/deskew_rebuild.rst`), with `make -k -j2 signoff
-SIGNOFF_FLAGS=--record` at 727a2d6, in a build folder that was empty
-when the run's first build began.
+Both levels stand on the RTL of 727a2d6, with the repaired deskew, in
+one build folder that was empty when run `deskew_rebuild` began:
 
-On this RTL the partition `csirx_port` is signed off: its whole
-`signoff` run ended `SIGNOFF PASS csirx_port: 27 passed` (setup
-+15.0 ps in `func` at SS, hold +7.4 ps at FF, IR drop 0.80% (VDD) and
-0.72% (VSS), 35.05 mW on the workload at TT, 22,167 cells; run
-`deskew_rebuild` at 727a2d6, section 5 of its record). Its views for the
-top, and its written SDC of each mode, were built from that database.
+- Partition `csirx_port`: built from synthesis to its views in run
+  `deskew_rebuild` (`runs/deskew_rebuild.rst`). Its whole `signoff` ran
+  again in run `deskew_top` on the bench of 0e3ac19:
+  `SIGNOFF PASS csirx_port: 27 passed` (setup +15.0 ps in `func` at SS,
+  hold +7.4 ps at FF, IR drop 0.80% (VDD) and 0.72% (VSS), 35.05 mW on
+  the workload at TT, 22,167 cells; `runs/deskew_top.rst` section 2).
+- Top `csirx_top`: redone in run `deskew_top` from its scan stage, on
+  the partition's final views, with `make -k gds-top` at 0e3ac19 and
+  the slew round's stages again at f219e0b, then `make signoff-top
+  checks views SIGNOFF_FLAGS=--record` (`runs/deskew_top.rst` sections 4
+  to 6). Its whole `signoff` ended `SIGNOFF FAIL csirx_top (not signed off): 28
+  passed; failed: drc`: two markers of rule M6.W.3 (an M6 vertical width
+  that is an even multiple of the minimum) at (397.28, 170.38) and
+  (397.92, 170.38), in 352 of the die's 1,760 windows that the deck
+  drew. Every other check passed, among them slack (setup +4.79 ps in
+  `func` at SS, hold +9.10 ps at FF), electrical, clocks and IR drop
+  (1.44% VDD, 1.67% VSS, the six partitions' power counted; 227.47 mW).
+  The own checks passed except flat timing (Open items). The views of
+  both levels were written from the routed databases.
 
-The top `csirx_top` has not been signed off on this RTL. In the same
-run it reached its first repair round on the new partition views
-(setup +5.11 ps and hold +10.03 ps in `func` on placement estimates,
-after -87.8 ps at global routing and -28.3 ps after the routed ECO); the
-session ended during that round's routing (section 6 of the run's
-record). Its global placement and placement had run on the views of an
-earlier partition build of the same run, which make kept; from 8e8a4d0
-every top stage after the floorplan follows the views.
+`make` kept every other stage, because their inputs' content had not
+changed; no stage of either level ran on inputs other than those of the
+commits named.
 
-Figures that name any other run come from runs on the RTL before the
-repair (frozen at 4eb3131). On that RTL the partition passed its whole
-`signoff` in runs `port_closure` (f2d04a0), `clean_rebuild` (5703b7c)
-and `make_signoff` (446dd6a, setup +6.0 ps, hold +2.1 ps). The top's
-last whole `signoff`, in run `west_rows` (flow at 5ca1c29), ended
-`SIGNOFF PASS csirx_top: 29 passed` with setup +8.6 ps, but it timed the
-partitions through views that were up to 31.3 ps optimistic for setup
-and 22.9 ps for hold at SS (`write_timing_model` left out the
-partition's 5% derates; `runs/views_ocv.rst`), so it does not count.
-The views carry the derates from c0b6074. The project's own flat timing
-across both netlists failed on that top (setup -11.1 ps, hold -8.9 ps
-at FF; see Open items).
-
-Earlier runs of the top, each with its record in `runs/`:
-
-- `clean_rebuild` (flow at bbe75ef): first repair round only; whole
-  `signoff` failed with setup -21.8 ps, hold -15.8 ps and 32 slew pins.
-- `top_fix2b` (c78e938): the second repair round, timed in the sign-off
-  modes; whole `signoff` open with setup -9.3 ps and 3 slew pins.
-- `clean_make` (9ef0bc0 and 17a5022): whole `signoff` met setup
-  (+0.009 ps) and hold (+5.6 ps), electrical open with 5 slew pins.
-- `west_rows` (5ca1c29): rows in the west channel and a third repair
-  round, the slew round; the pass above, with IR drop of 1.45% (VDD) and
-  1.75% (VSS) and the six partitions' 208.3 mW counted.
-- `make_signoff` (446dd6a): the top on the corrected views reached its
-  first repair round (setup +5.9 ps and hold +10.0 ps in `func` on
-  placement estimates), whose routing stopped on DRT-1231.
+Figures that name runs other than `deskew_rebuild` and `deskew_top` come
+from the RTL before the deskew repair (frozen at 4eb3131); their records
+are in `runs/`, and `runs/runs.csv` lists every run's figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition on the repaired RTL, extracted, `signoff`: setup +15.0 ps, hold +7.4 ps over `func` and `shift` at every corner (`deskew_rebuild`). Before the repair: +8.4 ps, +2.7 ps (`port_closure`), +5.6 ps, +2.8 ps (`clean_rebuild`), +6.0 ps, +2.1 ps (`make_signoff`). Top, before the repair, extracted, not signed off. Its whole `signoff` gave setup +8.6 ps in `func` at SS and hold +9.4 ps at FF in `west_rows`, on partition views up to 31.3 ps optimistic for setup (`views_ocv`), and setup +0.009 ps and hold +5.6 ps in `clean_make`. Flat across the hierarchy (`make check-flat-timing`): setup -11.1 ps at SS, hold -1.6 ps at SS and -8.9 ps at FF in `west_rows` (-45.9 ps, -10.2 ps at FF in `clean_make`) | `deskew_rebuild`, `port_closure`, `clean_rebuild`, `clean_make`, `west_rows`, `views_ocv`, `make_signoff` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, whole `signoff`: setup +15.0 ps, hold +7.4 ps over `func` and `shift` at every corner (`deskew_rebuild`, again in `deskew_top`). Top, extracted, whole `signoff` on the partition views with derated constraints: setup +4.79 ps in `func` at SS, hold +9.10 ps at FF (`deskew_top`; the run failed on drc). Flat across the hierarchy (`make check-flat-timing`): setup -3.7 ps at SS, hold -48.1 ps at FF (`deskew_top`) | `deskew_rebuild`, `deskew_top` |
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles is the largest the bench measured, also with three ports contending for one output. It is not the worst case: no bench run combines three ports presenting frame starts to one output at once with 8 words of skew at 7 words in 9 cycles and another virtual channel's data on that output, where the latency is higher and has not been measured | bench `test=latency`, `review_cases` |
 | Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `port_closure` |
-| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.9 to 239.8 ps at SS (mean 211.9, skew 53.9): its share missed by 9.8 ps (`deskew_rebuild`; 2.5 ps in `port_closure`, 1.9 ps in `clean_rebuild`). Flat across the routed hierarchy in `west_rows`: 484.9 to 652.4 ps at SS (latest `gen_output[3].u_skid.skid_beat[100]`), skew 100.3 ps: 590 ps missed by 62.4 ps, 100 ps by 0.3 ps (706.8 ps and 113.0 ps in `clean_make`). The top's own registers: 539.5 to 608.8 ps at SS. The tree stage put the partitions' `clk` pins within 14.9 ps of 380.4 ps at SS (placement estimates), over the top's 340 ps | `deskew_rebuild`, `port_closure`, `clean_rebuild`, `west_rows` |
+| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.9 to 239.8 ps at SS (skew 53.9): its share missed by 9.8 ps (`deskew_rebuild`). Flat across the routed hierarchy: 489.2 to 640.7 ps at SS (latest `gen_output[3].u_skid.skid_valid`), skew 81.6 ps: 590 ps missed by 50.7 ps (`deskew_top`) | `deskew_rebuild`, `deskew_top` |
 | Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_closure` |
 | Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
-| Static IR drop | 1% partition, 2% top | partition 0.80% (VDD) and 0.72% (VSS), fed over its pins (`deskew_rebuild`); top 1.45% (VDD) and 1.75% (VSS) in `west_rows`' whole `signoff`, with the partitions' power (1.35% and 1.62% in its first run without it), with the bump feed points of `signoff/csirx_top_bumps.toml` and two more M8 and M9 straps in each pitch (2.48% and 2.95% at 3d378fb without them) | `port_closure`, `west_rows` |
-| Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 16.7% of 27,101 logic instances; routed top: 0 unapproved, SLVT 12.5% of 27,034 (14.5% of 27,300 in `clean_make`) | `port_closure`, `west_rows` |
+| Static IR drop | 1% partition, 2% top | partition 0.80% (VDD) and 0.72% (VSS), fed over its pins (`deskew_rebuild`); top 1.44% (VDD) and 1.67% (VSS) with the partitions' power, from the bump feed points of `signoff/csirx_top_bumps.toml` (`deskew_top`) | `deskew_rebuild`, `deskew_top` |
+| Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 15.6% of 28,903 logic instances; routed top: 0 unapproved, SLVT 14.7% of 27,071 (`make checks`, `deskew_top`) | `deskew_top` |
 | Partition size | about 23,000 cells | 23,929 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,167, buffers and ties aside | `deskew_rebuild` |
-| Top size | about 10,000 cells | 17,083 after synthesis (crossbar marker slots) | synthesis at 4eb3131 |
-| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass at both levels (`make test-bench` at e6151f2, the partition's whole run in `deskew_rebuild`); partition coverage 96.8% of lines, 97.5% of branches; 4 mutants survive in each level's draw, traced in `runs/deskew_rebuild.rst`, `runs/port_closure.rst` and `runs/top_mutants.rst`. Two clean-up branches of the deskew lane (`keep_latest` and the second held sync pointer) are reached by no bench run | `deskew_rebuild`, `port_closure`, `top_closure` |
+| Top size | about 10,000 cells | 17,077 after synthesis (crossbar marker slots) | `deskew_top` |
+| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass at both levels in both whole `signoff` runs of `deskew_top` (bench of 0e3ac19); coverage 98.0% of lines and 98.1% of branches, every line and branch of the deskew lane reached; 4 mutants survive in each level's draw, traced in `runs/deskew_top.rst`, `runs/port_closure.rst` and `runs/top_mutants.rst` | `deskew_top`, `top_closure` |
 
 The SRAM has a typical timing view only, which the constraints derate by
 10%.
 
 ### Open items
 
-- The hand-off views of both levels (abstract LEF, Liberty at SS and FF
-  for the top and SS, TT and FF for the partition, with the derated
-  constraint arcs, and the written SDC of `func` and `shift`, each read
-  back by `scripts/check_sdc.tcl` in a plain `sta` session) are built by
-  `make signoff` (`make views`). The top's have only been written from
-  placed databases, not from a routed and extracted top. The written
-  SDC carries no `set_units`; its values are in ps and fF.
+- The top's whole `signoff` fails its drc check on two markers of rule
+  M6.W.3 at (397.28, 170.38) and (397.92, 170.38) in run `deskew_top`.
+  The shapes were not identified: a search of the final database's
+  signal wires and special wires for M6 boxes there found none, so they
+  may be vias' or the partitions' abstract shapes. The deck ran on a
+  random 352 of 1,760 windows, so other windows were not checked.
+- Flat timing across the hierarchy (`make check-flat-timing`, run
+  `deskew_top`) fails: setup -3.7 ps at SS in `func` (-4.3 ps in all;
+  the crossbar's `gen_stream[1].u_skid.marker_ready[2]` into `u_port1`'s
+  marker gate), hold -48.1 ps at FF on the ring host outputs
+  (`ring_rsp_rdata[3]`, [6], [7]) and the partitions' ring scan outputs
+  (`scan_out[14]`, [19]). Their output delays count from the mean ring
+  clock arrival, at a partition's register (360 ps at FF), while the
+  top's own response registers are clocked at 248 ps. `clk` insertion
+  reaches 640.7 ps at SS against 590 ps; skew is 81.6 ps.
+- The partition's own clock share of 230 ps is missed by 9.8 ps
+  (239.8 ps at SS, run `deskew_rebuild`), after three attempts at its
+  tree on the earlier RTL (2.5 ps then).
+- After a trio misses a packet's sync, or delivers the words of a packet
+  that the skew rule aborted before the merge only after that abort, the
+  trios stay a packet out of step: each later packet is lost as a header
+  error up to and including the first of 10 or more words per trio
+  (interface specification section 3.4). The second form is reachable
+  with legal input (9 words of skew, a leading trio without a good copy
+  of its own and with words after the end). Bench probes showed 5 and 8
+  packets lost that way (`runs/deskew_top.rst` section 3). The deskew
+  has no mend for it.
 - A trio that leads the others with held words and then delivers nothing
   until a sync word inside the merged header is treated as a stray word,
   so its next packet is lost as well (interface specification section
-  3.4). The deskew cannot tell that case from a stray word ahead of a
-  late packet.
-- A retry of the repair rounds' routing after a DRT-1231 stop, in the
-  same session, did not converge: in runs `clean_make` and `west_rows` it
-  stayed at 635 and 567 violations (metal spacing on M1 and M2), and in
-  run `views_ocv` it stopped again on another flop. From 8cd7dcb the stop
-  lists its instances in the round's access file and ends the session,
-  and the stage's recipe starts a new session that clears them (up to
-  four). In run `make_signoff` the first session stopped and listed the
-  flop as meant, but the next failed on the name, which the script had
-  unescaped; the mended script has not yet run. The flops on each
-  round's list in `flow/csirx_top/setup.tcl` (six on the first round's,
-  two on the second's) stay there.
-- The final stage's own figures are read in the flow's mode, without the
-  clock derate of the sign-off modes; the `modes-top` stage reads the final
-  top in the sign-off modes and gave `signoff`'s figures on the same
-  database (`runs/top_fix2b.rst`, `runs/west_rows.rst`).
-- The top is not yet signed off on partition views with the partition's
-  derates in their input constraints (c0b6074); its pass in run
-  `west_rows` was made on views with nominal constraints, up to 31.3 ps
-  optimistic for setup and 22.9 ps for hold at SS (`runs/views_ocv.rst`).
-  Run `make_signoff` took it on the corrected views to its first repair
-  round.
-- Flat timing across the hierarchy fails (run `west_rows`): setup
-  -11.1 ps at SS in `func` (177.9 ps in all; the crossbar's
-  `gen_stream[5].u_skid.marker_ready[1]` into `u_port5`'s marker queue),
-  hold -1.6 ps at SS (`scan_in[16]` into `u_port3`'s deskew) and -8.9 ps
-  at FF (trio inputs into `u_port4`'s deskew), `clk` insertion 652.4 ps
-  and skew 100.3 ps at SS. In run `clean_make`: -45.9 ps, -10.2 ps at
-  FF, 706.8 ps and 113.0 ps.
-- Insertion delay across the hierarchy: 590 ps is missed by 62.4 ps
-  (run `west_rows`); the partitions' `clk` pins stand near 380 ps at SS,
-  over the top's 340 ps. The partition's own share of 230 ps is missed by
-  2.5 ps after three attempts at its tree (1.9 ps in its clean rebuild).
+  3.4).
 - `make signoff` has not run from a clean checkout to its end in one go.
-  On the machine of run `deskew_rebuild` (15 cores, `AMD EPYC`) the
-  partition's stages took 43 min from synthesis to its views and
-  written SDCs, and its whole `signoff` about 10 min beside the top's
-  stages. The top's stages took 32 min from synthesis through global
-  routing; its later stages had not been timed on this RTL when the
-  run's record was written. On
-  earlier machines of the kind the top's stages took 2 h 56 min (run
-  `west_rows`, 12 threads) and its whole `signoff` about 54 min.
+  On this machine (15 cores, `AMD EPYC`) the partition's stages took
+  43 min and the top's 3 h 47 min from its scan stage to GDS on 12
+  threads, of which the four detailed routings took 2 h 45 min; the
+  top's whole `signoff` took about an hour on `-j 8`.
+- The written SDCs carry no `set_units`; their values are in ps and fF.
+- The final stage's own figures are read in the flow's mode, without the
+  clock derate of the sign-off modes; the `modes-top` stage reads the
+  final top in the sign-off modes (setup +4.8 ps, hold +9.1 ps in
+  `func`, run `deskew_top`).
 
 ### Noticed
 
@@ -164,19 +131,19 @@ The SRAM has a typical timing view only, which the constraints derate by
   off the lanes' clean-up logic made it pass again; why that logic
   decides it was not traced (`runs/deskew_rebuild.rst` section 4).
 
-- The repair's routing stopped twice on DRT-1231 (a pin without an
-  access point) on the scan pins of crossbar skid flops that the repair
-  had not touched; `pin_access` found an access point on every pin of
-  the database. All six flops that have stopped it so far (two more in
-  run `top_fix2`, on a `D` and an `SE` pin, each at the start of an
-  attempt's third iteration) are `SDFHx1_ASAP7_75t_L` in `MX`
-  orientation. The stage clears the known ones' nets up front and
-  retries up to three times; the cause in the router was not found
-  (`runs/clean_rebuild.rst` section 4, `runs/top_fix2.rst` section 3).
-  The second round's routing without the double-width rule (run
-  `top_fix2b`) met no DRT-1231. Runs `clean_make` and `west_rows` each
-  met one more, on an `SI` pin, in the first round's routing; their cell
-  and orientation were not checked.
+- The repair rounds' routing stops now and then on DRT-1231 (a pin
+  without an access point) on scan pins of crossbar skid flops that the
+  repair had not touched. The stop lists the flop in the round's access
+  file and a new session clears its nets; in run `deskew_top` that path
+  ran for the first time (`gen_stream[0].u_skid.head_beat[70]/SE`, second
+  round) and the second session routed to 0 violations. The cause in the
+  router was not found. The flops on each round's list in
+  `flow/csirx_top/setup.tcl`, from earlier layouts, stay there.
+- The slew round's setup repair crashed OpenROAD in the global router's
+  database callback on the second round's database (run `deskew_top`);
+  it now runs inside an incremental global routing (f219e0b). Why the
+  first two rounds, which repair the same way, did not crash was not
+  traced.
 - Until run `west_rows` the west channel beside `u_port0` held no rows,
   so repeaters meant for the 89 nets that cross it were legalised to
   either end of it (up to 53 um away), and stages of 135 to 166 um across
