@@ -139,12 +139,15 @@ its header.
 
 Words that follow the end of a packet on a trio before its next ``sync``
 are discarded. A trio knows where its packet ends from the first of its two
-header copies that is good (section 3.5) or, when neither is good, from the
-accepted header. Words after that end are never stored, so they never count
-toward the skew or the buffer limit of section 3.4. Until the header is
-decided, a trio without a good copy of its own stores every word. A packet
-without any good copy can therefore end as an abort instead of a header
-error, and both set the lost flag of every virtual channel.
+header copies that is good (section 3.5). When neither is good, it takes the
+length from the first good copy checked on another trio while both hold the
+packet, or else from the accepted header. Words after that end are never
+stored, so they never count toward the skew or the buffer limit of section
+3.4. Until a good copy of the packet has been checked on some trio, a trio
+without a good copy of its own stores every word, and its words after the
+end count toward the skew. A packet can then end as an abort (with no good
+copy at all, instead of a header error), and the trios can fall a packet
+out of step (section 3.4).
 
 3.4 Deskew and abort
 --------------------
@@ -167,29 +170,29 @@ aborted when:
 
 In the second case the packet is cut, and the sync word that aborts it is
 the first word of the next packet. A trio without a good header copy of its
-own knows its last word only once the header is decided. Until then only a
-word with ``sync`` among its first six words cuts the packet.
+own knows its last word only once a good copy has been checked on some
+trio (section 3.3). Until then only a word with ``sync`` among its first
+six words cuts the packet.
 
 After an abort every buffer discards the aborted packet's words, both those
 it holds and those its trio delivers up to its next word with ``sync``.
-Words of the next packet that a buffer already holds are kept. A trio whose
-words of a cut packet were all held before the merge started, and which
-delivers no word after that up to the sync word that cuts the packet, also
-discards its next packet up to its following word with ``sync``. When the
-next packet's sync reaches every trio without a word of the cut packet
-before any trio with one, that packet is lost with it; later packets are
-not. A trio that leads the others with held words and delivers nothing
-more until a sync word inside the merged header is handled the same way,
-so its next packet is lost as well.
+Words of the next packet that a buffer already holds are kept. When every
+trio has delivered a word of a cut packet, only that packet is lost. When a
+trio without a word of the cut packet receives the next packet's sync
+before a trio with one, the partition cannot tell that sync from the cut
+packet's own start. The next packet can then be lost, and the trios can
+fall a packet out of step.
 
-The trios can also fall a packet out of step, when one trio misses a
-packet's sync word, or delivers the words of a packet that the skew rule
-aborted before the merge only after that abort (possible with up to 9
-words of skew when a leading trio has no good header copy of its own,
-section 3.3). The next packet of the other trios is then merged with that
-trio's previous one, and each following packet is lost as a header error,
-up to and including the first of 10 or more words per trio, whose words
-then held alone on one trio end in a skew abort. Later packets arrive.
+The trios fall a packet out of step in that case, when one trio misses a
+packet's sync word, or when a trio delivers the words of a packet that the
+skew rule aborted before the merge only after that abort (possible with up
+to 9 words of skew when a leading trio without a good header copy of its
+own stores words after the end before a good copy has been checked on some
+trio, section 3.3). The next packet of the other trios is then merged with
+that trio's previous one, and each following packet is lost as a header
+error, up to and including the first of 10 or more words per trio, whose
+words then held alone on one trio end in a skew abort. Later packets
+arrive.
 
 An aborted line is closed at the stream with ``line_end`` and ``error`` set
 on its last beat (a beat with no pixels when none had been stored). An

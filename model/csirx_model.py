@@ -41,6 +41,10 @@ SYNC_WINDOW = 24
 # end until then would still be stored, so the model refuses them.
 LENGTH_DELAY = 2
 
+# A good copy checked on another trio that holds the same packet lends its
+# length this many cycles after the later of the check and the trio's sync.
+LEND_DELAY = 2
+
 # A route write lands in the core within this many cycles of its issue
 ROUTE_WRITE_WINDOW = 400
 ROUTE_WRITE_LEAD = 50
@@ -149,6 +153,63 @@ def stored(trio, length, cycle):
     """Words of a trio's packet held up to a cycle, none past its length."""
     count = sum(1 for when, _ in trio if when <= cycle)
     return count if length is None else min(count, length)
+
+
+def good_copy_cycle(trio):
+    """Cycle of the CRC word of the trio's first good copy, else None."""
+    data = [value for _, value in trio[:HEADER_WORDS]]
+    for index, copy in ((2, data[0:3]), (5, data[3:6])):
+        if len(copy) == 3 and header_crc(copy[0], copy[1]) == copy[2]:
+            return trio[index][0]
+    return None
+
+
+def trio_length(words, nexts, t):
+    """Length of trio t's packet and the first cycle it refuses words past it.
+
+    words holds the three trios' words of one packet and nexts their next
+    sync cycles (None where unknown). A trio's own good copy gives the
+    length from the start (cycle None). Without one, the first good copy
+    checked on another trio while both hold the packet lends it. Returns
+    (None, None) when neither is there.
+    """
+    own = own_length(words[t])
+    if own is not None:
+        return own, None
+    if not words[t]:
+        return None, None
+    sync = words[t][0][0]
+    lent = []
+    for u in range(3):
+        if u == t or not words[u] or own_length(words[u]) is None:
+            continue
+        match = max(good_copy_cycle(words[u]), sync) + 1
+        if nexts[u] is not None and match > nexts[u]:
+            continue
+        lent.append((match + LEND_DELAY - 1, own_length(words[u])))
+    if not lent:
+        return None, None
+    if len({length for _, length in lent}) > 1:
+        raise AmbiguousStimulus(
+            f"trio {t}: good copies of other trios give different lengths")
+    return min(lent)[1], min(lent)[0]
+
+
+def held(trio, length, known, cycle):
+    """Words of a trio's packet stored up to a cycle.
+
+    Words past the length are stored only before the cycle known from
+    which the trio refuses them.
+    """
+    return sum(1 for index, (when, _) in enumerate(trio)
+               if when <= cycle and (length is None or index < length or
+                                     (known is not None and when < known)))
+
+
+def whole_before(trio, length, known, cycle):
+    """Whether the trio has delivered its packet by a length it knows."""
+    return length is not None and len(trio) >= length and \
+        (known is None or known <= cycle)
 
 
 # ----------------------------------------------------------------------------
@@ -493,9 +554,9 @@ class PortModel:
                 for t in cut:
                     index[t] += 1
                 continue
-            dropped = self.packet(words, None, nexts, items, check_timing)
+            self.packet(words, None, nexts, items, check_timing)
             for t in range(3):
-                index[t] += 2 if t in dropped else 1
+                index[t] += 1
         return items
 
     def front_abort(self, packets, index, nexts, floor, check_timing):
@@ -513,25 +574,37 @@ class PortModel:
         """
         heads = [packets[t][index[t]] for t in range(3)]
         merge = max(head[0][0] for head in heads)
+        head_lengths = [trio_length(heads, nexts, t) for t in range(3)]
         early = [nexts[t] for t in range(3)
                  if nexts[t] is not None and nexts[t] <= merge
-                 and not (own_length(heads[t]) is not None
-                          and len(heads[t]) >= own_length(heads[t]))]
+                 and not whole_before(heads[t], *head_lengths[t], nexts[t])]
         end = min([merge] + early)
         start = min(head[0][0] for head in heads)
         if floor is not None:
             start = max(start, floor)
 
-        def held(t, when):
+        # Packets of the three trios pair up by their order after index.
+        def lengths(t, offset):
+            words = []
+            following = []
+            for u in range(3):
+                position = index[u] + offset
+                words.append(packets[u][position]
+                             if position < len(packets[u]) else [])
+                following.append(packets[u][position + 1][0][0]
+                                 if position + 1 < len(packets[u]) else None)
+            return trio_length(words, following, t)
+
+        def held_all(t, when):
             count = 0
-            for packet in packets[t][index[t]:]:
+            for offset, packet in enumerate(packets[t][index[t]:]):
                 if packet[0][0] > when:
                     break
-                count += stored(packet, own_length(packet), when)
+                count += held(packet, *lengths(t, offset), when)
             return count
 
         for when in range(start, end):
-            counts = [held(t, when) for t in range(3)]
+            counts = [held_all(t, when) for t in range(3)]
             if min(counts) == 0 and max(counts) > SKEW_LIMIT:
                 break
         else:
@@ -556,13 +629,13 @@ class PortModel:
         cut trios.
         """
         merge = max(trio[0][0] for trio in words)
-        lengths = [own_length(trio) for trio in words]
-        # A trio that has delivered the whole packet by its own good copy
+        known = [trio_length(words, nexts, t) for t in range(3)]
+        lengths = [length for length, _ in known]
+        # A trio that has delivered the whole packet by a length it knows
         # holds the next sync behind it: no cut.
         early = [t for t in range(3)
                  if nexts[t] is not None and nexts[t] <= merge
-                 and not (lengths[t] is not None
-                          and len(words[t]) >= lengths[t])]
+                 and not whole_before(words[t], *known[t], nexts[t])]
         if not early:
             return []
         cycle = min(nexts[t] for t in early)
@@ -578,8 +651,8 @@ class PortModel:
         # skew before the cut
         for when in sorted({c for trio in words for c, _ in trio
                             if c < cycle}):
-            held = [stored(words[t], lengths[t], when) for t in range(3)]
-            if max(held) - min(held) > SKEW_LIMIT:
+            counts = [held(words[t], *known[t], when) for t in range(3)]
+            if max(counts) - min(counts) > SKEW_LIMIT:
                 raise AmbiguousStimulus(
                     f"port {self.number}: skew at cycle {when} ahead of "
                     f"the cut at {cycle}")
@@ -591,7 +664,9 @@ class PortModel:
 
     def trio_cut(self, trio, own, total, header_cycle, cycle):
         """Whether a sync at a cycle comes before the trio's last word."""
-        length = own
+        length, known = own
+        if length is not None and known is not None and cycle < known:
+            length = None
         if length is None:
             if total is None:
                 length = HEADER_WORDS
@@ -608,14 +683,20 @@ class PortModel:
 
         nexts gives each trio's next sync when every trio started the
         packet. Otherwise following gives the first next sync, which closes
-        the packet if it is still open. Returns the trios whose next packet
-        is lost with this one.
+        the packet if it is still open.
         """
         first_cycle = min(w[0][0] for w in words if w)
         synced = nexts is not None
         if not synced:
             nexts = [None] * 3
-        own = [own_length(trio) for trio in words]
+        own = [trio_length(words, nexts, t) for t in range(3)]
+        lengths = [length for length, _ in own]
+        for t, (length, known) in enumerate(own):
+            if known is not None and any(
+                    when <= known for when, _ in words[t][length:]):
+                raise AmbiguousStimulus(
+                    f"port {self.number}: trio {t} words past the end "
+                    f"before its length is lent at cycle {known}")
         cycles = sorted({c for trio in words for c, _ in trio} |
                         {n for n in nexts if n is not None})
 
@@ -632,16 +713,17 @@ class PortModel:
                 cut = [t for t in arriving
                        if self.trio_cut(words[t], own[t], total,
                                         header_cycle, cycle)]
-                if not cut:
-                    # A trio past its own last word waits with the sync.
-                    continue
-                abort_cycle = cycle
-                merged_at_abort = min(
-                    stored(words[t], own[t] or total, cycle - 1)
-                    for t in range(3))
-                break
+                # A trio past its own last word waits with the sync.
+                if cut:
+                    abort_cycle = cycle
+                    merged_at_abort = min(
+                        stored(words[t], lengths[t] or total, cycle - 1)
+                        for t in range(3))
+                    break
 
-            delivered = [stored(words[t], own[t] or total, cycle)
+            delivered = [held(words[t], *own[t], cycle)
+                         if lengths[t] is not None
+                         else stored(words[t], total, cycle)
                          for t in range(3)]
             if header is None and min(delivered) >= HEADER_WORDS:
                 header_cycle = cycle
@@ -655,7 +737,7 @@ class PortModel:
                 data_id, vcx, wc = header
                 total = packet_words(data_id & 0x3F, wc)
                 for t in range(3):
-                    if own[t] is None and stored(
+                    if lengths[t] is None and stored(
                             words[t], None,
                             cycle + LENGTH_DELAY) > total:
                         raise AmbiguousStimulus(
@@ -688,7 +770,7 @@ class PortModel:
             self.bump("header_err")
             self.sticky |= STATUS_HEADER_ERR
             self.set_lost(range(4), header_cycle, check_timing)
-            return ()
+            return
 
         if abort_cycle is None:
             complete = total is not None and \
@@ -703,29 +785,15 @@ class PortModel:
                 if total is not None:
                     merged_at_abort = min(merged_at_abort, total)
 
-        # A trio whose words were all held before the merge started, and
-        # whose next sync cuts the packet, loses its next packet as well.
-        # That packet's start cannot be told from the cut packet's own.
-        dropped = ()
-        if cut:
-            merge = max(trio[0][0] for trio in words)
-            waited = tuple(t for t in cut if words[t][-1][0] < merge)
-            if waited and len(waited) != len(cut):
-                raise AmbiguousStimulus(
-                    f"port {self.number}: trios cut the packet at cycle "
-                    f"{abort_cycle} in different ways")
-            dropped = waited
-
         if abort_cycle is not None:
             self.bump("abort")
             self.sticky |= STATUS_ABORT
             if header is None:
                 self.set_lost(range(4), abort_cycle, check_timing)
-                return dropped
+                return
 
         self.decode(words, header, total, first_cycle, abort_cycle,
                     merged_at_abort, items)
-        return dropped
 
     def decode(self, words, header, total, first_cycle, abort_cycle,
                merged_at_abort, items):

@@ -1162,8 +1162,8 @@ def deskew_segments(c):
     c.finish()
     for port in range(5):
         model = c.top.ports[port]
-        assert model.count["abort"] == 1 and model.count["packets"] == 8
-        assert model.count["frames"] == 1 and model.count["lines"] == 3
+        assert model.count["abort"] == 2 and model.count["header_err"] == 6
+        assert model.count["frames"] == 0 and model.count["lines"] == 3
     assert c.top.ports[5].count["abort"] == 0
     assert c.top.ports[5].count["lines"] == 4
     deskew_counters(c)
@@ -1233,6 +1233,35 @@ def deskew_segments(c):
         assert model.count["abort"] == 1 and model.count["lines"] == 2
     deskew_counters(c)
 
+    # a cut while every trio holds words of the cut line
+    c.go()
+    for port, (early, count, ahead) in enumerate(
+            ((0, 2, False), (0, 2, True), (1, 2, False), (2, 1, True),
+             (1, 6, True), (2, 4, False))):
+        cut_on_every_trio(c, port, 10 + 3 * port, early, count, ahead)
+    c.finish()
+    for port in range(6):
+        model = c.top.ports[port]
+        assert model.count["abort"] == 1 and model.count["header_err"] == 0
+        assert model.count["packets"] == 4 and model.count["lines"] == 2
+        assert model.count["frames"] == 1
+        assert model.lost == [False, True, True, False]
+    deskew_counters(c)
+
+    # words after the end on a trio with a lent length
+    c.go()
+    for port, (bad, good) in enumerate(((1, 0), (1, 2), (0, 2), (2, 0),
+                                        (0, 1), (2, 1))):
+        lent_length(c, port, 10 + 3 * port, bad, good,
+                    GSYM6 if port % 2 else FULL)
+    c.finish()
+    for port in range(6):
+        model = c.top.ports[port]
+        assert model.count["abort"] == 0 and model.count["header_err"] == 0
+        assert model.count["packets"] == 7 and model.count["lines"] == 7
+        assert model.count["crc_err"] == 0 and not model.lost[2]
+    deskew_counters(c)
+
 
 DESKEW_COUNTERS = (REG_CNT_ABORT, REG_CNT_HEADER_ERR, REG_CNT_PACKETS,
                    REG_CNT_LINES, REG_CNT_FRAMES, REG_CNT_SHORT_DROP)
@@ -1265,9 +1294,11 @@ def cut_ahead(c, port, t, delay, trio):
     """A stray sync word on one trio, then packets that reach it late.
 
     The first packet after the stray word starts on the other trios
-    before this one, so it is lost with the stray one. Six short packets
-    and three lines follow with the same skew, and all but the first
-    arrive.
+    before this one, which cannot be told from the stray packet's own
+    start. The trio's sync then aborts the merged packet and the trios
+    fall a packet out of step. The other five short packets are lost as
+    header errors, the first line in a skew abort, and the two lines
+    after it arrive, as does an aligned line at the end.
     """
     stray = line_packet(DT_RAW12, c.pixels(DT_RAW12, 20), vc=0)
     c.send(port, stray, t, stop={u: int(u == trio) for u in range(3)})
@@ -1281,7 +1312,7 @@ def cut_ahead(c, port, t, delay, trio):
     for vc in (0, 2, 3):
         c.line(port, DT_RAW12, 60, t, vc=vc, skew=skew)
         t += 32
-    return t
+    return c.line(port, DT_RAW12, 60, t, vc=1)
 
 
 def leftover_words(c, port, t):
@@ -1396,6 +1427,49 @@ def held_two_starts(c, port, t, missing):
     line = line_packet(DT_RAW12, c.pixels(DT_RAW12, 40), vc=2)
     t = c.send(port, line, t, skew=skew)
     return c.line(port, DT_RAW12, 24, t + 20, vc=2)
+
+
+def cut_on_every_trio(c, port, t, early, count, ahead):
+    """A line cut on every trio, then a frame start, two lines and an end.
+
+    The early trio delivers count words of a 200-pixel RAW12 line and the
+    others its first two words 5 cycles later. The frame start's sync then
+    cuts the line on every trio, so only the line is lost. With ahead set,
+    the early trio stays 5 words ahead for the packets that follow.
+    """
+    cut = line_packet(DT_RAW12, c.pixels(DT_RAW12, 200), vc=1)
+    lag = tuple(0 if u == early else 5 for u in range(3))
+    c.send(port, cut, t, skew=lag,
+           stop={u: count if u == early else 2 for u in range(3)})
+    skew = lag if ahead else (0, 0, 0)
+    c.marker(port, DT_FS, 18, t + 10, vc=3, skew=skew)
+    c.line(port, DT_RAW12, 60, t + 19, vc=3, skew=skew)
+    c.line(port, DT_RAW12, 60, t + 44, vc=0, skew=skew)
+    return c.marker(port, DT_FE, 18, t + 69, vc=3, skew=skew)
+
+
+def lent_length(c, port, t, bad, good, rate=FULL):
+    """Six lines with two words after the end on a trio without a good copy.
+
+    Both copies of trio bad fail their PH CRC with a longer WC, and trio
+    good starts 3 words later with good copies. The third trio starts 9
+    words behind trio bad and pauses for a cycle as the first word after
+    the end arrives, so trio bad would lead by 10 if it stored that word.
+    It takes its length from trio good's copy A before then, and every
+    line arrives whole. An aligned line follows.
+    """
+    late = 3 - bad - good
+    for _ in range(6):
+        line = line_packet(DT_RAW12, c.pixels(DT_RAW12, 24), vc=2)
+        flip_copy(line, 2 * bad, 1, 0x40)
+        flip_copy(line, 2 * bad + 1, 1, 0x08)
+        grid = slots(t, 23, rate)
+        cycles = [None] * 3
+        cycles[bad] = grid[0:15]
+        cycles[good] = grid[3:16]
+        cycles[late] = grid[9:13] + grid[14:23]
+        t = c.send_at(port, line, cycles) + 10
+    return c.line(port, DT_RAW12, 42, t, vc=2, rate=rate)
 
 
 def lagging_slots(c, start, length, extra, rate=None):

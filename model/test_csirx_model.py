@@ -540,7 +540,11 @@ def test_cuts_at_different_cycles_are_refused():
 
 
 @pytest.mark.parametrize("delay", range(1, 6))
-def test_next_packet_ahead_of_the_cut_trio_is_lost_with_it(delay):
+def test_next_packet_ahead_of_the_cut_trio_puts_the_trios_out_of_step(delay):
+    # The frame start reaches trios 1 and 2 first, as if it were the stray
+    # packet's own start. Trio 0's sync aborts the merged packet and keeps
+    # the frame start, so every short packet after it is merged with the
+    # previous one's words, up to a skew abort on the first line.
     port = PortModel(0)
     skew = (delay, 0, 0)
     pixels = list(range(60))
@@ -551,15 +555,15 @@ def test_next_packet_ahead_of_the_cut_trio_is_lost_with_it(delay):
         timeline(Packet(dt=DT_LS, wc=1, vc=1), 35, skew),
         timeline(line_packet(DT_RAW12, pixels, vc=1), 47, skew),
         timeline(line_packet(DT_RAW12, pixels, vc=2), 79, skew)))
-    assert kinds(items) == [("fe", 1, True), ("line", 1, False),
-                            ("line", 2, True)]
-    assert port.count["abort"] == 1 and port.count["packets"] == 4
-    assert port.count["short_drop"] == 1
+    assert kinds(items) == [("line", 2, True)]
+    assert items[0].pixels == pixels
+    assert port.count["abort"] == 2 and port.count["header_err"] == 3
 
 
-def test_leading_trio_cut_in_the_header_loses_its_next_packet():
-    # Trio 0's words of the packet all came before the merge started, so
-    # its cut cannot be told from a stray word's.
+def test_leading_trio_cut_in_the_header_keeps_its_next_sync():
+    # Trio 0's sync cuts the first frame start and is kept as the second
+    # one's first word. The second is sent on trio 0 alone and is aborted
+    # by the line's sync.
     port = PortModel(0)
     first = Packet(dt=DT_FS, wc=1).trio_words()
     second = Packet(dt=DT_FS, wc=2).trio_words()[0]
@@ -571,7 +575,7 @@ def test_leading_trio_cut_in_the_header_loses_its_next_packet():
     items = port.run(join(trios, timeline(line_packet(DT_RAW8, pixels), 40)))
     assert kinds(items) == [("line", 0, True)]
     assert items[0].pixels == pixels
-    assert port.count["abort"] == 1 and port.count["packets"] == 1
+    assert port.count["abort"] == 2 and port.count["packets"] == 1
 
 
 def test_words_of_an_aborted_packet_add_no_skew_to_the_next():
@@ -627,12 +631,12 @@ def test_words_after_the_end_without_a_good_copy_add_no_skew():
 @pytest.mark.parametrize("copy, aborted", [(0, False), (1, False),
                                            (None, True)])
 def test_own_good_copy_ends_the_trio_before_the_vote(copy, aborted):
-    # With no good copy of its own, trio 0 stores every word up to the
-    # vote, and ten of them are held while trio 2 is still empty. In the
-    # aborted case trio 2 sends nothing, so that no word of it is left.
+    # With no good copy checked on trios 0 and 1, trio 0 stores every word,
+    # and ten of them are held while trio 2 is still empty. In the aborted
+    # case trio 2 sends nothing, so that no word of it is left.
     port = PortModel(0)
     marker = Packet(dt=DT_FE, wc=6, vc=2)
-    for index in ((0, 1) if copy is None else (copy,)):
+    for index in ((0, 1, 2, 3) if copy is None else (copy,)):
         flipped(marker, index, 1, 0x04)
     cycles = lagging(6, 6, pause=9)
     if aborted:
@@ -642,14 +646,27 @@ def test_own_good_copy_ends_the_trio_before_the_vote(copy, aborted):
     assert kinds(items) == ([] if aborted else [("fe", 2, False)])
 
 
-def test_words_past_the_end_near_the_vote_are_refused():
+def test_words_past_the_end_after_a_lent_length_are_refused():
+    # 10 words per trio. Trio 1's copy A is checked at cycle 6, so trio 0
+    # refuses its word after the end at cycle 10.
+    port = PortModel(0)
+    pixels = list(range(12))
+    line = line_packet(DT_RAW8, pixels)
+    flipped(line, 0, 1, 0x01)
+    flipped(line, 1, 1, 0x02)
+    cycles = [list(range(11)), list(range(4, 14)), list(range(4, 14))]
+    items = port.run(placed(line, cycles))
+    assert kinds(items) == [("line", 0, False)] and items[0].pixels == pixels
+
+
+def test_words_past_the_end_as_the_length_is_lent_are_refused():
+    # Trio 1's copy A is checked at cycle 8, and the length is lent from
+    # cycle 10, when trio 0's word after the end arrives.
     port = PortModel(0)
     line = line_packet(DT_RAW8, list(range(12)))
     flipped(line, 0, 1, 0x01)
     flipped(line, 1, 1, 0x02)
-    # 10 words per trio; trio 0's word after the end comes a cycle after
-    # the lagging trio's sixth word
-    cycles = [list(range(11)), list(range(4, 14)), list(range(4, 14))]
+    cycles = [list(range(11)), list(range(6, 16)), list(range(6, 16))]
     with pytest.raises(AmbiguousStimulus):
         port.run(placed(line, cycles))
 
@@ -692,3 +709,62 @@ def test_a_skew_abort_before_the_merge_keeps_the_latest_held_sync():
                                           6, (0, 0, 5))))
     assert port.count["abort"] == 1
     assert kinds(items) == [("line", 2, True)] and items[0].pixels == pixels
+
+
+@pytest.mark.parametrize("ahead", [False, True])
+@pytest.mark.parametrize("early", [0, 1, 2])
+@pytest.mark.parametrize("count", range(1, 7))
+def test_a_cut_on_every_trio_loses_only_the_cut_packet(count, early, ahead):
+    # The early trio delivers count words of the cut line and the others
+    # two, 5 cycles later. The frame start's sync cuts it on every trio.
+    port = PortModel(0)
+    lag = tuple(0 if t == early else 5 for t in range(3))
+    skew = lag if ahead else (0, 0, 0)
+    stop = {t: count if t == early else 2 for t in range(3)}
+    pixels = list(range(60))
+    items = port.run(join(
+        timeline(line_packet(DT_RAW12, list(range(200)), vc=1), 0, lag, stop),
+        timeline(Packet(dt=DT_FS, wc=18, vc=3), 10, skew),
+        timeline(line_packet(DT_RAW12, pixels, vc=3), 19, skew),
+        timeline(line_packet(DT_RAW12, pixels[::-1], vc=0), 44, skew),
+        timeline(Packet(dt=DT_FE, wc=18, vc=3), 69, skew)))
+    assert kinds(items) == [("fs", 3, False), ("line", 3, True),
+                            ("line", 0, True), ("fe", 3, False)]
+    assert items[0].frame == 18 and items[3].frame == 18
+    assert items[1].pixels == pixels and items[2].pixels == pixels[::-1]
+    assert port.count["abort"] == 1 and port.count["header_err"] == 0
+    assert port.count["packets"] == 4 and port.count["lines"] == 2
+    assert port.count["frames"] == 1
+    assert port.lost == [False, True, True, False]
+
+
+@pytest.mark.parametrize("bad, good", [(1, 0), (1, 2), (0, 2), (2, 0),
+                                       (0, 1), (2, 1)])
+def test_a_lent_length_keeps_words_after_the_end_out_of_the_skew(bad, good):
+    # Trio bad sends two words after the end with no good copy of its own.
+    # Trio good checks its copy A in cycle 5, and the late trio starts in
+    # cycle 9 and skips cycle 13, where trio bad's first extra word lands.
+    port = PortModel(0)
+    late = 3 - bad - good
+    parts = []
+    lines = []
+    for k in range(6):
+        pixels = [(37 * k + i) & 0xFFF for i in range(24)]
+        line = line_packet(DT_RAW12, pixels, vc=2)
+        flipped(line, 2 * bad, 1, 0x40)
+        flipped(line, 2 * bad + 1, 1, 0x08)
+        start = 40 * k
+        cycles = [None] * 3
+        cycles[bad] = list(range(start, start + 15))
+        cycles[good] = list(range(start + 3, start + 16))
+        cycles[late] = list(range(start + 9, start + 13)) + \
+            list(range(start + 14, start + 23))
+        parts.append(placed(line, cycles))
+        lines.append(pixels)
+    after = list(range(28))
+    parts.append(timeline(line_packet(DT_RAW12, after, vc=2), 240))
+    items = port.run(join(*parts))
+    assert kinds(items) == [("line", 2, False)] * 7
+    assert [item.pixels for item in items] == lines + [after]
+    assert port.count["abort"] == 0 and port.count["header_err"] == 0
+    assert port.count["crc_err"] == 0 and port.lost == [False] * 4

@@ -30,6 +30,11 @@ module csirx_deskew (
     wire [2:0]  held_over;
     wire [2:0]  overflow;
     wire [2:0]  cut;
+    wire [2:0]  copy_good;
+    wire [2:0]  copy_open;
+    wire [14:0] copy_count;
+    wire [47:0] copy_wc;
+    wire [2:0]  copy_short;
 
     // Packet state
     // While the sixth header word sits in the merge register the vote is
@@ -72,9 +77,13 @@ module csirx_deskew (
     wire front_abort = start_present & (skew | any_overflow) & ~flush;
 
     // Trio lanes
+    // Each lane sees the header copies of the other two, in trio order.
     genvar trio;
     generate
         for (trio = 0; trio < 3; trio = trio + 1) begin : g_lane
+            localparam NEXT = (trio + 1) % 3;
+            localparam LAST = (trio + 2) % 3;
+
             csirx_deskew_lane u_lane (
                 .clk           (clk),
                 .rst_n         (rst_n),
@@ -90,6 +99,11 @@ module csirx_deskew (
                 .front_abort   (front_abort),
                 .header_open   (payload_open),
                 .header_wc     (packet_wc),
+                .peer_good     ({copy_good[LAST], copy_good[NEXT]}),
+                .peer_open     ({copy_open[LAST], copy_open[NEXT]}),
+                .peer_count    ({copy_count[5*LAST +: 5], copy_count[5*NEXT +: 5]}),
+                .peer_wc       ({copy_wc[16*LAST +: 16], copy_wc[16*NEXT +: 16]}),
+                .peer_short    ({copy_short[LAST], copy_short[NEXT]}),
                 .head_present  (head_present[trio]),
                 .head_sync     (head_sync[trio]),
                 .head_data     (head_data[16*trio +: 16]),
@@ -97,7 +111,12 @@ module csirx_deskew (
                 .held_empty    (held_empty[trio]),
                 .held_over     (held_over[trio]),
                 .overflow      (overflow[trio]),
-                .cut           (cut[trio])
+                .cut           (cut[trio]),
+                .copy_good     (copy_good[trio]),
+                .copy_open     (copy_open[trio]),
+                .copy_count    (copy_count[5*trio +: 5]),
+                .copy_wc       (copy_wc[16*trio +: 16]),
+                .copy_short    (copy_short[trio])
             );
         end
     endgenerate

@@ -17,6 +17,11 @@ module csirx_deskew_lane (
     input  wire        front_abort,
     input  wire        header_open,
     input  wire [15:0] header_wc,
+    input  wire [1:0]  peer_good,
+    input  wire [1:0]  peer_open,
+    input  wire [9:0]  peer_count,
+    input  wire [31:0] peer_wc,
+    input  wire [1:0]  peer_short,
     output wire        head_present,
     output wire        head_sync,
     output wire [15:0] head_data,
@@ -24,7 +29,12 @@ module csirx_deskew_lane (
     output wire        held_empty,
     output wire        held_over,
     output wire        overflow,
-    output wire        cut
+    output wire        cut,
+    output wire        copy_good,
+    output wire        copy_open,
+    output wire [4:0]  copy_count,
+    output wire [15:0] copy_wc,
+    output wire        copy_short
 );
 
     reg  [15:0]      write_select;
@@ -32,7 +42,6 @@ module csirx_deskew_lane (
     reg  [4:0]       occupancy;
     reg  [4:0]       sync_count;
     reg              store_open;
-    reg              quiet;
     reg  [15:0]      oldest_select;
     reg  [15:0]      latest_select;
     reg  [4:0]       from_oldest;
@@ -47,37 +56,49 @@ module csirx_deskew_lane (
     reg  [15:0]      first_wc;
     reg              copy_a_good;
     reg              copy_b_good;
+    reg              lent_valid;
+    reg  [15:0]      lent_wc;
+    reg              lent_short;
+    reg              lent_reached;
     wire [16*17-1:0] entries;
 
     // Length of the lane's packet
-    // The length comes from a copy of the lane's own with a good PH CRC, or
-    // else from the accepted header a cycle after the vote has opened a long
-    // packet, and only while the lane still stores that packet. shared_open
-    // takes in the lane's own copies so that synthesis cannot merge the
-    // three lanes' registers, which the check against the RTL pairs by name.
+    // The length comes from a copy of the lane's own with a good PH CRC.
+    // Without one, it is lent by the first good copy checked on another
+    // lane while both store the same packet, which is when both hold the
+    // same number of syncs not yet merged. Failing that, it comes from the
+    // accepted header a cycle after the vote has opened a long packet, and
+    // only while the lane still stores that packet. shared_open takes in
+    // the lane's own copies so that synthesis cannot merge the three lanes'
+    // registers, which the check against the RTL pairs by name.
     wire header_done = (header_words == 3'd6);
     wire own_good    = copy_a_good | copy_b_good;
     wire own_short   = (first_id[5:4] == 2'b00);
     wire in_open     = (sync_count == 5'd0);
     wire shared      = ~own_good & shared_open & in_open;
-    wire known       = header_done & (own_good | shared);
+    wire lent        = ~own_good & lent_valid;
+    wire known       = header_done & (own_good | shared | lent);
     wire complete    = header_done & ((own_good & (own_short | length_reached)) |
+                                      (lent & (lent_short | lent_reached)) |
                                       (shared & shared_reached));
+
+    assign copy_good  = own_good;
+    assign copy_open  = store_open;
+    assign copy_count = sync_count;
+    assign copy_wc    = first_wc;
+    assign copy_short = own_short;
 
     // Word acceptance
     // A lane stores from a sync word up to the end of its share, so words
     // after the end never reach the buffer. A sync word before that end cuts
     // the packet: before the merge when the packet is the one buffered, or
-    // the open packet when no later sync word is buffered. A lane whose
-    // words of the open packet were all held before the merge started, and
-    // which has delivered nothing since, cannot tell its cut from the next
-    // packet's start on the other trios, so it drops that packet too.
+    // the open packet when no later sync word is buffered. The sync word
+    // that cuts is stored as the next packet's first word.
     wire accept    = store_open & ~complete;
     wire cut_armed = store_open & ~complete & (~header_done | known) &
                      (idle ? (sync_count == 5'd1) : in_open);
     assign cut     = in_valid & in_sync & cut_armed;
-    wire drop_new  = cut & ~idle & quiet;
-    wire candidate = in_valid & (in_sync | accept) & ~drop_new;
+    wire candidate = in_valid & (in_sync | accept);
     wire empty     = (occupancy == 5'd0);
     wire full      = occupancy[4];
 
@@ -208,17 +229,6 @@ module csirx_deskew_lane (
         end
     end
 
-    // Merge wait
-    always @(posedge clk) begin
-        if (!rst_n || flush) begin
-            quiet <= 1'b0;
-        end else if (merge_start) begin
-            quiet <= ~empty & ~store;
-        end else if (store) begin
-            quiet <= 1'b0;
-        end
-    end
-
     // Buffer storage
     // An entry is loaded whenever a word is stored, also when the word
     // bypasses the buffer. The write pointer does not move then, so the
@@ -272,6 +282,37 @@ module csirx_deskew_lane (
         end
     end
 
+    // Lent length
+    // A peer lends its copy while it stores the same packet as this lane.
+    // The first peer found is kept until the lane's next sync word.
+    wire        packet_start = store & in_sync;
+    wire [1:0]  peer_match;
+
+    assign peer_match[0] = peer_good[0] & peer_open[0] & (peer_count[4:0] == sync_count);
+    assign peer_match[1] = peer_good[1] & peer_open[1] & (peer_count[9:5] == sync_count);
+
+    wire        lend       = store_open & ~own_good & ~lent_valid & (|peer_match) & ~packet_start;
+    wire [15:0] lend_wc    = peer_match[0] ? peer_wc[15:0] : peer_wc[31:16];
+    wire        lend_short = peer_match[0] ? peer_short[0] : peer_short[1];
+    wire [15:0] lent_wc_next = lend ? lend_wc : lent_wc;
+
+    always @(posedge clk) begin
+        if (!rst_n || flush) begin
+            lent_valid <= 1'b0;
+        end else if (packet_start) begin
+            lent_valid <= 1'b0;
+        end else if (lend) begin
+            lent_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (lend) begin
+            lent_wc    <= lend_wc;
+            lent_short <= lend_short;
+        end
+    end
+
     // The compares are formed from registers and the late store only selects.
     wire        payload_store  = store & ~in_sync & header_done;
     wire        wc_small       = (first_wc <= 16'd4);
@@ -279,6 +320,8 @@ module csirx_deskew_lane (
     wire [17:0] shared_step    = payload_seen ? {1'b0, payload_bytes} + 18'd6 : 18'd4;
     wire        shared_now     = payload_seen & ({1'b0, payload_bytes} >= {2'b00, header_wc});
     wire        shared_stepped = (shared_step >= {2'b00, header_wc});
+    wire        lent_now       = payload_seen & ({1'b0, payload_bytes} >= {2'b00, lent_wc_next});
+    wire        lent_stepped   = (shared_step >= {2'b00, lent_wc_next});
 
     always @(posedge clk) begin
         if (!rst_n || flush) begin
@@ -288,6 +331,7 @@ module csirx_deskew_lane (
             length_reached <= 1'b0;
             shared_open    <= 1'b0;
             shared_reached <= 1'b0;
+            lent_reached   <= 1'b0;
         end else begin
             header_words   <= header_words_next;
             payload_seen   <= payload_seen_next;
@@ -304,8 +348,10 @@ module csirx_deskew_lane (
             end
             if (store && in_sync) begin
                 shared_reached <= 1'b0;
+                lent_reached   <= 1'b0;
             end else begin
                 shared_reached <= payload_store ? shared_stepped : shared_now;
+                lent_reached   <= payload_store ? lent_stepped : lent_now;
             end
         end
     end
