@@ -202,7 +202,10 @@ clustered by 12 within 20 um, on M4 to M6. The RTL's clock gates
 (``ICGx1``) are sized to ``ICGx4`` before the tree is built. The register
 tree is padded to the gated branches, and both changes together took the
 latest register from 278.5 to 247.0 ps at the tree stage, and to
-232.5 ps after routing (``runs/port_closure.rst``). The approved list bars SLVT
+232.5 ps after routing (``runs/port_closure.rst``). The tree builder
+overshoots that padding, so the first of the delay buffers on the
+register tree's root is removed after the tree is built
+(``register_delay_trim``). The approved list bars SLVT
 clock gates, not SLVT buffers, and the SLVT tree is about 30 ps shorter
 than an LVT one. The SRAMs' clock pins are taken off the net before the
 tree is built, because the tree builder would put them on a macro tree
@@ -215,7 +218,9 @@ drive it. That covers most of the SRAM's 50 ps hold requirement
 At the top, ``clk`` enters at the west edge, 64 to 68 um up, and its
 trunk (``flow/lib/trunk.tcl``) runs up the west channel into the north
 strip and east along it at 160 um: three ``BUFx24`` 150 um apart, on M6
-and M7 at twice the width and spacing, to the root of the tree that the
+and M7 at three times the width and twice the spacing (an even multiple
+of the minimum width breaks M6.W.3 on a segment shorter than 641 nm), to
+the root of the tree that the
 tree builder makes for the top's own registers. The partitions' clk pins
 are not sinks of that tree. A spine runs each way from the trunk's end at
 158 um, one ``BUFx24`` above each partition's clock pin driving the pin

@@ -86,6 +86,35 @@ if {[llength $partitions] != 6} { stop "[llength $partitions] csirx_port instanc
 # Constraints and parasitics
 # ============================================================================
 
+# The SPEF is read once, ahead of the SDC, as sign-off reads them: the
+# port delays count from the register nearest the ring clock's mean
+# arrival when the SDC is read, and without wires that was a partition
+# register that is among the latest once extracted (hold -48.1 ps at FF
+# on the ring outputs in run deskew_top, +40 ps and more against the
+# register chosen with wires). In that layout the output arrivals were the
+# same in both orders. A partition's SPEF read twice adds its networks
+# again. The top's comes first: OpenSTA joins a partition's network of a
+# port net to the top's network of that net only in this order.
+if {!$no_parasitics} {
+    if {[catch {read_spef $top_spef} message]} { stop "$top_spef: $message" }
+    foreach path $partitions {
+        if {[catch {read_spef -path $path $port_spef} message]} { stop "$port_spef at $path: $message" }
+    }
+    report_parasitic_annotation -report_unannotated > $report.annotation
+    set text [read [set file [open $report.annotation]]]
+    close $file
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+        stop "no unannotated count in $report.annotation"
+    }
+    if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        stop "no partially unannotated count in $report.annotation"
+    }
+    say "parasitics  $top_spef, $port_spef at [join $partitions {, }]"
+} else {
+    set unannotated -
+    set partial -
+}
+
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 # A name that matches nothing drops a constraint, so any warning ends the run.
@@ -118,31 +147,6 @@ set_timing_derate -late  1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# The SPEF is read once, after the SDC, because OpenSTA times a load set
-# after read_spef wrongly and adds a partition's networks again when its
-# SPEF is read twice. The top's comes first: OpenSTA joins a partition's
-# network of a port net to the top's network of that net only in this
-# order.
-if {!$no_parasitics} {
-    if {[catch {read_spef $top_spef} message]} { stop "$top_spef: $message" }
-    foreach path $partitions {
-        if {[catch {read_spef -path $path $port_spef} message]} { stop "$port_spef at $path: $message" }
-    }
-    report_parasitic_annotation -report_unannotated > $report.annotation
-    set text [read [set file [open $report.annotation]]]
-    close $file
-    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
-        stop "no unannotated count in $report.annotation"
-    }
-    if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-        stop "no partially unannotated count in $report.annotation"
-    }
-    say "parasitics  $top_spef, $port_spef at [join $partitions {, }]"
-} else {
-    set unannotated -
-    set partial -
-}
-
 # ============================================================================
 # Figures
 # ============================================================================
@@ -155,9 +159,12 @@ set hold_wns  [ps [sta::worst_slack_cmd min]]
 set hold_tns  [ps [sta::total_negative_slack_cmd min]]
 
 # Arrival of the rising edge of clk at every register and SRAM clock pin,
-# late and early. Skew is taken within one side, so that the derate
-# between early and late is not counted as skew. A pin that no rising
-# edge reaches is listed and fails the run.
+# late and early. Insertion delay and skew are judged on each pin's
+# midpoint between early and late, the convention of sign-off's clock
+# latency and of the partition's latency report, so that the derate
+# between early and late counts as neither. The latest late arrival is
+# listed as well. A pin that no rising edge reaches is listed and fails
+# the run.
 set sram_pins [lmap cell [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] {
     get_pins [get_full_name $cell]/clk
 }]
@@ -174,15 +181,17 @@ foreach pin [concat [all_registers -clock_pins -edge_triggered -clock [get_clock
     lappend sinks [list [get_full_name $pin] {*}$arrivals]
 }
 if {![llength $sinks]} { stop "no register clock pin on clk has a rising clock arrival" }
-set early [lsort -real -index 1 $sinks]
-set late  [lsort -real -index 2 $sinks]
-lassign [lindex $early 0]   early_pin latency_min
-lassign [lindex $late end]  late_pin - latency_max
-set skew_early [expr {[lindex $early end 1] - $latency_min}]
-set skew_late  [expr {$latency_max - [lindex $late 0 2]}]
-set skew [format %.1f [expr {max($skew_early, $skew_late)}]]
+set middle [lsort -real -index 3 [lmap sink $sinks {
+    lassign $sink pin early late
+    list $pin $early $late [expr {($early + $late) / 2.0}]
+}]]
+lassign [lindex $middle 0]   early_pin - - latency_min
+lassign [lindex $middle end] late_pin - - latency_max
+set skew [format %.1f [expr {$latency_max - $latency_min}]]
 set latency_min [format %.1f $latency_min]
 set latency_max [format %.1f $latency_max]
+set late [lindex [lsort -real -index 2 $sinks] end]
+set late_arrival_max [format %.1f [lindex $late 2]]
 report_clock_latency -clocks [get_clocks clk] -digits 1 > $report.latency
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report.paths
@@ -195,7 +204,8 @@ say [format "%-24s %12s" hold_wns_ps $hold_wns]
 say [format "%-24s %12s" hold_tns_ps $hold_tns]
 say [format "%-24s %12s   %s" clk_latency_min_ps $latency_min $early_pin]
 say [format "%-24s %12s   %s" clk_latency_max_ps $latency_max $late_pin]
-say [format "%-24s %12s   early %.1f, late %.1f" clk_skew_ps $skew $skew_early $skew_late]
+say [format "%-24s %12s" clk_skew_ps $skew]
+say [format "%-24s %12s   %s" clk_late_arrival_max_ps $late_arrival_max [lindex $late 0]]
 say [format "%-24s %12d   %d of them SRAM clock pins" clk_sinks [llength $sinks] [llength $sram_pins]]
 say [format "%-24s %12d   %s" clk_sinks_unclocked [llength $unclocked] [lrange $unclocked 0 2]]
 say [format "%-24s %12s" unannotated_drivers $unannotated]

@@ -20,6 +20,18 @@ set cts_args {
     -dont_use_dummy_load
 }
 
+# The tree builder pads the register tree with delay buffers to meet the
+# clock gates' branches, and overshoots. In run deskew_rebuild the latest
+# sinks were ungated registers and SRAMs at up to 239.8 ps at SS after
+# routing, behind five BUFx16f delay buffers on the register tree's root,
+# while every gated sink came earlier (from 185.9 ps). One of them is
+# removed (cts.tcl): on this RTL that took the tree stage's estimate from
+# 202.6 to 267.7 ps down to 202.4 to 259.5 ps at SS. With three removed,
+# the latest sinks were gated (259.9 ps) and the register tree the
+# earliest (174.0 ps). -delay_buffer_derate 0.75 gave the same tree as
+# none.
+set register_delay_trim 1
+
 # The RTL's clock gates (ICGx1) are sized up before the tree is built:
 # with x4 gates the branches behind them, to which the register tree is
 # padded, came out 15 ps shorter at the tree stage.

@@ -34,8 +34,10 @@ set cts_args {
 # Trunk from the clock pin at the southwest corner: up the west channel
 # into the north strip, then east above the skid regions to the tree's
 # root (flow/lib/trunk.tcl). The tree builder's own repair put five BUFx6f
-# and 240 ps on it. Its nets run at twice the width and spacing on M6 and
-# M7.
+# and 240 ps on it. Its nets run at three times the width and twice the
+# spacing on M6 and M7. At twice the width, a trunk segment shorter than
+# 641 nm on M6 broke M6.W.3 (a width that is an even multiple of the
+# minimum), in run deskew_top.
 #
 # The partitions' clk pins are left off the tree builder's tree: as its
 # sinks they were balanced through four levels and delay buffers to 440
@@ -62,6 +64,7 @@ set clock_trunk {
     y               160
     ndr             clock_trunk
     ndr_rule        {M6:M7 *2}
+    ndr_width       {M6:M7 *3}
     block_pin       clk
     spine_y         158
     spine_buffer    BUFx24_ASAP7_75t_SL
@@ -78,6 +81,7 @@ set clock_trunk {
         y           146
         ndr         clock_trunk
         ndr_rule    {M6:M7 *2}
+        ndr_width   {M6:M7 *3}
     }
 }
 

@@ -42,6 +42,44 @@ if {[info exists clock_gate_master]} {
 repair_clock_inverters
 clock_tree_synthesis {*}$cts_args
 
+# With register_delay_trim N, the first N buffers of the longest chain of
+# single-load buffers from the clk port are removed. That chain is the
+# register tree's root, which the tree builder pads with delay buffers to
+# meet the clock gates' branches, and it overshoots (clock.tcl).
+if {[info exists register_delay_trim] && $register_delay_trim > 0} {
+    set block_db [ord::get_db_block]
+    set port_net [[$block_db findBTerm clk] getNet]
+    set longest {}
+    foreach load [$port_net getITerms] {
+        if {[$load getIoType] ne "INPUT"} continue
+        set chain {}
+        set inst [$load getInst]
+        while {[[$inst getMaster] getType] eq "CORE" && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend chain $inst
+            set out [[$inst findITerm Y] getNet]
+            set loads [lmap term [$out getITerms] { if {[$term getIoType] eq "INPUT"} { set term } else continue }]
+            if {[llength $loads] != 1 || [llength [$out getBTerms]]} break
+            set inst [[lindex $loads 0] getInst]
+        }
+        if {[llength $chain] > [llength $longest]} { set longest $chain }
+    }
+    if {[llength $longest] < $register_delay_trim + 2} {
+        error "cts: the register tree's root chain has [llength $longest] buffers, too few to remove $register_delay_trim"
+    }
+    foreach inst [lrange $longest 0 [expr {$register_delay_trim - 1}]] {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach term [$output getITerms] {
+            if {[$term getInst] eq $inst} continue
+            $term disconnect
+            $term connect $input
+        }
+        puts "cts: removed [$inst getName] ([[$inst getMaster] getName]) from the register tree's root"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+}
+
 # Each SRAM then gets a buffer of its own at its clock pin, fed from the
 # register tree some levels above the nearest leaf. The SRAM is clocked
 # ahead of the registers that drive it, which covers most of its 50 ps

@@ -9,8 +9,9 @@
 # removed, and MASTER buffers are placed along an L from the port, up or
 # down to height y and then along it to the root, one every pitch um (the
 # first at the corner). The trunk's nets get the non-default rule NAME,
-# created with RULE as both width and spacing (create_ndr's form). With
-# other_trunk SPEC, another clock's trunk is built first.
+# created with RULE as spacing and as width (create_ndr's form), or with
+# ndr_width WIDTH as width. With other_trunk SPEC, another clock's trunk
+# is built first.
 #
 # With block_pin PIN, the hardened blocks' clock pins are left off the
 # tree builder's tree (detach_block_clocks) and get a branch of their own
@@ -107,7 +108,9 @@ proc build_clock_trunk {spec} {
     global_connect
     if {[info exists trunk(ndr)]} {
         if {[$block findNonDefaultRule $trunk(ndr)] eq "NULL"} {
-            create_ndr -name $trunk(ndr) -width $trunk(ndr_rule) -spacing $trunk(ndr_rule)
+            set width $trunk(ndr_rule)
+            if {[info exists trunk(ndr_width)]} { set width $trunk(ndr_width) }
+            create_ndr -name $trunk(ndr) -width $width -spacing $trunk(ndr_rule)
         }
         foreach trunk_net $nets { assign_ndr -ndr $trunk(ndr) -net [$trunk_net getName] }
     }
