@@ -25,6 +25,16 @@ if {[check_antennas]} {
     file delete -force $out_dir/route_drc.rpt
     detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 }
+if {[separate_abutting_cells $out_dir/route_drc.rpt]} {
+    check_placement -verbose
+    file copy -force $out_dir/route_drc.rpt $out_dir/route_drc_first.rpt
+    file delete -force $out_dir/route_drc.rpt
+    set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+    pin_access
+    if {![info exists global_route_options]} { set global_route_options {} }
+    global_route -congestion_iterations 100 {*}$global_route_options
+    detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
 check_route_report $out_dir/route_drc.rpt
 
 # ============================================================================
