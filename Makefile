@@ -163,7 +163,7 @@ $$($(1)_DIR)/final.stamp: $$($(1)_DIR)/$$($(1)_FINAL_INPUT).odb FORCE
 	@$$(STAMP) update $$@ $$< flow/lib/final.tcl flow/lib/report.tcl $(COMMON) $$($(1)_STAGE)
 $$($(1)_DIR)/final.odb: $$($(1)_DIR)/final.stamp
 	$$(call run-stage,final-$(2),$$($(1)_DIR)/logs/final.log,\
-	    $$($(1)_ENV) $(OPENROAD) flow/lib/final.tcl)
+	    $$($(1)_ENV) FINAL_INPUT=$$($(1)_FINAL_INPUT) $(OPENROAD) flow/lib/final.tcl)
 
 $$($(1)_DIR)/gds.stamp: $$($(1)_DIR)/final.odb $(5) FORCE
 	@$$(STAMP) update $$@ $$< $(5) flow/lib/gds.sh
@@ -212,9 +212,9 @@ gds-$(2):       $$($(1)_DIR)/final.gds
 endef
 
 # The database that the final stage reads: the partition's threshold-voltage
-# swaps, and at the top the slew round, after the second repair round,
-# timed in the sign-off modes, and the first with its added mesh straps
-# (its setup.tcl names the same input as final_input)
+# swaps and one repair round after them, and at the top the slew round,
+# after the second repair round, timed in the sign-off modes, and the first
+# with its added mesh straps
 # Threads of each block's OpenROAD stages, fixed so that a run repeats:
 # the partition's signed-off run was made on 8; the top's detailed routing
 # of the whole die is the longest stage of the flow, and it runs alone
@@ -225,7 +225,7 @@ csirx_top_THREADS  := 12
 # the top's 12
 csirx_top_FIX2_THREADS := 12
 
-csirx_port_FINAL_INPUT := routed_eco
+csirx_port_FINAL_INPUT := routed_fix
 csirx_top_FINAL_INPUT  := routed_fix3
 
 # The top's own clock trunk (the partition's clock tree does not read it)

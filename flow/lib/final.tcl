@@ -5,8 +5,13 @@
 
 source flow/lib/common.tcl
 
-# A block's setup.tcl may name the routed database to finish (final_input)
-if {![info exists final_input]} { set final_input routed_eco }
+# The routed database to finish: FINAL_INPUT from the Makefile, else the
+# block's final_input (setup.tcl), else the ECO stage's
+if {[info exists ::env(FINAL_INPUT)]} {
+    set final_input $::env(FINAL_INPUT)
+} elseif {![info exists final_input]} {
+    set final_input routed_eco
+}
 read_db $out_dir/$final_input.odb
 read_corner_libraries {SS FF}
 set ::clock_tree_built 1
