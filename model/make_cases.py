@@ -1262,6 +1262,23 @@ def deskew_segments(c):
         assert model.count["crc_err"] == 0 and not model.lost[2]
     deskew_counters(c)
 
+    # a lent length kept past the lenders' next header
+    c.go()
+    lags = ((0, 5, FULL, (60, 24), True, 4), (1, 3, GSYM6, (30, 60), False, 5),
+            (2, 7, FULL, (52, 8), False, 6), (0, 7, GSYM6, (28, 60), True, 4),
+            (1, 6, FULL, (36, 60), True, 5), (2, 4, GSYM6, (56, 24), True, 6))
+    for port, (trio, lag, rate, sizes, larger, pairs) in enumerate(lags):
+        lent_past_next_header(c, port, 10 + 3 * port, trio, lag, sizes,
+                              larger, pairs, rate)
+    c.finish()
+    for port, (_, _, _, _, _, pairs) in enumerate(lags):
+        model = c.top.ports[port]
+        assert model.count["abort"] == 0 and model.count["header_err"] == 0
+        assert model.count["packets"] == 2 * pairs + 1
+        assert model.count["lines"] == 2 * pairs + 1
+        assert model.count["crc_err"] == 0 and model.lost == [False] * 4
+    deskew_counters(c)
+
 
 DESKEW_COUNTERS = (REG_CNT_ABORT, REG_CNT_HEADER_ERR, REG_CNT_PACKETS,
                    REG_CNT_LINES, REG_CNT_FRAMES, REG_CNT_SHORT_DROP)
@@ -1470,6 +1487,37 @@ def lent_length(c, port, t, bad, good, rate=FULL):
         cycles[late] = grid[9:13] + grid[14:23]
         t = c.send_at(port, line, cycles) + 10
     return c.line(port, DT_RAW12, 42, t, vc=2, rate=rate)
+
+
+def lent_past_next_header(c, port, t, trio, lag, sizes, larger, pairs,
+                          rate=FULL):
+    """Line pairs back to back, with trio lag words behind the others.
+
+    Both copies of each pair's first line fail their PH CRC on trio, with
+    a larger WC or a smaller one. The other trios send the second line,
+    of another length, right after their last word of the first, so they
+    load its header while trio still sends the first line. Trio keeps the
+    length lent by the first line's copies up to its own next sync, and
+    every line arrives whole. An aligned line follows.
+    """
+    for _ in range(pairs):
+        first = line_packet(DT_RAW12, c.pixels(DT_RAW12, sizes[0]), vc=1)
+        flips = [1 << bit for bit in range(2, 7)
+                 if (first.wc >> bit) & 1 != larger]
+        for copy in (0, 1):
+            flip_copy(first, 2 * trio + copy, 1, flips[copy])
+        second = line_packet(DT_RAW12, c.pixels(DT_RAW12, sizes[1]), vc=1)
+
+        # one grid, trio lag words late
+        length = len(first.trio_words()[0])
+        total = length + len(second.trio_words()[0])
+        grid = slots(t, total + lag, rate)
+        offset = [lag if u == trio else 0 for u in range(3)]
+        c.send_at(port, first, [grid[o:o + length] for o in offset])
+        t = c.send_at(port, second,
+                      [grid[o + length:o + total] for o in offset]) + 10
+
+    return c.line(port, DT_RAW12, 42, t, vc=1, rate=rate)
 
 
 def lagging_slots(c, start, length, extra, rate=None):

@@ -768,3 +768,40 @@ def test_a_lent_length_keeps_words_after_the_end_out_of_the_skew(bad, good):
     assert [item.pixels for item in items] == lines + [after]
     assert port.count["abort"] == 0 and port.count["header_err"] == 0
     assert port.count["crc_err"] == 0 and port.lost == [False] * 4
+
+
+@pytest.mark.parametrize("trio, lag, sizes, mask", [
+    (0, 5, (60, 24), 0x04), (1, 3, (30, 60), 0x08), (2, 7, (52, 8), 0x04),
+    (0, 4, (28, 60), 0x10), (1, 6, (36, 60), 0x08), (2, 7, (56, 24), 0x20)])
+def test_a_lent_length_is_kept_past_the_next_header(trio, lag, sizes, mask):
+    # Both copies fail on trio, which sends each line lag words behind the
+    # others. They send the second line right after the first and load its
+    # header while trio still sends the first line.
+    port = PortModel(0)
+    parts = []
+    lines = []
+    start = 0
+    for k in range(4):
+        first = [(29 * k + i) & 0xFFF for i in range(sizes[0])]
+        second = [(53 * k + 3 * i) & 0xFFF for i in range(sizes[1])]
+        packets = [line_packet(DT_RAW12, first, vc=1),
+                   line_packet(DT_RAW12, second, vc=1)]
+        flipped(packets[0], 2 * trio, 1, mask)
+        flipped(packets[0], 2 * trio + 1, 1, mask << 1)
+        for packet in packets:
+            length = len(packet.trio_words()[0])
+            cycles = [list(range(start + lag * (u == trio),
+                                 start + lag * (u == trio) + length))
+                      for u in range(3)]
+            parts.append(placed(packet, cycles))
+            start += length
+        lines += [first, second]
+        start += lag + 10
+    after = list(range(28))
+    parts.append(timeline(line_packet(DT_RAW12, after, vc=1), start))
+    items = port.run(join(*parts))
+    assert kinds(items) == [("line", 1, False)] * 9
+    assert [item.pixels for item in items] == lines + [after]
+    assert port.count["abort"] == 0 and port.count["header_err"] == 0
+    assert port.count["packets"] == 9 and port.count["lines"] == 9
+    assert port.lost == [False] * 4
