@@ -448,8 +448,9 @@ changes, which a stamp of content hashes records for each stage.
 
 The stages are listed in the following table, with the times of runs
 ``port_closure`` and ``top_closure`` on 8 threads, while other runs
-shared the machine, and for ``fix2``, ``fixroute2`` and ``modes`` of run
-``top_fix2b``. The top's stages run on 12 threads since 5703b7c
+shared the machine, for ``fix2``, ``fixroute2`` and ``modes`` of run
+``top_fix2b``, and for the partition's ``fix`` and ``fixroute`` of run
+``deskew_lend``, the first in which the partition had a repair round. The top's stages run on 12 threads since 5703b7c
 (``csirx_top_THREADS`` in the ``Makefile``); the partition's stay on 8,
 the count of its signed-off run. The partition's views for the top are written from
 its final database, one corner a session.
@@ -467,13 +468,13 @@ cts        ``cts.tcl``               tree, SRAM taps, repair at SS and FF       
 grt        ``route.tcl``             global routing, repair, hold in every mode     579 s      2,372 s
 route      ``detail.tcl``            detailed routing, antennas, fill               5,004 s    6,393 s
 eco        ``route_eco.tcl``         threshold-voltage swaps for hold, setup, slew  302 s      1,256 s
-fix        ``route_fix.tcl``         top only: partition clock pins balanced,       --         789 s
-                                     leaf split, repeaters by distance, buffers
+fix        ``route_fix.tcl``         partition clock pins balanced (top), leaf      156 s      789 s
+                                     split, repeaters by distance, buffers
                                      and sizing, legalisation, changed nets'
-                                     wires taken off (time before the pin
-                                     balance and the repeaters)
-fixroute   ``route_fix_wires.tcl``   top only: routing, fill, mesh straps           --         4,254 s
-                                     (14 threads)
+                                     wires taken off (top's time before the
+                                     pin balance and the repeaters)
+fixroute   ``route_fix_wires.tcl``   routing, fill, mesh straps (top, 14            1,640 s    4,254 s
+                                     threads)
 extract    ``extract.tcl``           top only: extraction of the first round's      --         47 s
                                      routed database
 fix2       ``route_fix2.tcl``        top only: second repair round in the           --         651 s

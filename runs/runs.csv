@@ -90,3 +90,11 @@ deskew_top,csirx_top,route_fix3 extracted,func,-30.13,,9.10,,0 slew misses; afte
 deskew_top,csirx_top,final,func sign-off mode,4.8,0.0,9.1,,modes-top; flow mode +26.8 and +12.5,,f219e0b
 deskew_top,csirx_top,signoff whole,func/shift all corners,4.79,,9.10,,SIGNOFF FAIL drc: 2 M6.W.3 markers; IR 1.44% VDD 1.67% VSS; 227.47 mW,,f219e0b
 deskew_top,csirx_top,flat timing,func SS / FF,-3.7,-4.3,-48.1,,FAIL; clk 640.7 ps at SS; skew 81.6 ps,,f219e0b
+deskew_lend,csirx_port,cts,flow,13.6,0.0,7.0,,not routed,,a6dee8a
+deskew_lend,csirx_port,global_route,flow,-5.1,-6.9,10.0,,,,b968fad
+deskew_lend,csirx_port,routed eco,func,-10.05,,3.59,,0 violations (second routing pass),,b968fad
+deskew_lend,csirx_port,signoff whole,func/shift all corners,-10.1,,,,SIGNOFF FAIL slack (one endpoint); 26 passed,,b968fad
+deskew_lend,csirx_port,route_fix extracted,func,7.06,,10.12,,0 violations,,28c0791
+deskew_lend,csirx_port,final,flow,6.2,0.0,10.0,,,,28c0791
+deskew_lend,csirx_top,flat timing on deskew_top netlists,func SS / FF,-3.7,-4.3,4.5,,FAIL; clk 602.6 ps midpoint (640.7 late) at SS,,b5fc7aa
+deskew_lend,csirx_port,signoff whole,func/shift all corners,6.2,,10.0,,SIGNOFF PASS 27 passed (again on bench of 25fef6d); IR 0.80% VDD 0.74% VSS; 35.28 mW,,28c0791

@@ -16,8 +16,9 @@ one partition, `csirx_port`, placed six times, and a top level,
 *The routed top, 874 x 196 um, from run `deskew_top` (RTL 727a2d6, flow
 f219e0b): M2 to M7 of its GDS, with the six `csirx_port` partitions in a
 row along the south edge, the crossbar in the north strip and rows in
-the west channel. The placed top and the placed partition of 134 x
-132 um, from the same build, are in `runs/csirx_top_placed.png` and
+the west channel. The placed top of the same build is in
+`runs/csirx_top_placed.png`; the placed partition of 134 x 132 um, on
+the RTL of a6dee8a (run `deskew_lend`), is in
 `runs/csirx_port_placed.png`. The pictures are drawn by `make pictures`
 (scripts/layout_picture.py, scripts/routed_picture.py).*
 
@@ -26,96 +27,97 @@ the west channel. The placed top and the placed partition of 134 x
 Cervantite-CSIRX is not signed off. By the requirements the design is
 signed off when one `make signoff` run from a clean checkout gives
 `SIGNOFF PASS` at every level and the project's own checks pass. No such
-single run has been made, and the project's flat timing check fails
-(below).
+single run has been made, and the top has not been laid out on the
+current RTL.
 
-Both levels stand on the RTL of 727a2d6, with the repaired deskew, in
-one build folder that was empty when run `deskew_rebuild` began:
+The RTL of a6dee8a changed the deskew a second time (a cut sync word is
+always the next packet's first word; a trio without a good header copy
+takes its length from a good copy checked on another trio). In run
+`deskew_lend` (`runs/deskew_lend.rst`), in the build folder of the
+earlier runs:
 
-- Partition `csirx_port`: built from synthesis to its views in run
-  `deskew_rebuild` (`runs/deskew_rebuild.rst`). Its whole `signoff` ran
-  again in run `deskew_top` on the bench of 0e3ac19:
-  `SIGNOFF PASS csirx_port: 27 passed` (setup +15.0 ps in `func` at SS,
-  hold +7.4 ps at FF, IR drop 0.80% (VDD) and 0.72% (VSS), 35.05 mW on
-  the workload at TT, 22,167 cells; `runs/deskew_top.rst` section 2).
-- Top `csirx_top`: redone in run `deskew_top` from its scan stage, on
-  the partition's final views, with `make -k gds-top` at 0e3ac19 and
-  the slew round's stages again at f219e0b, then `make signoff-top
-  checks views SIGNOFF_FLAGS=--record` (`runs/deskew_top.rst` sections 4
-  to 6). Its whole `signoff` ended `SIGNOFF FAIL csirx_top (not signed off): 28
-  passed; failed: drc`: two markers of rule M6.W.3 (an M6 vertical width
-  that is an even multiple of the minimum) at (397.28, 170.38) and
-  (397.92, 170.38), in 352 of the die's 1,760 windows that the deck
-  drew. Every other check passed, among them slack (setup +4.79 ps in
-  `func` at SS, hold +9.10 ps at FF), electrical, clocks and IR drop
-  (1.44% VDD, 1.67% VSS, the six partitions' power counted; 227.47 mW).
-  The own checks passed except flat timing (Open items). The views of
-  both levels were written from the routed databases.
+- Partition `csirx_port`: rebuilt from synthesis to its views on that
+  RTL with the flow of 28c0791 (`make gds-port abstract-port sdc-port`).
+  Its whole `signoff` at 28c0791, and again on the bench of 25fef6d:
+  `SIGNOFF PASS csirx_port: 27
+  passed` (setup +6.2 ps, hold +10.0 ps, IR drop 0.80% (VDD) and 0.74%
+  (VSS), 35.28 mW on the workload at TT, 22,573 cells), and its own
+  checks passed (scan shift, four-state, cell audit, routed floorplan).
+- Top `csirx_top`: started again from synthesis on the new partition
+  views. It had reached its detailed routing when the session ended; its
+  later stages, its whole `signoff` and the project's own checks on it
+  were not run. The top's figures below are from run `deskew_top`, on
+  the RTL of 727a2d6 and the partition of that RTL, and stand for a
+  layout that no longer matches the RTL.
 
-`make` kept every other stage, because their inputs' content had not
-changed; no stage of either level ran on inputs other than those of the
-commits named.
-
-Figures that name runs other than `deskew_rebuild` and `deskew_top` come
-from the RTL before the deskew repair (frozen at 4eb3131); their records
-are in `runs/`, and `runs/runs.csv` lists every run's figures.
+Figures that name runs other than `deskew_lend`, `deskew_rebuild` and
+`deskew_top` come from the RTL before the deskew repairs (frozen at
+4eb3131); their records are in `runs/`, and `runs/runs.csv` lists every
+run's figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, whole `signoff`: setup +15.0 ps, hold +7.4 ps over `func` and `shift` at every corner (`deskew_rebuild`, again in `deskew_top`). Top, extracted, whole `signoff` on the partition views with derated constraints: setup +4.79 ps in `func` at SS, hold +9.10 ps at FF (`deskew_top`; the run failed on drc). Flat across the hierarchy (`make check-flat-timing`): setup -3.7 ps at SS, hold -48.1 ps at FF (`deskew_top`) | `deskew_rebuild`, `deskew_top` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, whole `signoff`: setup +6.2 ps, hold +10.0 ps over `func` and `shift` at every corner (`deskew_lend`). Top, on the earlier RTL, whole `signoff` on the partition views with derated constraints: setup +4.79 ps in `func` at SS, hold +9.10 ps at FF (`deskew_top`; the run failed on drc). Flat across that hierarchy (`make check-flat-timing` as at b5fc7aa, on the `deskew_top` databases): setup -3.7 ps at SS, hold +4.5 ps at FF (`deskew_lend` section 2) | `deskew_lend`, `deskew_top` |
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles is the largest the bench measured, also with three ports contending for one output. It is not the worst case: no bench run combines three ports presenting frame starts to one output at once with 8 words of skew at 7 words in 9 cycles and another virtual channel's data on that output, where the latency is higher and has not been measured | bench `test=latency`, `review_cases` |
-| Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `port_closure` |
-| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 185.9 to 239.8 ps at SS (skew 53.9): its share missed by 9.8 ps (`deskew_rebuild`). Flat across the routed hierarchy: 489.2 to 640.7 ps at SS (latest `gen_output[3].u_skid.skid_valid`), skew 81.6 ps: 590 ps missed by 50.7 ps (`deskew_top`) | `deskew_rebuild`, `deskew_top` |
+| Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `deskew_lend` |
+| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 189.0 to 243.5 ps at SS (mean 221.9, skew 54.6): its share missed by 13.5 ps (`deskew_lend`). Flat across the `deskew_top` hierarchy, on each register's midpoint between early and late: 524.1 to 602.6 ps at SS (latest `gen_output[3].u_skid.skid_valid`, late arrival 640.7 ps), skew 78.5 ps: 590 ps missed by 12.6 ps | `deskew_lend` |
 | Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_closure` |
 | Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
-| Static IR drop | 1% partition, 2% top | partition 0.80% (VDD) and 0.72% (VSS), fed over its pins (`deskew_rebuild`); top 1.44% (VDD) and 1.67% (VSS) with the partitions' power, from the bump feed points of `signoff/csirx_top_bumps.toml` (`deskew_top`) | `deskew_rebuild`, `deskew_top` |
-| Approved cells only, SLVT share | no removed cell, at most 28% | routed partition: 0 unapproved, SLVT 15.6% of 28,903 logic instances; routed top: 0 unapproved, SLVT 14.7% of 27,071 (`make checks`, `deskew_top`) | `deskew_top` |
-| Partition size | about 23,000 cells | 23,929 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,167, buffers and ties aside | `deskew_rebuild` |
+| Static IR drop | 1% partition, 2% top | partition 0.80% (VDD) and 0.74% (VSS), fed over its pins (`deskew_lend`); top 1.44% (VDD) and 1.67% (VSS) with the partitions' power, from the bump feed points of `signoff/csirx_top_bumps.toml` (`deskew_top`) | `deskew_lend`, `deskew_top` |
+| Approved cells only, SLVT share | no removed cell, at most 28% | routed top of `deskew_top`: 0 unapproved, SLVT 14.7% of 27,071; routed partition: 0 unapproved, SLVT 15.9% of 29,234 logic instances (`deskew_lend`) | `deskew_lend`, `deskew_top` |
+| Partition size | about 23,000 cells | 24,353 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,573, buffers and ties aside | `deskew_lend` |
 | Top size | about 10,000 cells | 17,077 after synthesis (crossbar marker slots) | `deskew_top` |
-| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | pass at both levels in both whole `signoff` runs of `deskew_top` (bench of 0e3ac19); coverage 98.0% of lines and 98.1% of branches, every line and branch of the deskew lane reached; 4 mutants survive in each level's draw, traced in `runs/deskew_top.rst`, `runs/port_closure.rst` and `runs/top_mutants.rst` | `deskew_top`, `top_closure` |
+| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | partition whole `signoff` of `deskew_lend`: bench pass, coverage 98.0% of lines and 98.2% of branches, mutants 28 of 30 and 16 of 20 caught; six survivors traced in `runs/deskew_lend.rst` section 6; survivor 107 (the lent word count loaded without a lend, in lane 1) survives the segment written for it, not traced. Top: pass in run `deskew_top`, on the earlier RTL (`runs/top_mutants.rst`) | `deskew_lend`, `top_closure` |
 
 The SRAM has a typical timing view only, which the constraints derate by
 10%.
 
 ### Open items
 
-- The top's whole `signoff` fails its drc check on two markers of rule
-  M6.W.3 at (397.28, 170.38) and (397.92, 170.38) in run `deskew_top`.
-  The shapes were not identified: a search of the final database's
-  signal wires and special wires for M6 boxes there found none, so they
-  may be vias' or the partitions' abstract shapes. The deck ran on a
-  random 352 of 1,760 windows, so other windows were not checked.
-- Flat timing across the hierarchy (`make check-flat-timing`, run
-  `deskew_top`) fails: setup -3.7 ps at SS in `func` (-4.3 ps in all;
-  the crossbar's `gen_stream[1].u_skid.marker_ready[2]` into `u_port1`'s
-  marker gate), hold -48.1 ps at FF on the ring host outputs
-  (`ring_rsp_rdata[3]`, [6], [7]) and the partitions' ring scan outputs
-  (`scan_out[14]`, [19]). Their output delays count from the mean ring
-  clock arrival, at a partition's register (360 ps at FF), while the
-  top's own response registers are clocked at 248 ps. `clk` insertion
-  reaches 640.7 ps at SS against 590 ps; skew is 81.6 ps.
-- The partition's own clock share of 230 ps is missed by 9.8 ps
-  (239.8 ps at SS, run `deskew_rebuild`), after three attempts at its
-  tree on the earlier RTL (2.5 ps then).
-- After a trio misses a packet's sync, or delivers the words of a packet
-  that the skew rule aborted before the merge only after that abort, the
-  trios stay a packet out of step: each later packet is lost as a header
-  error up to and including the first of 10 or more words per trio
-  (interface specification section 3.4). The second form is reachable
-  with legal input (9 words of skew, a leading trio without a good copy
-  of its own and with words after the end). Bench probes showed 5 and 8
-  packets lost that way (`runs/deskew_top.rst` section 3). The deskew
-  has no mend for it.
-- A trio that leads the others with held words and then delivers nothing
-  until a sync word inside the merged header is treated as a stray word,
-  so its next packet is lost as well (interface specification section
-  3.4).
+- The top has not been laid out, signed off or checked on the RTL of
+  a6dee8a and the partition of run `deskew_lend` (Status).
+- The top's whole `signoff` of run `deskew_top` failed drc on two
+  markers of rule M6.W.3 at (397.28, 170.38) and (397.92, 170.38): a
+  576 nm M6 segment of the clock trunk, whose rule was twice the minimum
+  width. The rule is now three times the minimum width (b5fc7aa); no top
+  has been routed with it. The deck ran on a random 352 of 1,760
+  windows, so other windows were not checked.
+- Flat timing across the `deskew_top` hierarchy, measured again with
+  the script of b5fc7aa (the SPEF read before the SDC, insertion on each
+  register's midpoint), fails: setup -3.7 ps at SS in `func` (-4.3 ps in
+  all; the crossbar's `gen_stream[1].u_skid.marker_ready[2]` into
+  `u_port1`'s marker gate, +12.2 ps in the top's `signoff` on the
+  views), and `clk` insertion 602.6 ps at SS against 590 ps. Hold at FF
+  passes (+4.5 ps). The ring outputs' -48.1 ps of run `deskew_top` came
+  from the script, which read the SDC before the SPEF (`runs/deskew_lend.rst`
+  section 2).
+- The partition's own clock share of 230 ps is missed by 13.5 ps
+  (243.5 ps at SS, run `deskew_lend`), after four attempts: three on the
+  earlier RTL (232.5 ps at best) and the removal of one delay buffer on
+  the register tree's root in this run. The latest sinks are registers
+  behind the deepest clock gates' branches (`runs/deskew_lend.rst`
+  section 4).
+- The trios fall a packet out of step after a trio misses a packet's
+  sync, after a cut packet whose next sync reaches a trio without a word
+  of it before a trio with one, and after a trio delivers the words of a
+  packet that the skew rule aborted before the merge only after that
+  abort. Each later packet is then lost as a header error up to and
+  including the first of 10 or more words per trio (interface
+  specification section 3.4). The third form is reachable with legal
+  input (9 words of skew, a leading trio without a good copy of its own
+  that stores words after the end before a good copy has been checked on
+  any trio). The partition cannot tell the second form from an ordinary
+  cut, and the deskew has no mend for any of them. Bench segment
+  `cut_ahead` of `trio_stop` shows the second form (6 header errors and 2
+  aborts a port); probes of the third showed 5 and 8 packets lost
+  (`runs/deskew_top.rst` section 3).
 - `make signoff` has not run from a clean checkout to its end in one go.
   On this machine (15 cores, `AMD EPYC`) the partition's stages took
-  43 min and the top's 3 h 47 min from its scan stage to GDS on 12
-  threads, of which the four detailed routings took 2 h 45 min; the
-  top's whole `signoff` took about an hour on `-j 8`.
+  2 h 0 min in run `deskew_lend`, of which 68 min were its detailed
+  routing in two passes and 27 min the repair round's routing; the top
+  took 3 h 47 min from its scan stage to GDS on 12 threads in run
+  `deskew_top`, and its whole `signoff` about an hour on `-j 8`.
 - The written SDCs carry no `set_units`; their values are in ps and fF.
 - The final stage's own figures are read in the flow's mode, without the
   clock derate of the sign-off modes; the `modes-top` stage reads the
@@ -124,6 +126,10 @@ The SRAM has a typical timing view only, which the constraints derate by
 
 ### Noticed
 
+- `make` did not write `placed.def` again from a newer `placed.odb` for
+  `make runs/csirx_port_placed.png`, and drew the picture from the old
+  DEF; the DEF was written by hand in run `deskew_lend` before the
+  picture was drawn. The cause in the Makefile was not traced.
 - The partition's sign-off `rtl` check pairs the netlist's registers
   with the RTL's. Two RTL registers of one signal that synthesis merges
   into one flop passed it before the deskew repair, and failed it after
