@@ -202,16 +202,17 @@ section 5 (28c0791), beside the partition's sign-off::
 
 At the tree stage the partitions' clock pins averaged 361.8 ps at SS,
 and the top's registers were padded to 575.3 ps (target 583.7 ps, the
-pins' mean and the partition's 221.9 ps). The detailed routing was
-running when this record was written and was stopped with the session;
-its first iterations read 13,278 and 2,806 violations. No later stage,
+pins' mean and the partition's 221.9 ps). The detailed routing
+(``route-top``, 2,811 s) ended at 0 violations, its first iterations at
+13,278 and 2,806. The routed ECO stage was running when the session
+ended. No later stage,
 no whole ``signoff`` and none of the project's checks of the top were
 run on this RTL.
 
 8. Not run
 ==========
 
-- The top's layout past its detailed routing, its views, its whole
+- The top's layout from its routed ECO stage on, its views, its whole
   ``signoff``, ``make checks`` and ``check-flat-timing`` on the new
   netlists. The flat figures of section 2 are of the ``deskew_top``
   databases, whose partition has the earlier RTL.

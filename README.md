@@ -44,7 +44,7 @@ earlier runs:
   (VSS), 35.28 mW on the workload at TT, 22,573 cells), and its own
   checks passed (scan shift, four-state, cell audit, routed floorplan).
 - Top `csirx_top`: started again from synthesis on the new partition
-  views. It had reached its detailed routing when the session ended; its
+  views. Its detailed routing ended at 0 violations and its routed ECO stage was running when the session ended; its
   later stages, its whole `signoff` and the project's own checks on it
   were not run. The top's figures below are from run `deskew_top`, on
   the RTL of 727a2d6 and the partition of that RTL, and stand for a
