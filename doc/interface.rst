@@ -177,22 +177,23 @@ six words cuts the packet.
 After an abort every buffer discards the aborted packet's words, both those
 it holds and those its trio delivers up to its next word with ``sync``.
 Words of the next packet that a buffer already holds are kept. When every
-trio has delivered a word of a cut packet, only that packet is lost. When a
-trio without a word of the cut packet receives the next packet's sync
-before a trio with one, the partition cannot tell that sync from the cut
-packet's own start. The next packet can then be lost, and the trios can
-fall a packet out of step.
+trio has delivered a word of a cut packet before the sync word that cuts
+it, only that packet is lost. When a trio delivers its first word of the
+cut packet no earlier than that sync word, or a trio without a word of the
+cut packet receives the next packet's sync before a trio with one, the
+partition cannot tell the one packet's sync from the other's. The next
+packet can then be lost, and the trios can fall a packet out of step.
 
-The trios fall a packet out of step in that case, when one trio misses a
+The trios fall a packet out of step in those cases, when one trio misses a
 packet's sync word, or when a trio delivers the words of a packet that the
 skew rule aborted before the merge only after that abort (possible with up
 to 9 words of skew when a leading trio without a good header copy of its
 own stores words after the end before a good copy has been checked on some
 trio, section 3.3). The next packet of the other trios is then merged with
 that trio's previous one, and each following packet is lost as a header
-error, up to and including the first of 10 or more words per trio, whose
-words then held alone on one trio end in a skew abort. Later packets
-arrive.
+error, up to and including the first packet of which every trio stores 10
+or more words (section 3.3), whose words then held alone on one trio end
+in a skew abort. Later packets arrive.
 
 An aborted line is closed at the stream with ``line_end`` and ``error`` set
 on its last beat (a beat with no pixels when none had been stored). An

@@ -100,15 +100,18 @@ The SRAM has a typical timing view only, which the constraints derate by
   section 4).
 - The trios fall a packet out of step after a trio misses a packet's
   sync, after a cut packet whose next sync reaches a trio without a word
-  of it before a trio with one, and after a trio delivers the words of a
-  packet that the skew rule aborted before the merge only after that
-  abort. Each later packet is then lost as a header error up to and
-  including the first of 10 or more words per trio (interface
-  specification section 3.4). The third form is reachable with legal
-  input (9 words of skew, a leading trio without a good copy of its own
-  that stores words after the end before a good copy has been checked on
-  any trio). The partition cannot tell the second form from an ordinary
-  cut, and the deskew has no mend for any of them. Bench segment
+  of it before a trio with one, after a cut whose lagging trio delivers
+  its first word of the cut packet no earlier than the sync word that
+  cuts it, and after a trio delivers the words of a packet that the skew
+  rule aborted before the merge only after that abort. Each later packet
+  is then lost as a header error up to and including the first packet of
+  which every trio stores 10 or more words (interface specification
+  sections 3.3 and 3.4). The last form is reachable with legal input (9
+  words of skew, a leading trio without a good copy of its own that
+  stores words after the end before a good copy has been checked on any
+  trio). The partition cannot tell the second and third forms from an
+  ordinary cut, since a late sync word can be the next packet's start
+  word for word, and the deskew has no mend for any of them. Bench segment
   `cut_ahead` of `trio_stop` shows the second form (6 header errors and 2
   aborts a port); probes of the third showed 5 and 8 packets lost
   (`runs/deskew_top.rst` section 3).
