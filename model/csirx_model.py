@@ -623,10 +623,12 @@ class PortModel:
     def cut_before_merge(self, words, nexts, check_timing):
         """Trios whose packet is cut before the merge starts.
 
-        The merge starts once every trio holds a sync word. A sync that
-        cuts a trio's packet before then aborts it once, drops its words on
-        that trio and leaves the other trios' words in place. Returns the
-        cut trios.
+        The merge starts once every trio holds a sync word. The first sync
+        that cuts the packet before then aborts it once. Every trio that
+        has delivered a word of it drops those words and the ones it
+        delivers up to its next sync, which starts the next packet on that
+        trio. The other trios' words belong to the next packet and are
+        kept. Returns the cut trios.
         """
         merge = max(trio[0][0] for trio in words)
         known = [trio_length(words, nexts, t) for t in range(3)]
@@ -641,9 +643,13 @@ class PortModel:
         cycle = min(nexts[t] for t in early)
         cut = [t for t in early
                if len(words[t]) < (lengths[t] or HEADER_WORDS)]
-        if cut != early or any(nexts[t] != cycle for t in early):
-            # The merge would take a trio's stale words, or the cuts come
-            # apart, and the order of the packets is then not fixed.
+        holders = [t for t in range(3) if words[t][0][0] < cycle]
+        if cut != early or holders != early:
+            # Each trio with words of the packet must receive its next sync
+            # by the cycle the merge would start, and each other trio only
+            # one sync by then. Else a trio without a word of the packet
+            # can receive the next sync before a trio with one, and the
+            # order of the packets is not fixed.
             raise AmbiguousStimulus(
                 f"port {self.number}: trio packets out of step at cycle "
                 f"{cycle} before the merge at {merge}")

@@ -1279,6 +1279,20 @@ def deskew_segments(c):
         assert model.count["crc_err"] == 0 and model.lost == [False] * 4
     deskew_counters(c)
 
+    # a cut on one of two trios that hold words of the cut line
+    c.go()
+    for port, (pair, cutter, late) in enumerate(
+            (((0, 1), 1, 11), ((0, 1), 0, 13), ((1, 2), 1, 6),
+             ((1, 2), 2, 11), ((0, 2), 0, 13), ((0, 2), 2, 6))):
+        cut_by_one_of_two_trios(c, port, 10 + 3 * port, pair, cutter, late)
+    c.finish()
+    for port in range(6):
+        model = c.top.ports[port]
+        assert model.count["abort"] == 1 and model.count["header_err"] == 0
+        assert model.count["packets"] == 3 and model.count["lines"] == 3
+        assert model.lost == [False, True, True, False]
+    deskew_counters(c)
+
 
 DESKEW_COUNTERS = (REG_CNT_ABORT, REG_CNT_HEADER_ERR, REG_CNT_PACKETS,
                    REG_CNT_LINES, REG_CNT_FRAMES, REG_CNT_SHORT_DROP)
@@ -1463,6 +1477,30 @@ def cut_on_every_trio(c, port, t, early, count, ahead):
     c.line(port, DT_RAW12, 60, t + 19, vc=3, skew=skew)
     c.line(port, DT_RAW12, 60, t + 44, vc=0, skew=skew)
     return c.marker(port, DT_FE, 18, t + 69, vc=3, skew=skew)
+
+
+def cut_by_one_of_two_trios(c, port, t, pair, cutter, late):
+    """A line's first two words on two trios, cut by a sync on one of them.
+
+    The trios of pair deliver words 0 and 1 of a RAW12 line (VC 0, WC 90)
+    and the third trio none. A RAW12 line (VC 3, WC 60) then starts 4
+    cycles later on cutter, 6 cycles later on the other trio of the pair
+    and late cycles later on the third, at most 9 words behind cutter. The
+    cutter's sync aborts the first line and both trios of the pair drop its
+    words, so the other trio's sync starts the VC3 line and cuts nothing.
+    The VC3 line arrives whole with the lost flags' error. The aligned VC3
+    and VC0 lines after it arrive whole, the VC0 line with the error of its
+    lost flag.
+    """
+    assert cutter in pair and 6 <= late <= 4 + SKEW_LIMIT
+    cut = line_packet(DT_RAW12, c.pixels(DT_RAW12, 60), vc=0)
+    c.send(port, cut, t, stop={u: 2 * int(u in pair) for u in range(3)})
+    skew = [late - 4] * 3
+    skew[cutter] = 0
+    skew[sum(pair) - cutter] = 2
+    t = c.line(port, DT_RAW12, 40, t + 4, vc=3, skew=tuple(skew))
+    t = c.line(port, DT_RAW12, 40, t + 8, vc=3)
+    return c.line(port, DT_RAW12, 40, t + 8, vc=0)
 
 
 def lent_length(c, port, t, bad, good, rate=FULL):

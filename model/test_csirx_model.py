@@ -529,14 +529,62 @@ def test_cut_before_the_merge_loses_only_the_cut_packet(cut):
     assert port.lost == [False, True, True, False]
 
 
-def test_cuts_at_different_cycles_are_refused():
+def first_two_words(trios):
+    """Words 0 and 1 of a VC0 RAW12 line (WC 90) on the given trios only."""
+    line = line_packet(DT_RAW12, list(range(60)))
+    return timeline(line, stop={t: 2 * int(t in trios) for t in range(3)})
+
+
+def next_line_skew(cutter, other, late, second=6):
+    """Skew of a line from cycle 4 on cutter, from second on other and from
+    late on the third trio."""
+    skew = [late - 4] * 3
+    skew[cutter] = 0
+    skew[other] = second - 4
+    return tuple(skew)
+
+
+@pytest.mark.parametrize("late", [6, 11, 13])
+@pytest.mark.parametrize("pair, cutter", [((0, 1), 1), ((0, 1), 0),
+                                          ((1, 2), 1), ((1, 2), 2),
+                                          ((0, 2), 0), ((0, 2), 2)])
+def test_a_cut_by_one_of_two_trios_loses_only_the_cut_packet(pair, cutter,
+                                                              late):
+    # The pair delivers words 0 and 1 of a VC0 line and the third trio
+    # none. The cutter's sync at cycle 4 aborts the line, and both trios of
+    # the pair drop its words, so the other one's sync at cycle 6 starts
+    # the VC3 line on it and cuts nothing. The third trio starts the VC3
+    # line at late, up to 9 words behind the cutter.
     port = PortModel(0)
-    marker = Packet(dt=DT_FS, wc=1).trio_words()
-    late = [[(11 + i, int(i == 0), w) for i, w in enumerate(marker[0])],
-            [(13 + i, int(i == 0), w) for i, w in enumerate(marker[1])],
-            [(13 + i, int(i == 0), w) for i, w in enumerate(marker[2])]]
+    other = sum(pair) - cutter
+    pixels = [(37 * i) & 0xFFF for i in range(40)]
+    items = port.run(join(
+        first_two_words(pair),
+        timeline(line_packet(DT_RAW12, pixels, vc=3), 4,
+                 next_line_skew(cutter, other, late)),
+        timeline(line_packet(DT_RAW12, pixels[::-1], vc=3), 36),
+        timeline(line_packet(DT_RAW12, pixels, vc=0), 61)))
+    assert kinds(items) == [("line", 3, True), ("line", 3, False),
+                            ("line", 0, True)]
+    assert not items[0].prefix and items[0].pixels == pixels
+    assert items[1].pixels == pixels[::-1] and items[2].pixels == pixels
+    assert port.read(REG_CNT_ABORT) == (1, False)
+    assert port.count["header_err"] == 0 and port.count["crc_err"] == 0
+    assert port.count["packets"] == 3 and port.count["lines"] == 3
+    assert port.lost == [False, True, True, False]
+
+
+@pytest.mark.parametrize("second, late", [(6, 5), (12, 11), (13, 11)])
+def test_a_sync_without_the_cut_words_before_a_later_cut_is_refused(second,
+                                                                    late):
+    # Trio 1 cuts the line at cycle 4, and trio 2, without a word of it,
+    # starts the next line before trio 0, which holds two, receives its
+    # next sync.
+    port = PortModel(0)
+    line = line_packet(DT_RAW12, list(range(40)), vc=3)
     with pytest.raises(AmbiguousStimulus):
-        port.run(join(stray_word((0, 1)), late))
+        port.run(join(first_two_words((0, 1)),
+                      timeline(line, 4, next_line_skew(1, 0, late, second))))
 
 
 @pytest.mark.parametrize("delay", range(1, 6))

@@ -72,9 +72,10 @@ module csirx_deskew (
 
     // Buffer clean-up
     // close ends the open packet in every lane. front_abort drops the
-    // buffered packet that a skew or overflow before the merge aborted.
+    // buffered packet that a skew, an overflow or a cut before the merge
+    // aborted, in every lane in the same cycle.
     wire close       = in_packet & (idle | abort) & ~merge_start;
-    wire front_abort = start_present & (skew | any_overflow) & ~flush;
+    wire front_abort = ((start_present & (skew | any_overflow)) | (idle & any_cut)) & ~flush;
 
     // Trio lanes
     // Each lane sees the header copies of the other two, in trio order.

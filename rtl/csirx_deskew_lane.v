@@ -104,9 +104,11 @@ module csirx_deskew_lane (
 
     // Buffer clean-up
     // On a close or an abort a lane keeps words from a held sync word on,
-    // in the same cycle, so that no left-over word counts as skew. clear
+    // in the same cycle, so that no left-over word counts as skew. An abort
+    // before the merge (front_abort) drops the oldest held packet: a lane
+    // holding two or more sync words keeps its words from the latest. clear
     // empties the lane and keeps only an arriving sync word.
-    wire clear       = (close & in_open) | (front_abort & (sync_count <= 5'd1)) | (cut & idle);
+    wire clear       = (close & in_open) | (front_abort & (sync_count <= 5'd1));
     wire keep_oldest = close & ~in_open;
     wire keep_latest = front_abort & (sync_count > 5'd1);
 
