@@ -1129,6 +1129,8 @@ def run_trio_stop():
     lost_header(c, (1, 4), faulty, "abort", STATUS_ABORT)
     deskew_counters(c)
     deskew_segments(c)
+    lent_by_trio_0_or_2(c)
+    cut_by_one_of_two_trios_segment(c)
     return c
 
 
@@ -1277,20 +1279,6 @@ def deskew_segments(c):
         assert model.count["packets"] == 2 * pairs + 1
         assert model.count["lines"] == 2 * pairs + 1
         assert model.count["crc_err"] == 0 and model.lost == [False] * 4
-    deskew_counters(c)
-
-    # a cut on one of two trios that hold words of the cut line
-    c.go()
-    for port, (pair, cutter, late) in enumerate(
-            (((0, 1), 1, 11), ((0, 1), 0, 13), ((1, 2), 1, 6),
-             ((1, 2), 2, 11), ((0, 2), 0, 13), ((0, 2), 2, 6))):
-        cut_by_one_of_two_trios(c, port, 10 + 3 * port, pair, cutter, late)
-    c.finish()
-    for port in range(6):
-        model = c.top.ports[port]
-        assert model.count["abort"] == 1 and model.count["header_err"] == 0
-        assert model.count["packets"] == 3 and model.count["lines"] == 3
-        assert model.lost == [False, True, True, False]
     deskew_counters(c)
 
 
@@ -1479,6 +1467,22 @@ def cut_on_every_trio(c, port, t, early, count, ahead):
     return c.marker(port, DT_FE, 18, t + 69, vc=3, skew=skew)
 
 
+def cut_by_one_of_two_trios_segment(c):
+    """A cut on one of two trios that hold words of the cut line."""
+    c.go()
+    for port, (pair, cutter, late) in enumerate(
+            (((0, 1), 1, 11), ((0, 1), 0, 13), ((1, 2), 1, 6),
+             ((1, 2), 2, 11), ((0, 2), 0, 13), ((0, 2), 2, 6))):
+        cut_by_one_of_two_trios(c, port, 10 + 3 * port, pair, cutter, late)
+    c.finish()
+    for port in range(6):
+        model = c.top.ports[port]
+        assert model.count["abort"] == 1 and model.count["header_err"] == 0
+        assert model.count["packets"] == 3 and model.count["lines"] == 3
+        assert model.lost == [False, True, True, False]
+    deskew_counters(c)
+
+
 def cut_by_one_of_two_trios(c, port, t, pair, cutter, late):
     """A line's first two words on two trios, cut by a sync on one of them.
 
@@ -1556,6 +1560,118 @@ def lent_past_next_header(c, port, t, trio, lag, sizes, larger, pairs,
                       [grid[o + length:o + total] for o in offset]) + 10
 
     return c.line(port, DT_RAW12, 42, t, vc=1, rate=rate)
+
+
+# Lengths lent to trio 1 by trio 0 or by trio 2
+# A trio without a good copy of its own takes its length from the first
+# good copy checked on another trio while both hold the packet, and keeps
+# it up to its own next sync (interface specification, section 3.3).
+#
+# Trio 1 comes last, and the lenders load the next line's header, with a
+# smaller WC, before its last word. Each entry gives the trio word offsets,
+# the first line's failing copies (index 2 x trio + copy), the line sizes
+# in pixels and the rate. Trios 0 and 2 are both checked before trio 1's
+# sync in the first four entries, and trio 0 is checked first in the last
+# two.
+LENT_PAST_LENDER_HEADER = (
+    ((0, 5, 0), (2, 3), (52, 8), FULL),           # trios 0 and 2 aligned
+    ((0, 6, 0), (2, 3), (60, 16), GSYM6),         # trios 0 and 2 aligned
+    ((2, 8, 0), (2, 3), (56, 12), FULL),          # trio 2 ahead of trio 0
+    ((0, 7, 2), (2, 3), (48, 8), GSYM6),          # trio 0 ahead of trio 2
+    ((0, 6, 2), (2, 3, 4), (60, 8), FULL),        # trio 2's copy B later
+    ((0, 7, 3), (2, 3, 4, 5), (44, 12), GSYM6),   # no good copy on trio 2
+)
+
+# Trio 1 comes first, and trio 2's copy A is checked while trio 0 holds
+# its failing copy A, with WC 0, and has yet to check its copy B. Each
+# entry gives the trio word offsets and the rate.
+LENT_AT_FIRST_CHECK = (
+    ((5, 0, 5), FULL),
+    ((3, 0, 5), FULL),
+    ((6, 0, 8), FULL),
+    ((4, 0, 4), GSYM6),
+    ((5, 0, 7), GSYM6),
+    ((7, 0, 8), GSYM6),
+)
+
+
+def lent_by_trio_0_or_2(c):
+    """Two segments of lengths lent to trio 1, lent by trio 0 or trio 2."""
+    c.go()
+    for port, (offsets, failing, sizes, rate) in enumerate(
+            LENT_PAST_LENDER_HEADER):
+        lent_past_lender_header(c, port, 10 + 3 * port, offsets, failing,
+                                sizes, 3, rate)
+    c.finish()
+    for port in range(len(LENT_PAST_LENDER_HEADER)):
+        model = c.top.ports[port]
+        assert model.count["abort"] == 0 and model.count["header_err"] == 0
+        assert model.count["packets"] == 7 and model.count["lines"] == 7
+        assert model.count["crc_err"] == 0 and model.lost == [False] * 4
+    deskew_counters(c)
+
+    c.go()
+    for port, (offsets, rate) in enumerate(LENT_AT_FIRST_CHECK):
+        lent_at_first_check(c, port, 10 + 3 * port, offsets, 4, rate)
+    c.finish()
+    for port in range(len(LENT_AT_FIRST_CHECK)):
+        model = c.top.ports[port]
+        assert model.count["abort"] == 0 and model.count["header_err"] == 0
+        assert model.count["packets"] == 5 and model.count["lines"] == 5
+        assert model.count["crc_err"] == 0 and model.lost == [False] * 4
+    deskew_counters(c)
+
+
+def lent_past_lender_header(c, port, t, offsets, failing, sizes, pairs,
+                            rate=FULL):
+    """Line pairs back to back, trio u offsets[u] words into one grid.
+
+    The first line of each pair has a failing PH CRC on the copies in
+    failing, both copies of trio 1 among them, so trio 1 takes its length
+    from the first good copy checked on trio 0 or trio 2. Both lenders send
+    the second line, with a smaller WC, right after the first, and load its
+    header while trio 1, which comes last, still sends the first line. Trio
+    1 keeps the lent length up to its own next sync, and every line arrives
+    whole. An aligned line follows.
+    """
+    assert {2, 3} <= set(failing) and offsets[1] == max(offsets)
+    for _ in range(pairs):
+        first = line_packet(DT_RAW12, c.pixels(DT_RAW12, sizes[0]), vc=2)
+        for index in failing:
+            flip_copy(first, index, 1, 0x04 << (index % 2))
+        second = line_packet(DT_RAW12, c.pixels(DT_RAW12, sizes[1]), vc=2)
+        assert second.wc < first.wc
+
+        length = len(first.trio_words()[0])
+        total = length + len(second.trio_words()[0])
+        grid = slots(t, total + max(offsets), rate)
+        c.send_at(port, first, [grid[o:o + length] for o in offsets])
+        t = c.send_at(port, second,
+                      [grid[o + length:o + total] for o in offsets]) + 10
+
+    return c.line(port, DT_RAW12, 42, t, vc=2, rate=rate)
+
+
+def lent_at_first_check(c, port, t, offsets, count, rate=FULL):
+    """Lines with no good copy on trio 1, trio u offsets[u] words late.
+
+    Trio 1 comes first. Trio 0's copy A fails with WC 0, so trio 0 has a
+    good copy only once its copy B is checked. Trio 2's copy A is the first
+    good copy checked while trio 1 holds the line, and trio 1 takes its
+    length from it, not from the WC 0 that trio 0 holds then. Every line
+    arrives whole. An aligned line follows.
+    """
+    assert offsets[1] == 0
+    for _ in range(count):
+        line = line_packet(DT_RAW12, c.pixels(DT_RAW12, 56), vc=3)
+        flip_copy(line, 0, 1, line.wc)
+        flip_copy(line, 2, 1, 0x10)
+        flip_copy(line, 3, 1, 0x20)
+        length = len(line.trio_words()[0])
+        grid = slots(t, length + max(offsets), rate)
+        t = c.send_at(port, line, [grid[o:o + length] for o in offsets]) + 10
+
+    return c.line(port, DT_RAW12, 42, t, vc=3, rate=rate)
 
 
 def lagging_slots(c, start, length, extra, rate=None):

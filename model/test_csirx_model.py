@@ -11,7 +11,7 @@ from csirx_model import (
     REG_CNT_TYPE_DROP, REG_CNT_VC_DROP, REG_DT_ENABLE, REG_PORT_ID,
     REG_STATUS, TOP_ID, AmbiguousStimulus, Packet, PortModel, TopModel,
     crc16, header_copy, header_crc, item_beats, line_packet, pack_group,
-    packet_words, unpack, vote,
+    packet_words, trio_length, unpack, vote,
 )
 
 
@@ -852,4 +852,85 @@ def test_a_lent_length_is_kept_past_the_next_header(trio, lag, sizes, mask):
     assert [item.pixels for item in items] == lines + [after]
     assert port.count["abort"] == 0 and port.count["header_err"] == 0
     assert port.count["packets"] == 9 and port.count["lines"] == 9
+    assert port.lost == [False] * 4
+
+
+# ----------------------------------------------------------------------------
+# Lengths lent to trio 1 by trio 0 or by trio 2
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("offsets, failing, sizes", [
+    ((0, 5, 0), (2, 3), (52, 8)), ((0, 6, 0), (2, 3), (60, 16)),
+    ((2, 8, 0), (2, 3), (56, 12)), ((0, 7, 2), (2, 3), (48, 8)),
+    ((0, 6, 2), (2, 3, 4), (60, 8)), ((0, 7, 3), (2, 3, 4, 5), (44, 12))])
+def test_a_length_lent_to_trio_1_is_kept_past_the_lenders_next_header(
+        offsets, failing, sizes):
+    # Trio 1 sends each pair offsets[1] words late, with both copies of the
+    # first line failing, and takes its length from trio 0 or trio 2. They
+    # send the second line, with a smaller WC, right after the first and
+    # load its header before trio 1's last word of the first line.
+    port = PortModel(0)
+    parts = []
+    lines = []
+    start = 0
+    for k in range(3):
+        first = [(41 * k + i) & 0xFFF for i in range(sizes[0])]
+        second = [(67 * k + 5 * i) & 0xFFF for i in range(sizes[1])]
+        packets = [line_packet(DT_RAW12, first, vc=2),
+                   line_packet(DT_RAW12, second, vc=2)]
+        for index in failing:
+            flipped(packets[0], index, 1, 0x04 << (index % 2))
+        assert packets[1].wc < packets[0].wc
+        for packet in packets:
+            length = len(packet.trio_words()[0])
+            cycles = [list(range(start + offsets[u],
+                                 start + offsets[u] + length))
+                      for u in range(3)]
+            parts.append(placed(packet, cycles))
+            start += length
+        lines += [first, second]
+        start += max(offsets) + 10
+    after = list(range(42))
+    parts.append(timeline(line_packet(DT_RAW12, after, vc=2), start))
+    items = port.run(join(*parts))
+    assert kinds(items) == [("line", 2, False)] * 7
+    assert [item.pixels for item in items] == lines + [after]
+    assert port.count["abort"] == 0 and port.count["header_err"] == 0
+    assert port.count["packets"] == 7 and port.count["crc_err"] == 0
+    assert port.lost == [False] * 4
+
+
+@pytest.mark.parametrize("offsets", [
+    (5, 0, 5), (3, 0, 5), (6, 0, 8), (4, 0, 4), (5, 0, 7), (7, 0, 8)])
+def test_trio_1_takes_its_length_from_the_first_copy_checked(offsets):
+    # Trio 1 comes first with both copies failing. Trio 0's copy A fails
+    # with WC 0, so trio 2's copy A, checked with its third word, is the
+    # first good copy on another trio: trio 1 refuses words past the end
+    # from two cycles later, before trio 0 checks its copy B.
+    port = PortModel(0)
+    parts = []
+    lines = []
+    start = 0
+    for k in range(4):
+        pixels = [(23 * k + 7 * i) & 0xFFF for i in range(56)]
+        line = line_packet(DT_RAW12, pixels, vc=3)
+        flipped(line, 0, 1, line.wc)
+        flipped(line, 2, 1, 0x10)
+        flipped(line, 3, 1, 0x20)
+        length = len(line.trio_words()[0])
+        cycles = [list(range(start + o, start + o + length)) for o in offsets]
+        words = [[(cycle, word) for cycle, _, word in trio]
+                 for trio in placed(line, cycles)]
+        assert trio_length(words, [None] * 3, 1) == \
+            (length, start + offsets[2] + 4)
+        parts.append(placed(line, cycles))
+        lines.append(pixels)
+        start += length + max(offsets) + 10
+    after = list(range(42))
+    parts.append(timeline(line_packet(DT_RAW12, after, vc=3), start))
+    items = port.run(join(*parts))
+    assert kinds(items) == [("line", 3, False)] * 5
+    assert [item.pixels for item in items] == lines + [after]
+    assert port.count["abort"] == 0 and port.count["header_err"] == 0
+    assert port.count["packets"] == 5 and port.count["crc_err"] == 0
     assert port.lost == [False] * 4
