@@ -33,6 +33,7 @@ CMD_DEPTH = 4096
 # stim records
 STIM_WORD = 1 << 19
 STIM_PAUSE = 1 << 18
+STIM_NO_VALID = 1 << 17         # with STIM_WORD: sync and data, valid at 0
 STIM_END = (1 << 18) | (1 << 16)
 IDLE_MAX = (1 << 18) - 1
 
@@ -122,6 +123,7 @@ class Case:
         self.top = TopModel()
         self.records = [[] for _ in range(18)]
         self.timeline = [[[] for _ in range(3)] for _ in range(6)]
+        self.no_valid = [[[] for _ in range(3)] for _ in range(6)]
         self.commands = []
         self.expected = [[] for _ in range(24)]
         self.segment = 0
@@ -293,6 +295,20 @@ class Case:
                 end = max(end, cycles[t][-1] + 1)
         return end
 
+    def sync_without_valid(self, port, trio, cycles):
+        """Cycles on which a trio drives sync with valid at 0.
+
+        The data is random. The model takes only words with valid set, as
+        a trio's sync is ignored while its valid is 0 (interface
+        specification, section 3.1).
+        """
+        words = {cycle for cycle, _, _ in self.timeline[port][trio]}
+        for cycle in cycles:
+            assert cycle not in words, \
+                f"port {port} trio {trio}: word at cycle {cycle}"
+            self.no_valid[port][trio].append(
+                (cycle, 1, self.rng.getrandbits(16)))
+
     def line(self, port, dt, count, start, vc=0, rate=FULL, **kwargs):
         pixels = self.pixels(dt, count)
         return self.send(port, line_packet(dt, pixels, vc=vc), start,
@@ -337,8 +353,9 @@ class Case:
         length = 0
         for port in range(6):
             for t in range(3):
-                if self.timeline[port][t]:
-                    length = max(length, self.timeline[port][t][-1][0] + 1)
+                for cycle, _, _ in self.timeline[port][t] + \
+                        self.no_valid[port][t]:
+                    length = max(length, cycle + 1)
         if not self.evaluated:
             self.evaluate()
         self.command(OP_WAIT_STIM)
@@ -372,8 +389,9 @@ class Case:
         for port in range(6):
             for t in range(3):
                 self.records[3 * port + t] += self.encode(
-                    self.timeline[port][t])
+                    self.timeline[port][t], self.no_valid[port][t])
                 self.timeline[port][t] = []
+                self.no_valid[port][t] = []
 
     def check_occupancy(self, routed):
         """Refuse stimulus that could fill a line queue or a line buffer.
@@ -449,16 +467,20 @@ class Case:
                 value &= ~(ATTR_COUNT | ATTR_MEASURE)
             self.expected[stream].append(value)
 
-    def encode(self, words):
+    def encode(self, words, no_valid=()):
         records = []
         cycle = 0
-        for when, sync, data in words:
+        marked = [(when, sync, data, 0) for when, sync, data in words] + \
+            [(when, sync, data, STIM_NO_VALID)
+             for when, sync, data in no_valid]
+        for when, sync, data, flag in sorted(marked):
+            assert when >= cycle, f"two records at cycle {when}"
             gap = when - cycle
             while gap > 0:
                 run = min(gap, IDLE_MAX)
                 records.append(run)
                 gap -= run
-            records.append(STIM_WORD | (sync << 16) | data)
+            records.append(STIM_WORD | flag | (sync << 16) | data)
             cycle = when + 1
         records.append(STIM_PAUSE)
         return records
@@ -1131,6 +1153,8 @@ def run_trio_stop():
     deskew_segments(c)
     lent_by_trio_0_or_2(c)
     cut_by_one_of_two_trios_segment(c)
+    lent_behind_short_packet_segment(c)
+    sync_without_valid_segment(c)
     return c
 
 
@@ -1505,6 +1529,142 @@ def cut_by_one_of_two_trios(c, port, t, pair, cutter, late):
     t = c.line(port, DT_RAW12, 40, t + 4, vc=3, skew=tuple(skew))
     t = c.line(port, DT_RAW12, 40, t + 8, vc=3)
     return c.line(port, DT_RAW12, 40, t + 8, vc=0)
+
+
+# Lengths lent while the last trio still holds a short packet
+# A trio without a good copy of its own takes its length from the first
+# good copy checked on another trio while both hold the packet (interface
+# specification, section 3.3). A trio that still holds the packet before
+# lends no part of the length, not even whether the packet is short.
+#
+# Each entry gives the trio without a good copy, the trio word offsets and
+# the rate. The trio after it in trio order leads. The trio before it
+# comes last, two or more words behind the other trio and four or more
+# behind the leader, so that it still sends the short packet when the
+# length is lent.
+LENT_BEHIND_SHORT_PACKET = (
+    (2, (0, 7, 3), FULL),
+    (0, (3, 0, 7), GSYM6),
+    (1, (6, 3, 0), FULL),
+    (2, (0, 9, 4), GSYM6),
+    (0, (2, 0, 8), FULL),
+    (1, (9, 5, 0), GSYM6),
+)
+
+LENT_BEHIND_SHORT_TYPES = (DT_FS, DT_LS, DT_LE, DT_FE)
+
+
+def lent_behind_short_packet_segment(c):
+    """Line lengths lent while the last trio holds a short packet."""
+    c.go()
+    for port, (trio, offsets, rate) in enumerate(LENT_BEHIND_SHORT_PACKET):
+        lent_behind_short_packet(c, port, 10 + 3 * port, trio, offsets, rate)
+    c.finish()
+    for port in range(len(LENT_BEHIND_SHORT_PACKET)):
+        model = c.top.ports[port]
+        assert model.count["abort"] == 0 and model.count["header_err"] == 0
+        assert model.count["packets"] == 9 and model.count["lines"] == 5
+        assert model.count["frames"] == 1 and model.count["short_drop"] == 2
+        assert model.count["crc_err"] == 0 and not model.lost[0]
+    deskew_counters(c)
+
+
+def lent_behind_short_packet(c, port, t, trio, offsets, rate=FULL):
+    """Short packets each followed by a line, trio u offsets[u] words late.
+
+    A frame start, a line start, a line end and a frame end (VC 0, frame
+    and line number 1) are each followed on every trio by a RAW12 line
+    whose copies both fail on trio, so trio takes the line's length from
+    the leading trio's copy A. The last trio still sends the short packet
+    then, and its header names a short packet. Every packet arrives. An
+    aligned line follows.
+    """
+    lender = (trio + 1) % 3
+    last = (trio + 2) % 3
+    assert offsets[lender] == 0 and offsets[last] <= SKEW_LIMIT
+    assert offsets[last] >= max(offsets[trio], 2) + 2
+    for number, dt in enumerate(LENT_BEHIND_SHORT_TYPES):
+        short = Packet(dt=dt, wc=1, vc=0)
+        line = line_packet(DT_RAW12, c.pixels(DT_RAW12, 40 + 8 * number),
+                           vc=0)
+        for copy in (0, 1):
+            flip_copy(line, 2 * trio + copy, 1, 0x08 << copy)
+        size = len(short.trio_words()[0])
+        total = size + len(line.trio_words()[0])
+        grid = slots(t, total + max(offsets), rate)
+        c.send_at(port, short, [grid[o:o + size] for o in offsets])
+        t = c.send_at(port, line,
+                      [grid[o + size:o + total] for o in offsets]) + 10
+    return c.line(port, DT_RAW12, 42, t, vc=0, rate=rate)
+
+
+# Syncs with valid at 0 on a trio with a lent length
+# A trio's sync is ignored while its valid is 0 (interface specification,
+# section 3.1), so such a sync neither starts a packet nor ends a length
+# lent by another trio's copy (section 3.3).
+#
+# Each entry gives the trio without a good copy and the lending trio.
+SYNC_WITHOUT_VALID = ((2, 0), (2, 1), (0, 1), (1, 0), (1, 2), (0, 2))
+
+
+def sync_without_valid_segment(c):
+    """Syncs with valid at 0 ahead of words after the end."""
+    c.go()
+    for port, (bad, good) in enumerate(SYNC_WITHOUT_VALID):
+        sync_without_valid(c, port, 10 + 3 * port, bad, good,
+                           GSYM6 if port % 2 else FULL)
+    c.finish()
+    for port in range(len(SYNC_WITHOUT_VALID)):
+        model = c.top.ports[port]
+        assert model.count["abort"] == 0 and model.count["header_err"] == 0
+        assert model.count["packets"] == 7 and model.count["lines"] == 7
+        assert model.count["crc_err"] == 0 and not model.lost[2]
+    deskew_counters(c)
+
+
+def sync_without_valid_slots(grid, bad, good, length):
+    """Word cycles of a line on one grid, and the cycles of each trio's
+    sync with valid at 0.
+
+    Trio bad sends the line from grid slot 0 with two words after the end,
+    the first a slot after the end, and trio good from slot 3. The late
+    trio starts at slot 9 and pauses for the two slots after trio bad's
+    end, so trio bad would lead by 10 if it stored its first word after
+    the end. Trio bad drives sync with valid at 0 on the cycle before that
+    word, and the late trio on its paused cycles.
+    """
+    late = 3 - bad - good
+    cycles = [None] * 3
+    cycles[bad] = grid[0:length] + grid[length + 1:length + 3]
+    cycles[good] = grid[3:length + 3]
+    cycles[late] = grid[9:length] + grid[length + 2:length + 11]
+    syncs = [[], [], []]
+    syncs[bad] = [grid[length + 1] - 1]
+    syncs[late] = list(range(grid[length - 1] + 1, grid[length + 2]))
+    return cycles, syncs
+
+
+def sync_without_valid(c, port, t, bad, good, rate=FULL):
+    """Six lines with a sync at valid 0 on a trio without a good copy.
+
+    Both copies of trio bad fail their PH CRC with a larger WC, and trio
+    bad takes its length from trio good's copy A. It drives sync with
+    valid at 0 on the cycle before its first word after the end, and the
+    late trio drives it on its paused cycles. The length stays lent, so
+    trio bad refuses the words after the end and every line arrives
+    whole. An aligned line follows.
+    """
+    for _ in range(6):
+        line = line_packet(DT_RAW12, c.pixels(DT_RAW12, 24), vc=2)
+        flip_copy(line, 2 * bad, 1, 0x40)
+        flip_copy(line, 2 * bad + 1, 1, 0x08)
+        length = len(line.trio_words()[0])
+        grid = slots(t, length + 11, rate)
+        cycles, syncs = sync_without_valid_slots(grid, bad, good, length)
+        t = c.send_at(port, line, cycles) + 10
+        for trio in range(3):
+            c.sync_without_valid(port, trio, syncs[trio])
+    return c.line(port, DT_RAW12, 42, t, vc=2, rate=rate)
 
 
 def lent_length(c, port, t, bad, good, rate=FULL):

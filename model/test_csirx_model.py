@@ -5,13 +5,13 @@
 import pytest
 
 from csirx_model import (
-    DT_FE, DT_FS, DT_LS, DT_RAW8, DT_RAW10, DT_RAW12, DT_RAW14, DT_YUV422,
-    FORMATS, PORT_ID, REG_CNT_ABORT, REG_CNT_CRC_ERR, REG_CNT_HEADER_ERR,
-    REG_CNT_LINE_OVERFLOW, REG_CNT_PACKETS, REG_CNT_SHORT_DROP,
-    REG_CNT_TYPE_DROP, REG_CNT_VC_DROP, REG_DT_ENABLE, REG_PORT_ID,
-    REG_STATUS, TOP_ID, AmbiguousStimulus, Packet, PortModel, TopModel,
-    crc16, header_copy, header_crc, item_beats, line_packet, pack_group,
-    packet_words, trio_length, unpack, vote,
+    DT_FE, DT_FS, DT_LE, DT_LS, DT_RAW8, DT_RAW10, DT_RAW12, DT_RAW14,
+    DT_YUV422, FORMATS, PORT_ID, REG_CNT_ABORT, REG_CNT_CRC_ERR,
+    REG_CNT_HEADER_ERR, REG_CNT_LINE_OVERFLOW, REG_CNT_PACKETS,
+    REG_CNT_SHORT_DROP, REG_CNT_TYPE_DROP, REG_CNT_VC_DROP, REG_DT_ENABLE,
+    REG_PORT_ID, REG_STATUS, SKEW_LIMIT, TOP_ID, AmbiguousStimulus, Packet,
+    PortModel, TopModel, crc16, header_copy, header_crc, item_beats,
+    line_packet, pack_group, packet_words, trio_length, unpack, vote,
 )
 
 
@@ -934,3 +934,100 @@ def test_trio_1_takes_its_length_from_the_first_copy_checked(offsets):
     assert port.count["abort"] == 0 and port.count["header_err"] == 0
     assert port.count["packets"] == 5 and port.count["crc_err"] == 0
     assert port.lost == [False] * 4
+
+
+# ----------------------------------------------------------------------------
+# Lengths lent while the last trio still holds a short packet
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("trio, offsets", [
+    (2, (0, 7, 3)), (0, (3, 0, 7)), (1, (6, 3, 0)), (2, (0, 9, 4)),
+    (0, (2, 0, 8)), (1, (9, 5, 0))])
+def test_a_length_is_lent_while_the_last_trio_holds_a_short_packet(
+        trio, offsets):
+    # A short packet and a line go back to back on every trio, trio u
+    # offsets[u] words late. Both copies of the line fail on trio, which
+    # takes the line's length from the leading trio's copy A before the
+    # last trio sends the line's sync, while it still sends the short
+    # packet.
+    port = PortModel(0)
+    last = (trio + 2) % 3
+    parts = []
+    lines = []
+    start = 0
+    for k, dt in enumerate((DT_FS, DT_LS, DT_LE, DT_FE)):
+        short = Packet(dt=dt, wc=1)
+        pixels = [(31 * k + 5 * i) & 0xFFF for i in range(40 + 8 * k)]
+        line = line_packet(DT_RAW12, pixels)
+        flipped(line, 2 * trio, 1, 0x08)
+        flipped(line, 2 * trio + 1, 1, 0x10)
+        length = len(line.trio_words()[0])
+        parts.append(placed(short, [list(range(start + o, start + o + 6))
+                                    for o in offsets]))
+        begin = start + 6
+        cycles = [list(range(begin + o, begin + o + length)) for o in offsets]
+        parts.append(placed(line, cycles))
+        words = [[(cycle, word) for cycle, _, word in placed_trio]
+                 for placed_trio in parts[-1]]
+        known = begin + max(2, offsets[trio]) + 2
+        assert trio_length(words, [None] * 3, trio) == (length, known)
+        assert known <= cycles[last][0]
+        lines.append(pixels)
+        start = begin + length + max(offsets) + 10
+    after = list(range(28))
+    parts.append(timeline(line_packet(DT_RAW12, after), start))
+    items = port.run(join(*parts))
+    assert kinds(items) == [("fs", 0, False)] + [("line", 0, False)] * 3 + \
+        [("fe", 0, False)] + [("line", 0, False)] * 2
+    assert [item.pixels for item in items if item.kind == "line"] == \
+        lines + [after]
+    assert port.count["abort"] == 0 and port.count["header_err"] == 0
+    assert port.count["packets"] == 9 and port.count["lines"] == 5
+    assert port.count["short_drop"] == 2 and port.count["frames"] == 1
+    assert port.count["crc_err"] == 0 and port.lost == [False] * 4
+
+
+# ----------------------------------------------------------------------------
+# Syncs with valid at 0
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("bad, good", [(2, 0), (2, 1), (0, 1), (1, 0),
+                                       (1, 2), (0, 2)])
+def test_a_sync_without_valid_keeps_a_lent_length(bad, good):
+    # Trio bad sends two words after the end with no good copy of its own,
+    # the first a cycle after its end, behind a cycle in which it drives
+    # sync with valid at 0. The model takes only words with valid set,
+    # which is how the port treats such a sync. Trio good checks its copy
+    # A in cycle 5, and the late trio starts in cycle 9 and skips the two
+    # cycles after trio bad's end, so trio bad would lead by 10 if it
+    # stored its first word after the end.
+    port = PortModel(0)
+    late = 3 - bad - good
+    parts = []
+    lines = []
+    for k in range(6):
+        pixels = [(43 * k + 3 * i) & 0xFFF for i in range(24)]
+        line = line_packet(DT_RAW12, pixels, vc=2)
+        flipped(line, 2 * bad, 1, 0x40)
+        flipped(line, 2 * bad + 1, 1, 0x08)
+        length = len(line.trio_words()[0])
+        start = 40 * k
+        cycles = [None] * 3
+        cycles[bad] = list(range(start, start + length)) + \
+            list(range(start + length + 1, start + length + 3))
+        cycles[good] = list(range(start + 3, start + length + 3))
+        cycles[late] = list(range(start + 9, start + length)) + \
+            list(range(start + length + 2, start + length + 11))
+        extra = start + length + 1
+        assert start + length not in cycles[bad]
+        assert sum(1 for when in cycles[bad] if when <= extra) - \
+            sum(1 for when in cycles[late] if when <= extra) > SKEW_LIMIT
+        parts.append(placed(line, cycles))
+        lines.append(pixels)
+    after = list(range(28))
+    parts.append(timeline(line_packet(DT_RAW12, after, vc=2), 240))
+    items = port.run(join(*parts))
+    assert kinds(items) == [("line", 2, False)] * 7
+    assert [item.pixels for item in items] == lines + [after]
+    assert port.count["abort"] == 0 and port.count["header_err"] == 0
+    assert port.count["crc_err"] == 0 and port.lost == [False] * 4

@@ -297,7 +297,11 @@ module csirx_tb;
                 stim_ptr[s] = stim_ptr[s] + 1;
                 trio_valid[s] <= 1'b0;
                 trio_sync[s]  <= 1'b0;
-                if (record[19]) begin
+                if (record[19] && record[17]) begin
+                    // sync and data with valid at 0, which the port ignores
+                    trio_sync[s]  <= record[16];
+                    trio_data[s]  <= record[15:0];
+                end else if (record[19]) begin
                     trio_valid[s] <= 1'b1;
                     trio_sync[s]  <= record[16];
                     trio_data[s]  <= record[15:0];
