@@ -98,3 +98,11 @@ deskew_lend,csirx_port,route_fix extracted,func,7.06,,10.12,,0 violations,,28c07
 deskew_lend,csirx_port,final,flow,6.2,0.0,10.0,,,,28c0791
 deskew_lend,csirx_top,flat timing on deskew_top netlists,func SS / FF,-3.7,-4.3,4.5,,FAIL; clk 602.6 ps midpoint (640.7 late) at SS,,b5fc7aa
 deskew_lend,csirx_port,signoff whole,func/shift all corners,6.2,,10.0,,SIGNOFF PASS 27 passed (again on bench of 25fef6d); IR 0.80% VDD 0.74% VSS; 35.28 mW,,28c0791
+deskew_cut,csirx_port,cts,flow,4.3,0.0,6.5,,not routed,,435fd7b
+deskew_cut,csirx_port,global_route,flow,-1.2,-1.2,10.0,,,,435fd7b
+deskew_cut,csirx_port,routed eco,func,11.79,,2.94,,0 violations (one pass),,435fd7b
+deskew_cut,csirx_port,route_fix,func,11.79,,10.03,,,,435fd7b
+deskew_cut,csirx_port,final,flow,11.9,0.0,9.6,,,,435fd7b
+deskew_cut,csirx_port,signoff whole,func/shift all corners,11.9,,9.6,,SIGNOFF PASS 27 passed; IR 0.83% VDD 0.72% VSS; 35.24 mW,,4dd0839
+deskew_cut,csirx_top,cts,flow,19.4,0.0,2.5,,not routed,,4dd0839
+deskew_cut,csirx_top,global_route,flow,-21.7,-599.2,7.4,,,,4dd0839

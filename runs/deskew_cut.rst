@@ -1,0 +1,181 @@
+==========================================================================
+Deskew cut: a cut before the merge counted once, the partition rebuilt
+==========================================================================
+
+.. Run deskew_cut: the deskew's third repair (435fd7b), three bench
+   segments for surviving mutants, the partition from synthesis to its
+   views and whole sign-off, and the top begun on the new views
+
+The run was made in the build folder of runs ``deskew_top`` and
+``deskew_lend`` on the same machine (15 cores, 48 GiB, ``AMD EPYC``).
+The partition was rebuilt from synthesis, since its RTL changed. The top
+was started again from synthesis on the new partition views and had not
+reached its end when the run record was written (section 6).
+
+1. Deskew: a cut before the merge drops the cut packet in every lane
+====================================================================
+
+Interface section 3.4 says that after an abort every buffer discards the
+aborted packet's words, and that each aborted packet increments the
+abort counter once. A sync word that cut a packet before its merge had
+started emptied only the lane whose sync cut. Input, at full rate:
+
+- cycles 0 and 1: trios 0 and 1 each deliver words 0 (with ``sync``)
+  and 1 of a RAW12 line (VC 0, WC 90); trio 2 none;
+- a RAW12 line (VC 3, WC 60), one word per cycle: trio 1 from cycle 4,
+  trio 0 from cycle 6 and trio 2 from cycle 11.
+
+The VC 3 line arrived whole with ``error`` from the lost flags, but
+CNT_ABORT went from 0 to 2: trio 0's lane kept its two words, and its
+own sync at cycle 6 cut the packet again.
+
+``csirx_deskew``'s ``front_abort``, which drops the buffered packet in
+every lane when it is aborted before the merge, now includes a cut while
+no packet is open, also in the cycle in which a merged packet closes
+(435fd7b). A lane holding one sync word clears and keeps a sync word
+arriving in that cycle; a lane holding two or more keeps its words from
+the latest, as on a skew abort before the merge. The lane's own clear on
+its cut is part of that and was removed. The other aborts were read for
+a lane that keeps words of an aborted packet: an abort of the open packet
+closes it in every lane (``close``: lanes without a later sync word clear,
+the others keep their words from the oldest held sync word), and a skew
+or overflow before the merge already used ``front_abort``. No other case
+was found by that reading; it is not a proof.
+
+The model's ``cut_before_merge`` drops the cut packet's words on every
+trio that holds them. It refuses input in which a trio without a word of
+the cut packet receives the next sync before a trio with one, which
+interface section 3.4 leaves open. The model test of cuts at different
+cycles asserted a refusal; interface 3.4 fixes that input's outcome (one
+abort), and two new tests replace it (18 forms and 3 refusals).
+
+Segment ``cut_by_one_of_two_trios`` of test ``trio_stop`` runs the input
+above on port 0 and one mirror form on each other port (pairs 0/1, 1/2
+and 0/2, each trio of the pair cutting, the third trio 2 to 9 words
+behind). On the RTL before 435fd7b ``trio_stop`` fails at the first
+counter read after the segment (port 0 CNT_ABORT read 2, expected 1),
+and each of the six forms run alone failed the same way. On the RTL of
+435fd7b all twelve bench tests pass.
+
+2. Bench segments for surviving mutants
+=======================================
+
+Three mutants survived the bench in the whole sign-offs of run
+``deskew_lend`` (partition, 107) or in ``make test-bench`` on the RTL of
+435fd7b (top, 5 and 98). Each was applied to its own instance alone in a
+scratch copy of the RTL.
+
+===  ==========================================  ==========================================
+No.  Mutant                                      Segment of ``trio_stop`` that fails on it
+===  ==========================================  ==========================================
+107  lane 1's ``lent_wc`` loaded whenever no     ``lent_past_lender_header`` and
+     lend is made (partition)                    ``lent_at_first_check`` (2070503): trio 1's
+                                                 copies fail, lane 0 or lane 2 lends, the
+                                                 lenders' next line is shorter. Error flag
+                                                 mismatch at expected beat 748.
+98   ``lend_short`` of port 2, lane 1 always     ``lent_behind_short_packet`` (7e3d4dd): the
+     from the last lane (top)                    last lane still sends a short packet when
+                                                 the next lane lends a line's length. Beat
+                                                 mismatch at expected beat 1355.
+5    ``packet_start`` of port 0, lane 2 on any   ``sync_without_valid`` (7e3d4dd): sync with
+     sync, stored or not (top)                   valid at 0 in the gap before two words
+                                                 after the end. Beat mismatch at expected
+                                                 beat 806.
+===  ==========================================  ==========================================
+
+The earlier segment ``lent_past_next_header`` made the lenders' next
+line longer, which the accepted header's length hides; only a shorter
+wrong length shows. The bench's player can now drive sync and data with
+valid at 0, which the port ignores (interface section 3.1); until then
+idle cycles always had sync 0. On the RTL all twelve bench tests pass,
+and all 189 model tests.
+
+3. Interface section 3.4
+========================
+
+Two sentences of section 3.4 promised more than the deskew can give for
+legal input (c04803a):
+
+- A cut whose lagging trios deliver their first word of the cut packet
+  only after the sync word that cuts it. Trio 1 cut after 2 words at
+  cycle 0, trio 0 at 5 and trio 2 at 9, each followed at once by an FS:
+  the FS and the next line were lost (CNT_ABORT 4, CNT_HEADER_ERR 1). By
+  the rules of 3.4 each late sync word starts its trio's next packet, and
+  with equal headers it is the next packet's start word for word. The
+  section now promises the loss of the cut packet alone only when every
+  trio delivered a word of it before the sync word that cuts it.
+- The end of the out-of-step window: a trio a packet behind took its
+  length from a good copy A of another type and stored 6 words of a long
+  line (section 3.3), so no skew abort came, and the next line was lost.
+  The window ends at the first packet of which every trio stores 10 or
+  more words.
+
+These came from reading the input against the rules; no run of the RTL
+was made for them in this run.
+
+4. Partition layout
+===================
+
+``make gds-port abstract-port sdc-port`` on 8 threads, from synthesis,
+at the RTL of 435fd7b::
+
+  synth-port 51 s        floorplan-port 24 s    scan-port 8 s
+  global-port 17 s       place-port 32 s        cts-port 118 s
+  grt-port 393 s         route-port 2163 s      eco-port 237 s
+  fix-port 157 s         fixroute-port 1574 s   final-port 58 s
+  gds-port 9 s           views 186 s
+
+Global routing left setup at -1.2 ps in the flow's mode (-5.1 ps in run
+``deskew_lend``). Detailed routing ended at 0 violations in one pass. The
+routed ECO stage swapped 20 cells (setup +11.8 ps, hold +2.9 ps in
+``func``); the repair round added 39 cells, one slew repeater among
+them, and left hold at +10.0 ps. The final stage read setup +11.9 ps and
+hold +9.6 ps in the flow's mode.
+
+The clock tree reads 187.7 to 242.9 ps at SS after routing (mean
+221.1 ps, skew 55.2 ps): the partition's share of 230 ps is missed by
+12.9 ps. No new attempt at the tree was made in this run.
+
+5. Partition sign-off
+=====================
+
+``make signoff-port SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record`` at 4dd0839
+(the RTL of 435fd7b and the bench of 7e3d4dd), beside the top's stages,
+took 1,634 s and ended::
+
+  SIGNOFF PASS csirx_port: 27 passed; not applicable: frozen, antenna,
+  rebuilt, levels, goals, faults, record
+
+======================================  ====================================
+Item                                    Figure
+======================================  ====================================
+Setup slack, worst mode and corner      +11.9 ps
+Hold slack, worst mode and corner       +9.6 ps
+Static IR drop, VDD and VSS             0.83% and 0.72%, over its pins
+Power, ``test=workload`` at TT          35.24 mW
+Cells counted by sign-off               22,732 (24,572 after synthesis)
+Coverage, lines and branches            98.0% and 98.2%
+Mutants, all and control                28 of 30, 17 of 20 caught
+======================================  ====================================
+
+Five mutants survive, all seen and traced before (numbers 5, 21, 97, 99
+and 102 of run ``deskew_lend``, section 6 of its record): survivor 107
+is now caught. The bench's runs took 43 s in all, against 34 s before,
+and the sign-off notes that over 40 s makes its gate-level and mutant
+runs slow.
+
+The project's own checks on the partition passed: ``check-scan-port``
+(4,836 flops on 5 chains), ``check-four-state-port`` (537 checks of 8
+control outputs, 0 errors), ``audit-final-port`` (0 unapproved cells,
+SLVT 16.8% of 29,447 logic instances) and ``check-routed-port``
+(utilization 56.6%, target 54.0%).
+
+6. Top
+======
+
+PENDING
+
+7. Not run
+==========
+
+PENDING
