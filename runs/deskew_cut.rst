@@ -83,6 +83,14 @@ No.  Mutant                                      Segment of ``trio_stop`` that f
                                                  beat 806.
 ===  ==========================================  ==========================================
 
+``make test-bench SIGNOFF_JOBS=3`` at 057dda5 (the bench of 7e3d4dd),
+beside the top's stages, passed both levels' ``lock``, ``design``,
+``bench`` and ``mutants`` (and the top's ``coverage``, 98.1% of lines and
+98.1% of branches). The top's draw caught 28 of 30 and 19 of 20; its
+survivors 12, 22 and 101 are the three found not observable in
+``runs/top_mutants.rst`` (100 there). The partition's draw there left the
+same five survivors as its whole sign-off (section 5).
+
 The earlier segment ``lent_past_next_header`` made the lenders' next
 line longer, which the accepted header's length hides; only a shorter
 wrong length shows. The bench's player can now drive sync and data with

@@ -18,7 +18,7 @@ f219e0b): M2 to M7 of its GDS, with the six `csirx_port` partitions in a
 row along the south edge, the crossbar in the north strip and rows in
 the west channel. The placed top of the same build is in
 `runs/csirx_top_placed.png`; the placed partition of 134 x 132 um, on
-the RTL of a6dee8a (run `deskew_lend`), is in
+the RTL of 435fd7b (run `deskew_cut`), is in
 `runs/csirx_port_placed.png`. The pictures are drawn by `make pictures`
 (scripts/layout_picture.py, scripts/routed_picture.py).*
 
@@ -30,53 +30,49 @@ signed off when one `make signoff` run from a clean checkout gives
 single run has been made, and the top has not been laid out on the
 current RTL.
 
-The RTL of a6dee8a changed the deskew a second time (a cut sync word is
-always the next packet's first word; a trio without a good header copy
-takes its length from a good copy checked on another trio). In run
-`deskew_lend` (`runs/deskew_lend.rst`), in the build folder of the
-earlier runs:
+The RTL of 435fd7b changed the deskew a third time: a cut before the
+merge drops the cut packet's words in every lane, so that it is counted
+as one abort. In run `deskew_cut` (`runs/deskew_cut.rst`), in the build
+folder of the earlier runs:
 
 - Partition `csirx_port`: rebuilt from synthesis to its views on that
-  RTL with the flow of 28c0791 (`make gds-port abstract-port sdc-port`).
-  Its whole `signoff` at 28c0791, and again on the bench of 25fef6d:
-  `SIGNOFF PASS csirx_port: 27
-  passed` (setup +6.2 ps, hold +10.0 ps, IR drop 0.80% (VDD) and 0.74%
-  (VSS), 35.28 mW on the workload at TT, 22,573 cells), and its own
+  RTL (`make gds-port abstract-port sdc-port`). Its whole `signoff` at
+  4dd0839, on the bench of 7e3d4dd: `SIGNOFF PASS csirx_port: 27
+  passed` (setup +11.9 ps, hold +9.6 ps, IR drop 0.83% (VDD) and 0.72%
+  (VSS), 35.24 mW on the workload at TT, 22,732 cells), and its own
   checks passed (scan shift, four-state, cell audit, routed floorplan).
 - Top `csirx_top`: started again from synthesis on the new partition
-  views. Its detailed routing ended at 0 violations and its routed ECO stage was running when the session ended; its
-  later stages, its whole `signoff` and the project's own checks on it
-  were not run. The top's figures below are from run `deskew_top`, on
-  the RTL of 727a2d6 and the partition of that RTL, and stand for a
+  views. TOP_STATUS The top's figures below are from run `deskew_top`,
+  on the RTL of 727a2d6 and the partition of that RTL, and stand for a
   layout that no longer matches the RTL.
 
-Figures that name runs other than `deskew_lend`, `deskew_rebuild` and
-`deskew_top` come from the RTL before the deskew repairs (frozen at
+Figures that name runs other than `deskew_cut`, `deskew_lend`,
+`deskew_rebuild` and `deskew_top` come from the RTL before the deskew repairs (frozen at
 4eb3131); their records are in `runs/`, and `runs/runs.csv` lists every
 run's figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, whole `signoff`: setup +6.2 ps, hold +10.0 ps over `func` and `shift` at every corner (`deskew_lend`). Top, on the earlier RTL, whole `signoff` on the partition views with derated constraints: setup +4.79 ps in `func` at SS, hold +9.10 ps at FF (`deskew_top`; the run failed on drc). Flat across that hierarchy (`make check-flat-timing` as at b5fc7aa, on the `deskew_top` databases): setup -3.7 ps at SS, hold +4.5 ps at FF (`deskew_lend` section 2) | `deskew_lend`, `deskew_top` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, whole `signoff`: setup +11.9 ps, hold +9.6 ps over `func` and `shift` at every corner (`deskew_cut`). Top, on the earlier RTL, whole `signoff` on the partition views with derated constraints: setup +4.79 ps in `func` at SS, hold +9.10 ps at FF (`deskew_top`; the run failed on drc). Flat across that hierarchy (`make check-flat-timing` as at b5fc7aa, on the `deskew_top` databases): setup -3.7 ps at SS, hold +4.5 ps at FF (`deskew_lend` section 2) | `deskew_cut`, `deskew_lend`, `deskew_top` |
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles is the largest the bench measured, also with three ports contending for one output. It is not the worst case: no bench run combines three ports presenting frame starts to one output at once with 8 words of skew at 7 words in 9 cycles and another virtual channel's data on that output, where the latency is higher and has not been measured | bench `test=latency`, `review_cases` |
-| Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `deskew_lend` |
-| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 189.0 to 243.5 ps at SS (mean 221.9, skew 54.6): its share missed by 13.5 ps (`deskew_lend`). Flat across the `deskew_top` hierarchy, on each register's midpoint between early and late: 524.1 to 602.6 ps at SS (latest `gen_output[3].u_skid.skid_valid`, late arrival 640.7 ps), skew 78.5 ps: 590 ps missed by 12.6 ps | `deskew_lend` |
+| Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `deskew_cut` |
+| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 187.7 to 242.9 ps at SS (mean 221.1, skew 55.2): its share missed by 12.9 ps (`deskew_cut`). Flat across the `deskew_top` hierarchy, on each register's midpoint between early and late: 524.1 to 602.6 ps at SS (latest `gen_output[3].u_skid.skid_valid`, late arrival 640.7 ps), skew 78.5 ps: 590 ps missed by 12.6 ps | `deskew_cut`, `deskew_lend` |
 | Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_closure` |
 | Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
-| Static IR drop | 1% partition, 2% top | partition 0.80% (VDD) and 0.74% (VSS), fed over its pins (`deskew_lend`); top 1.44% (VDD) and 1.67% (VSS) with the partitions' power, from the bump feed points of `signoff/csirx_top_bumps.toml` (`deskew_top`) | `deskew_lend`, `deskew_top` |
-| Approved cells only, SLVT share | no removed cell, at most 28% | routed top of `deskew_top`: 0 unapproved, SLVT 14.7% of 27,071; routed partition: 0 unapproved, SLVT 15.9% of 29,234 logic instances (`deskew_lend`) | `deskew_lend`, `deskew_top` |
-| Partition size | about 23,000 cells | 24,353 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,573, buffers and ties aside | `deskew_lend` |
+| Static IR drop | 1% partition, 2% top | partition 0.83% (VDD) and 0.72% (VSS), fed over its pins (`deskew_cut`); top 1.44% (VDD) and 1.67% (VSS) with the partitions' power, from the bump feed points of `signoff/csirx_top_bumps.toml` (`deskew_top`) | `deskew_cut`, `deskew_top` |
+| Approved cells only, SLVT share | no removed cell, at most 28% | routed top of `deskew_top`: 0 unapproved, SLVT 14.7% of 27,071; routed partition: 0 unapproved, SLVT 16.8% of 29,447 logic instances (`deskew_cut`) | `deskew_cut`, `deskew_top` |
+| Partition size | about 23,000 cells | 24,572 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,732, buffers and ties aside | `deskew_cut` |
 | Top size | about 10,000 cells | 17,077 after synthesis (crossbar marker slots) | `deskew_top` |
-| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | partition whole `signoff` of `deskew_lend`: bench pass, coverage 98.0% of lines and 98.2% of branches, mutants 28 of 30 and 16 of 20 caught; six survivors traced in `runs/deskew_lend.rst` section 6; survivor 107 (the lent word count loaded without a lend, in lane 1) survives the segment written for it, not traced. Top: pass in run `deskew_top`, on the earlier RTL (`runs/top_mutants.rst`) | `deskew_lend`, `top_closure` |
+| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | partition whole `signoff` of `deskew_cut`: bench pass, coverage 98.0% of lines and 98.2% of branches, mutants 28 of 30 and 17 of 20 caught; the five survivors were traced in earlier runs (`runs/deskew_lend.rst` section 6). Top, `--only lock,design,bench,coverage,mutants` on the RTL of 435fd7b and the bench of 7e3d4dd: coverage 98.1% and 98.1%, mutants 28 of 30 and 19 of 20 caught; survivors 12, 22 and 101 are the ones found not observable in `runs/top_mutants.rst` | `deskew_cut`, `top_closure` |
 
 The SRAM has a typical timing view only, which the constraints derate by
 10%.
 
 ### Open items
 
-- The top has not been laid out, signed off or checked on the RTL of
-  a6dee8a and the partition of run `deskew_lend` (Status).
+- The top has not been signed off or checked on the RTL of 435fd7b and
+  the partition of run `deskew_cut` (Status).
 - The top's whole `signoff` of run `deskew_top` failed drc on two
   markers of rule M6.W.3 at (397.28, 170.38) and (397.92, 170.38): a
   576 nm M6 segment of the clock trunk, whose rule was twice the minimum
@@ -92,12 +88,12 @@ The SRAM has a typical timing view only, which the constraints derate by
   passes (+4.5 ps). The ring outputs' -48.1 ps of run `deskew_top` came
   from the script, which read the SDC before the SPEF (`runs/deskew_lend.rst`
   section 2).
-- The partition's own clock share of 230 ps is missed by 13.5 ps
-  (243.5 ps at SS, run `deskew_lend`), after four attempts: three on the
+- The partition's own clock share of 230 ps is missed by 12.9 ps
+  (242.9 ps at SS, run `deskew_cut`), after four attempts: three on the
   earlier RTL (232.5 ps at best) and the removal of one delay buffer on
-  the register tree's root in this run. The latest sinks are registers
-  behind the deepest clock gates' branches (`runs/deskew_lend.rst`
-  section 4).
+  the register tree's root in run `deskew_lend` (243.5 ps). The latest
+  sinks are registers behind the deepest clock gates' branches
+  (`runs/deskew_lend.rst` section 4).
 - The trios fall a packet out of step after a trio misses a packet's
   sync, after a cut packet whose next sync reaches a trio without a word
   of it before a trio with one, after a cut whose lagging trio delivers
@@ -117,8 +113,8 @@ The SRAM has a typical timing view only, which the constraints derate by
   (`runs/deskew_top.rst` section 3).
 - `make signoff` has not run from a clean checkout to its end in one go.
   On this machine (15 cores, `AMD EPYC`) the partition's stages took
-  2 h 0 min in run `deskew_lend`, of which 68 min were its detailed
-  routing in two passes and 27 min the repair round's routing; the top
+  1 h 24 min in run `deskew_cut`, of which 36 min were its detailed
+  routing and 26 min the repair round's routing; the top
   took 3 h 47 min from its scan stage to GDS on 12 threads in run
   `deskew_top`, and its whole `signoff` about an hour on `-j 8`.
 - The written SDCs carry no `set_units`; their values are in ps and fF.
@@ -131,8 +127,9 @@ The SRAM has a typical timing view only, which the constraints derate by
 
 - `make` did not write `placed.def` again from a newer `placed.odb` for
   `make runs/csirx_port_placed.png`, and drew the picture from the old
-  DEF; the DEF was written by hand in run `deskew_lend` before the
-  picture was drawn. The cause in the Makefile was not traced.
+  DEF; the DEF was written by hand in runs `deskew_lend` and
+  `deskew_cut` before the picture was drawn. The cause in the Makefile
+  was not traced.
 - The partition's sign-off `rtl` check pairs the netlist's registers
   with the RTL's. Two RTL registers of one signal that synthesis merges
   into one flop passed it before the deskew repair, and failed it after
