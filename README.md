@@ -42,7 +42,9 @@ folder of the earlier runs:
   (VSS), 35.24 mW on the workload at TT, 22,732 cells), and its own
   checks passed (scan shift, four-state, cell audit, routed floorplan).
 - Top `csirx_top`: started again from synthesis on the new partition
-  views. TOP_STATUS The top's figures below are from run `deskew_top`,
+  views. Its layout stages were running when this README was written;
+  its whole `signoff` and the project's own checks on it were not run.
+  The top's figures below are from run `deskew_top`,
   on the RTL of 727a2d6 and the partition of that RTL, and stand for a
   layout that no longer matches the RTL.
 
