@@ -124,7 +124,7 @@ $$($(1)_DIR)/timing_%.rpt: $$($(1)_DIR)/timing.stamp
 	    $$($(1)_ENV) MODE=$$* $(OPENROAD) flow/lib/timing.tcl)
 
 $$($(1)_DIR)/cts.stamp: $$($(1)_DIR)/placed.odb FORCE
-	@$$(STAMP) update $$@ $$< flow/lib/cts.tcl $$($(1)_CTS_EXTRA) flow/$(1)/eco.tcl $(COMMON) $$($(1)_STAGE)
+	@$$(STAMP) update $$@ $$< flow/lib/cts.tcl flow/lib/gate_clone.tcl $$($(1)_CTS_EXTRA) flow/$(1)/eco.tcl $(COMMON) $$($(1)_STAGE)
 $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.stamp
 	$$(call run-stage,cts-$(2),$$($(1)_DIR)/logs/cts.log,\
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/cts.tcl)

@@ -38,6 +38,17 @@ set register_delay_trim 1
 set clock_gate_cells  {ICGx1_ASAP7_75t_L}
 set clock_gate_master ICGx4_ASAP7_75t_L
 
+# Without the tree builder's padding, the branches of seven clock gates
+# with 128 to 147 sinks each (the line buffer banks' data gates and the
+# line reader's entry gates) reached 240 to 253 ps at the tree stage
+# (estimates, SS), 20 ps and more past every other branch, and the tree
+# builder padded the rest to them. Gates with more than 64 sinks are
+# split into gates of up to 40 sinks each (flow/lib/gate_clone.tcl): on
+# the RTL of 435fd7b that took the tree stage's estimate from 198.1 to
+# 254.6 ps down to 165.8 to 218.8 ps at SS.
+set clock_gate_clone_limit 64
+set clock_gate_clone_size  40
+
 # Repair margins in ps. Hold inside a partition reads a few ps worse in
 # flat timing than alone, so the block keeps 10 ps in hand.
 set setup_margin 10

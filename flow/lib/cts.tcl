@@ -39,6 +39,13 @@ if {[info exists clock_gate_master]} {
     puts "cts: $sized clock gates sized to $clock_gate_master"
 }
 
+# Clock gates with many sinks are cloned, so that no gated branch is
+# much deeper than the rest (clock.tcl).
+if {[info exists clock_gate_clone_limit]} {
+    source flow/lib/gate_clone.tcl
+    clone_large_gates $clock_gate_master $clock_gate_clone_limit $clock_gate_clone_size
+}
+
 repair_clock_inverters
 clock_tree_synthesis {*}$cts_args
 
