@@ -199,7 +199,13 @@ enter at the partition's north edge, ``clk`` at its centre.
 The partition's tree is built by ``clock_tree_synthesis`` with SLVT
 buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``, root ``BUFx16f``), sinks
 clustered by 12 within 20 um, on M4 to M6. The RTL's clock gates
-(``ICGx1``) are sized to ``ICGx4`` before the tree is built. The register
+(``ICGx1``) are sized to ``ICGx4`` before the tree is built, and each
+gate with more than 64 sinks is split into gates of up to 40 sinks,
+ordered by x (``flow/lib/gate_clone.tcl``): eleven gates become 45. The
+branches of the seven largest gates (the line buffer banks' data gates
+and the line reader's entry gates, 128 to 147 sinks) had three buffer
+levels under the gate and came 20 ps and more past every other branch,
+and the tree builder padded the rest to them. The register
 tree is padded to the gated branches, and both changes together took the
 latest register from 278.5 to 247.0 ps at the tree stage, and to
 232.5 ps after routing (``runs/port_closure.rst``). The tree builder

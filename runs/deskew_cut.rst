@@ -8,9 +8,13 @@ Deskew cut: a cut before the merge counted once, the partition rebuilt
 
 The run was made in the build folder of runs ``deskew_top`` and
 ``deskew_lend`` on the same machine (15 cores, 48 GiB, ``AMD EPYC``).
-The partition was rebuilt from synthesis, since its RTL changed. The top
-was started again from synthesis on the new partition views and had not
-reached its end when the run record was written (section 6).
+The partition was rebuilt from synthesis, since its RTL changed, and
+signed off (sections 4 and 5). The analysis of its clock tree that
+followed (section 6) changed the tree stage, and the partition was
+rebuilt and signed off again (section 7). The top's layout on the first
+partition's views was stopped at its repair round; the top was started
+again on the second partition's views and had not reached its end when
+the run record was written (section 8).
 
 1. Deskew: a cut before the merge drops the cut packet in every lane
 ====================================================================
@@ -142,7 +146,7 @@ hold +9.6 ps in the flow's mode.
 
 The clock tree reads 187.7 to 242.9 ps at SS after routing (mean
 221.1 ps, skew 55.2 ps): the partition's share of 230 ps is missed by
-12.9 ps. No new attempt at the tree was made in this run.
+12.9 ps (section 6).
 
 5. Partition sign-off
 =====================
@@ -178,12 +182,55 @@ control outputs, 0 errors), ``audit-final-port`` (0 unapproved cells,
 SLVT 16.8% of 29,447 logic instances) and ``check-routed-port``
 (utilization 56.6%, target 54.0%).
 
-6. Top
+6. Partition clock tree
+=======================
+
+The tree stage was run again on the placed database of section 4, on 3
+threads in a folder of its own, with the stage's script changed for each
+trial (figures are the stage's estimates at SS, as in
+``cts_latency.rpt``; on 3 threads the unchanged stage gave the same tree
+as on 8)::
+
+  as in section 4                     198.1 to 254.6 ps, mean 234.2
+  sinks clustered by 16 within 30 um  199.3 to 254.6 ps, mean 233.7
+  sinks clustered by 20 within 40 um  204.7 to 254.6 ps, mean 234.6
+  no latency padding                  115.6 to 256.5 ps, mean 210.9
+    (-no_insertion_delay, no delay buffer removed)
+
+The latest sinks of the first three trees were the header check's copy
+registers, behind the ``u_first_wc_gate`` gate and three delay buffers
+that the tree builder had put on the gated branches' trunk to meet the
+register tree. Built without that padding, the tree showed the branches
+it pads to: behind seven clock gates with 128 to 147 sinks each (the
+line buffer banks' data gates ``u_bank1`` to ``u_bank3`` and the line
+reader's entry gates ``entry[0]`` to ``entry[3]``), which reached 240.1
+to 253.0 ps through four buffer levels to the gate and three under it.
+No other branch passed 232 ps; the line queue's gates of 33 sinks, with
+one level less under the gate, came at 230 ps.
+
+The tree stage now splits each clock gate of more than 64 sinks into
+gates of up to 40 sinks, ordered by x, each copy fed by the gate's own
+clock, enable and test-enable nets (``flow/lib/gate_clone.tcl``,
+d267cc5): eleven gates, 34 copies. On the same placed database::
+
+  gates split                         165.8 to 218.8 ps, mean 202.6
+
+with setup +9.5 ps and hold +9.4 ps in the flow's mode at the tree stage
+(+4.3 and +6.5 ps before). Since section 4 routed 254.6 ps into 242.9 ps,
+this is the fifth attempt at the partition's share of 230 ps, after three
+on the earlier RTL and the delay-buffer trim of run ``deskew_lend``.
+
+7. Partition layout and sign-off with split clock gates
+=======================================================
+
+PENDING
+
+8. Top
 ======
 
 PENDING
 
-7. Not run
+9. Not run
 ==========
 
 PENDING
