@@ -106,3 +106,5 @@ deskew_cut,csirx_port,final,flow,11.9,0.0,9.6,,,,435fd7b
 deskew_cut,csirx_port,signoff whole,func/shift all corners,11.9,,9.6,,SIGNOFF PASS 27 passed; IR 0.83% VDD 0.72% VSS; 35.24 mW,,4dd0839
 deskew_cut,csirx_top,cts,flow,19.4,0.0,2.5,,not routed,,4dd0839
 deskew_cut,csirx_top,global_route,flow,-21.7,-599.2,7.4,,,,4dd0839
+deskew_cut,csirx_top,route,,,,,,0 violations; 2670 s (on the views of 435fd7b),,4dd0839
+deskew_cut,csirx_top,route_eco,func sign-off mode,-48.91,,-30.98,,180 slew misses after; stopped before the repair round (views replaced),,4dd0839

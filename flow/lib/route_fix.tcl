@@ -147,8 +147,15 @@ add_slew_repeaters $slew_nets
 
 # Hold buffers stay out of slew and setup repair, which otherwise took
 # HB1xp67 as wire buffers on crossbar paths (31 to 40 ps a stage).
+# The repairs run inside an incremental global routing: on the partition
+# of d267cc5 the first sizing move of the setup repair crashed OpenROAD in
+# the global router's database callback (signal 11 in
+# GlobalRouter::addDirtyNet from a swapMaster), as the slew round did at
+# the top (route_fix3.tcl). route_fix_wires.tcl routes the changed nets
+# globally again.
 set hold_cells [get_lib_cells */HB*]
 set_dont_use $hold_cells
+global_route -start_incremental
 foreach mode {func shift} {
     load_mode $mode
     unset_case_analysis [get_ports test_mode]
@@ -170,6 +177,7 @@ puts [format "route_fix: hold repaired, func setup %.2f ps" [sta::time_sta_ui [s
 set_dont_use $hold_cells
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 unset_dont_use $hold_cells
+global_route -end_incremental -congestion_report_file $out_dir/congestion_fix_repair.rpt
 report_mode repaired
 load_mode func
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {cap slew} -digits 1
