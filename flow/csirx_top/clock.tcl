@@ -45,7 +45,7 @@ set cts_args {
 # BUFx24 above each partition, padded by BUFx4 to within 15 ps of the
 # latest pin. A chain of BUFx4 then delays the tree builder's tree until
 # the top's registers are block_latency behind the pins' mean: the
-# partition's own mean insertion at SS after routing (221.1 ps,
+# partition's own mean insertion at SS after routing (190.5 ps,
 # build/csirx_port/final_latency.rpt).
 #
 # The trunk's last buffer drove the first spine buffer of the east side
@@ -73,7 +73,7 @@ set clock_trunk {
     root_pad_buffer BUFx4_ASAP7_75t_SL
     corner          SS
     tolerance       15
-    block_latency   221.1
+    block_latency   190.5
     other_trunk     {
         port        ring_clk
         buffer      BUFx24_ASAP7_75t_SL
