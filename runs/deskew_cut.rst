@@ -223,14 +223,94 @@ on the earlier RTL and the delay-buffer trim of run ``deskew_lend``.
 7. Partition layout and sign-off with split clock gates
 =======================================================
 
-PENDING
+``make gds-port abstract-port sdc-port`` on 8 threads, from synthesis,
+at d267cc5 (the tree stage's split gates)::
+
+  synth-port 56 s        floorplan-port 26 s    scan-port 7 s
+  global-port 23 s       place-port 35 s        cts-port 100 s
+  grt-port 255 s         route-port 2242 s      eco-port 239 s
+  fix-port 150 s         fixroute-port 3420 s   final-port 57 s
+  gds-port 6 s           views 172 s
+
+The tree stage gave the tree of section 6 (165.8 to 218.8 ps, setup
++9.5 ps, hold +9.4 ps), and global routing +6.6 ps of setup. The repair
+round's setup repair crashed OpenROAD at its first sizing move (signal
+11 in ``GlobalRouter::addDirtyNet`` from ``swapMaster``), as the top's
+slew round did in run ``deskew_top``. The round's repairs now run inside
+an incremental global routing, as that round's do (ac70ccd); run again,
+it ended with setup +14.0 ps and hold +10.0 ps. Its routing stopped
+once on DRT-1231 (``stream_data_reg[55]/SE``, a pin without an access
+point); the second session, with that flop's nets cleared, routed to 0
+violations. fix-port and fixroute-port above are the times of that
+second attempt.
+
+After routing the tree reads 155.5 to 207.0 ps at SS (mean 190.5 ps,
+skew 51.5 ps; at FF 103.3 to 140.3 ps): the partition's share of 230 ps
+is met with 23.0 ps to spare.
+
+``make signoff-port SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` at e19ee02,
+beside the top's first stages, ended::
+
+  SIGNOFF PASS csirx_port: 27 passed; not applicable: frozen, antenna,
+  rebuilt, levels, goals, faults, record
+
+======================================  ====================================
+Item                                    Figure
+======================================  ====================================
+Setup slack, worst mode and corner      +13.9 ps (``func``, SS)
+Hold slack, worst mode and corner       +9.7 ps (``func``, FF)
+Clock, ``clk`` at SS                    mean 190.5 ps, skew 51.5 ps;
+                                        port skew 16.4 ps (45.5 ps limit)
+Static IR drop, VDD and VSS             0.98% and 0.73%, over its pins
+Power, ``test=workload`` at TT          35.33 mW
+Cells counted by sign-off               22,732 (24,572 after synthesis)
+Coverage, lines and branches            98.0% and 98.2%
+Mutants, all and control                28 of 30, 17 of 20 caught
+======================================  ====================================
+
+The VDD drop rose from 0.83% to 0.98% of the 1% limit, the worst point
+still at ``sram_clock_buffer_1``; the clock's power rose from 2.92 to
+3.01 mW. The cause of the larger drop was not traced. The survivors are
+the five of section 5. ``runs/signoff.csv`` holds this run's record.
+
+The project's own checks on this partition passed: ``check-scan-port``
+(4,836 flops on 5 chains), ``check-four-state-port`` (537 checks of 8
+control outputs, 0 errors), ``audit-final-port`` (0 unapproved cells,
+SLVT 16.4% of 29,407 logic instances) and ``check-routed-port``
+(utilization 56.6%, target 54.0%).
 
 8. Top
 ======
 
-PENDING
+The top's layout on the views of section 4 (block latency 221.1 ps,
+4dd0839), 12 threads::
+
+  synth-top 27 s         floorplan-top 142 s    scan-top 9 s
+  global-top 177 s       place-top 187 s        cts-top 148 s
+  grt-top 1356 s         route-top 2670 s       eco-top 631 s
+
+(grt-top beside the partition's sign-off). At the tree stage the
+partitions' pins averaged 362.5 ps at SS and the top's registers came to
+561.5 to 598.4 ps (mean 585.3 ps, target 583.6 ps); setup +19.4 ps and
+hold +2.5 ps in the flow's mode. Global routing: setup -21.7 ps
+(TNS -599.2 ps), hold +7.4 ps. Detailed routing ended at 0 violations.
+The routed ECO stage left -48.9 ps of setup, -31.0 ps of hold and 180
+slew misses in ``func``, for the repair rounds. The run was stopped in
+the first repair round, once the tree stage's split gates (section 6)
+had made these views obsolete.
+
+The top was started again on the views of section 7, with its registers
+balanced to the new mean of 190.5 ps (e19ee02), and was at its tree
+stage when the run record was written.
 
 9. Not run
 ==========
 
-PENDING
+- The top's layout on the views of section 7 from its tree stage on, its
+  views, its whole ``signoff``, ``make checks`` and ``check-flat-timing``
+  on the new netlists. The flat figures in the README are of the
+  ``deskew_top`` databases.
+- ``make test`` and ``.ci/run`` as a whole before the landing: its parts
+  ``test-model``, ``test-bench`` (both levels) and ``test-jitter`` passed
+  on the RTL and bench of 7e3d4dd; ``ci-flow`` and ``test-early`` were
+  not run here.

@@ -108,3 +108,8 @@ deskew_cut,csirx_top,cts,flow,19.4,0.0,2.5,,not routed,,4dd0839
 deskew_cut,csirx_top,global_route,flow,-21.7,-599.2,7.4,,,,4dd0839
 deskew_cut,csirx_top,route,,,,,,0 violations; 2670 s (on the views of 435fd7b),,4dd0839
 deskew_cut,csirx_top,route_eco,func sign-off mode,-48.91,,-30.98,,180 slew misses after; stopped before the repair round (views replaced),,4dd0839
+deskew_cut,csirx_port,cts split gates,flow,9.5,0.0,9.4,,not routed; clk 165.8 to 218.8 ps at SS (estimate),,d267cc5
+deskew_cut,csirx_port,global_route split gates,flow,6.6,0.0,10.0,,,,d267cc5
+deskew_cut,csirx_port,route_fix split gates,func,14.02,,10.01,,0 violations (second session on DRT-1231),,ac70ccd
+deskew_cut,csirx_port,final split gates,flow,13.9,0.0,9.7,,clk 155.5 to 207.0 ps at SS; mean 190.5,,ac70ccd
+deskew_cut,csirx_port,signoff whole split gates,func/shift all corners,13.9,,9.7,,SIGNOFF PASS 27 passed; IR 0.98% VDD 0.73% VSS; 35.33 mW,,e19ee02

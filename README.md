@@ -18,7 +18,7 @@ f219e0b): M2 to M7 of its GDS, with the six `csirx_port` partitions in a
 row along the south edge, the crossbar in the north strip and rows in
 the west channel. The placed top of the same build is in
 `runs/csirx_top_placed.png`; the placed partition of 134 x 132 um, on
-the RTL of 435fd7b (run `deskew_cut`), is in
+the RTL of 435fd7b and the flow of e19ee02 (run `deskew_cut`), is in
 `runs/csirx_port_placed.png`. The pictures are drawn by `make pictures`
 (scripts/layout_picture.py, scripts/routed_picture.py).*
 
@@ -36,14 +36,18 @@ as one abort. In run `deskew_cut` (`runs/deskew_cut.rst`), in the build
 folder of the earlier runs:
 
 - Partition `csirx_port`: rebuilt from synthesis to its views on that
-  RTL (`make gds-port abstract-port sdc-port`). Its whole `signoff` at
-  4dd0839, on the bench of 7e3d4dd: `SIGNOFF PASS csirx_port: 27
-  passed` (setup +11.9 ps, hold +9.6 ps, IR drop 0.83% (VDD) and 0.72%
-  (VSS), 35.24 mW on the workload at TT, 22,732 cells), and its own
-  checks passed (scan shift, four-state, cell audit, routed floorplan).
+  RTL, with each clock gate of more than 64 sinks split at the tree stage
+  (`make gds-port abstract-port sdc-port`, flow of ac70ccd). Its whole
+  `signoff` at e19ee02, on the bench of 7e3d4dd: `SIGNOFF PASS
+  csirx_port: 27 passed` (setup +13.9 ps, hold +9.7 ps, IR drop 0.98%
+  (VDD) and 0.73% (VSS), 35.33 mW on the workload at TT, 22,732 cells),
+  and its own checks passed (scan shift, four-state, cell audit, routed
+  floorplan). An earlier build in the same run, without split gates, had
+  signed off too (setup +11.9 ps, clock share missed by 12.9 ps).
 - Top `csirx_top`: started again from synthesis on the new partition
-  views. Its layout stages were running when this README was written;
-  its whole `signoff` and the project's own checks on it were not run.
+  views (e19ee02). Its layout stages were running when this README was
+  written; its whole `signoff` and the project's own checks on it were
+  not run.
   The top's figures below are from run `deskew_top`,
   on the RTL of 727a2d6 and the partition of that RTL, and stand for a
   layout that no longer matches the RTL.
@@ -55,15 +59,15 @@ run's figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, whole `signoff`: setup +11.9 ps, hold +9.6 ps over `func` and `shift` at every corner (`deskew_cut`). Top, on the earlier RTL, whole `signoff` on the partition views with derated constraints: setup +4.79 ps in `func` at SS, hold +9.10 ps at FF (`deskew_top`; the run failed on drc). Flat across that hierarchy (`make check-flat-timing` as at b5fc7aa, on the `deskew_top` databases): setup -3.7 ps at SS, hold +4.5 ps at FF (`deskew_lend` section 2) | `deskew_cut`, `deskew_lend`, `deskew_top` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, whole `signoff`: setup +13.9 ps, hold +9.7 ps over `func` and `shift` at every corner (`deskew_cut`). Top, on the earlier RTL, whole `signoff` on the partition views with derated constraints: setup +4.79 ps in `func` at SS, hold +9.10 ps at FF (`deskew_top`; the run failed on drc). Flat across that hierarchy (`make check-flat-timing` as at b5fc7aa, on the `deskew_top` databases): setup -3.7 ps at SS, hold +4.5 ps at FF (`deskew_lend` section 2) | `deskew_cut`, `deskew_lend`, `deskew_top` |
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles is the largest the bench measured, also with three ports contending for one output. It is not the worst case: no bench run combines three ports presenting frame starts to one output at once with 8 words of skew at 7 words in 9 cycles and another virtual channel's data on that output, where the latency is higher and has not been measured | bench `test=latency`, `review_cases` |
 | Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `deskew_cut` |
-| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 187.7 to 242.9 ps at SS (mean 221.1, skew 55.2): its share missed by 12.9 ps (`deskew_cut`). Flat across the `deskew_top` hierarchy, on each register's midpoint between early and late: 524.1 to 602.6 ps at SS (latest `gen_output[3].u_skid.skid_valid`, late arrival 640.7 ps), skew 78.5 ps: 590 ps missed by 12.6 ps | `deskew_cut`, `deskew_lend` |
+| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 155.5 to 207.0 ps at SS (mean 190.5, skew 51.5): its share met with 23.0 ps to spare (`deskew_cut`, clock gates of more than 64 sinks split). Flat across the `deskew_top` hierarchy, on each register's midpoint between early and late: 524.1 to 602.6 ps at SS (latest `gen_output[3].u_skid.skid_valid`, late arrival 640.7 ps), skew 78.5 ps: 590 ps missed by 12.6 ps | `deskew_cut`, `deskew_lend` |
 | Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_closure` |
 | Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
-| Static IR drop | 1% partition, 2% top | partition 0.83% (VDD) and 0.72% (VSS), fed over its pins (`deskew_cut`); top 1.44% (VDD) and 1.67% (VSS) with the partitions' power, from the bump feed points of `signoff/csirx_top_bumps.toml` (`deskew_top`) | `deskew_cut`, `deskew_top` |
-| Approved cells only, SLVT share | no removed cell, at most 28% | routed top of `deskew_top`: 0 unapproved, SLVT 14.7% of 27,071; routed partition: 0 unapproved, SLVT 16.8% of 29,447 logic instances (`deskew_cut`) | `deskew_cut`, `deskew_top` |
+| Static IR drop | 1% partition, 2% top | partition 0.98% (VDD) and 0.73% (VSS), fed over its pins (`deskew_cut`); top 1.44% (VDD) and 1.67% (VSS) with the partitions' power, from the bump feed points of `signoff/csirx_top_bumps.toml` (`deskew_top`) | `deskew_cut`, `deskew_top` |
+| Approved cells only, SLVT share | no removed cell, at most 28% | routed top of `deskew_top`: 0 unapproved, SLVT 14.7% of 27,071; routed partition: 0 unapproved, SLVT 16.4% of 29,407 logic instances (`deskew_cut`) | `deskew_cut`, `deskew_top` |
 | Partition size | about 23,000 cells | 24,572 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,732, buffers and ties aside | `deskew_cut` |
 | Top size | about 10,000 cells | 17,077 after synthesis (crossbar marker slots) | `deskew_top` |
 | Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | partition whole `signoff` of `deskew_cut`: bench pass, coverage 98.0% of lines and 98.2% of branches, mutants 28 of 30 and 17 of 20 caught; the five survivors were traced in earlier runs (`runs/deskew_lend.rst` section 6). Top, `--only lock,design,bench,coverage,mutants` on the RTL of 435fd7b and the bench of 7e3d4dd: coverage 98.1% and 98.1%, mutants 28 of 30 and 19 of 20 caught; survivors 12, 22 and 101 are the ones found not observable in `runs/top_mutants.rst` | `deskew_cut`, `top_closure` |
@@ -73,8 +77,13 @@ The SRAM has a typical timing view only, which the constraints derate by
 
 ### Open items
 
-- The top has not been signed off or checked on the RTL of 435fd7b and
-  the partition of run `deskew_cut` (Status).
+- The top has not been laid out, signed off or checked on the RTL of
+  435fd7b and the partition of run `deskew_cut` (Status). Flat timing
+  and the insertion delay across the hierarchy (590 ps) are therefore
+  known only for the `deskew_top` layouts.
+- The partition's static VDD drop is 0.98% against its 1% share (run
+  `deskew_cut`, 0.83% before its clock gates were split); the cause of
+  the rise was not traced.
 - The top's whole `signoff` of run `deskew_top` failed drc on two
   markers of rule M6.W.3 at (397.28, 170.38) and (397.92, 170.38): a
   576 nm M6 segment of the clock trunk, whose rule was twice the minimum
@@ -90,12 +99,6 @@ The SRAM has a typical timing view only, which the constraints derate by
   passes (+4.5 ps). The ring outputs' -48.1 ps of run `deskew_top` came
   from the script, which read the SDC before the SPEF (`runs/deskew_lend.rst`
   section 2).
-- The partition's own clock share of 230 ps is missed by 12.9 ps
-  (242.9 ps at SS, run `deskew_cut`), after four attempts: three on the
-  earlier RTL (232.5 ps at best) and the removal of one delay buffer on
-  the register tree's root in run `deskew_lend` (243.5 ps). The latest
-  sinks are registers behind the deepest clock gates' branches
-  (`runs/deskew_lend.rst` section 4).
 - The trios fall a packet out of step after a trio misses a packet's
   sync, after a cut packet whose next sync reaches a trio without a word
   of it before a trio with one, after a cut whose lagging trio delivers
@@ -115,8 +118,9 @@ The SRAM has a typical timing view only, which the constraints derate by
   (`runs/deskew_top.rst` section 3).
 - `make signoff` has not run from a clean checkout to its end in one go.
   On this machine (15 cores, `AMD EPYC`) the partition's stages took
-  1 h 24 min in run `deskew_cut`, of which 36 min were its detailed
-  routing and 26 min the repair round's routing; the top
+  1 h 53 min in the second build of run `deskew_cut`, of which 37 min
+  were its detailed routing and 57 min the repair round's routing in two
+  sessions (a stop on DRT-1231); the top
   took 3 h 47 min from its scan stage to GDS on 12 threads in run
   `deskew_top`, and its whole `signoff` about an hour on `-j 8`.
 - The written SDCs carry no `set_units`; their values are in ps and fF.
