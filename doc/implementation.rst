@@ -241,7 +241,7 @@ database pads the pins again from one measurement of their arrivals at
 SS and FF on the extracted parasitics (``clock_balance.tcl``). A chain
 of ``BUFx4`` between the trunk's end and the
 tree's root then delays the top's registers until their mean insertion is
-the partition's own routed mean (221.9 ps at SS) behind the pins' mean. The tree
+the partition's own routed mean (190.5 ps at SS) behind the pins' mean. The tree
 builder alone put the pins at 440 to 460 ps and the top's registers at 655
 to 732 ps (``runs/top_clock_trial.rst``).
 
