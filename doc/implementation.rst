@@ -470,13 +470,15 @@ scan       ``scan.tcl``              functional flops to ``SDFH``               
 global     ``place.tcl``             global placement, chain stitching, checks      52 s       329 s
 placed     ``resize.tcl``            repair, detailed placement, ``func`` timing    61 s       283 s
 timing     ``timing.tcl``            ``shift`` timing                               25 s       22 s
-cts        ``cts.tcl``               tree, SRAM taps, repair at SS and FF           295 s      291 s
+cts        ``cts.tcl``               clock gates of over 64 sinks split (partition  295 s      291 s
+                                     only), tree, SRAM taps, repair at SS and FF
 grt        ``route.tcl``             global routing, repair, hold in every mode     579 s      2,372 s
 route      ``detail.tcl``            detailed routing, antennas, fill               5,004 s    6,393 s
 eco        ``route_eco.tcl``         threshold-voltage swaps for hold, setup, slew  302 s      1,256 s
 fix        ``route_fix.tcl``         partition clock pins balanced (top), leaf      156 s      789 s
                                      split, repeaters by distance, buffers
-                                     and sizing, legalisation, changed nets'
+                                     and sizing inside an incremental global
+                                     routing, legalisation, changed nets'
                                      wires taken off (top's time before the
                                      pin balance and the repeaters)
 fixroute   ``route_fix_wires.tcl``   routing, fill, mesh straps (top, 14            1,640 s    4,254 s
