@@ -300,8 +300,16 @@ the first repair round, once the tree stage's split gates (section 6)
 had made these views obsolete.
 
 The top was started again on the views of section 7, with its registers
-balanced to the new mean of 190.5 ps (e19ee02), and was at its tree
-stage when the run record was written.
+balanced to the new mean of 190.5 ps (e19ee02), on 12 threads beside
+the partition's sign-off::
+
+  synth-top 34 s         floorplan-top 126 s    scan-top 7 s
+  global-top 371 s       place-top 163 s        cts-top 145 s
+
+At the tree stage the partitions' pins averaged 361.5 ps at SS and the
+top's registers were padded to a mean of 542.6 ps (target 552.0 ps);
+setup +16.5 ps and hold +8.5 ps in the flow's mode. Global routing was
+running when the run record was written.
 
 9. Not run
 ==========
@@ -312,5 +320,5 @@ stage when the run record was written.
   ``deskew_top`` databases.
 - ``make test`` and ``.ci/run`` as a whole before the landing: its parts
   ``test-model``, ``test-bench`` (both levels) and ``test-jitter`` passed
-  on the RTL and bench of 7e3d4dd; ``ci-flow`` and ``test-early`` were
-  not run here.
+  on the RTL and bench of 7e3d4dd, and ``test-early`` passed at d8b3c96;
+  ``ci-flow`` was not run here.

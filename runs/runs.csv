@@ -113,3 +113,4 @@ deskew_cut,csirx_port,global_route split gates,flow,6.6,0.0,10.0,,,,d267cc5
 deskew_cut,csirx_port,route_fix split gates,func,14.02,,10.01,,0 violations (second session on DRT-1231),,ac70ccd
 deskew_cut,csirx_port,final split gates,flow,13.9,0.0,9.7,,clk 155.5 to 207.0 ps at SS; mean 190.5,,ac70ccd
 deskew_cut,csirx_port,signoff whole split gates,func/shift all corners,13.9,,9.7,,SIGNOFF PASS 27 passed; IR 0.98% VDD 0.73% VSS; 35.33 mW,,e19ee02
+deskew_cut,csirx_top,cts on split-gate views,flow,16.5,,8.5,,not routed; registers mean 542.6 ps target 552.0,,e19ee02
