@@ -154,7 +154,7 @@ $$($(1)_DIR)/routed_fix_placed.odb: $$($(1)_DIR)/routed_fix_placed.stamp
 	    $$($(1)_ENV) $(OPENROAD) flow/lib/route_fix.tcl)
 
 $$($(1)_DIR)/routed_fix.stamp: $$($(1)_DIR)/routed_fix_placed.odb FORCE
-	@$$(STAMP) update $$@ $$< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $(COMMON) $$($(1)_STAGE)
+	@$$(STAMP) update $$@ $$< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $$($(1)_FIXROUTE_EXTRA) $(COMMON) $$($(1)_STAGE)
 $$($(1)_DIR)/routed_fix.odb: $$($(1)_DIR)/routed_fix.stamp
 	$$(call run-stage,fixroute-$(2),$$($(1)_DIR)/logs/routed_fix.log,\
 	    $$(call route-sessions,$$($(1)_DIR)/route_fix_access.txt,$$($(1)_ENV) $(OPENROAD) flow/lib/route_fix_wires.tcl))
@@ -230,6 +230,9 @@ csirx_top_FINAL_INPUT  := routed_fix3
 
 # The top's own clock trunk (the partition's clock tree does not read it)
 csirx_top_CTS_EXTRA := flow/lib/trunk.tcl
+# The top's repair rounds route with the unchanged nets held
+# (fix_route_hold in flow/csirx_top/setup.tcl); the partition's do not
+csirx_top_FIXROUTE_EXTRA := flow/lib/route_hold.tcl
 
 PORT_VIEWS := $(BUILD)/csirx_port/abstract/csirx_port.lef $(foreach c,SS TT FF,$(BUILD)/csirx_port/abstract/csirx_port_$(c).lib)
 
@@ -252,7 +255,7 @@ $(csirx_top_DIR)/routed_fix2_placed.odb: $(csirx_top_DIR)/routed_fix2_placed.sta
 	    $(csirx_top_ENV) $(OPENROAD) flow/lib/route_fix2.tcl)
 
 $(csirx_top_DIR)/routed_fix2.stamp: $(csirx_top_DIR)/routed_fix2_placed.odb FORCE
-	@$(STAMP) update $@ $< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $(COMMON) $(csirx_top_STAGE)
+	@$(STAMP) update $@ $< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $(csirx_top_FIXROUTE_EXTRA) $(COMMON) $(csirx_top_STAGE)
 $(csirx_top_DIR)/routed_fix2.odb: $(csirx_top_DIR)/routed_fix2.stamp
 	$(call run-stage,fixroute2-top,$(csirx_top_DIR)/logs/routed_fix2.log,\
 	    $(call route-sessions,$(csirx_top_DIR)/route_fix2_access.txt,$(csirx_top_ENV) FLOW_THREADS=$(csirx_top_FIX2_THREADS) FIX_ROUND=2 $(OPENROAD) flow/lib/route_fix_wires.tcl))
@@ -276,7 +279,7 @@ $(csirx_top_DIR)/routed_fix3_placed.odb: $(csirx_top_DIR)/routed_fix3_placed.sta
 	    $(csirx_top_ENV) $(OPENROAD) flow/lib/route_fix3.tcl)
 
 $(csirx_top_DIR)/routed_fix3.stamp: $(csirx_top_DIR)/routed_fix3_placed.odb FORCE
-	@$(STAMP) update $@ $< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $(COMMON) $(csirx_top_STAGE)
+	@$(STAMP) update $@ $< flow/lib/route_fix_wires.tcl flow/lib/mesh.tcl flow/lib/route_check.tcl $(csirx_top_FIXROUTE_EXTRA) $(COMMON) $(csirx_top_STAGE)
 $(csirx_top_DIR)/routed_fix3.odb: $(csirx_top_DIR)/routed_fix3.stamp
 	$(call run-stage,fixroute3-top,$(csirx_top_DIR)/logs/routed_fix3.log,\
 	    $(call route-sessions,$(csirx_top_DIR)/route_fix3_access.txt,$(csirx_top_ENV) FLOW_THREADS=$(csirx_top_FIX2_THREADS) FIX_ROUND=3 $(OPENROAD) flow/lib/route_fix_wires.tcl))

@@ -92,6 +92,12 @@ set mesh_shifts {7.2 14.4}
 set fix_slew_margin 5
 set fix_setup_margin 5
 
+# The repair rounds' routing holds the wires of the nets that a round did
+# not change (flow/lib/route_hold.tcl): the detailed router otherwise
+# reroutes the whole die in each round, 49 to 50 minutes on 12 threads
+# in run deskew_top.
+set fix_route_hold 1
+
 # Detailed routing after the repair stopped with DRT-1231 (a pin without
 # an access point) on the scan inputs of these flops: the first two at
 # b0f9d54, the next two in run clean_rebuild (SE and SI pins), the fifth

@@ -6,6 +6,7 @@
 source flow/lib/common.tcl
 source flow/lib/mesh.tcl
 source flow/lib/route_check.tcl
+source flow/lib/route_hold.tcl
 
 # FIX_ROUND names the repair round whose database is routed: 1 (default)
 # for route_fix.tcl's routed_fix_placed, written as routed_fix; 2 for
@@ -29,10 +30,17 @@ set block [ord::get_db_block]
 # ============================================================================
 
 # The repair stage took the wires off every changed net; the other nets
-# keep theirs.
+# keep theirs. Where a block's setup sets fix_route_hold, the nets that
+# keep their wires are held (route_hold.tcl), so that global and detailed
+# routing route only the changed nets; otherwise the detailed router
+# routes the whole block again.
+set hold [expr {[info exists fix_route_hold] && $fix_route_hold}]
+set held {}
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
-pin_access
-global_route -congestion_report_file $out_dir/congestion_fix$suffix.rpt -congestion_iterations 100
+if {!$hold} {
+    pin_access
+    global_route -congestion_report_file $out_dir/congestion_fix$suffix.rpt -congestion_iterations 100
+}
 
 # The router can stop with DRT-1231 (a pin without an access point) on a
 # net that was not changed: in one run on two scan inputs, in its third
@@ -87,6 +95,10 @@ if {[file exists $access_file]} {
     lappend clear_names {*}$found
 }
 puts "route_fix_wires: wires of [clear_instance_nets $clear_names] nets on [llength $clear_names] named instances taken off"
+if {$hold} {
+    set held [hold_routed_nets $out_dir/route_fix${suffix}_hold.def]
+    global_route -congestion_report_file $out_dir/congestion_fix$suffix.rpt -congestion_iterations 100
+}
 set failure [route_logged $out_dir/route_fix${suffix}_drt.log]
 if {[string match *DRT-1231* $failure]} {
     set text [read [set handle [open $out_dir/route_fix${suffix}_drt.log]]]
@@ -104,10 +116,30 @@ if {[string match *DRT-1231* $failure]} {
     exit 3
 }
 if {$failure ne ""} { error "route_fix_wires: detailed routing failed: $failure" }
+if {$hold} { release_held_nets $held }
 if {[check_antennas]} {
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
     repair_antennas
     file delete -force $out_dir/route_fix${suffix}_drc.rpt
+    if {$hold} {
+        # The nets that got a diode are routed again, the others held.
+        set diode_nets 0
+        foreach inst [$block getInsts] {
+            if {[dict exists $before [$inst getName]]} continue
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+                incr diode_nets
+            }
+        }
+        puts "route_fix_wires: [expr {[llength [$block getInsts]] - [dict size $before]}] diodes, $diode_nets nets to route again"
+        set held [hold_routed_nets $out_dir/route_fix${suffix}_hold.def]
+        global_route -congestion_iterations 100
+    }
     detailed_route -output_drc $out_dir/route_fix${suffix}_drc.rpt -droute_end_iter 64 -verbose 1
+    if {$hold} { release_held_nets $held }
 }
 check_route_report $out_dir/route_fix${suffix}_drc.rpt
 
