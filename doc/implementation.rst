@@ -482,7 +482,8 @@ fix        ``route_fix.tcl``         partition clock pins balanced (top), leaf  
                                      wires taken off (top's time before the
                                      pin balance and the repeaters)
 fixroute   ``route_fix_wires.tcl``   routing, fill, mesh straps (top, 14            1,640 s    4,254 s
-                                     threads)
+                                     threads; the top's rounds now route only the
+                                     changed nets, which no timed run has done)
 extract    ``extract.tcl``           top only: extraction of the first round's      --         47 s
                                      routed database
 fix2       ``route_fix2.tcl``        top only: second repair round in the           --         651 s
@@ -596,11 +597,15 @@ fix        Top only. Parasitics of the swap stage's extraction, read before the
 route      Detailed routing to 64 iterations; the stage stops if the router's
            report lists any violation or is missing (``route_check.tcl``, also
            in ``fixroute``, ``fixroute2`` and ``fixroute3``)
-fixroute   Top only. Global routing as in ``grt``, the nets of the instances in
-           ``fix_clear_instances`` cleared, detailed routing (on DRT-1231, the
-           named instances' nets cleared and routed again, up to three
-           attempts in all), fill, two
-           copies of each M8 and M9 strap
+fixroute   Top only. The nets of the instances in ``fix_clear_instances``
+           cleared; every net that keeps its wire held (``fix_route_hold``,
+           ``route_hold.tcl``): a special net for the round's routing, with a
+           special wire of its shapes, its own wire and guides kept aside and
+           put back after routing, so that global routing as in ``grt`` and
+           detailed routing route only the changed nets; detailed routing (on
+           DRT-1231, the named instances' nets cleared and routed again, up to
+           four sessions in all), antenna repair with the diodes' nets routed
+           again, fill, two copies of each M8 and M9 strap
 fix2       Top only. The first round's routed database and its extraction, timed
            in the sign-off modes ``func`` and ``shift`` (the SDC with
            ``SIGNOFF_MODE`` set: clock derate on) at SS and FF. Every repeater of

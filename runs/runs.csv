@@ -114,3 +114,9 @@ deskew_cut,csirx_port,route_fix split gates,func,14.02,,10.01,,0 violations (sec
 deskew_cut,csirx_port,final split gates,flow,13.9,0.0,9.7,,clk 155.5 to 207.0 ps at SS; mean 190.5,,ac70ccd
 deskew_cut,csirx_port,signoff whole split gates,func/shift all corners,13.9,,9.7,,SIGNOFF PASS 27 passed; IR 0.98% VDD 0.73% VSS; 35.33 mW,,e19ee02
 deskew_cut,csirx_top,cts on split-gate views,flow,16.5,,8.5,,not routed; registers mean 542.6 ps target 552.0,,e19ee02
+held_route,csirx_port,cts,flow,9.5,0.0,9.4,,not routed; equal to deskew_cut split gates,,2c0c353
+held_route,csirx_port,global_route,flow,6.6,0.0,10.0,,,,2c0c353
+held_route,csirx_port,route_fix,func,11.79,,10.03,,0 violations (one session),,2c0c353
+held_route,csirx_port,final,flow,15.9,0.0,9.9,,clk 154.9 to 208.5 ps at SS; mean 190.4,,2c0c353
+held_route,csirx_port,signoff whole,func/shift all corners,15.9,,9.9,,SIGNOFF PASS 27 passed; IR 0.98% VDD; 35.33 mW,,2c0c353
+held_route,csirx_top,cts,flow,12.6,0.0,-1.3,,not routed; registers mean 552.8 ps target 551.8,,2c0c353

@@ -2,19 +2,19 @@ name,figure,value
 csirx_port,bench_cycles,9081
 csirx_port,bench_fs_latency_cycles,23
 csirx_port,bench_port_accept_gbps,52.8
-csirx_port,cell_area_um2,4112.35
+csirx_port,cell_area_um2,4112.41
 csirx_port,core_area_um2,17363
 csirx_port,die_area_um2,17688
 csirx_port,excepted_endpoints,282
 csirx_port,exceptions,12
-csirx_port,hold_slack_ns,0.009697
+csirx_port,hold_slack_ns,0.00991
 csirx_port,max_delays_ns,0.909
 csirx_port,period_ns,0.909
-csirx_port,power_mw,35.3297
-csirx_port,setup_slack_ns,0.013912
+csirx_port,power_mw,35.3309
+csirx_port,setup_slack_ns,0.015872
 csirx_port,synth_cells,24572
 csirx_port,timed_endpoints,21132
-csirx_port,wire_length_um,209422
+csirx_port,wire_length_um,209473
 csirx_top,bench_cycles,9081
 csirx_top,bench_fs_latency_cycles,23
 csirx_top,bench_port_accept_gbps,52.8

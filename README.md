@@ -32,45 +32,49 @@ current RTL.
 
 The RTL of 435fd7b changed the deskew a third time: a cut before the
 merge drops the cut packet's words in every lane, so that it is counted
-as one abort. In run `deskew_cut` (`runs/deskew_cut.rst`), in the build
-folder of the earlier runs:
+as one abort. On that RTL:
 
-- Partition `csirx_port`: rebuilt from synthesis to its views on that
-  RTL, with each clock gate of more than 64 sinks split at the tree stage
-  (`make gds-port abstract-port sdc-port`, flow of ac70ccd). Its whole
-  `signoff` at e19ee02, on the bench of 7e3d4dd: `SIGNOFF PASS
-  csirx_port: 27 passed` (setup +13.9 ps, hold +9.7 ps, IR drop 0.98%
-  (VDD) and 0.73% (VSS), 35.33 mW on the workload at TT, 22,732 cells),
-  and its own checks passed (scan shift, four-state, cell audit, routed
-  floorplan). An earlier build in the same run, without split gates, had
-  signed off too (setup +11.9 ps, clock share missed by 12.9 ps).
+- Partition `csirx_port`: built from the committed files to its views
+  on a new machine in run `held_route` (`runs/held_route.rst`, `make
+  -j3 gds-top` at 2c0c353, each clock gate of more than 64 sinks split
+  at the tree stage). Its whole `signoff` at 2c0c353: `SIGNOFF PASS
+  csirx_port: 27 passed` (setup +15.9 ps, hold +9.9 ps, IR drop 0.98%
+  (VDD), 35.33 mW on the workload at TT, 22,732 cells). The project's
+  own checks were last run on the build of run `deskew_cut`, which
+  signed off too (setup +13.9 ps, hold +9.7 ps) and passed them; they
+  were not run on this build.
 - Top `csirx_top`: started again from synthesis on the new partition
-  views (e19ee02). Its layout stages were running when this README was
-  written; its whole `signoff` and the project's own checks on it were
-  not run.
-  The top's figures below are from run `deskew_top`,
-  on the RTL of 727a2d6 and the partition of that RTL, and stand for a
-  layout that no longer matches the RTL.
+  views in run `held_route`. Its layout stages were running when this
+  README was written; its repair rounds, GDS, whole `signoff` and the
+  project's own checks on it were not run. The top's figures below are
+  from run `deskew_top`, on the RTL of 727a2d6 and the partition of
+  that RTL, and stand for a layout that no longer matches the RTL. The
+  last finished layout of the whole block is therefore that of run
+  `deskew_top`: it lacks the three deskew repairs of a6dee8a and
+  435fd7b, and its whole `signoff` failed drc.
+- The top's repair rounds now route only the nets that a round changes
+  and hold the other nets' wires (`flow/lib/route_hold.tcl`, 8fe5d54);
+  no top has yet been routed that way.
 
-Figures that name runs other than `deskew_cut`, `deskew_lend`,
-`deskew_rebuild` and `deskew_top` come from the RTL before the deskew repairs (frozen at
+Figures that name runs other than `held_route`, `deskew_cut`,
+`deskew_lend`, `deskew_rebuild` and `deskew_top` come from the RTL before the deskew repairs (frozen at
 4eb3131); their records are in `runs/`, and `runs/runs.csv` lists every
 run's figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, whole `signoff`: setup +13.9 ps, hold +9.7 ps over `func` and `shift` at every corner (`deskew_cut`). Top, on the earlier RTL, whole `signoff` on the partition views with derated constraints: setup +4.79 ps in `func` at SS, hold +9.10 ps at FF (`deskew_top`; the run failed on drc). Flat across that hierarchy (`make check-flat-timing` as at b5fc7aa, on the `deskew_top` databases): setup -3.7 ps at SS, hold +4.5 ps at FF (`deskew_lend` section 2) | `deskew_cut`, `deskew_lend`, `deskew_top` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, whole `signoff`: setup +15.9 ps, hold +9.9 ps over `func` and `shift` at every corner (`held_route`). Top, on the earlier RTL, whole `signoff` on the partition views with derated constraints: setup +4.79 ps in `func` at SS, hold +9.10 ps at FF (`deskew_top`; the run failed on drc). Flat across that hierarchy (`make check-flat-timing` as at b5fc7aa, on the `deskew_top` databases): setup -3.7 ps at SS, hold +4.5 ps at FF (`deskew_lend` section 2) | `held_route`, `deskew_lend`, `deskew_top` |
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles is the largest the bench measured, also with three ports contending for one output. It is not the worst case: no bench run combines three ports presenting frame starts to one output at once with 8 words of skew at 7 words in 9 cycles and another virtual channel's data on that output, where the latency is higher and has not been measured | bench `test=latency`, `review_cases` |
-| Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `deskew_cut` |
-| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 155.5 to 207.0 ps at SS (mean 190.5, skew 51.5): its share met with 23.0 ps to spare (`deskew_cut`, clock gates of more than 64 sinks split). Flat across the `deskew_top` hierarchy, on each register's midpoint between early and late: 524.1 to 602.6 ps at SS (latest `gen_output[3].u_skid.skid_valid`, late arrival 640.7 ps), skew 78.5 ps: 590 ps missed by 12.6 ps | `deskew_cut`, `deskew_lend` |
+| Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `held_route` |
+| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 154.9 to 208.5 ps at SS (mean 190.4, skew 53.5): its share met with 21.5 ps to spare (`held_route`, clock gates of more than 64 sinks split). Flat across the `deskew_top` hierarchy, on each register's midpoint between early and late: 524.1 to 602.6 ps at SS (latest `gen_output[3].u_skid.skid_valid`, late arrival 640.7 ps), skew 78.5 ps: 590 ps missed by 12.6 ps | `held_route`, `deskew_lend` |
 | Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_closure` |
 | Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
-| Static IR drop | 1% partition, 2% top | partition 0.98% (VDD) and 0.73% (VSS), fed over its pins (`deskew_cut`); top 1.44% (VDD) and 1.67% (VSS) with the partitions' power, from the bump feed points of `signoff/csirx_top_bumps.toml` (`deskew_top`) | `deskew_cut`, `deskew_top` |
+| Static IR drop | 1% partition, 2% top | partition 0.98% (VDD), fed over its pins (`held_route`; 0.73% (VSS) in `deskew_cut`); top 1.44% (VDD) and 1.67% (VSS) with the partitions' power, from the bump feed points of `signoff/csirx_top_bumps.toml` (`deskew_top`) | `held_route`, `deskew_cut`, `deskew_top` |
 | Approved cells only, SLVT share | no removed cell, at most 28% | routed top of `deskew_top`: 0 unapproved, SLVT 14.7% of 27,071; routed partition: 0 unapproved, SLVT 16.4% of 29,407 logic instances (`deskew_cut`) | `deskew_cut`, `deskew_top` |
-| Partition size | about 23,000 cells | 24,572 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,732, buffers and ties aside | `deskew_cut` |
+| Partition size | about 23,000 cells | 24,572 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,732, buffers and ties aside | `held_route` |
 | Top size | about 10,000 cells | 17,077 after synthesis (crossbar marker slots) | `deskew_top` |
-| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | partition whole `signoff` of `deskew_cut`: bench pass, coverage 98.0% of lines and 98.2% of branches, mutants 28 of 30 and 17 of 20 caught; the five survivors were traced in earlier runs (`runs/deskew_lend.rst` section 6). Top, `--only lock,design,bench,coverage,mutants` on the RTL of 435fd7b and the bench of 7e3d4dd: coverage 98.1% and 98.1%, mutants 28 of 30 and 19 of 20 caught; survivors 12, 22 and 101 are the ones found not observable in `runs/top_mutants.rst` | `deskew_cut`, `top_closure` |
+| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | partition whole `signoff` of `held_route`: bench pass, coverage 98.0% of lines and 98.2% of branches, mutants 28 of 30 and 17 of 20 caught; the five survivors were traced in earlier runs (`runs/deskew_lend.rst` section 6). Top, `--only lock,design,bench,coverage,mutants` on the RTL of 435fd7b and the bench of 7e3d4dd: coverage 98.1% and 98.1%, mutants 28 of 30 and 19 of 20 caught; survivors 12, 22 and 101 are the ones found not observable in `runs/top_mutants.rst` | `held_route`, `deskew_cut`, `top_closure` |
 
 The SRAM has a typical timing view only, which the constraints derate by
 10%.
@@ -78,12 +82,17 @@ The SRAM has a typical timing view only, which the constraints derate by
 ### Open items
 
 - The top has not been laid out, signed off or checked on the RTL of
-  435fd7b and the partition of run `deskew_cut` (Status). Flat timing
+  435fd7b and the partition of run `held_route` (Status). Flat timing
   and the insertion delay across the hierarchy (590 ps) are therefore
   known only for the `deskew_top` layouts.
-- The partition's static VDD drop is 0.98% against its 1% share (run
-  `deskew_cut`, 0.83% before its clock gates were split); the cause of
-  the rise was not traced.
+- Held routing of the repair rounds (`flow/lib/route_hold.tcl`) has
+  been tried only in a scratch folder, on the partition's routed
+  database and on the flow scripts' example design; no DRC deck has
+  checked its result on the partition (the runs ended on SIGTERM), and
+  no top has been routed with it (`runs/held_route.rst` section 2).
+- The partition's static VDD drop is 0.98% against its 1% share (runs
+  `deskew_cut` and `held_route`, 0.83% before its clock gates were
+  split); the cause of the rise was not traced.
 - The top's whole `signoff` of run `deskew_top` failed drc on two
   markers of rule M6.W.3 at (397.28, 170.38) and (397.92, 170.38): a
   576 nm M6 segment of the clock trunk, whose rule was twice the minimum
@@ -117,12 +126,15 @@ The SRAM has a typical timing view only, which the constraints derate by
   aborts a port); probes of the third showed 5 and 8 packets lost
   (`runs/deskew_top.rst` section 3).
 - `make signoff` has not run from a clean checkout to its end in one go.
-  On this machine (15 cores, `AMD EPYC`) the partition's stages took
+  On a machine of 15 cores (`AMD EPYC`) the partition's stages took
   1 h 53 min in the second build of run `deskew_cut`, of which 37 min
   were its detailed routing and 57 min the repair round's routing in two
-  sessions (a stop on DRT-1231); the top
-  took 3 h 47 min from its scan stage to GDS on 12 threads in run
-  `deskew_top`, and its whole `signoff` about an hour on `-j 8`.
+  sessions (a stop on DRT-1231); the top took 3 h 47 min from its scan
+  stage to GDS on 12 threads in run `deskew_top`, and its whole
+  `signoff` about an hour on `-j 8`. On the machine of run `held_route`
+  (15 cores, `Intel(R) Xeon(R) Processor @ 2.00GHz`) the partition's
+  stages took 3 h 6 min, 82 min of them its detailed routing and 75 min
+  the repair round's routing, and its whole `signoff` 46 min on `-j 3`.
 - The written SDCs carry no `set_units`; their values are in ps and fF.
 - The final stage's own figures are read in the flow's mode, without the
   clock derate of the sign-off modes; the `modes-top` stage reads the
@@ -185,7 +197,10 @@ The SRAM has a typical timing view only, which the constraints derate by
   on a new machine gave figures a few picoseconds off run
   `port_closure`; the cause was not traced. Built once more on another
   new machine (run `clean_make`), it gave `port_closure`'s figures
-  exactly.
+  exactly. In run `held_route`, on an `Intel` machine, its figures
+  equalled those of run `deskew_cut` (`AMD EPYC`) through global
+  routing and differed by a few picoseconds from detailed routing on
+  (setup +15.9 ps against +13.9 ps at sign-off).
 - OpenROAD reads a stage script as it runs it: an edit of
   `route_fix_wires.tcl` while the stage ran made it fail at its end, after
   55 min of routing, on a call whose `source` line it had already passed
