@@ -64,7 +64,11 @@ Mutants, all and control                28 of 30, 17 of 20 caught
 ======================================  ====================================
 
 ``runs/signoff.csv`` holds this run's record of the partition. The
-partition's own checks (``make checks``) were not run on this build.
+project's own checks on this partition passed: ``check-scan-port``
+(4,836 flops on 5 chains), ``check-four-state-port`` (537 checks of 8
+control outputs, 0 errors), ``audit-final-port`` (0 unapproved cells,
+SLVT 16.3% of 29,408 logic instances) and ``check-routed-port``
+(utilization 56.6%, target 54.0%).
 
 2. Held routing of the top's repair rounds
 ==========================================
@@ -141,5 +145,4 @@ TOP_PROGRESS
   routing, GDS, views, its whole ``signoff``, ``make checks`` and
   ``check-flat-timing`` on the new netlists. The top's figures in the
   README remain those of run ``deskew_top``.
-- ``make checks`` on this partition build.
 - A DRC deck on held routing (section 2).

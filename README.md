@@ -39,10 +39,8 @@ as one abort. On that RTL:
   -j3 gds-top` at 2c0c353, each clock gate of more than 64 sinks split
   at the tree stage). Its whole `signoff` at 2c0c353: `SIGNOFF PASS
   csirx_port: 27 passed` (setup +15.9 ps, hold +9.9 ps, IR drop 0.98%
-  (VDD), 35.33 mW on the workload at TT, 22,732 cells). The project's
-  own checks were last run on the build of run `deskew_cut`, which
-  signed off too (setup +13.9 ps, hold +9.7 ps) and passed them; they
-  were not run on this build.
+  (VDD), 35.33 mW on the workload at TT, 22,732 cells), and its own
+  checks passed (scan shift, four-state, cell audit, routed floorplan).
 - Top `csirx_top`: started again from synthesis on the new partition
   views in run `held_route`. Its layout stages were running when this
   README was written; its repair rounds, GDS, whole `signoff` and the
@@ -71,7 +69,7 @@ run's figures.
 | Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_closure` |
 | Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
 | Static IR drop | 1% partition, 2% top | partition 0.98% (VDD), fed over its pins (`held_route`; 0.73% (VSS) in `deskew_cut`); top 1.44% (VDD) and 1.67% (VSS) with the partitions' power, from the bump feed points of `signoff/csirx_top_bumps.toml` (`deskew_top`) | `held_route`, `deskew_cut`, `deskew_top` |
-| Approved cells only, SLVT share | no removed cell, at most 28% | routed top of `deskew_top`: 0 unapproved, SLVT 14.7% of 27,071; routed partition: 0 unapproved, SLVT 16.4% of 29,407 logic instances (`deskew_cut`) | `deskew_cut`, `deskew_top` |
+| Approved cells only, SLVT share | no removed cell, at most 28% | routed top of `deskew_top`: 0 unapproved, SLVT 14.7% of 27,071; routed partition: 0 unapproved, SLVT 16.3% of 29,408 logic instances (`held_route`) | `held_route`, `deskew_top` |
 | Partition size | about 23,000 cells | 24,572 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,732, buffers and ties aside | `held_route` |
 | Top size | about 10,000 cells | 17,077 after synthesis (crossbar marker slots) | `deskew_top` |
 | Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | partition whole `signoff` of `held_route`: bench pass, coverage 98.0% of lines and 98.2% of branches, mutants 28 of 30 and 17 of 20 caught; the five survivors were traced in earlier runs (`runs/deskew_lend.rst` section 6). Top, `--only lock,design,bench,coverage,mutants` on the RTL of 435fd7b and the bench of 7e3d4dd: coverage 98.1% and 98.1%, mutants 28 of 30 and 19 of 20 caught; survivors 12, 22 and 101 are the ones found not observable in `runs/top_mutants.rst` | `held_route`, `deskew_cut`, `top_closure` |
