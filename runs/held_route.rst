@@ -120,9 +120,16 @@ Tries, in a scratch folder outside the build:
 - The platform's KLayout deck on that partition's GDS, with and without
   the held routing (a run-time copy with only the metal and via rules):
   both runs ended on SIGTERM after about 70 minutes, in the V1 rules,
-  without a report. The sender of the signal was not traced. So no DRC
-  deck has yet checked held routing on the partition; the top's whole
-  ``signoff`` is the first that will.
+  without a report. The sender of the signal was not traced. The same
+  deck on three 30 by 30 um windows cut from both GDS (lower left
+  corners at 20,20, 70,60 and 40,90 um) gave 4,702, 2,031 and 1,986
+  markers without and 4,703, 2,033 and 1,980 with held routing, of the
+  same rules; most are the deck's markers on the kit's cells and at the
+  windows' edges (M2.A.1 and M3.A.1 alone 4,111, 1,723 and 1,674), and
+  single rules differ by up to 4 either way (M3.W.1 232 and 235, 65 and
+  61), as the rerouted nets differ. This does not tell whether held
+  routing adds a real violation; the top's whole ``signoff`` is the
+  first full DRC deck on it.
 
 3. Top
 ======
@@ -136,13 +143,23 @@ The top was started again from synthesis on the views of section 1, on
 At the tree stage the partitions' pins averaged 361.3 ps at SS and the
 top's registers were padded to a mean of 552.8 ps (534.7 to 572.4 ps,
 target 551.8 ps); setup +12.6 ps and hold -1.3 ps in the flow's mode.
-TOP_PROGRESS
+Global routing (``grt-top``, 1,965 s) left two gcells of the north
+strip one track over capacity, as in run ``deskew_top``, with setup
+-15.5 ps (TNS -266.2 ps) and hold +4.3 ps in the flow's mode.
+
+Detailed routing (``route-top``) ended its first iteration after
+23 min 52 s with 13,196 violations and its second after 31 min 5 s with
+2,692. It was stopped in its third iteration, about 65 minutes after it
+had started, so that the run could be recorded; the stage starts again
+from the global-routing database.
 
 4. Not run
 ==========
 
-- The top's layout from TOP_STOP on: its repair rounds with held
-  routing, GDS, views, its whole ``signoff``, ``make checks`` and
-  ``check-flat-timing`` on the new netlists. The top's figures in the
-  README remain those of run ``deskew_top``.
+- The top's layout from detailed routing on: the routed ECO, its repair
+  rounds with held routing, GDS, views, its whole ``signoff``, ``make
+  checks`` and ``check-flat-timing`` on the new netlists. The top's
+  figures in the README remain those of run ``deskew_top``.
+- ``make test`` and ``.ci/run`` as a whole before the landing; the flow
+  change touches only the top's repair rounds, which no test runs.
 - A DRC deck on held routing (section 2).

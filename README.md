@@ -42,9 +42,9 @@ as one abort. On that RTL:
   (VDD), 35.33 mW on the workload at TT, 22,732 cells), and its own
   checks passed (scan shift, four-state, cell audit, routed floorplan).
 - Top `csirx_top`: started again from synthesis on the new partition
-  views in run `held_route`. Its layout stages were running when this
-  README was written; its repair rounds, GDS, whole `signoff` and the
-  project's own checks on it were not run. The top's figures below are
+  views in run `held_route`, and stopped in its detailed routing; its
+  repair rounds, GDS, whole `signoff` and the project's own checks on
+  it were not run. The top's figures below are
   from run `deskew_top`, on the RTL of 727a2d6 and the partition of
   that RTL, and stand for a layout that no longer matches the RTL. The
   last finished layout of the whole block is therefore that of run
