@@ -118,10 +118,11 @@ Tries, in a scratch folder outside the build:
   iteration, over the whole block, took 6 min 34 s, against 21 min 18 s
   for the first iteration of the partition's full routing on 8 threads.
 - The platform's KLayout deck on that partition's GDS, with and without
-  the held routing (a run-time copy with only the metal and via rules):
-  both runs ended on SIGTERM after about 70 minutes, in the V1 rules,
-  without a report. The sender of the signal was not traced. The same
-  deck on three 30 by 30 um windows cut from both GDS (lower left
+  the held routing: the whole deck was stopped by hand after 35 minutes
+  in its front-end rules, and a run-time copy with only the metal and
+  via rules had not finished after 3 hours (in the V1 enclosure rules)
+  when it was stopped for the landing. The same metal and via deck on
+  three 30 by 30 um windows cut from both GDS (lower left
   corners at 20,20, 70,60 and 40,90 um) gave 4,702, 2,031 and 1,986
   markers without and 4,703, 2,033 and 1,980 with held routing, of the
   same rules; most are the deck's markers on the kit's cells and at the
@@ -147,16 +148,22 @@ Global routing (``grt-top``, 1,965 s) left two gcells of the north
 strip one track over capacity, as in run ``deskew_top``, with setup
 -15.5 ps (TNS -266.2 ps) and hold +4.3 ps in the flow's mode.
 
-Detailed routing (``route-top``) ended its first iteration after
-23 min 52 s with 13,196 violations and its second after 31 min 5 s with
-2,692. It was stopped in its third iteration, about 65 minutes after it
-had started, so that the run could be recorded; the stage starts again
-from the global-routing database.
+Detailed routing (``route-top``, 5,773 s) ended its first iteration
+after 23 min 52 s with 13,196 violations and its second after 31 min 5 s
+with 2,692, and reached 0 violations in its seventh; no net broke the
+antenna rule. The routed ECO stage (``eco-top``) had just started when
+the run was stopped for the landing; it starts again from the routed
+database.
+
+Before the routed ECO, ``make -j3 gds-top`` was started again, so that
+the repair rounds' routing stamps list ``route_hold.tcl``; the top's
+synthesis ran again (58 s), since its setup had changed after it, and
+wrote the same netlist byte for byte, so no later stage ran again.
 
 4. Not run
 ==========
 
-- The top's layout from detailed routing on: the routed ECO, its repair
+- The top's layout from the routed ECO on: its repair
   rounds with held routing, GDS, views, its whole ``signoff``, ``make
   checks`` and ``check-flat-timing`` on the new netlists. The top's
   figures in the README remain those of run ``deskew_top``.

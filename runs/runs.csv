@@ -120,4 +120,5 @@ held_route,csirx_port,route_fix,func,11.79,,10.03,,0 violations (one session),,2
 held_route,csirx_port,final,flow,15.9,0.0,9.9,,clk 154.9 to 208.5 ps at SS; mean 190.4,,2c0c353
 held_route,csirx_port,signoff whole,func/shift all corners,15.9,,9.9,,SIGNOFF PASS 27 passed; IR 0.98% VDD; 35.33 mW,,2c0c353
 held_route,csirx_top,cts,flow,12.6,0.0,-1.3,,not routed; registers mean 552.8 ps target 551.8,,2c0c353
-held_route,csirx_top,global_route,flow,-15.5,-266.2,4.3,,two gcells one track over; detailed routing stopped in its third iteration,,2c0c353
+held_route,csirx_top,global_route,flow,-15.5,-266.2,4.3,,two gcells one track over,,2c0c353
+held_route,csirx_top,route,,,,,,0 violations after 7 iterations; 5773 s; stopped before the routed ECO,,2c0c353

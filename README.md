@@ -42,9 +42,9 @@ as one abort. On that RTL:
   (VDD), 35.33 mW on the workload at TT, 22,732 cells), and its own
   checks passed (scan shift, four-state, cell audit, routed floorplan).
 - Top `csirx_top`: started again from synthesis on the new partition
-  views in run `held_route`, and stopped in its detailed routing; its
-  repair rounds, GDS, whole `signoff` and the project's own checks on
-  it were not run. The top's figures below are
+  views in run `held_route`, and stopped after its detailed routing
+  (0 violations); its routed ECO, repair rounds, GDS, whole `signoff`
+  and the project's own checks on it were not run. The top's figures below are
   from run `deskew_top`, on the RTL of 727a2d6 and the partition of
   that RTL, and stand for a layout that no longer matches the RTL. The
   last finished layout of the whole block is therefore that of run
@@ -85,9 +85,10 @@ The SRAM has a typical timing view only, which the constraints derate by
   known only for the `deskew_top` layouts.
 - Held routing of the repair rounds (`flow/lib/route_hold.tcl`) has
   been tried only in a scratch folder, on the partition's routed
-  database and on the flow scripts' example design; no DRC deck has
-  checked its result on the partition (the runs ended on SIGTERM), and
-  no top has been routed with it (`runs/held_route.rst` section 2).
+  database and on the flow scripts' example design; no full DRC deck
+  has checked its result (the kit's deck did not finish on the
+  partition), and no top has been routed with it
+  (`runs/held_route.rst` section 2).
 - The partition's static VDD drop is 0.98% against its 1% share (runs
   `deskew_cut` and `held_route`, 0.83% before its clock gates were
   split); the cause of the rise was not traced.
