@@ -66,12 +66,18 @@ endef
 # route-sessions: access file, command. The repair rounds' routing
 # (flow/lib/route_fix_wires.tcl) ends a session with exit code 3 when the
 # router stops on DRT-1231, after listing the stopping instances in the
-# access file; the command runs again, up to four sessions, each clearing
-# the wires of the instances listed so far. The file is deleted first.
+# access file, and with exit code 4 when a held pass leaves another pass
+# to the next session, in route_fixN_pass.odb and route_fixN_pass.txt
+# beside the access file. The command runs again, up to eight sessions,
+# each clearing the wires of the instances listed so far. The access file
+# and the pass files are deleted first.
 define route-sessions
-rm -f $(1); for session in 1 2 3 4; do $(2); code=$$?; if [ $$code -ne 3 ]; then exit $$code; fi; \
+rm -f $(1) $(subst _access.txt,_pass.odb,$(1)) $(subst _access.txt,_pass.txt,$(1)); \
+	for session in 1 2 3 4 5 6 7 8; do $(2); code=$$?; \
+	if [ $$code -eq 4 ]; then echo "[route-sessions] session $$session left a held pass to the next"; continue; fi; \
+	if [ $$code -ne 3 ]; then exit $$code; fi; \
 	echo "[route-sessions] session $$session stopped on DRT-1231: $$(tr '\n' ' ' < $(1))"; done; \
-	echo "[route-sessions] four sessions stopped on DRT-1231"; exit 1
+	echo "[route-sessions] eight sessions ended without a routed database"; exit 1
 endef
 
 # block-stages: name, short name, design JSON, extra floorplan inputs

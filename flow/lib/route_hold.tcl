@@ -20,47 +20,157 @@
 # router's patches (a path's RECT), which no command of the session gives
 # either; they are read from a DEF of the block, written for the purpose.
 
-# Gives one net's wire to a new special wire; returns the number of boxes.
-proc hold_net {net} {
+# A kept wire is fixed for the router, which can neither move it nor
+# clear a rule that it breaks. So a net whose wire meets a region where
+# the layout changed is routed again instead of held. A region is a box
+# with the routing levels that it covers, {x1 y1 x2 y2 low high} in
+# database units; a via meets it where its box does and one of its two
+# metal levels lies in the range. hold_regions bins the regions into
+# squares of hold_bin_um.
+set hold_bin_um 2.0
+
+proc hold_regions {regions} {
+    set block [ord::get_db_block]
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set ::hold_bin [expr {round($::hold_bin_um * $dbu)}]
+    set ::hold_bins [dict create]
+    foreach region $regions {
+        lassign $region x1 y1 x2 y2
+        for {set bx [expr {$x1 / $::hold_bin}]} {$bx <= $x2 / $::hold_bin} {incr bx} {
+            for {set by [expr {$y1 / $::hold_bin}]} {$by <= $y2 / $::hold_bin} {incr by} {
+                dict lappend ::hold_bins $bx,$by $region
+            }
+        }
+    }
+}
+
+# The regions of cells placed anew: each cell's outline grown by
+# margin_um, on M1 to M3, the layers of the cells' pins and of the vias
+# and wires that reach them. A kept wire there could block a new pin, or
+# break a rule beside it.
+proc hold_cell_regions {names {margin_um 0.1}} {
+    set block [ord::get_db_block]
+    set margin [expr {round($margin_um * [[$block getTech] getDbUnitsPerMicron])}]
+    set regions {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "route_hold: no instance $name among the cells placed anew" }
+        set box [$inst getBBox]
+        lappend regions [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] 1 3]
+    }
+    return $regions
+}
+
+# The regions of the violations that a detailed routing left, from its
+# -output_drc report: each marker's box grown by margin_um, on every
+# level. Returns {regions nets}, nets being the regular nets that the
+# markers name. A report entry that does not parse stops the stage.
+proc hold_marker_regions {file {margin_um 0.5}} {
+    set block [ord::get_db_block]
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set top [[$block getTech] getRoutingLayerCount]
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set entries [regexp -all -line {^\s*violation type:} $text]
+    set regions {}
+    set nets {}
+    foreach {- srcs x0 y0 x1 y1} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend regions [list [expr {round(($x0 - $margin_um) * $dbu)}] [expr {round(($y0 - $margin_um) * $dbu)}] \
+                              [expr {round(($x1 + $margin_um) * $dbu)}] [expr {round(($y1 + $margin_um) * $dbu)}] 1 $top]
+        foreach {- name} [regexp -all -inline {net:(\S+)} $srcs] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+            if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+        }
+    }
+    if {[llength $regions] != $entries} {
+        error "route_hold: [llength $regions] of $entries violations of $file parsed"
+    }
+    return [list $regions [lsort -unique $nets]]
+}
+
+# Whether a box on levels low to high meets a region
+proc hold_meets_region {x1 y1 x2 y2 low high} {
+    for {set bx [expr {$x1 / $::hold_bin}]} {$bx <= $x2 / $::hold_bin} {incr bx} {
+        for {set by [expr {$y1 / $::hold_bin}]} {$by <= $y2 / $::hold_bin} {incr by} {
+            if {![dict exists $::hold_bins $bx,$by]} continue
+            foreach region [dict get $::hold_bins $bx,$by] {
+                lassign $region rx1 ry1 rx2 ry2 rlow rhigh
+                if {$x1 < $rx2 && $x2 > $rx1 && $y1 < $ry2 && $y2 > $ry1 && $low <= $rhigh && $high >= $rlow} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# Gives one net's wire and its patches (hold_patches) to a new special
+# wire and returns the number of boxes; returns -1, and gives nothing,
+# where a box meets a region of hold_regions.
+proc hold_net {net patches} {
     set wire [$net getWire]
-    set swire [odb::dbSWire_create $net ROUTED]
     set itr [odb::new_dbWirePathItr]
     set path [odb::new_dbWirePath]
     set pshape [odb::new_dbWirePathShape]
     $itr begin $wire
-    set boxes 0
-    while {[$itr getNextPath $path]} {
+    set shapes {}
+    set meets 0
+    while {!$meets && [$itr getNextPath $path]} {
         while {[$itr getNextShape $pshape]} {
             set shape [odb::dbWirePathShape_shape_get $pshape]
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
                 if {$via eq "NULL"} { set via [$shape getVia] }
                 set bbox [$via getBBox]
-                set x [expr {[$shape xMin] - [$bbox xMin]}]
-                set y [expr {[$shape yMin] - [$bbox yMin]}]
-                odb::dbSBox_create $swire $via $x $y NONE
+                lappend shapes [list via $via [expr {[$shape xMin] - [$bbox xMin]}] \
+                                    [expr {[$shape yMin] - [$bbox yMin]}]]
+                set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
             } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                    [$shape xMax] [$shape yMax] NONE
+                set layer [$shape getTechLayer]
+                lappend shapes [list box $layer {*}$box]
+                set levels [list [$layer getRoutingLevel] [$layer getRoutingLevel]]
             }
-            incr boxes
+            if {[hold_meets_region {*}$box {*}$levels]} { set meets 1; break }
         }
     }
     odb::delete_dbWirePathShape $pshape
     odb::delete_dbWirePath $path
     odb::delete_dbWirePathItr $itr
-    return $boxes
+    foreach patch $patches {
+        if {$meets} break
+        lassign $patch layer x1 y1 x2 y2
+        lappend shapes [list box $layer $x1 $y1 $x2 $y2]
+        set level [$layer getRoutingLevel]
+        if {[hold_meets_region $x1 $y1 $x2 $y2 $level $level]} { set meets 1 }
+    }
+    if {$meets} { return -1 }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape - via x y
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            lassign $shape - layer x1 y1 x2 y2
+            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+        }
+    }
+    return [llength $shapes]
 }
 
-# Adds the patches of the held nets, read from the NETS section of a DEF
-# written from the same database; returns their number.
+# The router's patches of each net, read from the NETS section of a DEF
+# written from the same database: a dict from net to a list of
+# {layer x1 y1 x2 y2}.
 proc hold_patches {def_file} {
     set block [ord::get_db_block]
     set units [[$block getTech] getDbUnitsPerMicron]
     set handle [open $def_file]
     set in_nets 0
     set net NULL
-    set patches 0
+    set patches [dict create]
     while {[gets $handle line] >= 0} {
         if {!$in_nets} {
             if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units] && $def_units != $units} {
@@ -81,22 +191,24 @@ proc hold_patches {def_file} {
             error "route_hold: unparsed patch line: $line"
         }
         if {$net eq "NULL"} { error "route_hold: patch of an unknown net: $line" }
-        if {![$net isSpecial]} continue
-        set swire [lindex [$net getSWires] 0]
         set layer [[$block getTech] findLayer $layer_name]
-        odb::dbSBox_create $swire $layer [expr {$x + $dx1}] [expr {$y + $dy1}] \
-            [expr {$x + $dx2}] [expr {$y + $dy2}] NONE
-        incr patches
+        if {$layer eq "NULL"} { error "route_hold: patch on an unknown layer: $line" }
+        dict lappend patches [$net getName] [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] \
+                                                 [expr {$x + $dx2}] [expr {$y + $dy2}]]
     }
     close $handle
     if {!$in_nets} { error "route_hold: no NETS section in $def_file" }
     return $patches
 }
 
-# Holds every regular net with a wire; returns the held nets. The DEF for
-# the patches is written to def_file.
-proc hold_routed_nets {def_file} {
+# Holds every regular net with a wire but those whose wires meet one of
+# regions (see hold_regions), whose wires are taken off; returns the held
+# nets, and sets hold_to_route to the number of nets left to route. The
+# DEF for the patches is written to def_file.
+proc hold_routed_nets {def_file regions} {
+    hold_regions $regions
     write_def $def_file
+    set patches [hold_patches $def_file]
     # The router's write-back of access points crashed (signal 11 in
     # dbITerm::setAccessPoint) on a database that held the access points
     # of an earlier routing; it computes them again in any case.
@@ -110,13 +222,24 @@ proc hold_routed_nets {def_file} {
     set held {}
     set boxes 0
     set free 0
+    set released 0
+    set patched 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} continue
         if {[$net getWire] eq "NULL"} {
             if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr free }
             continue
         }
-        incr boxes [hold_net $net]
+        set own {}
+        if {[dict exists $patches [$net getName]]} { set own [dict get $patches [$net getName]] }
+        set count [hold_net $net $own]
+        if {$count < 0} {
+            odb::dbWire_destroy [$net getWire]
+            incr released
+            continue
+        }
+        incr boxes $count
+        incr patched [llength $own]
         set guides {}
         foreach guide [$net getGuides] {
             set box [$guide getBox]
@@ -131,8 +254,9 @@ proc hold_routed_nets {def_file} {
         $net setSpecial
         lappend held $net
     }
-    set patches [hold_patches $def_file]
-    puts "route_hold: [llength $held] nets held ($boxes boxes, $patches patches), $free nets to route"
+    set ::hold_to_route [expr {$free + $released}]
+    puts "route_hold: [llength $held] nets held ($boxes boxes, $patched of them patches), $free nets to route,\
+          $released more in [llength $regions] regions of change"
     return $held
 }
 
