@@ -68,16 +68,16 @@ endef
 # router stops on DRT-1231, after listing the stopping instances in the
 # access file, and with exit code 4 when a held pass leaves another pass
 # to the next session, in route_fixN_pass.odb and route_fixN_pass.txt
-# beside the access file. The command runs again, up to eight sessions,
+# beside the access file. The command runs again, up to twelve sessions,
 # each clearing the wires of the instances listed so far. The access file
 # and the pass files are deleted first.
 define route-sessions
 rm -f $(1) $(subst _access.txt,_pass.odb,$(1)) $(subst _access.txt,_pass.txt,$(1)); \
-	for session in 1 2 3 4 5 6 7 8; do $(2); code=$$?; \
+	for session in 1 2 3 4 5 6 7 8 9 10 11 12; do $(2); code=$$?; \
 	if [ $$code -eq 4 ]; then echo "[route-sessions] session $$session left a held pass to the next"; continue; fi; \
 	if [ $$code -ne 3 ]; then exit $$code; fi; \
 	echo "[route-sessions] session $$session stopped on DRT-1231: $$(tr '\n' ' ' < $(1))"; done; \
-	echo "[route-sessions] eight sessions ended without a routed database"; exit 1
+	echo "[route-sessions] twelve sessions ended without a routed database"; exit 1
 endef
 
 # block-stages: name, short name, design JSON, extra floorplan inputs
