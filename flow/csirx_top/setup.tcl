@@ -92,11 +92,12 @@ set mesh_shifts {7.2 14.4}
 set fix_slew_margin 5
 set fix_setup_margin 5
 
-# The repair rounds' routing holds the wires of the nets that a round did
-# not change (flow/lib/route_hold.tcl): the detailed router otherwise
-# reroutes the whole die in each round, 49 to 50 minutes on 12 threads
-# in run deskew_top.
-set fix_route_hold 1
+# The repair rounds' routing routes the whole die again (49 to 50 minutes
+# on 12 threads in run deskew_top). Held routing (fix_route_hold,
+# flow/lib/route_hold.tcl) is not used: the detailed router does not judge
+# corner spacing against a held wire, and on the partition's repair round
+# it left rule M2.S.6 and M3.S.6 markers of the kit's deck beside 39 of
+# 40 such places tried (runs/held_pass.rst).
 
 # Detailed routing after the repair stopped with DRT-1231 (a pin without
 # an access point) on the scan inputs of these flops: the first two at

@@ -88,10 +88,10 @@ proc clear_instance_nets {names} {
     return $cleared
 }
 
-proc route_logged {log {end_iter 64}} {
+proc route_logged {log} {
     file delete -force $::out_dir/route_fix${::suffix}_drc.rpt
     utl::redirectFileBegin $log
-    set failed [catch {detailed_route -output_drc $::out_dir/route_fix${::suffix}_drc.rpt -droute_end_iter $end_iter -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $::out_dir/route_fix${::suffix}_drc.rpt -droute_end_iter 64 -verbose 1} message]
     utl::redirectFileEnd
     puts [exec tail -n 30 $log]
     if {$failed} { return $message }
@@ -149,7 +149,6 @@ proc next_pass {pass antenna regions nets} {
     puts $handle "antenna $antenna"
     foreach region $regions { puts $handle "region $region" }
     foreach name $nets { puts $handle [list net $name] }
-    foreach name [dict keys $::hold_routed] { puts $handle [list routed $name] }
     close $handle
     write_db $::pass_db
     puts "route_fix_wires: held pass $pass left to the next session: [llength $regions] regions, [llength $nets] nets"
@@ -192,16 +191,12 @@ proc take_off {instances nets} {
 }
 
 set report $out_dir/route_fix${suffix}_drc.rpt
-if {![info exists fix_hold_passes]} { set fix_hold_passes 4 }
-if {![info exists fix_hold_end_iter]} { set fix_hold_end_iter 20 }
+if {![info exists fix_hold_passes]} { set fix_hold_passes 5 }
 if {$hold} {
-    # A session's pass: the first routes the nets without wires and those
-    # that meet the cells that the repair stage placed anew (eco_nets.tcl).
-    # A later session first checks the pass before it on the database that
-    # it wrote (hold_check) and routes again what the router's report and
-    # the check left, the nets that they name and those around them, with
-    # every other net held: the router cannot move a held wire, so it
-    # cannot clear a violation against one. Each pass ends its session.
+    # This session's pass: the first routes the nets without wires and
+    # those that meet the cells that the repair stage placed anew
+    # (eco_nets.tcl); a later one the nets that its session file names,
+    # and those that meet its regions.
     if {$resumed} {
         set handle [open $pass_txt]
         set pass 0
@@ -214,28 +209,12 @@ if {$hold} {
                 antenna { set antenna [lindex $line 1] }
                 region  { lappend regions [lrange $line 1 end] }
                 net     { lappend nets [lindex $line 1] }
-                routed  { dict set hold_routed [lindex $line 1] 1 }
                 default { error "route_fix_wires: unparsed line of $pass_txt: $line" }
             }
         }
         close $handle
         if {$pass < 2} { error "route_fix_wires: $pass_txt names no pass" }
-        # The checker's markers between a held and a routed wire: the two
-        # nets that each names, and any other wire in its box, are routed
-        # again, up to pass fix_hold_passes. A wider margin spread the
-        # work: on the partition, 83 such markers with 0.5 um around them
-        # took 1,927 nets, and the router left 21 violations against the
-        # held wires around them.
-        set check $out_dir/route_fix${suffix}_check_pass[expr {$pass - 1}].rpt
-        set count [hold_check $pass_db $check]
-        if {$count && $pass <= $fix_hold_passes} {
-            lassign [hold_marker_regions $check 0.0] found found_nets
-            lappend regions {*}$found
-            lappend nets {*}[lmap net $found_nets {$net getName}]
-        } elseif {$count} {
-            puts "route_fix_wires: $count markers between a held and a routed wire left after pass $fix_hold_passes, in $check"
-        }
-        puts "route_fix_wires: held pass $pass, [llength $regions] regions, wires of [take_off {} $nets] nets taken off"
+        puts "route_fix_wires: held pass $pass, wires of [take_off {} $nets] nets taken off"
     } else {
         set property [odb::dbStringProperty_find $block eco_placed_cells]
         if {$property eq "NULL"} { error "route_fix_wires: the database names no cells placed anew (eco_placed_cells)" }
@@ -243,25 +222,30 @@ if {$hold} {
         set antenna 0
         set regions [hold_cell_regions [$property getValue]]
     }
-    if {$pass == 1 || [llength $regions]} {
-        set held [hold_routed_nets $out_dir/route_fix${suffix}_hold.def $regions]
-        if {$::hold_to_route} {
-            global_route -congestion_report_file $out_dir/congestion_fix${suffix}_pass$pass.rpt -congestion_iterations 100
-            set log $out_dir/route_fix${suffix}_drt_pass$pass.log
-            route_failure [route_logged $log $fix_hold_end_iter] $log
-        } else {
-            # The router stops (DRT-0626) with nothing to route; the
-            # report of the pass before stands.
-            puts "route_fix_wires: held pass $pass has no net to route"
-        }
-        release_held_nets $held
-        puts "route_fix_wires: held pass $pass left [report_violations $report] violations"
+    set held [hold_routed_nets $out_dir/route_fix${suffix}_hold.def $regions]
+    if {$::hold_to_route} {
+        global_route -congestion_report_file $out_dir/congestion_fix${suffix}_pass$pass.rpt -congestion_iterations 100
+        set log $out_dir/route_fix${suffix}_drt_pass$pass.log
+        route_failure [route_logged $log] $log
+    } else {
+        # The router stops (DRT-0626) with nothing to route; the report
+        # of the pass before stands.
+        puts "route_fix_wires: held pass $pass has no net to route"
+    }
+    release_held_nets $held
+    set count [report_violations $report]
+    puts "route_fix_wires: held pass $pass left $count violations"
+    # The router cannot move a held wire, so where violations are left,
+    # the nets that they name and those around them are routed again in
+    # the next pass, with every other net held. The report of the last
+    # pass stands.
+    if {$count && $pass < $fix_hold_passes} {
         lassign [hold_marker_regions $report] regions nets
         next_pass [expr {$pass + 1}] $antenna $regions [lmap net $nets {$net getName}]
     }
     # Diodes, once: their nets, those of any cell that their placement
     # moved, and those that meet such a cell are routed in the next pass.
-    if {![report_violations $report] && !$antenna && [check_antennas]} {
+    if {!$count && !$antenna && [check_antennas]} {
         set before [dict create]
         foreach inst [$block getInsts] { dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]] }
         repair_antennas

@@ -4,6 +4,12 @@
 # that the round took the wires off, around the others' wires
 # ----------------------------------------------------------------------------
 #
+# No block sets fix_route_hold. The detailed router does not judge corner
+# spacing against a held (special) wire: on the partition's repair round,
+# held routing left markers of rules M2.S.6 and M3.S.6 of the kit's deck
+# beside 39 of 40 places tried, where the router had reported none
+# (runs/held_pass.rst).
+#
 # The detailed router reroutes every regular net of the die in its first
 # iteration, however few nets a repair round changed. It reads a special
 # net's special wires as fixed shapes and routes only regular nets, and the
@@ -204,9 +210,7 @@ proc hold_patches {def_file} {
 # Holds every regular net with a wire but those whose wires meet one of
 # regions (see hold_regions), whose wires are taken off; returns the held
 # nets, and sets hold_to_route to the number of nets left to route. The
-# nets left to route are added to the dict hold_routed, the nets that the
-# stage has routed. The DEF for the patches is written to def_file.
-if {![info exists hold_routed]} { set hold_routed [dict create] }
+# DEF for the patches is written to def_file.
 proc hold_routed_nets {def_file regions} {
     hold_regions $regions
     write_def $def_file
@@ -229,10 +233,7 @@ proc hold_routed_nets {def_file regions} {
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} continue
         if {[$net getWire] eq "NULL"} {
-            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-                incr free
-                dict set ::hold_routed [$net getName] 1
-            }
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr free }
             continue
         }
         set own {}
@@ -241,7 +242,6 @@ proc hold_routed_nets {def_file regions} {
         if {$count < 0} {
             odb::dbWire_destroy [$net getWire]
             incr released
-            dict set ::hold_routed [$net getName] 1
             continue
         }
         incr boxes $count
@@ -283,56 +283,4 @@ proc release_held_nets {held} {
         }
     }
     puts "route_hold: [llength $held] held nets released"
-}
-
-# The detailed router does not judge the corner spacing of a wire that it
-# routes to a held net's special wire. On the partition's repair round
-# routed with held nets, OpenROAD's own checker (drt::check_drc) found
-# 121 corner-spacing markers, 95 of them between a held and a routed
-# wire, against 24 on the same round routed whole. The checker shares the
-# router's state within a session: run after the held nets were
-# released, it found 5 markers on that layout, and run before routing,
-# the router then gave a held net a wire. So hold_check runs it in an
-# OpenROAD of its own, on db, into check_file.all, and writes to
-# check_file each marker that names both a net of hold_routed and another
-# regular net, for the next pass to route both again; returns their
-# number. Markers that name no net of hold_routed stood before the
-# stage, and those between two routed nets were judged by the router.
-proc hold_check {db check_file} {
-    set block [ord::get_db_block]
-    set all $check_file.all
-    set script $check_file.tcl
-    file delete -force $all $check_file
-    set handle [open $script w]
-    puts $handle "# written by route_hold.tcl (hold_check)"
-    puts $handle [list read_db $db]
-    puts $handle [list drt::check_drc -output_file $all]
-    close $handle
-    set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
-    exec openroad -threads $threads -no_init -exit $script > $check_file.log 2>@1
-    if {![file exists $all]} { error "route_hold: the checker wrote no report $all" }
-    set handle [open $all]
-    set text [read $handle]
-    close $handle
-    set entries [regexp -all -line {^\s*violation type:} $text]
-    set found 0
-    set kept {}
-    foreach {entry srcs} [regexp -all -inline {violation type:[^\n]*\n\s*srcs:([^\n]*)\n[^\n]*bbox = [^\n]*} $text] {
-        incr found
-        set routed 0
-        set other 0
-        foreach {- name} [regexp -all -inline {net:(\S+)} $srcs] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            if {[dict exists $::hold_routed [$net getName]]} { incr routed } else { incr other }
-        }
-        if {$routed && $other} { lappend kept $entry }
-    }
-    if {$found != $entries} { error "route_hold: $found of $entries markers of $all parsed" }
-    set handle [open $check_file w]
-    foreach entry $kept { puts $handle $entry }
-    close $handle
-    puts "route_hold: the checker found $entries markers, [llength $kept] of them between a held and a routed net"
-    return [llength $kept]
 }
