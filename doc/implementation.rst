@@ -597,15 +597,16 @@ fix        Top only. Parasitics of the swap stage's extraction, read before the
 route      Detailed routing to 64 iterations; the stage stops if the router's
            report lists any violation or is missing (``route_check.tcl``, also
            in ``fixroute``, ``fixroute2`` and ``fixroute3``)
-fixroute   Top only. The nets of the instances in ``fix_clear_instances``
-           cleared; every net that keeps its wire held (``fix_route_hold``,
-           ``route_hold.tcl``): a special net for the round's routing, with a
-           special wire of its shapes, its own wire and guides kept aside and
-           put back after routing, so that global routing as in ``grt`` and
-           detailed routing route only the changed nets; detailed routing (on
-           DRT-1231, the named instances' nets cleared and routed again, up to
-           four sessions in all), antenna repair with the diodes' nets routed
-           again, fill, two copies of each M8 and M9 strap
+fixroute   Top only. Pin access and global routing as in ``grt``, the nets
+           of the instances in ``fix_clear_instances`` cleared, detailed
+           routing of the whole die (on DRT-1231, the named instances' nets
+           cleared and routed again in a new session, up to twelve sessions
+           in all), antenna repair and detailed routing again, fill, two
+           copies of each M8 and M9 strap. Held routing (``fix_route_hold``,
+           ``route_hold.tcl``), which routes only the changed nets around the
+           others' wires held as special wires, is not used: the router does
+           not judge corner spacing against a held wire, and it left rule
+           M2.S.6 and M3.S.6 markers of the kit's deck (``runs/held_pass.rst``)
 fix2       Top only. The first round's routed database and its extraction, timed
            in the sign-off modes ``func`` and ``shift`` (the SDC with
            ``SIGNOFF_MODE`` set: clock derate on) at SS and FF. Every repeater of

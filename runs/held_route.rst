@@ -73,6 +73,10 @@ SLVT 16.3% of 29,408 logic instances) and ``check-routed-port``
 2. Held routing of the top's repair rounds
 ==========================================
 
+(Since 147894b no block uses held routing: it left violations that the
+router could not clear, and corner-spacing markers of the kit's deck
+that the router did not see; ``runs/held_pass.rst``.)
+
 The detailed router reroutes every regular net in its first
 iterations, however few nets a repair round changed: in run
 ``deskew_top`` the top's three repair rounds' routing took 2,954 s,

@@ -122,3 +122,12 @@ held_route,csirx_port,signoff whole,func/shift all corners,15.9,,9.9,,SIGNOFF PA
 held_route,csirx_top,cts,flow,12.6,0.0,-1.3,,not routed; registers mean 552.8 ps target 551.8,,2c0c353
 held_route,csirx_top,global_route,flow,-15.5,-266.2,4.3,,two gcells one track over,,2c0c353
 held_route,csirx_top,route,,,,,,0 violations after 7 iterations; 5773 s; stopped before the routed ECO,,2c0c353
+held_pass,csirx_port,route_fix,func,11.79,,10.03,,0 violations (one session; routed whole),,55bb03c
+held_pass,csirx_port,final,flow,15.9,0.0,9.9,,equal to held_route,,55bb03c
+held_pass,csirx_port,route_fix held (scratch),,,,,,2 violations left by pass 1; 0 after pass 2; 95 held-against-routed corner-spacing markers by drt::check_drc; M2.S.6/M3.S.6 in 39 of 40 windows,,55bb03c
+held_pass,csirx_top,cts,flow,12.6,0.0,-1.3,,not routed; registers mean 552.8 ps target 551.8,,55bb03c
+held_pass,csirx_top,global_route,flow,-15.5,-266.2,4.3,,,,55bb03c
+held_pass,csirx_top,route,,,,,,0 violations after 7 iterations; 2711 s,,55bb03c
+held_pass,csirx_top,routed eco,func sign-off mode,-14.60,,-27.62,,34 slew misses after,,55bb03c
+held_pass,csirx_top,route_fix placed,func sign-off mode,3.55,,10.01,,3 slew misses; not routed,,55bb03c
+held_pass,csirx_top,route_fix held,,,,,,23 violations at iteration 9 of pass 1; stopped (held routing given up),,bb90e77

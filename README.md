@@ -41,21 +41,32 @@ as one abort. On that RTL:
   csirx_port: 27 passed` (setup +15.9 ps, hold +9.9 ps, IR drop 0.98%
   (VDD), 35.33 mW on the workload at TT, 22,732 cells), and its own
   checks passed (scan shift, four-state, cell audit, routed floorplan).
-- Top `csirx_top`: started again from synthesis on the new partition
-  views in run `held_route`, and stopped after its detailed routing
-  (0 violations); its routed ECO, repair rounds, GDS, whole `signoff`
-  and the project's own checks on it were not run. The top's figures below are
-  from run `deskew_top`, on the RTL of 727a2d6 and the partition of
-  that RTL, and stand for a layout that no longer matches the RTL. The
-  last finished layout of the whole block is therefore that of run
-  `deskew_top`: it lacks the three deskew repairs of a6dee8a and
-  435fd7b, and its whole `signoff` failed drc.
-- The top's repair rounds now route only the nets that a round changes
-  and hold the other nets' wires (`flow/lib/route_hold.tcl`, 8fe5d54);
-  no top has yet been routed that way.
+- Top `csirx_top`: not laid out on this RTL. `make signoff` from a
+  clean checkout of ad8fdc6 stopped in the top's first repair round's
+  routing with 20 router violations left: that round held the wires of
+  the nets that it had not changed (`flow/lib/route_hold.tcl`), and the
+  router cannot move a held wire. On the partition's repair round held
+  routing also left corner-to-corner spacing markers of the kit's deck
+  (rules M2.S.6 and M3.S.6, on which `signoff`'s drc fails) beside 39 of
+  40 places tried, where the router had reported none; routing those
+  places again in further passes cut them only from 83 to 71 in a pass,
+  and was given up (run `held_pass`, `runs/held_pass.rst`).
+  Since 147894b no block uses held routing, and the top's three repair
+  rounds route the whole die again, as in run `deskew_top`. In run
+  `held_pass` the top was built again on the partition views of this
+  run's partition (whose figures equal those of run `held_route`) up to
+  its first repair round with held routing, then started again from its
+  floorplan at 147894b; at the landing it had not reached its repair
+  rounds' routing. Its GDS, whole `signoff` and the project's own checks
+  on it were not run. The top's figures below are from run
+  `deskew_top`, on the RTL of 727a2d6 and the partition of that RTL, and
+  stand for a layout that no longer matches the RTL. The last finished
+  layout of the whole block is therefore that of run `deskew_top`: it
+  lacks the three deskew repairs of a6dee8a and 435fd7b, and its whole
+  `signoff` failed drc.
 
-Figures that name runs other than `held_route`, `deskew_cut`,
-`deskew_lend`, `deskew_rebuild` and `deskew_top` come from the RTL before the deskew repairs (frozen at
+Figures that name runs other than `held_pass`, `held_route`,
+`deskew_cut`, `deskew_lend`, `deskew_rebuild` and `deskew_top` come from the RTL before the deskew repairs (frozen at
 4eb3131); their records are in `runs/`, and `runs/runs.csv` lists every
 run's figures.
 
@@ -83,12 +94,15 @@ The SRAM has a typical timing view only, which the constraints derate by
   435fd7b and the partition of run `held_route` (Status). Flat timing
   and the insertion delay across the hierarchy (590 ps) are therefore
   known only for the `deskew_top` layouts.
-- Held routing of the repair rounds (`flow/lib/route_hold.tcl`) has
-  been tried only in a scratch folder, on the partition's routed
-  database and on the flow scripts' example design; no full DRC deck
-  has checked its result (the kit's deck did not finish on the
-  partition), and no top has been routed with it
-  (`runs/held_route.rst` section 2).
+- `make signoff` from a clean checkout stopped at ad8fdc6 in the top's
+  first repair round's routing (20 violations, held routing). Since
+  147894b the top routes its repair rounds whole; no run has yet gone
+  through them on this RTL (run `held_pass`).
+- The kit's rule M2.S.6, run by KLayout on 40 windows of the partition's
+  final GDS of run `held_pass` (routed whole), found one marker at
+  (59.47, 87.41) um. `signoff`'s drc runs the deck on a sample of
+  windows; the partition's whole `signoff` was not run on that build,
+  and the marker was not traced (`runs/held_pass.rst` section 2).
 - The partition's static VDD drop is 0.98% against its 1% share (runs
   `deskew_cut` and `held_route`, 0.83% before its clock gates were
   split); the cause of the rise was not traced.
@@ -134,6 +148,11 @@ The SRAM has a typical timing view only, which the constraints derate by
   (15 cores, `Intel(R) Xeon(R) Processor @ 2.00GHz`) the partition's
   stages took 3 h 6 min, 82 min of them its detailed routing and 75 min
   the repair round's routing, and its whole `signoff` 46 min on `-j 3`.
+  In run `held_pass` (15 cores, `AMD EPYC`) the partition's stages took
+  1 h 26 min, 40 min of them its detailed routing and 30 min the repair
+  round's routing in one session, and the top's from synthesis to its
+  first repair stage 1 h 32 min on 12 threads, 45 min of them its
+  detailed routing.
 - The written SDCs carry no `set_units`; their values are in ps and fF.
 - The final stage's own figures are read in the flow's mode, without the
   clock derate of the sign-off modes; the `modes-top` stage reads the
