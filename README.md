@@ -65,6 +65,11 @@ as one abort. On that RTL:
   lacks the three deskew repairs of a6dee8a and 435fd7b, and its whole
   `signoff` failed drc.
 
+`runs/signoff.csv` is the record that `signoff run --record` writes:
+its `csirx_port` rows come from run `held_route` (`SIGNOFF PASS`), its
+`csirx_top` rows from run `deskew_top`, whose whole `signoff` failed
+drc on the RTL of 727a2d6; no run since has signed off the top.
+
 Figures that name runs other than `held_pass`, `held_route`,
 `deskew_cut`, `deskew_lend`, `deskew_rebuild` and `deskew_top` come from the RTL before the deskew repairs (frozen at
 4eb3131); their records are in `runs/`, and `runs/runs.csv` lists every
