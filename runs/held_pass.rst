@@ -136,8 +136,15 @@ three repair rounds route the whole die, as in run ``deskew_top``
 reached 0 violations. ``route_fix_wires.tcl`` and ``route_hold.tcl`` are
 those of 55bb03c, with which the partition's repair routing of section 1
 was made, so the partition was not built again. The top was started
-again from its floorplan (its setup changed); where it stood at the
-landing is in the README.
+again from its floorplan (its setup changed), on 12 threads. Its
+figures through the repair stage equal those of section 3 (route-top
+2,084 s, 0 violations after 7 iterations; the repair round setup
++3.55 ps and hold +10.01 ps in ``func``). Its first round's routing of
+the whole die stopped on DRT-1231 twice, at the SE pins of
+``gen_stream[3].u_skid.head_beat[22]`` and
+``gen_stream[5].u_skid.skid_beat[57]`` (the second session's first
+iteration had left 2,133 violations); the third session, clearing both
+flops' nets, was running when the run ended for the landing.
 
 5. Not run
 ==========

@@ -131,3 +131,5 @@ held_pass,csirx_top,route,,,,,,0 violations after 7 iterations; 2711 s,,55bb03c
 held_pass,csirx_top,routed eco,func sign-off mode,-14.60,,-27.62,,34 slew misses after,,55bb03c
 held_pass,csirx_top,route_fix placed,func sign-off mode,3.55,,10.01,,3 slew misses; not routed,,55bb03c
 held_pass,csirx_top,route_fix held,,,,,,23 violations at iteration 9 of pass 1; stopped (held routing given up),,bb90e77
+held_pass,csirx_top,route_fix placed (rounds routed whole),func sign-off mode,3.55,,10.01,,equal to the held build,,147894b
+held_pass,csirx_top,route_fix routed whole,,,,,,two sessions stopped on DRT-1231; third running at the landing,,147894b

@@ -56,8 +56,11 @@ as one abort. On that RTL:
   `held_pass` the top was built again on the partition views of this
   run's partition (whose figures equal those of run `held_route`) up to
   its first repair round with held routing, then started again from its
-  floorplan at 147894b; at the landing it had not reached its repair
-  rounds' routing. Its GDS, whole `signoff` and the project's own checks
+  floorplan at 147894b (the same figures through its first repair
+  stage). At the landing its first repair round's routing of the whole
+  die was in its third session, after stops on DRT-1231 at the SE pins
+  of `gen_stream[3].u_skid.head_beat[22]` and
+  `gen_stream[5].u_skid.skid_beat[57]`, and the run ended there. Its GDS, whole `signoff` and the project's own checks
   on it were not run. The top's figures below are from run
   `deskew_top`, on the RTL of 727a2d6 and the partition of that RTL, and
   stand for a layout that no longer matches the RTL. The last finished
