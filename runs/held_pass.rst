@@ -142,8 +142,8 @@ figures through the repair stage equal those of section 3 (route-top
 +3.55 ps and hold +10.01 ps in ``func``). Its first round's routing of
 the whole die stopped on DRT-1231 twice, at the SE pins of
 ``gen_stream[3].u_skid.head_beat[22]`` and
-``gen_stream[5].u_skid.skid_beat[57]`` (the second session's first
-iteration had left 2,133 violations); the third session, clearing both
+``gen_stream[5].u_skid.skid_beat[57]`` (one session's first iteration
+left 2,133 violations); the third session, clearing both
 flops' nets, was running when the run ended for the landing.
 
 5. Not run
