@@ -145,6 +145,8 @@ the whole die stopped on DRT-1231 twice, at the SE pins of
 ``gen_stream[5].u_skid.skid_beat[57]`` (one session's first iteration
 left 2,133 violations); the third session, clearing both
 flops' nets, was running when the run ended for the landing.
+Run ``whole_rounds`` (``runs/whole_rounds.rst``) continued this build
+folder from that stage.
 
 5. Not run
 ==========

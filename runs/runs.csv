@@ -133,3 +133,14 @@ held_pass,csirx_top,route_fix placed,func sign-off mode,3.55,,10.01,,3 slew miss
 held_pass,csirx_top,route_fix held,,,,,,23 violations at iteration 9 of pass 1; stopped (held routing given up),,bb90e77
 held_pass,csirx_top,route_fix placed (rounds routed whole),func sign-off mode,3.55,,10.01,,equal to the held build,,147894b
 held_pass,csirx_top,route_fix routed whole,,,,,,two sessions stopped on DRT-1231; third running at the landing,,147894b
+whole_rounds,csirx_port,signoff,func sign-off,15.872,,9.91,,SIGNOFF PASS 27 passed; no M2/M3 marker of the kit's deck on the whole GDS,,338c7bf
+whole_rounds,csirx_top,route_fix routed whole,,,,,,0 violations (7 iterations; two sessions after a DRT-1231 stop),,338c7bf
+whole_rounds,csirx_top,route_fix2 placed,func sign-off mode,10.55,,10.01,,0 slew misses,,338c7bf
+whole_rounds,csirx_top,route_fix2 routed,,,,,,0 violations (5 iterations; one session),,338c7bf
+whole_rounds,csirx_top,route_fix3 placed,func sign-off mode,5.35,,6.91,,0 slew misses,,338c7bf
+whole_rounds,csirx_top,route_fix3 routed,,,,,,0 violations (4 iterations; one session),,338c7bf
+whole_rounds,csirx_top,final,flow,23.4,0.0,12.5,,,,338c7bf
+whole_rounds,csirx_top,modes,func sign-off mode,5.3,0.0,9.2,,0 slew misses,,338c7bf
+whole_rounds,csirx_top,signoff,func sign-off,5.302,,9.197,,SIGNOFF FAIL: routing (1 M6 Metal Spacing at the clock trunk) and drc (stale pending row only),,338c7bf
+whole_rounds,csirx_top,flat timing,func SS,-5.9,-50.9,18.3,,clk 468.3 to 577.7 ps; skew 109.4 ps,,338c7bf
+whole_rounds,csirx_top,flat timing,func FF,197.0,0.0,3.7,,clk 324.1 to 410.5 ps; skew 86.4 ps,,338c7bf
