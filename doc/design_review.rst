@@ -79,7 +79,7 @@ the commit that declares RTL freeze.
        is asserted.
      - Four-state Icarus run; gate-level simulation from random starts;
        bench run ``test=core_reset``
-     - Passes for the partition: ``test=core_reset``, the four-state run on its final netlist (``make check-four-state-port``) and gate-level simulation from random and all-ones starts in its whole sign-off run (run ``port_closure``). The top's final netlist has not had either run
+     - Passes for the partition: ``test=core_reset``, the four-state run on its final netlist (``make check-four-state-port``) and gate-level simulation from random and all-ones starts in its whole sign-off run (run ``port_closure``). On the top's final netlist of run ``whole_rounds``, the four-state run (``make check-four-state-top``) and the gate-level simulation of its whole sign-off run pass
    * - DR-5
      - Trio 1 stops after word 400 of a 1,366-word RAW8 line. FIFOs 0 and
        2 overflow, the line never ends, and when trio 1 resumes its words
@@ -119,7 +119,7 @@ the commit that declares RTL freeze.
        crossbar's registers are balanced to the sum.
      - Insertion delay and skew measurement across the hierarchy on the
        routed design
-     - Open, missed in three attempts. With the partition of run ``port_closure`` (clock gates sized to ICGx4 and smaller leaf clusters) its routed tree spans 185.4 to 232.5 ps at SS (mean 209.2 ps), 2.5 ps over its 230 ps share. Measured across the routed hierarchy in run ``top_closure`` (``make check-flat-timing``, both final netlists and SPEF in sta): 528.6 to 713.8 ps at SS, skew 114.7 ps, the latest sink an SRAM clock pin in ``u_port4``. 590 ps is missed by 124 ps and 100 ps by 15 ps. The top's registers came out at 602.2 to 666.0 ps after extraction, about 65 ps later than the tree stage's estimate (``runs/top_closure.rst``). In run ``clean_rebuild`` (flow at bbe75ef) the partitions' ``clk`` pins read 340.5 to 384.6 ps at SS and 236.8 to 297.4 ps at FF on the extracted routed top before its repair stage, which padded the three western pins; on the final database they stand at 363.2 to 386.7 ps at SS and 251.6 to 298.8 ps at FF, all over the top's 340 ps. Across that routed hierarchy (``make check-flat-timing``): 494.8 to 642.2 ps at SS with 79.3 ps of skew, the latest sink an SRAM clock pin in ``u_port5``: 590 ps is missed by 52.2 ps, and the skew meets 100 ps (``runs/clean_rebuild.rst``, sections 4 and 5). In run ``west_rows`` (flow at 5ca1c29): 484.9 to 652.4 ps at SS, the latest sink the crossbar's ``gen_output[3].u_skid.skid_beat[100]``, skew 100.3 ps: 590 ps is missed by 62.4 ps and 100 ps by 0.3 ps (``runs/west_rows.rst`` section 6). With each clock gate of more than 64 sinks split at the tree stage, the partition on the RTL of 435fd7b reads 155.5 to 207.0 ps at SS after routing (mean 190.5 ps), inside its 230 ps share (run ``deskew_cut``, ``runs/deskew_cut.rst`` section 7); the hierarchy has not been measured on it
+     - Open, missed in three attempts. With the partition of run ``port_closure`` (clock gates sized to ICGx4 and smaller leaf clusters) its routed tree spans 185.4 to 232.5 ps at SS (mean 209.2 ps), 2.5 ps over its 230 ps share. Measured across the routed hierarchy in run ``top_closure`` (``make check-flat-timing``, both final netlists and SPEF in sta): 528.6 to 713.8 ps at SS, skew 114.7 ps, the latest sink an SRAM clock pin in ``u_port4``. 590 ps is missed by 124 ps and 100 ps by 15 ps. The top's registers came out at 602.2 to 666.0 ps after extraction, about 65 ps later than the tree stage's estimate (``runs/top_closure.rst``). In run ``clean_rebuild`` (flow at bbe75ef) the partitions' ``clk`` pins read 340.5 to 384.6 ps at SS and 236.8 to 297.4 ps at FF on the extracted routed top before its repair stage, which padded the three western pins; on the final database they stand at 363.2 to 386.7 ps at SS and 251.6 to 298.8 ps at FF, all over the top's 340 ps. Across that routed hierarchy (``make check-flat-timing``): 494.8 to 642.2 ps at SS with 79.3 ps of skew, the latest sink an SRAM clock pin in ``u_port5``: 590 ps is missed by 52.2 ps, and the skew meets 100 ps (``runs/clean_rebuild.rst``, sections 4 and 5). In run ``west_rows`` (flow at 5ca1c29): 484.9 to 652.4 ps at SS, the latest sink the crossbar's ``gen_output[3].u_skid.skid_beat[100]``, skew 100.3 ps: 590 ps is missed by 62.4 ps and 100 ps by 0.3 ps (``runs/west_rows.rst`` section 6). With each clock gate of more than 64 sinks split at the tree stage, the partition on the RTL of 435fd7b reads 155.5 to 207.0 ps at SS after routing (mean 190.5 ps), inside its 230 ps share (run ``deskew_cut``, ``runs/deskew_cut.rst`` section 7). Across the routed hierarchy on that partition (run ``whole_rounds``): 468.3 to 577.7 ps at SS, skew 109.4 ps, the latest sink the top's ``out3_data_reg[19]``: 590 ps is met and 100 ps missed by 9.4 ps (``runs/whole_rounds.rst`` section 4)
    * - DR-9
      - Port A (RAW8 at 2.34 pixels a cycle) and port B (4.67) share output
        0. A's line held the grant for 3,500 cycles while B's buffer filled

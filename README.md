@@ -13,8 +13,8 @@ one partition, `csirx_port`, placed six times, and a top level,
 
 ![csirx_top routed: M2 to M7 of the top's GDS](runs/csirx_top_routed.png)
 
-*The routed top, 874 x 196 um, from run `deskew_top` (RTL 727a2d6, flow
-f219e0b): M2 to M7 of its GDS, with the six `csirx_port` partitions in a
+*The routed top, 874 x 196 um, from run `whole_rounds` (RTL 435fd7b, flow
+338c7bf): M2 to M7 of its GDS, with the six `csirx_port` partitions in a
 row along the south edge, the crossbar in the north strip and rows in
 the west channel. The placed top of the same build is in
 `runs/csirx_top_placed.png`; the placed partition of 134 x 132 um, on
@@ -27,108 +27,107 @@ the RTL of 435fd7b and the flow of e19ee02 (run `deskew_cut`), is in
 Cervantite-CSIRX is not signed off. By the requirements the design is
 signed off when one `make signoff` run from a clean checkout gives
 `SIGNOFF PASS` at every level and the project's own checks pass. No such
-single run has been made, and the top has not been laid out on the
-current RTL.
+single run has been made.
 
-The RTL of 435fd7b changed the deskew a third time: a cut before the
-merge drops the cut packet's words in every lane, so that it is counted
-as one abort. On that RTL:
+On the RTL of 435fd7b (the deskew's three repairs), in run
+`whole_rounds` (`runs/whole_rounds.rst`, flow of 338c7bf, 15 cores,
+`AMD EPYC`), both levels were laid out to GDS in one build folder. The
+partition was built from the committed files at 55bb03c and the top
+from its floorplan at 147894b in run `held_pass`; this run continued
+that build with `make -j3 gds-top`, with one step by hand (the top's
+first repair round's routing restarted with the names of two flops of
+earlier DRT-1231 stops), so it is not one `make signoff` from a clean
+checkout.
 
-- Partition `csirx_port`: built from the committed files to its views
-  on a new machine in run `held_route` (`runs/held_route.rst`, `make
-  -j3 gds-top` at 2c0c353, each clock gate of more than 64 sinks split
-  at the tree stage). Its whole `signoff` at 2c0c353: `SIGNOFF PASS
-  csirx_port: 27 passed` (setup +15.9 ps, hold +9.9 ps, IR drop 0.98%
-  (VDD), 35.33 mW on the workload at TT, 22,732 cells), and its own
-  checks passed (scan shift, four-state, cell audit, routed floorplan).
-- Top `csirx_top`: not laid out on this RTL. `make signoff` from a
-  clean checkout of ad8fdc6 stopped in the top's first repair round's
-  routing with 20 router violations left: that round held the wires of
-  the nets that it had not changed (`flow/lib/route_hold.tcl`), and the
-  router cannot move a held wire. On the partition's repair round held
-  routing also left corner-to-corner spacing markers of the kit's deck
-  (rules M2.S.6 and M3.S.6, on which `signoff`'s drc fails) beside 39 of
-  40 places tried, where the router had reported none; routing those
-  places again in further passes cut them only from 83 to 71 in a pass,
-  and was given up (run `held_pass`, `runs/held_pass.rst`).
-  Since 147894b no block uses held routing, and the top's three repair
-  rounds route the whole die again, as in run `deskew_top`. In run
-  `held_pass` the top was built again on the partition views of this
-  run's partition (whose figures equal those of run `held_route`) up to
-  its first repair round with held routing, then started again from its
-  floorplan at 147894b (the same figures through its first repair
-  stage). At the landing its first repair round's routing of the whole
-  die was in its third session, after stops on DRT-1231 at the SE pins
-  of `gen_stream[3].u_skid.head_beat[22]` and
-  `gen_stream[5].u_skid.skid_beat[57]`, and the run ended there. Its GDS, whole `signoff` and the project's own checks
-  on it were not run. The top's figures below are from run
-  `deskew_top`, on the RTL of 727a2d6 and the partition of that RTL, and
-  stand for a layout that no longer matches the RTL. The last finished
-  layout of the whole block is therefore that of run `deskew_top`: it
-  lacks the three deskew repairs of a6dee8a and 435fd7b, and its whole
-  `signoff` failed drc.
+- Partition `csirx_port`: whole `signoff`, `SIGNOFF PASS csirx_port: 27
+  passed` (setup +15.9 ps, hold +9.9 ps, IR drop 0.98% (VDD), 35.33 mW
+  on the workload at TT, 22,732 cells), equal to run `held_route`; its
+  own checks pass (scan shift, four-state, cell audit, routed
+  floorplan). The kit's twelve M2 and M3 width and spacing rules, run by
+  KLayout on its whole GDS, give no marker: the M2.S.6 marker that 40
+  clipped windows showed in run `held_pass` lies on a window's edge,
+  where the clip cuts a wire.
+- Top `csirx_top`: its three repair rounds routed the whole die to 0
+  router violations. Its whole `signoff` failed on two checks: routing,
+  one Metal Spacing marker on M6 between the clock trunk and
+  `net15682` (64 nm where the LEF asks 72 nm beside the 96 nm trunk,
+  whose non-default rule gives 64 nm), and drc, only because the
+  deck's windows no longer held the M6.W.3 markers of run `deskew_top`
+  listed as pending. The other 27 checks passed (setup +5.3 ps, hold
+  +9.2 ps, IR drop and `levels` among them). The drc row was then
+  taken out of `signoff/pending` and the routing marker listed there;
+  run again on the same layout, the whole `signoff` gave `SIGNOFF OPEN
+  csirx_top: 28 passed; open: routing`. This is the only finished layout
+  of the whole block that holds the three deskew repairs, and it is not
+  signed off.
+- Own checks: scan shift, four-state, cell audit and routed floorplan
+  pass at both levels. The flat timing check across the hierarchy
+  fails: setup -5.9 ps at SS in `func` and `clk` skew 109.4 ps against
+  100 ps, both worse than on the `deskew_top` layouts (-3.7 ps and
+  78.5 ps); insertion 577.7 ps meets 590 ps and hold passes (+3.7 ps
+  at FF).
 
 `runs/signoff.csv` is the record that `signoff run --record` writes:
-its `csirx_port` rows come from run `held_route` (`SIGNOFF PASS`), its
-`csirx_top` rows from run `deskew_top`, whose whole `signoff` failed
-drc on the RTL of 727a2d6; no run since has signed off the top.
+its `csirx_port` rows and its `csirx_top` rows come from run
+`whole_rounds` (the top's second whole `signoff`, `SIGNOFF OPEN`, as
+above).
 
-Figures that name runs other than `held_pass`, `held_route`,
-`deskew_cut`, `deskew_lend`, `deskew_rebuild` and `deskew_top` come from the RTL before the deskew repairs (frozen at
+Figures that name runs other than `whole_rounds`, `held_pass`,
+`held_route`, `deskew_cut`, `deskew_lend`, `deskew_rebuild` and
+`deskew_top` come from the RTL before the deskew repairs (frozen at
 4eb3131); their records are in `runs/`, and `runs/runs.csv` lists every
 run's figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, whole `signoff`: setup +15.9 ps, hold +9.9 ps over `func` and `shift` at every corner (`held_route`). Top, on the earlier RTL, whole `signoff` on the partition views with derated constraints: setup +4.79 ps in `func` at SS, hold +9.10 ps at FF (`deskew_top`; the run failed on drc). Flat across that hierarchy (`make check-flat-timing` as at b5fc7aa, on the `deskew_top` databases): setup -3.7 ps at SS, hold +4.5 ps at FF (`deskew_lend` section 2) | `held_route`, `deskew_lend`, `deskew_top` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | partition, extracted, whole `signoff`: setup +15.9 ps, hold +9.9 ps over `func` and `shift` at every corner. Top, whole `signoff` on the partition views with derated constraints: setup +5.30 ps in `func` at SS, hold +9.20 ps at FF (the run failed on routing). Flat across the hierarchy (`make check-flat-timing`): setup -5.9 ps at SS (missed), hold +3.7 ps at FF | `whole_rounds` |
 | Port throughput | 52.8 Gbit/s | 52.8 Gbit/s (lowest of four ports at full rate) | bench `test=workload` |
 | Frame-start latency | 24 cycles | 23 cycles is the largest the bench measured, also with three ports contending for one output. It is not the worst case: no bench run combines three ports presenting frame starts to one output at once with 8 words of skew at 7 words in 9 cycles and another virtual channel's data on that output, where the latency is higher and has not been measured | bench `test=latency`, `review_cases` |
 | Trio input, output and ring budgets | 320 ps, 450 ps, 2.25 ns | in the SDC; the partition's `signoff` sdc check passes | `held_route` |
-| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 154.9 to 208.5 ps at SS (mean 190.4, skew 53.5): its share met with 21.5 ps to spare (`held_route`, clock gates of more than 64 sinks split). Flat across the `deskew_top` hierarchy, on each register's midpoint between early and late: 524.1 to 602.6 ps at SS (latest `gen_output[3].u_skid.skid_valid`, late arrival 640.7 ps), skew 78.5 ps: 590 ps missed by 12.6 ps | `held_route`, `deskew_lend` |
+| Insertion delay and skew of `clk` | 590 ps, 100 ps; partition share 230 ps | partition after routing 154.9 to 208.5 ps at SS (mean 190.4, skew 53.5): its share met with 21.5 ps to spare (`held_route`, the same layout in `whole_rounds`). Flat across the hierarchy, on each register's midpoint between early and late: 468.3 to 577.7 ps at SS (latest `out3_data_reg[19]`, late arrival 617.4 ps): 590 ps met; skew 109.4 ps: 100 ps missed by 9.4 ps | `held_route`, `whole_rounds` |
 | Partition utilization | 54% (routed) | 55.0% routed (cells, taps and SRAMs, no fill), 134 x 132 um | `port_closure` |
 | Top channels | at most 12 um | 9.86 to 10.3 um (partitions on a 0.432 um grid) | floorplan of the top at this commit |
-| Static IR drop | 1% partition, 2% top | partition 0.98% (VDD), fed over its pins (`held_route`; 0.73% (VSS) in `deskew_cut`); top 1.44% (VDD) and 1.67% (VSS) with the partitions' power, from the bump feed points of `signoff/csirx_top_bumps.toml` (`deskew_top`) | `held_route`, `deskew_cut`, `deskew_top` |
-| Approved cells only, SLVT share | no removed cell, at most 28% | routed top of `deskew_top`: 0 unapproved, SLVT 14.7% of 27,071; routed partition: 0 unapproved, SLVT 16.3% of 29,408 logic instances (`held_route`) | `held_route`, `deskew_top` |
+| Static IR drop | 1% partition, 2% top | partition 0.98% (VDD) and 0.73% (VSS), fed over its pins; top 1.45% (VDD) and 1.64% (VSS) with the partitions' power, from the bump feed points of `signoff/csirx_top_bumps.toml` | `whole_rounds` |
+| Approved cells only, SLVT share | no removed cell, at most 28% | routed top: 0 unapproved, SLVT 12.1% of 27,211 logic instances; routed partition: 0 unapproved, SLVT 16.3% of 29,408 | `whole_rounds` |
 | Partition size | about 23,000 cells | 24,572 after synthesis at `PIXELS_PER_CYCLE` = 7; `signoff` counts 22,732, buffers and ties aside | `held_route` |
-| Top size | about 10,000 cells | 17,077 after synthesis (crossbar marker slots) | `deskew_top` |
-| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | partition whole `signoff` of `held_route`: bench pass, coverage 98.0% of lines and 98.2% of branches, mutants 28 of 30 and 17 of 20 caught; the five survivors were traced in earlier runs (`runs/deskew_lend.rst` section 6). Top, `--only lock,design,bench,coverage,mutants` on the RTL of 435fd7b and the bench of 7e3d4dd: coverage 98.1% and 98.1%, mutants 28 of 30 and 19 of 20 caught; survivors 12, 22 and 101 are the ones found not observable in `runs/top_mutants.rst` | `held_route`, `deskew_cut`, `top_closure` |
+| Top size | about 10,000 cells | 17,077 after synthesis (crossbar marker slots) | `whole_rounds` |
+| Bench, coverage, mutants | pass, 90%, 85% of 30 and 70% of 20 | partition whole `signoff`: bench pass, coverage 98.0% of lines and 98.2% of branches, mutants 28 of 30 and 17 of 20 caught; the five survivors were traced in earlier runs (`runs/deskew_lend.rst` section 6). Top whole `signoff`: bench pass, coverage 98.1% and 98.1%, mutants 28 of 30 and 19 of 20 caught; survivors 12, 22 and 101 are the ones found not observable in `runs/top_mutants.rst` | `whole_rounds`, `top_closure` |
 
 The SRAM has a typical timing view only, which the constraints derate by
 10%.
 
 ### Open items
 
-- The top has not been laid out, signed off or checked on the RTL of
-  435fd7b and the partition of run `held_route` (Status). Flat timing
-  and the insertion delay across the hierarchy (590 ps) are therefore
-  known only for the `deskew_top` layouts.
-- `make signoff` from a clean checkout stopped at ad8fdc6 in the top's
-  first repair round's routing (20 violations, held routing). Since
-  147894b the top routes its repair rounds whole; no run has yet gone
-  through them on this RTL (run `held_pass`).
-- The kit's rule M2.S.6, run by KLayout on 40 windows of the partition's
-  final GDS of run `held_pass` (routed whole), found one marker at
-  (59.47, 87.41) um. `signoff`'s drc runs the deck on a sample of
-  windows; the partition's whole `signoff` was not run on that build,
-  and the marker was not traced (`runs/held_pass.rst` section 2).
+- The top's whole `signoff` of run `whole_rounds` failed routing: one
+  Metal Spacing marker on M6 at (345.732, 160.224) um between the clock
+  trunk (`clk_trunk_net_2`, 96 nm wide) and `net15682`, 64 nm apart
+  where the LEF's spacing table asks 72 nm. The trunk's non-default rule
+  gave 64 nm, and the router kept it. With three times the minimum
+  spacing on M6 and M7 the top's global routing overflowed (scratch
+  build, `runs/whole_rounds.rst` section 6), and the flow keeps the
+  rule of 338c7bf; the marker has no mend yet.
 - The partition's static VDD drop is 0.98% against its 1% share (runs
   `deskew_cut` and `held_route`, 0.83% before its clock gates were
   split); the cause of the rise was not traced.
-- The top's whole `signoff` of run `deskew_top` failed drc on two
-  markers of rule M6.W.3 at (397.28, 170.38) and (397.92, 170.38): a
-  576 nm M6 segment of the clock trunk, whose rule was twice the minimum
-  width. The rule is now three times the minimum width (b5fc7aa); no top
-  has been routed with it. The deck ran on a random 352 of 1,760
-  windows, so other windows were not checked.
-- Flat timing across the `deskew_top` hierarchy, measured again with
-  the script of b5fc7aa (the SPEF read before the SDC, insertion on each
-  register's midpoint), fails: setup -3.7 ps at SS in `func` (-4.3 ps in
-  all; the crossbar's `gen_stream[1].u_skid.marker_ready[2]` into
-  `u_port1`'s marker gate, +12.2 ps in the top's `signoff` on the
-  views), and `clk` insertion 602.6 ps at SS against 590 ps. Hold at FF
-  passes (+4.5 ps). The ring outputs' -48.1 ps of run `deskew_top` came
-  from the script, which read the SDC before the SPEF (`runs/deskew_lend.rst`
-  section 2).
+- The M6.W.3 markers of run `deskew_top` (a 576 nm M6 segment of the
+  clock trunk at twice the minimum width) are gone: in run
+  `whole_rounds`, with the trunk at three times the minimum width, the
+  deck found no M6.W.3 marker in its random 352 of 1,760 windows. The
+  other windows were not checked.
+- Flat timing across the hierarchy (`make check-flat-timing`, run
+  `whole_rounds`) fails: setup -5.9 ps at SS in `func` (TNS -50.9 ps;
+  the crossbar's `gen_stream[5].u_skid.marker_ready[2]` into `u_port5`'s
+  marker queue), and `clk` skew 109.4 ps against 100 ps (midpoints
+  468.3 ps at `u_port2/pixel_count[0]` to 577.7 ps at
+  `out3_data_reg[19]`, SS). Both are worse than on the `deskew_top`
+  layouts (setup -3.7 ps, skew 78.5 ps). The insertion delay, 577.7 ps,
+  meets 590 ps (latest late arrival 617.4 ps), and hold passes (+3.7 ps
+  at FF). The partitions' registers lie about 30 ps ahead of the top's
+  (`u_port2`, 24.6 ps ahead of the latest partition pin, got no pad in
+  the first repair round), and the worst path the other way, out of
+  `u_port0` into the crossbar, has +6.0 ps, so delaying the partitions'
+  clocks alone would move the miss there; no mend has been tried
+  (`runs/whole_rounds.rst` section 4).
 - The trios fall a packet out of step after a trio misses a packet's
   sync, after a cut packet whose next sync reaches a trio without a word
   of it before a trio with one, after a cut whose lagging trio delivers
@@ -160,12 +159,17 @@ The SRAM has a typical timing view only, which the constraints derate by
   1 h 26 min, 40 min of them its detailed routing and 30 min the repair
   round's routing in one session, and the top's from synthesis to its
   first repair stage 1 h 32 min on 12 threads, 45 min of them its
-  detailed routing.
+  detailed routing. In run `whole_rounds` (same machine) the top's three
+  repair rounds to GDS took 1 h 55 min (the first round's routing two
+  sessions, after a first stopped on DRT-1231 after 30 min), the
+  partition's whole `signoff` 28 min on `-j 3`, the top's 68 min on
+  `-j 8`. That run continued the build of run `held_pass`, with one step
+  by hand in the first round's routing (Status).
 - The written SDCs carry no `set_units`; their values are in ps and fF.
 - The final stage's own figures are read in the flow's mode, without the
   clock derate of the sign-off modes; the `modes-top` stage reads the
-  final top in the sign-off modes (setup +4.8 ps, hold +9.1 ps in
-  `func`, run `deskew_top`).
+  final top in the sign-off modes (setup +5.3 ps, hold +9.2 ps in
+  `func`, run `whole_rounds`).
 
 ### Noticed
 
