@@ -244,10 +244,15 @@ at SS at the tree stage), and both stopped the global routing stage on
 GRT-0116: 45 gcells in one row at y 140.79 to 141.36 um, x 152.19 to
 177.27 um, had a usage of 99 horizontal tracks against a capacity of 25
 (one of them 198 against 24), the same in both. The global routing of
-this run's top, with the rule at 64 nm, has no overflow. Which nets
-filled that row was not read, and the cause was not traced. The flow
-keeps the rule of 338c7bf, so the routing marker of section 3 has no
-mend.
+this run's top, with the rule at 64 nm, has no overflow. A global
+routing of the 72 nm build's tree with congestion allowed (5 iterations)
+put the guides of 21 nets in that row: among them the ``ring_clk``
+trunk's ``ring_clk_trunk_net_0`` (which shares the rule
+``clock_trunk``), six other nets of the ``ring_clk`` tree (four of them
+with the tree builder's own rules), and 14 signal nets. The trunk of ``clk``, where the
+marker lies, does not pass there. How 21 nets fill 99 tracks was not
+traced. The flow keeps the rule of 338c7bf, so the routing marker of
+section 3 has no mend.
 
 7. Not run or not checked
 =========================
