@@ -264,4 +264,5 @@ section 3 has no mend.
 - A mend of the routing marker that routes (section 6), and any mend of
   the flat timing misses (section 4).
 - The top's drc deck on the 1,408 windows that its random draw left out.
-- ``make test`` and ``.ci/run`` on this run's commit before landing.
+- ``.ci/run`` before landing (``make test`` passed here in 12 min 38 s
+  on the commit of this record's figures).
