@@ -251,8 +251,17 @@ trunk's ``ring_clk_trunk_net_0`` (which shares the rule
 ``clock_trunk``), six other nets of the ``ring_clk`` tree (four of them
 with the tree builder's own rules), and 14 signal nets. The trunk of ``clk``, where the
 marker lies, does not pass there. How 21 nets fill 99 tracks was not
-traced. The flow keeps the rule of 338c7bf, so the routing marker of
-section 3 has no mend.
+traced.
+
+A third scratch build gave the ``ring_clk`` trunk a rule of its own at
+twice the minimum spacing, as before, and the ``clk`` trunk three times
+(96 nm). Its global routing finished without GRT-0116 (1,080 s), with
+one gcell left at one track over, as this run's top has two; setup
+-13.9 ps (TNS -133.8 ps) and hold +5.4 ps in the flow's mode, against
+-15.5 ps (TNS -266.2 ps) and +4.3 ps in this run. It was not routed
+further, so whether it clears the routing marker is not known. The flow
+keeps the rule of 338c7bf, so the routing marker of section 3 has no
+mend.
 
 7. Not run or not checked
 =========================

@@ -104,8 +104,10 @@ The SRAM has a typical timing view only, which the constraints derate by
   where the LEF's spacing table asks 72 nm. The trunk's non-default rule
   gave 64 nm, and the router kept it. With three times the minimum
   spacing on M6 and M7 the top's global routing overflowed (scratch
-  build, `runs/whole_rounds.rst` section 6), and the flow keeps the
-  rule of 338c7bf; the marker has no mend yet.
+  build, `runs/whole_rounds.rst` section 6); with the `ring_clk` trunk
+  on a rule of its own at twice, it did not, but that build was not
+  routed further. The flow keeps the rule of 338c7bf; the marker has no
+  mend yet.
 - The partition's static VDD drop is 0.98% against its 1% share (runs
   `deskew_cut` and `held_route`, 0.83% before its clock gates were
   split); the cause of the rise was not traced.
